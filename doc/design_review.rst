@@ -1,0 +1,176 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
+plan. They worked concrete cases through it and recomputed its budgets. Findings DR-1 to DR-16 come from the first
+review, and S-1 to S-5 from a second review of the revised plan. E-1 is a limit found while the specification was
+written, and it stays open. Every fix below is in the specification.
+
+None of the covering runs has been made yet. Bench runs are ``+test=`` runs of the top-level testbench, and layout
+checks are runs of the flow at the level named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - 64-byte packets on all ports make about three one-word cells per cycle, and 1,500-byte packets need 1.01
+       picks per cycle, against one pick per cycle for the block. The gather buffers fill in about 20 cycles.
+     - serious
+     - Up to one pick per destination per cycle, sources matched round robin, each destination popping its own
+       free-list macro.
+     - ``+test=sizes`` at min(line rate, envelope), zero drops
+     - not run yet
+   * - DR-2
+     - A 72-byte or 100-byte packet on lane 7 or 3 completes both header beats in one word. Eight ports in a row
+       queue 16 beats for 8 slots, and the last leaves 11 cycles after its word.
+     - serious
+     - ``hdr_`` carries two beats per cycle.
+     - ``+test=headers``, six-cycle bound asserted on every beat
+     - not run yet
+   * - DR-3
+     - A cell reaches its bank 7 to 10 cycles after its pick, so the two previous cells into that destination still
+       hold their one-cell buffers. With one bank read and one reserved no bank is left, at two banks on every pick.
+     - serious
+     - Two cells of buffering per bank, reservations out of the pick, a bank eligible while its picked and
+       uncommitted words plus the new cell fit in 8, proof redone with the real span.
+     - ``make model`` (pick pipeline), ``+test=held_bank``
+     - not run yet
+   * - DR-4
+     - A cell behind five back-to-back reads of its bank commits about 32 cycles after its pick, so a global
+       32-entry window fills and every partition stops.
+     - serious
+     - Descriptors released per source port when their own packet has committed. A buffer also writes in a
+       reserved cycle without a request.
+     - ``+test=held_bank`` (other ports' descriptors keep flowing, reservations without requests)
+     - not run yet
+   * - DR-5
+     - After a core reset alone the fresh-slot counters hand out slots that the reader still holds, and its later
+       returns corrupt the free lists.
+     - serious
+     - A core reset empties the buffer and the reader must be reset or flushed with it. The allocation map drops
+       and counts stray returns and flags requests for unallocated cells.
+     - ``+test=core_reset``, ``+test=requests``
+     - not run yet
+   * - DR-6
+     - At about 6 W/mm2 a stock top grid drops 5 to 10% against a top share of 1.4%.
+     - serious
+     - Split 0.8% partition and 1.6% top, bumps modelled as 16 um pads, M8 and M9 mostly power, grid sized from a
+       trial at virus load.
+     - IR runs at both levels (layout check), maps before and after the grid work
+     - not run yet
+   * - DR-7
+     - One band register could not carry the crossbar: the leg from p0's pins to p3's is about 1,070 um, about
+       510 ps on M6, against a stage budget of 480 ps.
+     - serious
+     - Multiplexer slices mid-band with registers at inputs and outputs, every leg at most about 570 um.
+     - placed timing of the top at the slow corner (layout check)
+     - not run yet
+   * - DR-8
+     - The stage budget left out the clock: about 150 ps of scan-flop overhead, and about 60 ps of derate on
+       separately padded clock paths of two levels.
+     - serious
+     - One shared padded trunk, cross-level registers within 30 ps of the mean, budgets of about 400 ps within a
+       level and 340 ps between levels.
+     - flat timing across the levels (layout check)
+     - not run yet
+   * - DR-9
+     - One word can complete two cells, and several banks can commit in one cycle.
+     - minor
+     - The ready queue takes two cells per cycle. Commits are one bit per bank.
+     - ``+test=sizes`` (264-byte packet on lane 7), ``+test=held_bank``
+     - not run yet
+   * - DR-10
+     - A return to an empty list, then a pop in the next cycle, took a stale head.
+     - minor
+     - The return loads the head register directly.
+     - ``+test=requests`` (list drained and refilled, return and pop in one cycle)
+     - not run yet
+   * - DR-11
+     - Link writes pile onto one macro when 32 open packets end together.
+     - minor
+     - Queues sized from the bound, a pick that would overflow its queue is not made, and descriptors wait for their
+       link writes.
+     - queue-overflow assertion in every bench run
+     - not run yet
+   * - DR-12
+     - The partitions' reset asserted one stage after the top's, so ``egr_`` took requests while the top was in
+       reset.
+     - minor
+     - Reset pipelines of equal depth.
+     - ``+test=core_reset``, ``+test=both_resets`` (every port checked in the first reset cycle)
+     - not run yet
+   * - DR-13
+     - A reset synchronizer on a scan chain shifts data into its domain's reset.
+     - minor
+     - Under ``test_mode`` the reset comes from the pin. Synchronizer first stages are not scanned.
+     - scan shift simulation through every chain
+     - not run yet
+   * - DR-14
+     - MBIST leaves every word at zero, so traffic after it would pop slot 0 repeatedly.
+     - minor
+     - MBIST only while disabled, and a core reset before ``CTRL.enable`` is accepted again.
+     - ``+test=mbist``
+     - not run yet
+   * - DR-15
+     - The trunk to p3 is about 1,000 um, 360 to 430 ps, which with a 300 ps partition tree passes the 710 ps
+       ceiling.
+     - minor
+     - Trunk on wide M7 with a non-default rule, partition tree near 250 ps.
+     - insertion-delay script on the routed levels (layout check)
+     - not run yet
+   * - DR-16
+     - The SRAM inputs need 50 ps of hold at every corner, about five buffers per input.
+     - minor
+     - Macro clocks lead their registers by about 50 ps.
+     - hold-buffer count in every run (layout check)
+     - not run yet
+   * - S-1
+     - When a word may hold only one packet, an unaligned packet leaves the rest of its last word empty, and the MAC
+       bus can't be filled at line rate.
+     - serious
+     - A word may carry the tail of one packet and the head of the next. The gather stores lanes unrotated and
+       the drain rotates.
+     - ``+test=sizes`` (every start lane)
+     - not run yet
+   * - S-2
+     - Without a bound on how the MAC interleaves its ports, one port can fill its gather space, and a full buffer
+       overwrote data.
+     - serious
+     - A port sends at most one word in any eight cycles, and a full gather drops and counts, never overwrites.
+     - ``+test=overflow``, MAC rule asserted in every run
+     - not run yet
+   * - S-3
+     - A previous-bank exclusion that never expires leaves the last free bank unusable, so free slots are stranded.
+     - serious
+     - The exclusion lasts one cycle.
+     - ``make model`` (pick pipeline), ``+test=requests`` (list drained and refilled)
+     - not run yet
+   * - S-4
+     - Stale returns and requests from before a core reset arrive after traffic restarts and free cells that were
+       handed out again.
+     - serious
+     - Traffic stays disabled after a core reset until ``CTRL.enable`` is written, after the reader's flush.
+     - ``+test=core_reset``, ``+test=both_resets``
+     - not run yet
+   * - S-5
+     - A return in the same cycle as its cell's last request clears the map before the request's lookup, and the
+       read is flagged unallocated.
+     - minor
+     - A return takes effect R = 3 cycles after the pins, so a request no later than the return is never flagged.
+     - ``make model`` (cell ownership), ``+test=requests``
+     - not run yet
+   * - E-1
+     - At full line rate, packets whose length modulo 64 is between 1 and 43 need more cell words than the crossbar
+       carries: 51% more at 65 bytes, 15% at 257 bytes and 1% at 1,500 bytes.
+     - serious
+     - Open. It needs a wider crossbar, which is an architecture change. The block drops and counts the excess.
+     - ``+test=overflow`` (drops counted, truncation flagged)
+     - open

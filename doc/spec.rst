@@ -1,0 +1,726 @@
+===========================
+Mundesley-IBW specification
+===========================
+
+Design
+======
+
+Mundesley-IBW is the ingress writer of one pipeline of a 25.6 Tb/s shared-buffer switch. It takes 32 ports of 100G
+as 512-bit words, realigns every packet to lane 0, sends the first 128 bytes of each packet to the parser, and cuts
+the packet into linked 256-byte cells that it writes into 16 banks. The egress reader reads the cells back through
+one read port per partition. The chip carries eight copies of the block, one per ingress pipeline.
+
+The block is built in ASAP7 for 1.5625 GHz (640 ps) at the slow corner (SS, 0.63 V, 100 C). It has two levels:
+
+* ``ibw_part`` is hardened once and placed four times (``u_part0`` to ``u_part3``, west to east). Each partition
+  serves the eight ports of one group, holds the gather buffer and header copy for them, and owns four banks and
+  one read port. Its sizing parameter ``BANKS`` is 4 and may go to 3 or 2 after trial synthesis.
+* ``ibw_top`` is the band above the partitions. It holds the crossbar, the write scheduler, the free lists, the
+  allocation map, the link table, the descriptor queues, the AXI4-Lite slave with the registers, and the top's
+  memory BIST.
+
+The ports and registers are specified in *Mundesley-IBW interface*. This document is the plan of record for the
+function, the floorplan and the clocking, and derives the sizes and margins that the implementation uses.
+
+Cells and banks
+---------------
+
+A cell index is 10 bits, ``{partition[1:0], bank[1:0], slot[5:0]}``, so each bank holds 64 cells of four words and
+the block holds 1,024 cells. The bank word address is ``{slot, word[1:0]}``. A bank word is 512 data bits and 64
+check bits, made of eight (72,64) SEC-DED codes, one per 64-bit lane. Each bank is four ``fakeram_256x128`` macros
+for data and one ``fakeram_256x64`` for the check bits.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Per partition
+     - Top
+     - Total
+   * - Bank data
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 16
+     -
+     - 64
+   * - Bank check bits
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 4
+     -
+     - 16
+   * - Gather buffer
+     - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 8
+     -
+     - 32
+   * - Free lists
+     - ``fakeregfile_64x64``
+     - 8.36 x 28
+     -
+     - 4
+     - 4
+   * - Link table
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     -
+     - 8
+     - 8
+   * - All
+     -
+     -
+     - 28
+     - 12
+     - 124
+
+Every macro sits in a wrapper that also holds its MBIST multiplexer. The kit gives these macros a typical view only.
+We derate their timing by 10% (clock-to-output 218 ps, taken as 240 ps, setup 50 ps, hold 50 ps), and every figure
+that rests on them is an estimate.
+
+Partition data path
+===================
+
+Ingress
+-------
+
+At most one MAC word arrives per cycle, tagged with its port. A word carries the tail of the port's open packet,
+the head of its next packet, or both (see *Mundesley-IBW interface*, MAC bus). The ingress pipeline is:
+
+* I0 registers the word at the south edge.
+* I1 reads the port's state (lane offset, gather position, byte and cell counts, eight entries in flops) and writes
+  it back in the same cycle, because the next word may belong to the same port.
+* I2 writes each 64-bit lane unrotated into its own gather macro at its own address. The eight two-port 64x64
+  macros form a 64-entry gather buffer, eight entries (512 bytes, two cells) per port. Because the lanes are stored
+  unrotated, the tail of one packet and the head of the next never meet in one macro word.
+* The drain rotates the lanes on the way out, so that packet byte ``256c + 64w + i`` leaves as byte ``i`` of word
+  ``w`` of cell ``c``.
+
+A word can complete two cells (the tail of a packet and a full cell of the next), so the ready queue takes two cells
+per cycle and pushes two records to the top. A cell enters it with its port, flags and byte count. Completed cells
+stay in the gather buffer until they are drained.
+
+Header copy
+-----------
+
+A per-port residue register of seven lanes assembles lane-aligned 64-byte beats. One word can complete both beats of
+a header (a 72-byte or 100-byte packet that starts on lane 7 or lane 3), so ``hdr_`` carries two beats per cycle and
+no beat ever waits. Every beat leaves within six cycles of the word that completes it. The header is copied from
+every word accepted while traffic is enabled, whether or not the gather buffer had room, so a truncated packet
+still sends a full header.
+
+Drain and bank write
+--------------------
+
+When the scheduler grants a cell, the partition reads its words from the gather buffer and sends them on ``xbo_``
+back to back, one word per cycle, a fixed G cycles after the grant reaches the partition. The crossbar delivers at
+most one word per cycle into a destination partition on ``xbi_``. The word is SEC-DED encoded (W1) and pushed into
+its bank's write buffer of eight words (two cells). A buffer writes its head word in every cycle in which its bank
+is not read, including a reserved cycle in which no request came. When a cell's last word is written, the partition
+raises that bank's commit bit, so up to four commits can leave a partition in one cycle.
+
+Read
+----
+
+The egress reader reserves a bank two cycles before it requests a word from it. The request is registered in R0,
+which drives the bank macros' address pins directly. Read data passes the 4:1 bank multiplexer into R2, the
+syndrome is computed into R3, and R4 holds the corrected word with the cell's link fields from the top. The
+response is on the pins exactly five cycles after the request. A request whose bank was not reserved is not
+performed, because a buffered write may own the bank in that cycle.
+
+Top band
+========
+
+The crossbar is four 4:1 multiplexer slices in the middle of the band, one per destination. Each partition's
+``xbo_`` bus runs up into the band and along it to a band register at the slice inputs. The slice output is
+registered and runs back to the destination's ``xbi_`` pins, so no leg is longer than about 570 um. The crossbar
+routes itself: the slice of destination d takes the source whose band-registered word has ``xbo_cell[9:8] = d``.
+
+The scheduler makes up to one pick per destination per cycle. A rotating-priority arbiter matches sources that have
+a ready cell record and a free ``xbo_`` to destinations whose ``xbi_`` is free, and for each matched destination it
+picks a bank and pops that bank's free list in the same cycle. The pick takes the eligible bank with the most free
+slots, with a rotating tie break. A burst holds its source and its destination for as many cycles as the cell has
+words. Reservations play no part in the pick, because the write buffers absorb the reads.
+
+Each destination has one two-port 64x64 free-list macro, lane b of each word holding bank b's circular list. Head,
+tail and count per bank are flops, and the head entry is prefetched into a register, so a pop needs no macro read.
+A fresh-slot counter per bank hands out slots 0 to 63 first, so no initialization pass is needed after reset. A
+1,024-bit allocation map is set at each pop and cleared when a returned cell takes effect.
+
+The link table is eight two-port 128x64 macros, with macro ``cell[9:7]`` and address ``cell[6:0]``. Partition p's
+lookups touch only macros 2p and 2p+1, so lookups never collide. An entry (next cell, end flag, byte count) is
+written once, when the cell's successor is picked, when the packet's last cell is picked, or when the packet's
+closing record without a cell is popped. Up to four picks per cycle can target one macro, so every macro has a
+write queue, and a pick whose link write would find its queue full is not made.
+
+A descriptor leaves on ``desc{p}_`` when every cell of its packet has committed and its link entries are written,
+and every earlier packet of the same port has left. Descriptors are tracked per source port with a count of
+uncommitted cells for each pending packet, so a cell held back by reads delays only its own port.
+
+Throughput
+==========
+
+With full 256-byte cells every source and every destination carries one word per cycle. The block then writes one
+cell per cycle and serves one read word per partition per cycle. The sustained workload run measures this over a
+steady window and must report at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Minimum
+   * - ``cell_writes_per_kcycle``
+     - 1000
+   * - ``read_words_per_kcycle``
+     - 4000
+
+The bank count sets the rate that a destination can sustain when the reader works against it (derived under
+`Pick pipeline`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANKS``
+     - Sustained write rate per destination
+   * - 4
+     - line rate, one word per cycle
+   * - 3
+     - 3/4 of line rate
+   * - 2
+     - 1/2 of line rate
+
+Line-rate envelope
+------------------
+
+The crossbar and each destination carry one 64-byte cell word per cycle, the same rate as the MAC bus. A packet of
+L bytes needs ``ceil(L/64)`` cell words, because packets never share a cell word. At 100G line rate with 20 bytes of
+preamble and gap it takes only ``(L + 20) / 64`` words of its port's share of the bus. Line rate therefore holds
+only where
+
+.. math::
+
+   64 \lceil L/64 \rceil \le L + 20,
+
+that is where ``L mod 64`` is 0 or at least 44. Elsewhere full line rate asks more of the crossbar than it has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet (bytes)
+     - Cell words
+     - Bus words at line rate
+     - Demand on the crossbar
+     - Highest rate without drops
+   * - 64
+     - 1
+     - 1.31
+     - 76%
+     - line rate
+   * - 65
+     - 2
+     - 1.33
+     - 151%
+     - 66% of line rate
+   * - 257
+     - 5
+     - 4.33
+     - 116%
+     - 87% of line rate
+   * - 264
+     - 5
+     - 4.44
+     - 113%
+     - 89% of line rate
+   * - 1,500
+     - 24
+     - 23.75
+     - 101%
+     - 99% of line rate
+
+This is a limit of the one-word-per-cycle crossbar and is not met by this design. Closing it needs a wider crossbar,
+which is an architecture change. Below the envelope nothing is dropped. Above it the gather buffers fill and words
+are dropped by the rule in `Gather buffer`_.
+
+Pick pipeline
+=============
+
+Span from pick to commit
+------------------------
+
+The cycle numbers below are counted from a pick in cycle P. G is the delay from the grant at the partition input to
+the first ``xbo_`` word, taken as 3 cycles. Encoding and entry into the write buffer take 2 cycles. The values that
+the RTL actually has are recorded in *Mundesley-IBW interface*, section Pipeline figures, and replace these when
+they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Word 0 of a W-word cell
+   * - P
+     - pick, free-list pop, count of the bank raised by W
+   * - P+1
+     - grant register drives ``sch_grant``
+   * - P+2
+     - grant in the source's input register
+   * - P+5
+     - word 0 on ``xbo_`` (P+2+G)
+   * - P+6
+     - band register
+   * - P+7
+     - slice output register drives ``xbi_``
+   * - P+8
+     - destination input register
+   * - P+9
+     - encoded (W1)
+   * - P+10
+     - in the write buffer, earliest bank write
+   * - P+9+W
+     - earliest write of the last word
+   * - P+10+W
+     - ``sch_commit`` on the pins
+   * - P+11+W
+     - commit registered in the top, count lowered by W
+   * - P+12+W
+     - first pick that no longer counts the cell
+
+The span S from a pick to the first pick that no longer counts the cell is therefore 12 + W cycles when no read
+delays the cell, 16 cycles for a full cell and 13 for a one-word cell.
+
+Eligibility
+-----------
+
+For every destination bank the top counts the words picked and not yet committed. A bank is eligible for a pick of
+W words when:
+
+* its count plus W is at most 8 (the buffer size),
+* it was not popped in the previous cycle (the prefetched head is being refilled), and
+* it has a free slot at the start of the cycle.
+
+The exclusion lasts exactly one cycle and never strands free slots. A word is counted from its pick until after its
+cell commits, and it sits in the buffer only between those two points, so the buffer holds at most the count and
+can never overflow.
+
+Every pick finds a bank
+-----------------------
+
+We show for four banks that a pick always finds an eligible bank while free slots remain. The argument uses three
+facts:
+
+* A destination takes at most one word per cycle, and a pick of W words holds it for W cycles.
+* At most one bank of a partition is read in a cycle, so every other bank with a word in its buffer writes it.
+* A bank that is not read writes a word per cycle, at least as fast as words can arrive.
+
+Without reads, a cell picked at P' is counted until P' + 12 + W'. At a pick in cycle P the counted cells occupied
+the destination in distinct cycles no earlier than P - 15, so at most 15 words are counted. For a full-cell pick to
+fail, every bank other than the one popped in P-1 would need a count of at least 5, which is at least 15 words in
+three banks plus the word just picked into the fourth. That is 16 words, so the pick succeeds. One-word picks are
+the same with 12 counted words against a need of at least 8 in the three other banks, and every eligible bank has
+room for them.
+
+Reads can only hold back the bank being read. That bank keeps its own cells counted longer, and its second buffer
+cell takes the cell that arrives while it waits. It becomes ineligible once it holds two cells, and the pick goes to
+one of the three banks that are not read. When the reader moves on, the bank it left writes a word per cycle and
+drains within eight cycles. So each bank carries one cell in flight while its second cell absorbs the reads, and a
+destination sustains B cells per span of 16 cycles. At four banks that is one cell per four cycles, which is line
+rate. At three banks it is three cells per 16 cycles, 3/4 of line rate, and at two banks 1/2. The reader can still
+delay a single pick at three or two banks by alternating between banks, but not below these rates.
+
+The pick-pipeline model is written to check this claim cycle by cycle, with every read pattern and every bank
+choice (see `Protocol models`_). Its result is listed in the design review.
+
+Gather buffer
+=============
+
+A port's gather space is eight cell words (512 bytes). The MAC sends at most one word per port in any eight
+consecutive cycles, which is 64 bytes per eight cycles and exactly 100G. After a word completes a cell, the port
+needs that cell's space again only when 256 more bytes have arrived, which takes four more words and so at least
+32 cycles.
+
+The cell is freed when its last word has been read for the drain. That takes about 12 cycles of fixed pipeline
+(record push, top FIFO, pick, grant, G and the four words of the burst) plus its wait in the partition's ready queue.
+At four banks every free source is matched in the cycle it becomes free, because a busy source holds exactly one
+destination, so the ready queue drains a word per cycle. Within the envelope each port adds at most
+``ceil(n/8) + 1`` cell words in any n cycles, so the queue never holds more than 16 words beyond its drain. A cell
+is therefore freed within about 28 cycles of completing, inside the 32 that the port allows. These are estimates
+from the planned pipeline and are rechecked with the RTL's figures.
+
+When a port's space is full anyway (overload above the envelope, or a port that breaks the MAC rule), the word's
+bytes for that packet are dropped and counted, and the packet is marked truncated in its descriptor, or empty if no
+byte was stored. Stored data is never overwritten.
+
+Clocks and modes
+================
+
+``clk`` is the core clock at 640 ps. ``ctl_clk`` is an input at 1,280 ps, synchronous to ``clk`` and rising on
+every second rising edge of ``clk``. Only the AXI4-Lite slave runs on ``ctl_clk``, at the west end of the band. Its
+transfers to the core registers are synchronous, timed as single-cycle paths of ``ctl_clk``. The port registers of
+the slave use ``ctl_clk`` at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Use
+   * - ``func``
+     - ``clk`` 640 ps, ``ctl_clk`` 1,280 ps
+     - traffic and at-speed memory BIST
+   * - ``shift``
+     - both 5 ns, ``scan_en`` = 1, ``test_mode`` = 1
+     - scan shift
+
+Uncertainty is 20 ps for setup and 10 ps for hold in both modes.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are asynchronous active-low inputs at the
+west edge. Each goes through a two-flop synchronizer in its own domain (asynchronous assertion, synchronous release),
+bypassed to the pin under ``test_mode``. Inside both levels every register takes a synchronous reset, because the
+kit's scan flops have no asynchronous clear. The synchronized core reset runs through a pipeline of three stages to
+the top's logic and through three equal stages to each partition's ``rst_n`` pin, so every port stops and starts
+accepting in the same cycle. The control reset drives the AXI slave from its synchronizer, since that logic sits in
+one place.
+
+No port accepts a transfer while the logic behind it is in reset. Outputs are held at their reset values.
+
+Core reset alone
+----------------
+
+A core reset empties the buffer. It clears every gather buffer, ready queue and write buffer, the scheduler, the free
+lists (the fresh-slot counters restart at slot 0), the allocation map, the descriptor queues, every counter and
+``CTRL.enable``. MAC words, requests and returns are ignored while it lasts, and requests in flight lose their
+responses. The AXI slave keeps working and ends every access to a core register with SLVERR.
+
+After a core reset the block is disabled until ``CTRL.enable`` is written to 1. While disabled, MAC words are
+discarded (the header copy too), pointer returns are discarded, and every request is answered with status refused.
+Software writes ``CTRL.enable`` only after the egress reader has been reset or flushed, so that no return or request
+from before the reset arrives afterwards. Otherwise a stale return could free a slot that the fresh counters have
+handed out again.
+
+Control reset alone
+-------------------
+
+A control reset clears the AXI slave. An access in progress is abandoned without a response, and the master must
+issue it again. A register write whose transfer had already reached the core takes effect completely or not at all.
+The core keeps running with its registers and ``CTRL.enable`` unchanged, so traffic is not disturbed.
+
+Minimum length
+--------------
+
+A reset must be held long enough for the synchronizer, the reset pipeline, the synchronous reset edge and any
+transfer between the two clocks. Both clocks run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Needed
+     - Minimum
+   * - ``rst_n``
+     - 2 ``clk`` (synchronizer) + 3 (pipeline) + 1 (reset edge) + 2 (one ``ctl_clk`` cycle, so the slave sees the
+       core in reset in either phase and a register transfer in flight is cleared)
+     - 8 ``clk`` cycles, 4 ``ctl_clk`` cycles, 5.12 ns
+   * - ``ctl_rst_n``
+     - 2 ``ctl_clk`` (synchronizer) + 1 (reset edge) + 1 (a core read already issued returns into a slave still in
+       reset)
+     - 4 ``ctl_clk`` cycles, 5.12 ns
+
+The same lengths hold when both resets are asserted together, from any start state. When ``rst_n`` is released
+synchronously, the core ports accept transfers from the fifth ``clk`` cycle after the first edge that samples it
+high. An asynchronous release can add one cycle.
+
+Memory BIST
+-----------
+
+MBIST is started through ``CTRL`` and is accepted only while the block is disabled. It leaves every macro word at
+zero, so traffic after it would pop slot 0 repeatedly. A core reset is therefore required after MBIST, and a write
+that sets ``CTRL.enable`` is refused until one has been made.
+
+Test
+====
+
+Every register is a mux-D scan flop except the first stage of each synchronizer. The partition has 8 chains and the
+top 4, so the block has 36. A chain never mixes clocks. The top's chains hold the band's ``clk`` registers and the
+slave's ``ctl_clk`` registers separately, and a lockup latch is placed wherever a chain passes from one clock tree to
+another. Chains are stitched by placement. The partition chains pass through the top unchanged, with top chain
+``4 + 8p + k`` being chain k of partition p.
+
+Clock gates take ``test_mode | scan_en`` on their test input. Under ``test_mode`` both resets come straight from their
+pins, so shift data never reaches a reset.
+
+MBIST runs March C- on every macro at speed in ``func`` mode. There is one controller per level, built from the same
+module. The partition's controller tests its 28 macros and the top's tests the 12 in the band. Macros of different
+depths are tested as separate groups, each with its own address range, so that no address aliases. The longest
+group is the 256-word bank macros at 10 operations per word, about 2,600 cycles.
+
+Timing budgets
+==============
+
+Stage budget
+------------
+
+All figures are at the slow corner with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Within a level (ps)
+     - Between levels (ps)
+   * - Cycle
+     - 640
+     - 640
+   * - Setup uncertainty
+     - -20
+     - -20
+   * - Register overhead (scan flop clock-to-output and setup)
+     - -150
+     - -150
+   * - 5% derate on the data path
+     - -22
+     - -22
+   * - Derate on unshared clock path
+     - -20 (about 400 ps in all)
+     - -25 (the partition tree and the band's leaf tree)
+   * - Skew between the two registers
+     - -30
+     - -60 (port registers each within 30 ps of the mean)
+   * - Partition timing view against flat timing
+     -
+     - -25 (driver counted at the partition's clock port)
+   * - Logic and wire
+     - about 400
+     - about 340
+
+At 20 to 35 ps per gate this is about 10 levels of logic per stage. Every output of ``ibw_part`` is driven by a flop
+and every input enters a flop behind at most two levels of gating, and the same holds for the band registers that
+face the partitions, so a path between levels is a wire with its buffers.
+
+The link fields reach the partition on ``lnk_rsp_`` at the north edge and are registered straight into R4, south of
+the banks. This path crosses the partition, about 265 um, and is the tightest path between levels.
+
+SRAM paths
+----------
+
+The macro clock pins are clocked about 50 ps ahead of the registers around them. The kit's 50 ps of input hold is
+then met by the launching register's own clock-to-output, instead of about five hold buffers per input. The early
+clock moves 50 ps from the address path to the read path:
+
+* R0 to macro: 640 - 20 - 50 (early clock) - 50 (setup) - about 60 (R0) leaves about 460 ps of wire.
+* Macro to R2: read data appears about 190 ps after the register clock (240 ps less the 50 ps lead), which leaves
+  640 - 20 - 190 - 50 = 380 ps for the bank multiplexer and its wires.
+
+Hold buffers that remain are counted in every run.
+
+Port budgets
+------------
+
+The input and output delays are given in *Mundesley-IBW interface*, section Timing at the ports.
+
+Clock tree
+==========
+
+``clk`` enters at the west end of the band. A trunk on wide M7 with a non-default rule runs east along the band to
+the four partition clock pins (north edge, centre) and the band's clusters. Every register, top and partitions
+alike, has a target insertion delay of 650 ps within a skew band of 120 ps, which is 590 to 710 ps at the slow
+corner. The insertion delay matches the parser's.
+
+The trunk to p3 is about 1,000 um, which we estimate at 360 to 430 ps. The partition tree must then stay near
+250 ps to land under 710 ps. The taps for p0 to p2 and for the band clusters are padded on the same trunk, so that
+registers talking across levels share most of their clock path and the derate on it cancels. Registers on port paths
+are held within 30 ps of the mean. ``ctl_clk`` drives only the slave at the west end, and its tree is matched to
+``clk`` at the registers that exchange data.
+
+Floorplan
+=========
+
+Partition size
+--------------
+
+The partition is sized from a starting utilization of 62%, with the cell counts estimated before synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Each (um2)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16
+     - 1,404.5
+     - 22,472
+   * - ``fakeram_256x64``
+     - 4
+     - 702.2
+     - 2,809
+   * - ``fakeregfile_64x64``
+     - 8
+     - 234.1
+     - 1,873
+   * - Scan flops
+     - about 33,000
+     - 0.365
+     - 12,045
+   * - Other gates
+     - about 40,000
+     - 0.09
+     - 3,600
+   * - All
+     -
+     -
+     - 42,800
+
+The write buffers alone are 18,432 flops (four banks of eight 576-bit words), so the flop count follows the bank
+count. At 62% the partition needs 42,800 / 0.62 = 69,000 um2, about 263 x 263 um. This outline is an estimate and
+is recomputed from the first synthesis.
+
+Inside the partition
+--------------------
+
+Data flows south to north on the west side and north to south on the east side.
+
+* A west column about 70 um wide holds the realigner at the south edge, the gather macros above it, and the drain
+  with the ``xbo_`` pins at the north edge.
+* The 20 bank macros fill the east in two rows, one row for banks 0 and 1 and one for banks 2 and 3. The two check
+  macros of a row are stacked in one column (2 x 42 = 84 um), so each row is nine columns of 16.72 um.
+* The macros have all their pins on one side edge, so columns are placed in facing pairs (one mirrored) around a
+  pin channel of about 8 um, and backs abut. Each channel serves two macros, 534 pins, which leave on M4, climb to
+  M5 in the channel and run over the macros on M5 and M6. The channels are kept free of cells, because rows narrower
+  than 14 um beside a macro get no tap cells.
+* The ``xbi_`` pins, the encoders and the write buffers sit between the banks and the north edge, in a strip of
+  about 50 um. The bank multiplexer, the decoders and the path to the ``egr_`` pins sit south of the banks.
+
+Pins
+----
+
+The partition's pins are on M5 at twice the track pitch (0.096 um), which gives about 2,740 slots per 263 um edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Buses
+     - Pins
+     - Use of slots
+   * - South
+     - ``mac_`` 528, ``hdr_`` 1,046, ``egr_`` 551
+     - 2,125
+     - 78%
+   * - North
+     - ``xbo_`` 527, ``xbi_`` 524, ``sch_`` 98, ``lnk_`` 30, ``reg_`` 74, ``bist_`` 3, clock, reset, enable and
+       scan 21
+     - 1,277
+     - 47%
+
+South pins run west to east ``mac_``, ``hdr_``, ``egr_``, bit 0 westmost within each bus, which is the neighbours'
+bus order. The ``mac_`` pins then sit under the realigner and the ``egr_`` pins under the read logic. The ``hdr_``
+bus runs up to about 100 um east from the header copy, which the stage budget allows. On the north edge ``xbo_`` sits
+over the drain at the west, ``xbi_`` over the write buffers, and ``clk`` at the centre.
+
+Band height
+-----------
+
+The band's height comes from routing. In the west half, the buses of p0 and p1 run east to the slices and the
+outputs for p0 and p1 run back, so every vertical cut carries four buses of about 530 bits, about 2,200 wires with
+control. The east half is the mirror image. The horizontal layers M4 (48 nm pitch) and M6 (64 nm) give 20.8 and
+15.6 tracks per um. At 65% use, and with M4 lost over the 33.6 um of a link macro where one stands in the cut, the
+band needs H with
+
+.. math::
+
+   0.65 \,(36.4\,H - 20.8 \times 33.6) \ge 2{,}200,
+
+so H is at least 112 um. With the straps along the band's edges we take 120 um. The band's own cells (about
+33,000, estimated) need about 17,000 um2 at 62%, which fits beneath the crossbar's wires.
+
+The slices, the scheduler and the commit tracking sit mid-band. The free-list and link macros sit above their
+partitions, the AXI slave and MBIST control at the west end, and the descriptor outputs at the east end.
+
+Block outline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Partition
+     - 263 x 263
+   * - Channels between partitions
+     - 3 x 12 (at most 12)
+   * - Width
+     - 4 x 263 + 36 = 1,088
+   * - Height
+     - 263 + 120 = 383
+   * - Block
+     - 1,088 x 383, 0.42 mm2
+
+The block fills a die corner against the SerDes. The top's south ports sit directly below the matching partition
+pins. Descriptors and pointer returns leave on the east edge (192 pins), control, clocks, resets and test on the
+west (198 pins).
+
+Layers and cells
+----------------
+
+* Partitions route M2 to M6, with pins on M5.
+* The top routes M2 to M7. M8 and M9 carry power only.
+* SLVT cells are at most 35% of the cells at each level.
+
+Power and IR drop
+=================
+
+The limit is 3% static drop per rail at 1.25 times the power-virus power. Static drop scales with current, so the
+limit is 3% / 1.25 = 2.4% at the virus power that sign-off computes. Drops of the two levels add, so we share it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.70 V
+   * - Partition
+     - 0.8%
+     - 5.6 mV
+   * - Top
+     - 1.6%
+     - 11.2 mV
+   * - Block
+     - 2.4%
+     - 16.8 mV
+
+The top takes the larger share because its grid carries the whole block's current from the bumps down to the
+partition pins.
+
+The virus is every port at line rate, each word the complement of the last, and every bank slot used. The SRAM
+estimates at one access per cycle (8 mW per 256x128, 5 mW per 256x64, 4 mW per two-port macro) give 180 mW per
+partition and 48 mW in the top. We plan for about 2.5 W in all, about 6 W/mm2, until the first power run. These
+figures rest on the typical-only SRAM model and are estimates.
+
+* Partition grid: M1 and M2 followpin rails, M5 and M6 straps, pins on M6, and macro grids from the macros' M4 pins
+  up to M5.
+* Top grid: M7 straps landing on the partition M6 pins and on band straps, and M8 and M9 meshes covering most of
+  those layers. In the band, M7 and M6 straps stay off the crossbar's track columns.
+* Bumps are on a 50 um array, alternating VDD and VSS, about 75 of each over the block. Each bump is modelled as a
+  16 x 16 um pad, by source points on the M9 straps under its footprint.
+* The grid is sized from a trial at virus load before the first full pass. IR maps at virus load are kept from
+  before and after the grid work.
+
+Protocol models
+===============
+
+The cell ownership protocol (free, picked, buffered, committed, described, read, returned) and the pick pipeline are
+modelled in Murphi at the smallest size at which requests collide, and ``make model`` runs them. The pick-pipeline
+model follows the cycle table above with every read pattern and every bank choice. These decisions were taken while
+the protocol was written down:
+
+* The previous-bank exclusion lasts one cycle, and a pick sees free slots only as they stood at the start of the
+  cycle.
+* A return takes effect R = 3 cycles after it is on the pins. A request issued no later than the return therefore
+  still finds the cell allocated, because its lookup reads the map before the return clears it.
+* A return to an empty list, or a return in the cycle that pops the last entry, loads the head register directly.
+* A request for a cell that is not allocated is read and flagged. A return for one is dropped and counted.
