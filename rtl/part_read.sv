@@ -1,0 +1,202 @@
+// Egress read pipeline from the request register R0 to the response register R4.
+module part_read
+  import ibw_pkg::*;
+#(
+  parameter int BANKS = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   enable,
+
+  input  logic                   egr_rsv_valid,
+  input  logic [1:0]             egr_rsv_bank,
+  input  logic                   egr_req_valid,
+  input  logic [7:0]             egr_req_cell,
+  input  logic [1:0]             egr_req_word,
+
+  output logic                   egr_rsp_valid,
+  output logic [3:0]             egr_rsp_status,
+  output logic [9:0]             egr_rsp_next,
+  output logic                   egr_rsp_end,
+  output logic [8:0]             egr_rsp_bytes,
+  output logic [511:0]           egr_rsp_data,
+
+  output logic                   lnk_req_valid,
+  output logic [7:0]             lnk_req_cell,
+  input  logic [9:0]             lnk_rsp_next,
+  input  logic                   lnk_rsp_end,
+  input  logic [8:0]             lnk_rsp_bytes,
+  input  logic                   lnk_rsp_free,
+
+  output logic [BANKS-1:0]       bank_read,
+  output logic [7:0]             bank_addr,
+  input  logic [BANKS*576-1:0]   bank_data
+);
+
+  // RESERVATIONS
+  // A reservation on the pins in cycle t-2 sits in reserved in cycle t, next
+  // to the request on the pins.
+  logic             reserve_valid;
+  logic [1:0]       reserve_bank;
+  logic [BANKS-1:0] reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_valid <= 1'b0;
+      reserved      <= '0;
+    end else begin
+      reserve_valid <= egr_rsv_valid;
+      for (int bank = 0; bank < BANKS; bank++)
+        reserved[bank] <= reserve_valid && (reserve_bank == 2'(bank)) && enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_bank <= egr_rsv_bank;
+  end
+
+  // R0 REQUEST
+  // The bank decision is taken at the input flops, so that R0 drives the
+  // macros and the write buffers straight from registers.
+  logic       request_valid;
+  logic [7:0] request_cell;
+  logic [1:0] request_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      bank_read     <= '0;
+    end else begin
+      request_valid <= egr_req_valid;
+      for (int bank = 0; bank < BANKS; bank++)
+        bank_read[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_cell <= egr_req_cell;
+    request_word <= egr_req_word;
+  end
+
+  assign lnk_req_valid = request_valid;
+  assign lnk_req_cell  = request_cell;
+  assign bank_addr     = {request_cell[5:0], request_word};
+
+  // R1 MACRO ACCESS
+  logic             valid_1;
+  logic [BANKS-1:0] select_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1  <= 1'b0;
+      select_1 <= '0;
+    end else begin
+      valid_1  <= request_valid;
+      select_1 <= bank_read;
+    end
+  end
+
+  // R2 BANK MUX
+  // A refused request selects no bank, so its word is zero.
+  logic         valid_2;
+  logic         performed_2;
+  logic [575:0] data_2;
+  logic [575:0] bank_word;
+
+  always_comb begin
+    bank_word = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_word = bank_word | (bank_data[576*bank +: 576] & {576{select_1[bank]}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2     <= 1'b0;
+      performed_2 <= 1'b0;
+    end else begin
+      valid_2     <= valid_1;
+      performed_2 <= |select_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_2 <= bank_word;
+  end
+
+  // R3 SYNDROME
+  // Each syndrome is stored as two one-hot nibbles, so that R4 matches a
+  // column with a single two-input gate.
+  logic         valid_3;
+  logic         performed_3;
+  logic [511:0] data_3;
+  logic [63:0]  parity;
+  logic [63:0]  syndrome;
+  logic [127:0] syndrome_low_3;
+  logic [127:0] syndrome_high_3;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_syndrome
+    part_ecc_parity u_parity (
+      .data   (data_2[64*lane +: 64]),
+      .parity (parity[8*lane +: 8])
+    );
+  end
+
+  assign syndrome = parity ^ data_2[575:512];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3     <= 1'b0;
+      performed_3 <= 1'b0;
+    end else begin
+      valid_3     <= valid_2;
+      performed_3 <= performed_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_3 <= data_2[511:0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int value = 0; value < 16; value++) begin
+        syndrome_low_3[16*lane + value]  <= (syndrome[8*lane +: 4] == 4'(value));
+        syndrome_high_3[16*lane + value] <= (syndrome[8*lane + 4 +: 4] == 4'(value));
+      end
+    end
+  end
+
+  // R4 CORRECTION AND RESPONSE
+  logic [511:0]     corrected;
+  logic [LANES-1:0] single;
+  logic [LANES-1:0] uncorrectable;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_correct
+    part_ecc_correct u_correct (
+      .data          (data_3[64*lane +: 64]),
+      .syndrome_low  (syndrome_low_3[16*lane +: 16]),
+      .syndrome_high (syndrome_high_3[16*lane +: 16]),
+      .corrected     (corrected[64*lane +: 64]),
+      .single        (single[lane]),
+      .uncorrectable (uncorrectable[lane])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egr_rsp_valid  <= 1'b0;
+      egr_rsp_status <= 4'd0;
+    end else begin
+      egr_rsp_valid                      <= valid_3;
+      egr_rsp_status[STATUS_CORRECTED]   <= valid_3 && (|single);
+      egr_rsp_status[STATUS_UNCORRECTED] <= valid_3 && (|uncorrectable);
+      egr_rsp_status[STATUS_REFUSED]     <= valid_3 && !performed_3;
+      egr_rsp_status[STATUS_UNALLOCATED] <= performed_3 && lnk_rsp_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    egr_rsp_data  <= corrected;
+    egr_rsp_next  <= lnk_rsp_next & {10{performed_3}};
+    egr_rsp_end   <= lnk_rsp_end && performed_3;
+    egr_rsp_bytes <= lnk_rsp_bytes & {9{performed_3}};
+  end
+
+endmodule
