@@ -1,0 +1,242 @@
+// Drain of granted cells from the gather buffer to the crossbar.
+module ingress_drain
+  import ibw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [1:0]            drain_write,
+  input  logic [19:0]           drain_entry0,
+  input  logic [19:0]           drain_entry1,
+
+  input  logic                  sch_grant,
+  input  logic [CELL_BITS-1:0]  sch_grant_cell,
+
+  output logic [LANES-1:0]      read_enable,
+  output logic [6*LANES-1:0]    read_addr,
+  input  logic [WORD_BITS-1:0]  read_data,
+
+  output logic                  free_valid,
+  output logic [PORT_BITS-1:0]  free_port,
+  output logic [2:0]            free_count,
+
+  output logic                  xbo_valid,
+  output logic                  xbo_first,
+  output logic                  xbo_last,
+  output logic [CELL_BITS-1:0]  xbo_cell,
+  output logic [1:0]            xbo_word,
+  output logic [WORD_BITS-1:0]  xbo_data
+);
+
+  // Every undrained cell holds its own first ring entry, so at most 64 wait.
+  localparam int DEPTH = 64;
+
+  // CELL QUEUE
+  // Entry: port, first ring entry, start lane, words - 1, last byte of the
+  // last word, ring entries to free.
+  logic [19:0] queue_q [DEPTH];
+  logic [6:0]  write_q;
+  logic [6:0]  read_q;
+  logic        pop;
+
+  always_ff @(posedge clk) begin
+    if (drain_write[0])
+      queue_q[write_q[5:0]] <= drain_entry0;
+    if (drain_write[1])
+      queue_q[write_q[5:0] + 6'd1] <= drain_entry1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 7'd0;
+      read_q  <= 7'd0;
+    end else begin
+      write_q <= write_q + {6'd0, drain_write[0]} + {6'd0, drain_write[1]};
+      read_q  <= read_q + {6'd0, pop};
+    end
+  end
+
+  // HEAD OF QUEUE
+  // Both the head and the entry behind it are registered, so that a cell
+  // popped in the previous cycle is already replaced when the next grant comes.
+  logic [19:0] head0_q;
+  logic [19:0] head1_q;
+  logic        popped_q;
+  logic [19:0] head;
+
+  always_ff @(posedge clk) begin
+    head0_q <= queue_q[read_q[5:0]];
+    head1_q <= queue_q[read_q[5:0] + 6'd1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      popped_q <= 1'b0;
+    else
+      popped_q <= pop;
+  end
+
+  assign head = popped_q ? head1_q : head0_q;
+
+  // GRANT REGISTER
+  logic                 grant_q;
+  logic [CELL_BITS-1:0] grant_cell_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      grant_q <= 1'b0;
+    else
+      grant_q <= sch_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    grant_cell_q <= sch_grant_cell;
+  end
+
+  // BURST
+  logic                 active_q;
+  logic [PORT_BITS-1:0] port_q;
+  logic [2:0]           entry_q;
+  logic [2:0]           lane_q;
+  logic [1:0]           words_q;
+  logic [1:0]           word_q;
+  logic [5:0]           end_q;
+  logic [2:0]           free_q;
+  logic [CELL_BITS-1:0] cell_q;
+
+  logic                 issue;
+  logic [PORT_BITS-1:0] port;
+  logic [2:0]           entry;
+  logic [2:0]           lane;
+  logic [1:0]           words;
+  logic [1:0]           word;
+  logic [5:0]           last_byte;
+  logic [2:0]           free;
+  logic [CELL_BITS-1:0] destination;
+  logic                 last;
+
+  assign issue       = grant_q | active_q;
+  assign port        = grant_q ? head[19:17] : port_q;
+  assign entry       = grant_q ? head[16:14] : entry_q;
+  assign lane        = grant_q ? head[13:11] : lane_q;
+  assign words       = grant_q ? head[10:9]  : words_q;
+  assign last_byte   = grant_q ? head[8:3]   : end_q;
+  assign free        = grant_q ? head[2:0]   : free_q;
+  assign word        = grant_q ? 2'd0 : word_q;
+  assign destination = grant_q ? grant_cell_q : cell_q;
+  assign last        = (word == words);
+  assign pop         = issue & last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      active_q <= 1'b0;
+    else
+      active_q <= issue & !last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      port_q  <= port;
+      entry_q <= entry + 3'd1;
+      lane_q  <= lane;
+      words_q <= words;
+      word_q  <= word + 2'd1;
+      end_q   <= last_byte;
+      free_q  <= free;
+      cell_q  <= destination;
+    end
+  end
+
+  // GATHER READ
+  // Lanes at or above the start lane come from the word's own entry, the
+  // lanes below it from the next one.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      read_enable[l]      = issue;
+      read_addr[6*l +: 6] = {port, (3'(l) >= lane) ? entry : entry + 3'd1};
+    end
+  end
+
+  // FREE RING ENTRIES
+  // A ring entry is no longer needed once the word that starts in it is read,
+  // so each word frees one entry and the last word frees the rest.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_valid <= 1'b0;
+    else
+      free_valid <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    free_port  <= port;
+    free_count <= last ? free - {1'b0, word} : 3'd1;
+  end
+
+  // REALIGN STAGE
+  logic                 send_q;
+  logic                 send_first_q;
+  logic                 send_last_q;
+  logic [CELL_BITS-1:0] send_cell_q;
+  logic [1:0]           send_word_q;
+  logic [2:0]           send_lane_q;
+  logic [5:0]           send_end_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      send_q <= 1'b0;
+    else
+      send_q <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    send_first_q <= (word == 2'd0);
+    send_last_q  <= last;
+    send_cell_q  <= destination;
+    send_word_q  <= word;
+    send_lane_q  <= lane;
+    send_end_q   <= last_byte;
+  end
+
+  // Bytes past the cell's end are cleared so that no stale data leaves.
+  logic [2*WORD_BITS-1:0] data_twice;
+  logic [WORD_BITS-1:0]   rotated;
+  logic [WORD_BITS-1:0]   cleared;
+
+  assign data_twice = {read_data, read_data};
+  assign rotated    = data_twice[{1'b0, send_lane_q, 6'd0} +: WORD_BITS];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      logic keep;
+      keep = send_q & (!send_last_q | (6'(i) <= send_end_q));
+      cleared[8*i +: 8] = rotated[8*i +: 8] & {8{keep}};
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      xbo_valid <= 1'b0;
+    else
+      xbo_valid <= send_q;
+  end
+
+  always_ff @(posedge clk) begin
+    xbo_first <= send_q & send_first_q;
+    xbo_last  <= send_q & send_last_q;
+    xbo_cell  <= send_q ? send_cell_q : '0;
+    xbo_word  <= send_q ? send_word_q : 2'd0;
+    xbo_data  <= cleared;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_q && active_q))
+        else $error("grant during a burst");
+      assert (!(grant_q && write_q == read_q))
+        else $error("grant with no ready cell");
+    end
+  end
+
+endmodule

@@ -1,0 +1,289 @@
+// Ingress side of a partition, from the MAC words to the crossbar.
+module part_ingress
+  import ibw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+  input  logic                  enable,
+
+  input  logic                  mac_valid,
+  input  logic [PORT_BITS-1:0]  mac_port,
+  input  logic                  mac_sop,
+  input  logic                  mac_eop,
+  input  logic [2:0]            mac_start,
+  input  logic [5:0]            mac_end,
+  input  logic                  mac_error,
+  input  logic [WORD_BITS-1:0]  mac_data,
+
+  output logic [1:0]            hdr_valid,
+  output logic [PORT_BITS-1:0]  hdr_port,
+  output logic [TAG_BITS-1:0]   hdr_tag,
+  output logic [7:0]            hdr_count,
+  output logic                  hdr_last,
+  output logic [2*WORD_BITS-1:0] hdr_data,
+
+  output logic                  xbo_valid,
+  output logic                  xbo_first,
+  output logic                  xbo_last,
+  output logic [CELL_BITS-1:0]  xbo_cell,
+  output logic [1:0]            xbo_word,
+  output logic [WORD_BITS-1:0]  xbo_data,
+
+  output logic [1:0]            sch_push,
+  output logic [REC_BITS-1:0]   sch_rec0,
+  output logic [REC_BITS-1:0]   sch_rec1,
+  input  logic                  sch_credit,
+  input  logic                  sch_grant,
+  input  logic [CELL_BITS-1:0]  sch_grant_cell,
+
+  output logic                  drop_word,
+  output logic                  drop_packet,
+
+  input  logic                  gather_bist_en,
+  input  logic                  gather_bist_write,
+  input  logic                  gather_bist_read,
+  input  logic [7:0]            gather_bist_addr,
+  input  logic                  gather_bist_data,
+  output logic [LANES-1:0]      gather_bist_match
+);
+
+  // I0 INPUT REGISTER
+  logic                 in_valid;
+  logic [PORT_BITS-1:0] in_port;
+  logic                 in_sop;
+  logic                 in_eop;
+  logic [2:0]           in_start;
+  logic [5:0]           in_end;
+  logic                 in_error;
+  logic [WORD_BITS-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= mac_valid & enable;
+  end
+
+  always_ff @(posedge clk) begin
+    in_port  <= mac_port;
+    in_sop   <= mac_sop;
+    in_eop   <= mac_eop;
+    in_start <= mac_start;
+    in_end   <= mac_end;
+    in_error <= mac_error;
+    in_data  <= mac_data;
+  end
+
+  // I1 PORT STATE
+  logic [LANES-1:0]       write_enable;
+  logic [6*LANES-1:0]     write_addr;
+  logic [WORD_BITS-1:0]   word_data;
+  logic [PORT_BITS-1:0]   word_port;
+
+  logic                   header_low;
+  logic                   header_high;
+  logic                   header_low_residue;
+  logic                   header_high_residue;
+  logic [2:0]             header_lane;
+  logic                   header_ends;
+  logic [1:0]             header_index;
+  logic [5:0]             header_end;
+  logic [TAG_BITS-1:0]    header_tag;
+  logic                   residue_write;
+
+  logic                   record_a;
+  logic                   record_a_cell;
+  logic                   record_a_full;
+  logic                   record_a_sop;
+  logic                   record_a_eop;
+  logic                   record_a_second;
+  logic [2:0]             record_a_entry;
+  logic [2:0]             record_a_entries;
+  logic [2:0]             record_a_lane;
+  logic [5:0]             record_a_end;
+  logic [7:0]             record_a_words;
+  logic                   record_a_truncated;
+  logic                   record_a_error;
+  logic [TAG_BITS-1:0]    record_a_tag;
+  logic                   record_b;
+  logic                   record_b_cell;
+  logic [2:0]             record_b_entry;
+  logic [2:0]             record_b_lane;
+  logic [5:0]             record_b_end;
+  logic                   record_b_error;
+  logic [TAG_BITS-1:0]    record_b_tag;
+
+  logic                   free_valid;
+  logic [PORT_BITS-1:0]   free_port;
+  logic [2:0]             free_count;
+  logic [1:0]             eop_pushed;
+
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+  end
+
+  ingress_port_state u_port_state (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .in_valid            (in_valid),
+    .in_port             (in_port),
+    .in_sop              (in_sop),
+    .in_eop              (in_eop),
+    .in_start            (in_start),
+    .in_end              (in_end),
+    .in_error            (in_error),
+    .free_valid          (free_valid),
+    .free_port           (free_port),
+    .free_count          (free_count),
+    .eop_pushed          (eop_pushed),
+    .word_port           (word_port),
+    .write_enable        (write_enable),
+    .write_addr          (write_addr),
+    .header_low          (header_low),
+    .header_high         (header_high),
+    .header_low_residue  (header_low_residue),
+    .header_high_residue (header_high_residue),
+    .header_lane         (header_lane),
+    .header_ends         (header_ends),
+    .header_index        (header_index),
+    .header_end          (header_end),
+    .header_tag          (header_tag),
+    .residue_write       (residue_write),
+    .record_a            (record_a),
+    .record_a_cell       (record_a_cell),
+    .record_a_full       (record_a_full),
+    .record_a_sop        (record_a_sop),
+    .record_a_eop        (record_a_eop),
+    .record_a_second     (record_a_second),
+    .record_a_entry      (record_a_entry),
+    .record_a_entries    (record_a_entries),
+    .record_a_lane       (record_a_lane),
+    .record_a_end        (record_a_end),
+    .record_a_words      (record_a_words),
+    .record_a_truncated  (record_a_truncated),
+    .record_a_error      (record_a_error),
+    .record_a_tag        (record_a_tag),
+    .record_b            (record_b),
+    .record_b_cell       (record_b_cell),
+    .record_b_entry      (record_b_entry),
+    .record_b_lane       (record_b_lane),
+    .record_b_end        (record_b_end),
+    .record_b_error      (record_b_error),
+    .record_b_tag        (record_b_tag),
+    .drop_word           (drop_word),
+    .drop_packet         (drop_packet)
+  );
+
+  // I2 HEADER COPY
+  ingress_header u_header (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_mode | scan_en),
+    .next_port     (in_port),
+    .word_data     (word_data),
+    .word_port     (word_port),
+    .low           (header_low),
+    .high          (header_high),
+    .low_residue   (header_low_residue),
+    .high_residue  (header_high_residue),
+    .lane          (header_lane),
+    .ends          (header_ends),
+    .index         (header_index),
+    .last_byte     (header_end),
+    .tag           (header_tag),
+    .residue_write (residue_write),
+    .hdr_valid     (hdr_valid),
+    .hdr_port      (hdr_port),
+    .hdr_tag       (hdr_tag),
+    .hdr_count     (hdr_count),
+    .hdr_last      (hdr_last),
+    .hdr_data      (hdr_data)
+  );
+
+  // I2 READY CELLS
+  logic [1:0]  drain_write;
+  logic [19:0] drain_entry0;
+  logic [19:0] drain_entry1;
+
+  ingress_ready_queue u_ready_queue (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .port               (word_port),
+    .record_a           (record_a),
+    .record_a_cell      (record_a_cell),
+    .record_a_full      (record_a_full),
+    .record_a_sop       (record_a_sop),
+    .record_a_eop       (record_a_eop),
+    .record_a_second    (record_a_second),
+    .record_a_entry     (record_a_entry),
+    .record_a_entries   (record_a_entries),
+    .record_a_lane      (record_a_lane),
+    .record_a_end       (record_a_end),
+    .record_a_words     (record_a_words),
+    .record_a_truncated (record_a_truncated),
+    .record_a_error     (record_a_error),
+    .record_a_tag       (record_a_tag),
+    .record_b           (record_b),
+    .record_b_cell      (record_b_cell),
+    .record_b_entry     (record_b_entry),
+    .record_b_lane      (record_b_lane),
+    .record_b_end       (record_b_end),
+    .record_b_error     (record_b_error),
+    .record_b_tag       (record_b_tag),
+    .sch_credit         (sch_credit),
+    .sch_push           (sch_push),
+    .sch_rec0           (sch_rec0),
+    .sch_rec1           (sch_rec1),
+    .eop_pushed         (eop_pushed),
+    .drain_write        (drain_write),
+    .drain_entry0       (drain_entry0),
+    .drain_entry1       (drain_entry1)
+  );
+
+  // GATHER BUFFER
+  logic [LANES-1:0]     read_enable;
+  logic [6*LANES-1:0]   read_addr;
+  logic [WORD_BITS-1:0] read_data;
+
+  ingress_gather u_gather (
+    .clk          (clk),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .write_data   (word_data),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (read_data),
+    .bist_en      (gather_bist_en),
+    .bist_write   (gather_bist_write),
+    .bist_read    (gather_bist_read),
+    .bist_addr    (gather_bist_addr),
+    .bist_data    (gather_bist_data),
+    .bist_match   (gather_bist_match)
+  );
+
+  // DRAIN
+  ingress_drain u_drain (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .drain_write    (drain_write),
+    .drain_entry0   (drain_entry0),
+    .drain_entry1   (drain_entry1),
+    .sch_grant      (sch_grant),
+    .sch_grant_cell (sch_grant_cell),
+    .read_enable    (read_enable),
+    .read_addr      (read_addr),
+    .read_data      (read_data),
+    .free_valid     (free_valid),
+    .free_port      (free_port),
+    .free_count     (free_count),
+    .xbo_valid      (xbo_valid),
+    .xbo_first      (xbo_first),
+    .xbo_last       (xbo_last),
+    .xbo_cell       (xbo_cell),
+    .xbo_word       (xbo_word),
+    .xbo_data       (xbo_data)
+  );
+
+endmodule
