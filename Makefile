@@ -1,0 +1,51 @@
+# Mundesley-IBW build. Every result is rebuilt from committed files into build/.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+LEVELS := ibw_part ibw_top
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+
+.PHONY: help test bench early flow model docs signoff clean ci-flow ci-floorplan
+
+help:
+	@echo "make test      checks that CI runs: bench and lock at both levels, flow through placement, early sign-off, floorplan check"
+	@echo "make flow      synthesis, floorplan and placement of the partition, then the top"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command (outside CI)"
+
+# FUNCTION CHECKS
+bench:
+	scripts/ci_step.sh bench-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_part.bench
+	scripts/ci_step.sh bench-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_top.bench
+
+# LAYOUT THROUGH PLACEMENT
+flow: place-part place-top
+
+early:
+	scripts/ci_step.sh early-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --early $(PART_PLACED_DEF) --out build/signoff/ibw_part.early
+	scripts/ci_step.sh early-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) --out build/signoff/ibw_top.early
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model
+
+# DOCUMENTS
+docs:
+	scripts/ci_step.sh docs bash -c 'for f in doc/*.rst tools/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$$f" /dev/null || exit 1; done'
+
+ci-flow:
+	scripts/ci_step.sh flow-part $(MAKE) place-part
+	scripts/ci_step.sh flow-top $(MAKE) place-top
+
+ci-floorplan:
+	scripts/ci_step.sh floorplan $(MAKE) check-floorplan
+
+test:
+	rm -f build/ci/results.txt
+	-$(MAKE) -k docs bench ci-flow early ci-floorplan
+	scripts/ci_step.sh --summary
+
+clean:
+	rm -rf build/*

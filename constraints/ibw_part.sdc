@@ -1,0 +1,76 @@
+if {![info exists ::MODE]} {
+  set ::MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+}
+if {$::MODE ni {func shift}} {
+  error "ibw_part.sdc: MODE must be func or shift, not $::MODE"
+}
+
+# CLOCK
+set clk_period [expr {$::MODE eq "shift" ? 5000 : 640}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the usual derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+
+# MODE
+set test_value [expr {$::MODE eq "shift" ? 1 : 0}]
+set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $test_value [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# South edge. The top's south ports sit straight below these pins, so each
+# budget is the top's own plus 20 ps for its port buffer and few um of wire.
+set mac_in [get_ports mac_*]
+set egr_in [get_ports -filter "direction == input" egr_*]
+set egr_out [get_ports -filter "direction == output" egr_*]
+set hdr_out [get_ports hdr_*]
+set_input_delay {*}$outside -max 310 $mac_in
+set_input_delay {*}$outside -min 0 $mac_in
+set_input_delay {*}$outside -max 340 $egr_in
+set_input_delay {*}$outside -min 0 $egr_in
+set_output_delay {*}$outside -max 280 $hdr_out
+set_output_delay {*}$outside -min 0 $hdr_out
+set_output_delay {*}$outside -max 340 $egr_out
+set_output_delay {*}$outside -min 0 $egr_out
+
+# North edge. Each port has a flop on both sides of the level boundary. Of
+# the 640 ps cycle, 20 go to uncertainty, 150 to the two scan flops' clock to
+# output and setup and 130 to derate and the unshared clock, which leaves
+# 340 ps of logic and wire across both levels. The top takes 270 of them for
+# up to 570 um of band wire to the crossbar registers and the partition keeps
+# 70 between its flop and the pin. Outside the pin are then the top's 270, half
+# of the register overhead (75) and half of the derate and clock (65), 410 ps.
+set north_in [get_ports -filter "direction == input" {xbi_* sch_* lnk_* reg_* bist_* enable rst_n}]
+set north_out [get_ports -filter "direction == output" {xbo_* sch_* lnk_* reg_* bist_*}]
+set_input_delay {*}$outside -max 410 $north_in
+set_input_delay {*}$outside -min 0 $north_in
+set_output_delay {*}$outside -max 410 $north_out
+set_output_delay {*}$outside -min 0 $north_out
+
+# Scan chains run on through the top to its west edge, so in shift mode each
+# side of the pin gets 40% of the period. In func mode they are timed like
+# any other north-edge port.
+set scan_budget [expr {$::MODE eq "shift" ? 2000 : 410}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

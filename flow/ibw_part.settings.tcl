@@ -1,0 +1,39 @@
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.62             ;# cells, taps and macros over the core
+set core_margin 2.16
+set width_step 1.728             ;# common step of the site, M5 and M6 tracks
+set height_step 4.32             ;# common step of the rows, M5 and M6 tracks
+
+# MACROS
+# The bank macros face each other in pairs across a channel that holds the
+# 534 pins of both and the vertical wires of the row above. Backs abut at two
+# halos, since the macros have no pins there.
+set macro_halo 2.0
+set bank_channel 12.96
+set bank_back_gap 4.0
+set bank_row_gap 4.32
+set write_strip 38.88            ;# write buffers and ECC encoder north of the banks
+set read_strip 25.92             ;# read mux and ECC decode south of the banks
+set gather_channel 16.2
+set west_column_min 48.0
+
+# PINS
+set pin_layer M5
+set pin_length 0.5
+set pin_min_pitch 0.096          ;# two M5 tracks
+set pin_edge_margin 2.0
+set clock_gap 4.0                ;# keeps signal pins clear of the clock pin
+
+# GRID
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+
+# PLACEMENT
+set tap_distance 25
+set place_density 0.68
+set min_layer M2
+set max_layer M6

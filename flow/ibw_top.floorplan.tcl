@@ -1,0 +1,145 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/libraries.tcl
+source $flow_dir/ibw_top.settings.tcl
+source $flow_dir/pins.tcl
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+# NETLIST
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+source $flow_dir/scan_swap.tcl
+set ::MODE func
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# SIZE
+# Partitions are the hardened blocks, west to east by instance name. The
+# other macros are the band's register files.
+set block [ord::get_db_block]
+set partitions {}
+set free_lists {}
+set links {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  switch -glob [$master getName] {
+    fakeregfile_64x64 { lappend free_lists [list [$inst getName] $inst] }
+    fakeregfile_128x64 { lappend links [list [$inst getName] $inst] }
+    fake* { error "unexpected macro [$inst getName] in the top" }
+    default { lappend partitions [list [$inst getName] $inst] }
+  }
+}
+set partitions [lmap pair [lsort -dictionary -index 0 $partitions] { lindex $pair 1 }]
+set free_lists [lmap pair [lsort -dictionary -index 0 $free_lists] { lindex $pair 1 }]
+set links [lmap pair [lsort -dictionary -index 0 $links] { lindex $pair 1 }]
+set part_master [[lindex $partitions 0] getMaster]
+set part_width [ord::dbu_to_microns [$part_master getWidth]]
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+set count [llength $partitions]
+
+set core_width [expr {$count * $part_width + ($count - 1) * $partition_channel + 2 * $partition_side_gap}]
+set core_height [expr {$part_height + $band_height}]
+set die_width [expr {ceil(($core_width + 2 * $core_margin) / $width_step) * $width_step}]
+set die_height [expr {ceil(($core_height + 2 * $core_margin) / $height_step) * $height_step}]
+puts [format "size: %d partitions of %.3f x %.3f um, die %.3f x %.3f um" $count $part_width $part_height $die_width $die_height]
+
+# FLOORPLAN
+set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core
+source $platform/openRoad/make_tracks.tcl
+set core_box [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core_box xMin]]
+set core_bottom [ord::dbu_to_microns [$core_box yMin]]
+set core_right [ord::dbu_to_microns [$core_box xMax]]
+set core_top [ord::dbu_to_microns [$core_box yMax]]
+
+# PARTITIONS
+# A row on the core's south edge, so that each south pin of a partition sits
+# just above the top's own port.
+set index 0
+foreach inst $partitions {
+  set x [expr {$core_left + $partition_side_gap + $index * ($part_width + $partition_channel)}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
+  incr index
+}
+set band_bottom [expr {$core_bottom + $part_height}]
+
+# BAND MACROS
+# The free list and the two link macros of partition p sit near the top of
+# the band above the east half of p, where its link pins are. The link pair
+# faces a channel, and the free list backs onto the west link macro.
+set macros_per_partition [expr {[llength $links] / max($count, 1)}]
+set index 0
+foreach inst $partitions {
+  set part_left [expr {$core_left + $partition_side_gap + $index * ($part_width + $partition_channel)}]
+  set group [list [lindex $free_lists $index]]
+  lappend group {*}[lrange $links [expr {$index * $macros_per_partition}] [expr {($index + 1) * $macros_per_partition - 1}]]
+  set x [expr {$part_left + 0.6 * $part_width}]
+  set slot 0
+  foreach macro $group {
+    if {$macro eq ""} continue
+    set master [$macro getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set y [expr {$core_top - $band_macro_gap - $height}]
+    set orientation [expr {$slot == 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
+    set x [expr {$x + $width + ($slot == 1 ? $band_macro_channel : 2 * $macro_halo)}]
+    incr slot
+  }
+  incr index
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# SOUTH PINS
+# Each south port of the top is placed straight below the partition pin
+# that its net reaches, on the partition's pin layer.
+set south_names {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ni $partitions} continue
+    set box [$iterm getBBox]
+    set part_pin_y [ord::dbu_to_microns [$box yMin]]
+    if {$part_pin_y > $core_bottom + 1.0} continue
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name [$bterm getName] -layer $south_layer -location [list $x [expr {$pin_length / 2}]] \
+      -pin_size [list [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $south_layer] getWidth]] $pin_length]
+    lappend south_names [$bterm getName]
+    break
+  }
+}
+puts "south pins: [llength $south_names] placed below partition pins"
+
+# SIDE PINS
+# West edge of the band: scan, test, resets and clocks, then the AXI4-Lite
+# slave. East edge of the band: descriptors and pointer returns by group,
+# group 0 southmost.
+set band_from [expr {$band_bottom + $pin_edge_margin}]
+set band_to [expr {$core_top - $pin_edge_margin}]
+set west [ports_in_order {scan_in* scan_out* test_mode scan_en rst_n clk ctl_clk ctl_rst_n axi_*}]
+spread_pins $west west $band_from $band_to $side_layer $side_min_pitch $pin_length
+set east_prefixes {}
+for {set group 0} {$group < $count} {incr group} {
+  lappend east_prefixes desc${group}_* fptr${group}_*
+}
+set east [ports_in_order $east_prefixes]
+spread_pins $east east $band_from $band_to $side_layer $side_min_pitch $pin_length
+check_all_pins_placed
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# GRID
+source $flow_dir/ibw_top.grid.tcl
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

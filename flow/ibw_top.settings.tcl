@@ -1,0 +1,42 @@
+# FLOORPLAN
+# The band height comes from routing: about 2,200 crossbar wires cross every
+# vertical cut, which at 65% of the M4 and M6 tracks takes 95 um, and the
+# band's own cells and macros add the rest.
+set site asap7sc7p5t
+set core_margin 2.16
+set width_step 1.728
+set height_step 4.32
+set partition_channel 8.64       ;# between partitions, under the 12 um limit
+set partition_side_gap 8.64      ;# west of the first and east of the last
+set band_height 120.96
+
+# MACROS
+set macro_halo 2.0
+set band_macro_gap 12.96         ;# between the top edge of the band and its macros
+set band_macro_channel 10.8      ;# between the facing link macros of one partition
+
+# PINS
+set south_layer M5
+set side_layer M4
+set pin_length 0.5
+set side_min_pitch 0.096
+set pin_edge_margin 4.0
+
+# GRID
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 25.0
+set m9_strap_width 1.6
+set m9_strap_pitch 25.0
+
+# PLACEMENT
+set tap_distance 25
+set place_density 0.62
+set min_layer M2
+set max_layer M7

@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+"""Holds a placed level to the floorplan and scan targets.
+
+Reads the placed DEF, the LEF views it was made with and the level's flow
+settings, and fails on the first class of fault it finds: utilization,
+keep-outs around macros, macro orientation, pin sides and bus order, scan
+flops or chains, and routing layers.  --selftest writes faulty copies of the
+inputs and passes only if each of them fails.
+"""
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Targets of each level.
+TARGETS = {
+    "ibw_part": {
+        "utilization": 0.62,
+        "max_layer": "M6",
+        "supply_layer": "M6",
+        "chains": 8,
+        "south": ["mac_", "hdr_", "egr_"],
+        "north": ["xbo_", "xbi_", "sch_", "lnk_", "reg_", "bist_", "clk", "rst_n", "scan_", "test_mode", "enable"],
+        "east": [],
+        "west": [],
+    },
+    "ibw_top": {
+        "utilization": None,
+        "max_layer": "M7",
+        "supply_layer": "M9",
+        "chains": 4,
+        "south": [f"{prefix}{group}_" for group in range(4) for prefix in ("mac", "hdr", "egr")],
+        "north": [],
+        "east": [f"{prefix}{group}_" for group in range(4) for prefix in ("desc", "fptr")],
+        "west": ["axi_", "clk", "ctl_clk", "rst_n", "ctl_rst_n", "scan_", "test_mode"],
+    },
+}
+
+# Flops that may stay without scan: the first stage of a synchronizer.
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"(reset_sync|sync).*(first|stage\[?0|meta|_q1|\[0\])", re.I)
+
+
+class Fault(Exception):
+    pass
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if found:
+            value = found.group(2)
+            try:
+                settings[found.group(1)] = float(value)
+            except ValueError:
+                settings[found.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "RECT" and macro and pin and pin not in pins[macro]:
+                numbers = [float(word) for word in words[1:5]]
+                pins[macro][pin] = numbers
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, pins
+
+
+def statements(text):
+    return [part.strip() for part in text.split(";") if part.strip()]
+
+
+def section(text, name):
+    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return found.group(1) if found else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [float(value) / design["units"] for value in die.groups()]
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    design["rows"] = rows
+    components = {}
+    for statement in statements(section(text, "COMPONENTS")):
+        found = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        if not found:
+            continue
+        name, master, rest = found.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if place:
+            status, x, y, orientation = place.groups()
+            components[name] = (master, float(x) / design["units"], float(y) / design["units"], orientation, status)
+        else:
+            components[name] = (master, None, None, None, "UNPLACED")
+    design["components"] = components
+    pins = {}
+    for statement in statements(section(text, "PINS")):
+        found = re.match(r"- (\S+)", statement)
+        if not found:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        special = "+ SPECIAL" in statement
+        if not layer or not place:
+            pins[found.group(1)] = None
+            continue
+        x = float(place.group(1)) / design["units"]
+        y = float(place.group(2)) / design["units"]
+        pins[found.group(1)] = (layer.group(1), x, y, special)
+    design["pins"] = pins
+    nets = {}
+    for statement in statements(section(text, "NETS")):
+        found = re.match(r"- (\S+)(.*)", statement, re.S)
+        if not found:
+            continue
+        connections = re.findall(r"\( (\S+) (\S+) \)", found.group(2).split("+")[0])
+        layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", found.group(2)))
+        nets[found.group(1)] = (connections, layers)
+    design["nets"] = nets
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d|Pad)", section(text, "SPECIALNETS")))
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def bus_bit(name):
+    found = re.match(r"^(.*)\[(\d+)\]$", unescape(name))
+    return (found.group(1), int(found.group(2))) if found else (unescape(name), 0)
+
+
+def side_of(x, y, die):
+    left, bottom, right, top = die
+    gaps = {"west": x - left, "east": right - x, "south": y - bottom, "north": top - y}
+    return min(gaps, key=gaps.get)
+
+
+def check_utilization(design, sizes, targets, settings, report):
+    left, bottom, right, top = design["die"]
+    margin = settings.get("core_margin", 0.0)
+    core = (right - left - 2 * margin) * (top - bottom - 2 * margin)
+    area = 0.0
+    for master, *_ in design["components"].values():
+        if master in sizes:
+            area += sizes[master][0] * sizes[master][1]
+    placed = area / core
+    report.append(f"utilization {placed:.3f} placed (cells, taps and macros over the core)")
+    target = targets["utilization"]
+    if target is None:
+        return
+    if abs(settings.get("utilization", 0) - target) > 1e-6:
+        raise Fault(f"starting utilization is set to {settings.get('utilization')}, the target is {target}")
+    if placed < target - 0.05 or placed > target + 0.16:
+        raise Fault(f"placed utilization {placed:.3f} is outside {target - 0.05:.2f} to {target + 0.16:.2f}")
+
+
+def macros_of(design, sizes):
+    found = {}
+    for name, (master, x, y, orientation, status) in design["components"].items():
+        if master.startswith(("fakeram", "fakeregfile")) or (master in sizes and sizes[master][1] > 20 and not master.endswith(("_R", "_L", "_SL"))):
+            if x is None:
+                raise Fault(f"macro {name} is not placed")
+            width, height = sizes[master]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            found[name] = (master, x, y, x + width, y + height, orientation)
+    return found
+
+
+def check_keepouts(design, sizes, settings, report):
+    halo = settings.get("macro_halo", 0.0)
+    macros = macros_of(design, sizes)
+    boxes = [(x1 - halo, y1 - halo, x2 + halo, y2 + halo, name) for name, (_, x1, y1, x2, y2, _) in macros.items()]
+    intruders = []
+    for name, (master, x, y, orientation, status) in design["components"].items():
+        if name in macros or x is None or master not in sizes:
+            continue
+        width, height = sizes[master]
+        for left, bottom, right, top, macro in boxes:
+            if x < right - 1e-3 and x + width > left + 1e-3 and y < top - 1e-3 and y + height > bottom + 1e-3:
+                intruders.append(f"{name} in the keep-out of {macro}")
+                break
+    if intruders:
+        raise Fault(f"{len(intruders)} cells inside macro keep-outs, such as {intruders[0]}")
+    report.append(f"keep-outs: {len(macros)} macros with {halo} um clear around them")
+    return macros
+
+
+def check_orientation(design, sizes, macros, lef_pins, settings, report):
+    faults = []
+    for name, (master, x1, y1, x2, y2, orientation) in macros.items():
+        if orientation not in ("N", "FN"):
+            faults.append(f"{name} is turned ({orientation}), so its pins leave the M4 rows")
+            continue
+        if not master.startswith("fakeram"):
+            continue
+        channel = settings.get("bank_channel", 0.0)
+        pin_west = orientation == "N"
+        edge = x1 if pin_west else x2
+        for other, (_, ox1, oy1, ox2, oy2, _) in macros.items():
+            if other == name or oy1 >= y2 or oy2 <= y1:
+                continue
+            gap = edge - ox2 if pin_west else ox1 - edge
+            if -1e-3 < gap < channel - 1e-3:
+                faults.append(f"the pins of {name} face {other} across {gap:.2f} um, under the {channel} um channel")
+    if faults:
+        raise Fault(f"{len(faults)} macro orientation faults, such as {faults[0]}")
+    report.append("macros: upright, and every bank macro's pin edge faces a full channel")
+
+
+def check_pins(design, targets, report):
+    die = design["die"]
+    groups = {}
+    for name, place in design["pins"].items():
+        if place is None:
+            raise Fault(f"port {unescape(name)} has no place")
+        layer, x, y, special = place
+        if special:
+            continue
+        side = side_of(x, y, die)
+        plain = unescape(name)
+        for wanted in ("south", "north", "east", "west"):
+            prefixes = targets[wanted]
+            matches = [prefix for prefix in prefixes if plain.startswith(prefix) or plain == prefix.rstrip("_")]
+            if matches:
+                if side != wanted:
+                    raise Fault(f"port {plain} is on the {side} edge, not the {wanted} edge")
+                groups.setdefault((wanted, max(matches, key=len)), []).append((plain, x, y))
+                break
+    for side, along in (("south", 1), ("north", 1), ("east", 2), ("west", 2)):
+        previous_end = None
+        for prefix in targets[side]:
+            members = groups.get((side, prefix), [])
+            if not members:
+                continue
+            buses = {}
+            for plain, x, y in members:
+                bus, bit = bus_bit(plain)
+                buses.setdefault(bus, []).append((bit, x if along == 1 else y))
+            for bus, bits in buses.items():
+                bits.sort()
+                positions = [position for _, position in bits]
+                if positions != sorted(positions):
+                    raise Fault(f"bus {bus} is not in bit order from bit 0 on the {side} edge")
+            if side == "south" or (side == "east" and targets is TARGETS["ibw_top"]):
+                low = min(x if along == 1 else y for _, x, y in members)
+                high = max(x if along == 1 else y for _, x, y in members)
+                if previous_end is not None and low < previous_end:
+                    raise Fault(f"{prefix} ports start at {low:.2f} um, before the group ahead of them ends at {previous_end:.2f} um")
+                previous_end = high
+    counted = sum(len(members) for members in groups.values())
+    report.append(f"pins: {counted} ports on their edges, groups and bits in order")
+
+
+def check_layers(design, targets, settings, report):
+    allowed = LAYERS[: LAYERS.index(targets["max_layer"]) + 1]
+    if settings.get("max_layer") != targets["max_layer"] or settings.get("min_layer") != "M2":
+        raise Fault(f"signal layers are set to {settings.get('min_layer')}..{settings.get('max_layer')}, not M2..{targets['max_layer']}")
+    for name, place in design["pins"].items():
+        if place and not place[3] and place[0] not in allowed:
+            raise Fault(f"port {unescape(name)} is on {place[0]}, above {targets['max_layer']}")
+    for name, (connections, layers) in design["nets"].items():
+        above = [layer for layer in layers if layer not in allowed]
+        if above:
+            raise Fault(f"net {unescape(name)} is routed on {above[0]}, above {targets['max_layer']}")
+    supply = LAYERS[: LAYERS.index(targets["supply_layer"]) + 1]
+    above = [layer for layer in design["special_layers"] if layer not in supply]
+    if above:
+        raise Fault(f"the supply grid uses {above[0]}, above {targets['supply_layer']}")
+    report.append(f"layers: signals M2..{targets['max_layer']}, supply up to {targets['supply_layer']}")
+
+
+def check_scan(design, targets, report):
+    outputs = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
+    pin_net = {}
+    driver = {}
+    for net, (connections, _) in design["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+            if component == "PIN" or pin in outputs:
+                driver[net] = (component, pin)
+    components = design["components"]
+
+    # The flop or port that feeds a scan input, through buffers and inverters.
+    def source_of(name):
+        net = pin_net.get((name, "SI"))
+        for _ in range(64):
+            component, pin = driver.get(net, (None, None))
+            if component is None or component == "PIN":
+                return component, net
+            if components[component][0].startswith(("BUF", "INV", "HB", "CKINV", "CKBUF")):
+                net = pin_net.get((component, "A"))
+                continue
+            return component, net
+        return None, net
+
+    scan = []
+    plain = []
+    for name, (master, *_rest) in components.items():
+        if master.startswith("SDF"):
+            scan.append(name)
+        elif master.startswith(("DFF", "DHL", "DLL")):
+            plain.append(name)
+    unexpected = [name for name in plain if not SYNCHRONIZER_FIRST_STAGE.search(unescape(name))]
+    if unexpected:
+        raise Fault(f"{len(unexpected)} flops without scan, such as {unescape(unexpected[0])}")
+    sources = {name: source_of(name) for name in scan}
+    stitched = [name for name, (component, _) in sources.items() if component != name]
+    if not stitched:
+        report.append(f"scan: {len(scan)} scan flops, {len(plain)} synchronizer first stages without scan, chains not stitched yet")
+        return
+    heads = {net for component, net in sources.values() if component == "PIN"}
+    if len(heads) != targets["chains"]:
+        raise Fault(f"{len(heads)} scan chains start at ports, the target is {targets['chains']}")
+    report.append(f"scan: {len(scan)} scan flops in {len(heads)} chains")
+
+
+def run_checks(arguments):
+    targets = TARGETS[arguments.level]
+    settings = read_settings(arguments.settings)
+    platform = arguments.platform
+    lefs = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")]
+    if arguments.block_lef:
+        lefs.append(arguments.block_lef)
+    for path in lefs:
+        if not os.path.exists(path):
+            raise Fault(f"cannot read {path}")
+    if not os.path.exists(arguments.def_file):
+        raise Fault(f"cannot read {arguments.def_file}")
+    sizes, lef_pins = read_lef_sizes(lefs)
+    design = read_def(arguments.def_file)
+    unplaced = [name for name, entry in design["components"].items() if entry[1] is None]
+    if unplaced:
+        raise Fault(f"{len(unplaced)} instances are not placed, such as {unescape(unplaced[0])}")
+    report = []
+    check_utilization(design, sizes, targets, settings, report)
+    macros = check_keepouts(design, sizes, settings, report)
+    check_orientation(design, sizes, macros, lef_pins, settings, report)
+    check_pins(design, targets, report)
+    check_layers(design, targets, settings, report)
+    check_scan(design, targets, report)
+    return report
+
+
+def selftest(arguments):
+    folder = arguments.selftest
+    os.makedirs(folder, exist_ok=True)
+    text = open(arguments.def_file).read()
+    settings_text = open(arguments.settings).read()
+    faults = {}
+
+    # Two bits of the first south bus change places.
+    south = [(name, place) for name, place in read_def(arguments.def_file)["pins"].items()
+             if place and not place[3] and place[2] < 1.0 and unescape(name).endswith(("[0]", "[1]"))]
+    if len(south) >= 2:
+        first, second = south[0][0], south[1][0]
+        swapped = text.replace(f"- {first} ", "- SWAP_PLACEHOLDER ").replace(f"- {second} ", f"- {first} ").replace("- SWAP_PLACEHOLDER ", f"- {second} ")
+        faults["pin order"] = (swapped, settings_text)
+
+    # A flop loses its scan twin.
+    found = re.search(r"(- \S+ )SDFHx(\d)(_ASAP7_75t_\w+)", text)
+    if found:
+        faults["flop without scan"] = (text.replace(found.group(0), f"{found.group(1)}DFFHQNx{found.group(2)}{found.group(3)}", 1), settings_text)
+
+    # A cell sits on a macro's pin edge.
+    design = read_def(arguments.def_file)
+    sizes, _ = read_lef_sizes(glob.glob(os.path.join(arguments.platform, "lef", "fake*.lef")))
+    macro = next(((name, entry) for name, entry in design["components"].items() if entry[0] in sizes), None)
+    cell = next((name for name, entry in design["components"].items() if entry[0].startswith(("BUF", "INV"))), None)
+    if macro and cell:
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        x = int(macro[1][1] * units)
+        y = int(macro[1][2] * units)
+        moved = re.sub(rf"(- {re.escape(cell)} \S+ \+ \S+ )\+ PLACED \( -?\d+ -?\d+ \)", rf"\1+ PLACED ( {x} {y} )", text, count=1)
+        moved = re.sub(rf"(- {re.escape(cell)} \S+ )\+ PLACED \( -?\d+ -?\d+ \)", rf"\1+ PLACED ( {x} {y} )", moved, count=1)
+        faults["cell in a keep-out"] = (moved, settings_text)
+
+    # A signal layer above the level's limit.
+    faults["routing layer"] = (text, re.sub(r"set max_layer \S+", "set max_layer M8", settings_text))
+
+    # A bank macro mirrored, so that its pins face the back of its neighbour.
+    upright = next((name for name, entry in design["components"].items() if entry[0].startswith("fakeram") and entry[3] == "N"), None)
+    if upright:
+        mirrored = re.sub(rf"(- {re.escape(upright)} \S+ .*?\( -?\d+ -?\d+ \) )N ", r"\1FN ", text, count=1, flags=re.S)
+        faults["macro orientation"] = (mirrored, settings_text)
+
+    failures = 0
+    for label, (def_text, settings) in faults.items():
+        def_path = os.path.join(folder, label.replace(" ", "_") + ".def")
+        settings_path = os.path.join(folder, label.replace(" ", "_") + ".settings.tcl")
+        open(def_path, "w").write(def_text)
+        open(settings_path, "w").write(settings)
+        command = [sys.executable, os.path.abspath(__file__), "--platform", arguments.platform, "--level", arguments.level,
+                   "--def", def_path, "--settings", settings_path]
+        if arguments.block_lef:
+            command += ["--block-lef", arguments.block_lef]
+        result = subprocess.run(command, capture_output=True, text=True)
+        said = (result.stdout + result.stderr).strip().splitlines()
+        if result.returncode == 0:
+            print(f"selftest: {label}: passed, but should have failed")
+            failures += 1
+        else:
+            print(f"selftest: {label}: failed as it should ({said[-1] if said else 'no message'})")
+    if len(faults) < 5:
+        print(f"selftest: only {len(faults)} of 5 faulty inputs could be made")
+        failures += 1
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--block-lef")
+    parser.add_argument("--selftest", metavar="FOLDER", help="write faulty copies here and check that each fails")
+    arguments = parser.parse_args()
+    try:
+        report = run_checks(arguments)
+    except Fault as fault:
+        print(f"check_floorplan {arguments.level}: FAIL: {fault}")
+        return 1
+    except (OSError, ValueError, AttributeError) as error:
+        print(f"check_floorplan {arguments.level}: FAIL: the check could not run: {error}")
+        return 1
+    for line in report:
+        print(f"check_floorplan {arguments.level}: {line}")
+    print(f"check_floorplan {arguments.level}: PASS")
+    if arguments.selftest:
+        failures = selftest(arguments)
+        print(f"check_floorplan selftest: {'FAIL' if failures else 'PASS'}")
+        return 1 if failures else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,38 @@
+include = "signoff/ibw_part.limits.toml"
+design = "designs/ibw_part.json"
+
+[files]
+synth = "build/flow/ibw_part/synth/ibw_part.v"
+def = "build/flow/ibw_part/place/placed.def"
+gds = "build/flow/ibw_part/final/ibw_part.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ibw_part.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibw_part.sdc"]
+vars = { MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
