@@ -31,7 +31,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
 
 # MODE
 set test_value [expr {$::MODE eq "shift" ? 1 : 0}]
+# Scan enable is held low in func and high in shift, so each mode times only its own paths.
 set_case_analysis $test_value [get_ports scan_en]
+# Test mode follows scan enable, which takes the reset bypass and the clock gates' test input with it.
 set_case_analysis $test_value [get_ports test_mode]
 
 # DRIVERS AND LOADS

@@ -36,23 +36,31 @@ module ingress_drain
   // last word, ring entries to free.
   logic [19:0] queue_q [DEPTH];
   logic [6:0]  write_q;
+  logic [5:0]  write_next_q;
   logic [6:0]  read_q;
+  logic [5:0]  read_next_q;
   logic        pop;
 
   always_ff @(posedge clk) begin
     if (drain_write[0])
       queue_q[write_q[5:0]] <= drain_entry0;
     if (drain_write[1])
-      queue_q[write_q[5:0] + 6'd1] <= drain_entry1;
+      queue_q[write_next_q] <= drain_entry1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q <= 7'd0;
-      read_q  <= 7'd0;
+      write_q      <= 7'd0;
+      write_next_q <= 6'd1;
+      read_q       <= 7'd0;
+      read_next_q  <= 6'd1;
     end else begin
-      write_q <= write_q + {6'd0, drain_write[0]} + {6'd0, drain_write[1]};
-      read_q  <= read_q + {6'd0, pop};
+      write_q      <= write_q + {6'd0, drain_write[0]} + {6'd0, drain_write[1]};
+      write_next_q <= write_next_q + {5'd0, drain_write[0]} + {5'd0, drain_write[1]};
+      if (pop) begin
+        read_q      <= read_q + 7'd1;
+        read_next_q <= read_next_q + 6'd1;
+      end
     end
   end
 
@@ -66,7 +74,7 @@ module ingress_drain
 
   always_ff @(posedge clk) begin
     head0_q <= queue_q[read_q[5:0]];
-    head1_q <= queue_q[read_q[5:0] + 6'd1];
+    head1_q <= queue_q[read_next_q];
   end
 
   always_ff @(posedge clk) begin
@@ -179,7 +187,7 @@ module ingress_drain
   logic [CELL_BITS-1:0] send_cell_q;
   logic [1:0]           send_word_q;
   logic [2:0]           send_lane_q;
-  logic [5:0]           send_end_q;
+  logic [63:0]          send_keep_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -194,7 +202,8 @@ module ingress_drain
     send_cell_q  <= destination;
     send_word_q  <= word;
     send_lane_q  <= lane;
-    send_end_q   <= last_byte;
+    for (int i = 0; i < 64; i++)
+      send_keep_q[i] <= !last | (6'(i) <= last_byte);
   end
 
   // Bytes past the cell's end are cleared so that no stale data leaves.
@@ -208,7 +217,7 @@ module ingress_drain
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       logic keep;
-      keep = send_q & (!send_last_q | (6'(i) <= send_end_q));
+      keep = send_q & send_keep_q[i];
       cleared[8*i +: 8] = rotated[8*i +: 8] & {8{keep}};
     end
   end

@@ -15,8 +15,9 @@ module ingress_header
   input  logic                   high_residue,
   input  logic [2:0]             lane,
   input  logic                   ends,
-  input  logic [1:0]             index,
-  input  logic [5:0]             last_byte,
+  input  logic [5:0]             last_position,
+  input  logic [8:0]             length_open,
+  input  logic [8:0]             length_new,
   input  logic [TAG_BITS-1:0]    tag,
   input  logic                   residue_write,
 
@@ -93,17 +94,15 @@ module ingress_header
     end
   end
 
-  // LENGTH AND MASKS
+  // MASKS
   // The packet length is known here only when the packet ends in this word.
-  logic [5:0] last_position;
-  logic [8:0] length;
-  logic       in_header;
+  logic [8:0]  length;
+  logic        in_header;
   logic [63:0] low_keep;
   logic [63:0] high_keep;
 
-  assign last_position = last_byte - {lane, 3'b000};
-  assign length        = {1'b0, index, 6'd0} + {3'd0, last_byte} + 9'd1 - {3'd0, lane, 3'b000};
-  assign in_header     = ends & (length <= 9'd128);
+  assign length    = low_residue ? length_open : length_new;
+  assign in_header = ends & (length <= 9'd128);
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin

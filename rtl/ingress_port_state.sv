@@ -28,8 +28,9 @@ module ingress_port_state
   output logic                  header_high_residue,
   output logic [2:0]            header_lane,
   output logic                  header_ends,
-  output logic [1:0]            header_index,
-  output logic [5:0]            header_end,
+  output logic [5:0]            header_position,
+  output logic [8:0]            header_length_open,
+  output logic [8:0]            header_length_new,
   output logic [TAG_BITS-1:0]   header_tag,
   output logic                  residue_write,
 
@@ -79,7 +80,6 @@ module ingress_port_state
   logic [1:0]       header_q  [PORTS];      // word index in the packet, 3 once the header is out
   logic [7:0]       tag_q     [PORTS];      // tag of the latest admitted packet
   logic [3:0]       used_q    [PORTS];      // ring entries allocated and not yet freed
-  logic [4:0]       pending_q;
 
   logic       open;
   logic       refused;
@@ -176,7 +176,9 @@ module ingress_port_state
   logic store_a;
   logic store_b;
 
-  assign admit_b = b_starts & (pending_q < 5'(PENDING_LIMIT));
+  logic pending_full_q;
+
+  assign admit_b = b_starts & !pending_full_q;
   assign store_a = a_bytes & !refused & !truncated & room_a;
   assign store_b = admit_b & (store_a ? room_b : room_a);
 
@@ -199,8 +201,14 @@ module ingress_port_state
   assign second       = full & a_ends & (entries == 3'd4) & past_lane;
 
   // HEADER CONTROL
-  logic a_header;
-  logic lane_zero;
+  // The length is what the packet holds up to the end of this word.
+  logic       a_header;
+  logic       lane_zero;
+  logic [8:0] header_length_a;
+  logic [8:0] header_length_b;
+
+  assign header_length_a = {1'b0, header, 6'd0} + {3'd0, in_end} + 9'd1 - {3'd0, lane, 3'b000};
+  assign header_length_b = {3'd0, in_end} + 9'd1 - {3'd0, in_start, 3'b000};
 
   assign a_header  = a_bytes & !refused & (header != 2'd3);
   assign lane_zero = (lane == 3'd0);
@@ -258,8 +266,9 @@ module ingress_port_state
     header_high_residue <= a_header & (header == 2'd2);
     header_lane         <= a_header ? lane : in_start;
     header_ends         <= a_header ? a_ends : whole;
-    header_index        <= a_header ? header : 2'd0;
-    header_end          <= in_end;
+    header_position     <= in_end - (a_header ? {lane, 3'b000} : {in_start, 3'b000});
+    header_length_open  <= header_length_a;
+    header_length_new   <= header_length_b;
     header_tag          <= a_header ? tag : tag + 8'd1;
   end
 
@@ -372,11 +381,30 @@ module ingress_port_state
   end
 
   // ADMISSION
+  // Waiting packets are counted in a thermometer code (bit k set while more
+  // than k wait), so that each bit takes one of its neighbours and the
+  // count needs no carry chain.
+  logic [PENDING_LIMIT-1:0] pending_q;
+  logic [PENDING_LIMIT+2:0] pending_wide;
+
+  assign pending_full_q = pending_q[PENDING_LIMIT-1];
+  assign pending_wide   = {2'b00, pending_q, 1'b1};
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pending_q <= 5'd0;
-    else
-      pending_q <= pending_q + {4'd0, admit_b} - {3'd0, eop_pushed};
+    if (!rst_n) begin
+      pending_q <= '0;
+    end else begin
+      for (int k = 0; k < PENDING_LIMIT; k++) begin
+        case ({admit_b, eop_pushed})
+          3'b100:  pending_q[k] <= pending_wide[k];
+          3'b001:  pending_q[k] <= pending_wide[k + 2];
+          3'b101:  pending_q[k] <= pending_q[k];
+          3'b010:  pending_q[k] <= pending_wide[k + 3];
+          3'b110:  pending_q[k] <= pending_wide[k + 2];
+          default: pending_q[k] <= pending_q[k];
+        endcase
+      end
+    end
   end
 
 endmodule

@@ -102,63 +102,147 @@ module ingress_ready_queue
   assign slot1_drain  = record_a_second ? second_drain : b_drain;
   assign cell0        = record_a & record_a_cell;
 
-  assign drain_write  = {cell0 & slot1_cell, cell0 | slot1_cell};
-  assign drain_entry0 = cell0 ? a_drain : slot1_drain;
-  assign drain_entry1 = slot1_drain;
-
-  // QUEUE
-  logic [REC_BITS-1:0] queue_q [DEPTH];
-  logic [5:0]          write_q;
-  logic [5:0]          read_q;
-  logic [5:0]          count_q;
+  // STAGING REGISTER
+  // The record arithmetic takes most of a cycle, so its results are
+  // registered before the queue and drain writes.
   logic                write_first;
   logic                write_second;
   logic [REC_BITS-1:0] first_record;
-
-  assign write_first  = record_a | slot1;
-  assign write_second = record_a & slot1;
-  assign first_record = record_a ? a_record : slot1_record;
-
-  always_ff @(posedge clk) begin
-    if (write_first)
-      queue_q[write_q[4:0]] <= first_record;
-    if (write_second)
-      queue_q[write_q[4:0] + 5'd1] <= slot1_record;
-  end
-
-  // PUSH AND CREDITS
-  logic       credit_q;
-  logic [3:0] credits_q;
-  logic       push0;
-  logic       push1;
-
-  assign push0 = (count_q != 6'd0) & (credits_q != 4'd0);
-  assign push1 = (count_q >= 6'd2) & (credits_q >= 4'd2);
+  logic [REC_BITS-1:0] second_record_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q   <= 6'd0;
-      read_q    <= 6'd0;
-      count_q   <= 6'd0;
-      credit_q  <= 1'b0;
-      credits_q <= 4'(RECORD_CREDITS);
-      sch_push  <= 2'b00;
+      write_first  <= 1'b0;
+      write_second <= 1'b0;
+      drain_write  <= 2'b00;
     end else begin
-      write_q   <= write_q + {5'd0, write_first} + {5'd0, write_second};
-      read_q    <= read_q + {5'd0, push0} + {5'd0, push1};
-      count_q   <= count_q + {5'd0, write_first} + {5'd0, write_second} - {5'd0, push0} - {5'd0, push1};
-      credit_q  <= sch_credit;
-      credits_q <= credits_q - {3'd0, push0} - {3'd0, push1} + {3'd0, credit_q};
-      sch_push  <= {push1, push0};
+      write_first  <= record_a | slot1;
+      write_second <= record_a & slot1;
+      drain_write  <= {cell0 & slot1_cell, cell0 | slot1_cell};
     end
   end
 
   always_ff @(posedge clk) begin
-    sch_rec0 <= push0 ? queue_q[read_q[4:0]] : '0;
-    sch_rec1 <= push1 ? queue_q[read_q[4:0] + 5'd1] : '0;
+    first_record    <= record_a ? a_record : slot1_record;
+    second_record_q <= slot1_record;
+    drain_entry0    <= cell0 ? a_drain : slot1_drain;
+    drain_entry1    <= slot1_drain;
   end
 
-  assign eop_pushed = {1'b0, sch_push[0] & sch_rec0[REC_EOP]} + {1'b0, sch_push[1] & sch_rec1[REC_EOP]};
+  // QUEUE
+  logic [REC_BITS-1:0] queue_q [DEPTH];
+  logic [4:0]          write_q;
+  logic [4:0]          write_next_q;
+  logic [4:0]          read_q;
+  logic [4:0]          read_next_q;
+
+  always_ff @(posedge clk) begin
+    if (write_first)
+      queue_q[write_q] <= first_record;
+    if (write_second)
+      queue_q[write_next_q] <= second_record_q;
+  end
+
+  // PUSH AND CREDITS
+  // Occupancy and credits keep their thresholds in registers, so that the
+  // push decision is two gates deep.
+  logic [5:0] count_q;
+  logic       one_ready_q;
+  logic       two_ready_q;
+  logic       credit_q;
+  logic [3:0] credits_q;
+  logic       one_credit_q;
+  logic       two_credits_q;
+  logic       push0;
+  logic       push1;
+  logic [5:0] count_next;
+  logic [3:0] credits_next;
+
+  assign push0 = one_ready_q & one_credit_q;
+  assign push1 = two_ready_q & two_credits_q;
+
+  assign count_next   = count_q + {5'd0, write_first} + {5'd0, write_second} - {5'd0, push0} - {5'd0, push1};
+  assign credits_next = credits_q - {3'd0, push0} - {3'd0, push1} + {3'd0, credit_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q       <= 5'd0;
+      write_next_q  <= 5'd1;
+      read_q        <= 5'd0;
+      read_next_q   <= 5'd1;
+      count_q       <= 6'd0;
+      one_ready_q   <= 1'b0;
+      two_ready_q   <= 1'b0;
+      credit_q      <= 1'b0;
+      credits_q     <= 4'(RECORD_CREDITS);
+      one_credit_q  <= 1'b1;
+      two_credits_q <= 1'b1;
+    end else begin
+      case ({write_second, write_first})
+        2'b01: begin
+          write_q      <= write_next_q;
+          write_next_q <= write_next_q + 5'd1;
+        end
+        2'b11: begin
+          write_q      <= write_next_q + 5'd1;
+          write_next_q <= write_next_q + 5'd2;
+        end
+        default: ;
+      endcase
+      case ({push1, push0})
+        2'b01: begin
+          read_q      <= read_next_q;
+          read_next_q <= read_next_q + 5'd1;
+        end
+        2'b11: begin
+          read_q      <= read_next_q + 5'd1;
+          read_next_q <= read_next_q + 5'd2;
+        end
+        default: ;
+      endcase
+      count_q       <= count_next;
+      one_ready_q   <= count_next != 6'd0;
+      two_ready_q   <= count_next >= 6'd2;
+      credit_q      <= sch_credit;
+      credits_q     <= credits_next;
+      one_credit_q  <= credits_next != 4'd0;
+      two_credits_q <= credits_next >= 4'd2;
+    end
+  end
+
+  // READ REGISTER
+  logic [1:0]          push_q;
+  logic [REC_BITS-1:0] read0_q;
+  logic [REC_BITS-1:0] read1_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      push_q <= 2'b00;
+    else
+      push_q <= {push1, push0};
+  end
+
+  always_ff @(posedge clk) begin
+    read0_q <= push0 ? queue_q[read_q] : '0;
+    read1_q <= push1 ? queue_q[read_next_q] : '0;
+  end
+
+  assign eop_pushed = {1'b0, read0_q[REC_EOP]} + {1'b0, read1_q[REC_EOP]};
+
+  // PIN REGISTER
+  // The output flops take nothing but the read register, so placement can
+  // put them at the pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sch_push <= 2'b00;
+    else
+      sch_push <= push_q;
+  end
+
+  always_ff @(posedge clk) begin
+    sch_rec0 <= read0_q;
+    sch_rec1 <= read1_q;
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -88,8 +88,9 @@ module part_ingress
   logic                   header_high_residue;
   logic [2:0]             header_lane;
   logic                   header_ends;
-  logic [1:0]             header_index;
-  logic [5:0]             header_end;
+  logic [5:0]             header_position;
+  logic [8:0]             header_length_open;
+  logic [8:0]             header_length_new;
   logic [TAG_BITS-1:0]    header_tag;
   logic                   residue_write;
 
@@ -147,8 +148,9 @@ module part_ingress
     .header_high_residue (header_high_residue),
     .header_lane         (header_lane),
     .header_ends         (header_ends),
-    .header_index        (header_index),
-    .header_end          (header_end),
+    .header_position     (header_position),
+    .header_length_open  (header_length_open),
+    .header_length_new   (header_length_new),
     .header_tag          (header_tag),
     .residue_write       (residue_write),
     .record_a            (record_a),
@@ -190,8 +192,9 @@ module part_ingress
     .high_residue  (header_high_residue),
     .lane          (header_lane),
     .ends          (header_ends),
-    .index         (header_index),
-    .last_byte     (header_end),
+    .last_position (header_position),
+    .length_open   (header_length_open),
+    .length_new    (header_length_new),
     .tag           (header_tag),
     .residue_write (residue_write),
     .hdr_valid     (hdr_valid),

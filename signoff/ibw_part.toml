@@ -6,6 +6,29 @@ synth = "build/flow/ibw_part/synth/ibw_part.v"
 def = "build/flow/ibw_part/place/placed.def"
 gds = "build/flow/ibw_part/final/ibw_part.gds"
 
+# PORT BUDGETS
+# The partition's share of each cross-level path, derived in its SDC. South
+# ports carry the top's budget plus its port buffer and wire.
+[[timing.port]]
+name = "mac*"
+input_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = "egr*"
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "hdr*"
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # MODES
 [[mode]]
 name = "func"

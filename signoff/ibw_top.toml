@@ -6,6 +6,12 @@ synth = "build/flow/ibw_top/synth/ibw_top.v"
 def = "build/flow/ibw_top/place/placed.def"
 gds = "build/flow/ibw_top/final/ibw_top.gds"
 
+# PORT DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # MODES
 [[mode]]
 name = "func"
@@ -40,3 +46,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "ibw_part"
+lef = "build/flow/ibw_part/abstract/ibw_part.lef"
+lib = { slow = "build/flow/ibw_part/abstract/ibw_part.lib" }

@@ -1,0 +1,93 @@
+{
+  "top": "ibw_top",
+  "files": [
+    "rtl/ibw_pkg.sv",
+    "rtl/part_ecc_pkg.sv",
+    "rtl/lib_*.sv",
+    "rtl/ingress_*.sv",
+    "rtl/part_bank.sv",
+    "rtl/part_ecc_correct.sv",
+    "rtl/part_ecc_parity.sv",
+    "rtl/part_ingress.sv",
+    "rtl/part_read.sv",
+    "rtl/part_regs.sv",
+    "rtl/part_write_*.sv",
+    "rtl/ibw_part.sv",
+    "rtl/writer_*.sv",
+    "rtl/top_*.sv",
+    "rtl/ibw_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ibw_tb",
+    "files": [
+      "tb/ibw_ref_pkg.sv",
+      "tb/ibw_agent_pkg.sv",
+      "tb/ibw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sizes",
+      "+test=headers",
+      "+test=held_bank",
+      "+test=requests",
+      "+test=overflow",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=both_resets",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ibw_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "ibw_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "tools/tools.mk",
+    "sdc": [
+      "constraints/ibw_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cell_writes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
