@@ -1,0 +1,165 @@
+// Pending packets of one source group and the release of their descriptors.
+module writer_pending
+  import ibw_pkg::*;
+#(
+  parameter logic [1:0] GROUP = 2'd0
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // PICK EVENTS OF THIS SOURCE
+  input  logic                      event_valid,
+  input  logic                      event_cell,
+  input  logic [REC_BITS-1:0]       event_record,
+  input  logic [CELL_BITS-1:0]      event_cell_id,
+  input  logic [1:0]                event_slot,
+
+  // PROCESSED COMMITS OF EVERY DESTINATION
+  input  logic [GROUPS-1:0]         done_valid,
+  input  logic [GROUPS-1:0][6:0]    done_owner,
+
+  // LINK ENTRIES WRITTEN
+  input  logic                      links_valid,
+  input  logic [2:0]                links_port,
+
+  // DESCRIPTOR
+  output logic                      desc_valid,
+  output logic [2:0]                desc_port,
+  output logic [CELL_BITS-1:0]      desc_head,
+  output logic [LENGTH_BITS-1:0]    desc_length,
+  output logic [TAG_BITS-1:0]       desc_tag,
+  output logic [2:0]                desc_flags
+);
+
+  localparam int DEPTH = 4;
+
+  // EVENT FIELDS
+  logic [2:0] event_port;
+  logic       event_sop;
+  logic       event_eop;
+
+  assign event_port = event_record[REC_PORT_LSB +: PORT_BITS];
+  assign event_sop  = event_record[REC_SOP];
+  assign event_eop  = event_record[REC_EOP];
+
+  // PACKET TABLE
+  logic [GROUP_PORTS-1:0][DEPTH-1:0][CELL_BITS-1:0]   head_cell;
+  logic [GROUP_PORTS-1:0][DEPTH-1:0][TAG_BITS-1:0]    tag;
+  logic [GROUP_PORTS-1:0][DEPTH-1:0][LENGTH_BITS-1:0] length;
+  logic [GROUP_PORTS-1:0][DEPTH-1:0][2:0]             flags;
+  logic [GROUP_PORTS-1:0][DEPTH-1:0][5:0]             outstanding;   // picked cells not yet committed
+  logic [GROUP_PORTS-1:0][1:0]                        oldest;
+  logic [GROUP_PORTS-1:0][2:0]                        count;
+  logic [GROUP_PORTS-1:0][2:0]                        linked;        // packets with every link entry written
+
+  // RELEASE CHOICE
+  // A packet's last link entry is queued at its eop, so a linked oldest packet
+  // is also closed and needs no flag of its own.
+  logic [GROUP_PORTS-1:0] ready;
+  logic [GROUP_PORTS-1:0] release_port;
+  logic [2:0]             turn;
+
+  always_comb begin
+    for (int q = 0; q < GROUP_PORTS; q++) begin
+      ready[q] = linked[q] != '0 && outstanding[q][oldest[q]] == '0;
+    end
+    release_port = '0;
+    for (int i = GROUP_PORTS - 1; i >= 0; i--) begin
+      if (ready[3'(turn + 3'(i))]) begin
+        release_port = '0;
+        release_port[3'(turn + 3'(i))] = 1'b1;
+      end
+    end
+  end
+
+  // TABLE UPDATE
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < GROUP_PORTS; q++) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        logic here;
+        here = event_valid && event_port == 3'(q) && event_slot == 2'(k);
+        if (here && event_sop) begin
+          head_cell[q][k] <= event_cell_id;
+          tag[q][k]       <= event_record[REC_TAG_LSB +: TAG_BITS];
+        end
+        if (here && event_eop) begin
+          length[q][k] <= event_record[REC_LENGTH_LSB +: LENGTH_BITS];
+          flags[q][k]  <= {event_sop && !event_cell, event_record[REC_FLAGS_LSB +: 2]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      oldest      <= '0;
+      count       <= '0;
+      linked      <= '0;
+      turn        <= '0;
+    end else begin
+      for (int q = 0; q < GROUP_PORTS; q++) begin
+        logic opening;
+        opening = event_valid && event_sop && event_port == 3'(q);
+        for (int k = 0; k < DEPTH; k++) begin
+          logic       here;
+          logic [2:0] committed;
+          here = event_valid && event_port == 3'(q) && event_slot == 2'(k);
+          committed = '0;
+          for (int j = 0; j < GROUPS; j++)
+            committed = committed + 3'(done_valid[j] && done_owner[j] == {GROUP, 3'(q), 2'(k)});
+          outstanding[q][k] <= ((here && event_sop) ? 6'd0 : outstanding[q][k])
+                               + 6'(here && event_cell) - 6'(committed);
+        end
+        count[q]  <= count[q] + 3'(opening) - 3'(release_port[q]);
+        linked[q] <= linked[q] + 3'(links_valid && links_port == 3'(q)) - 3'(release_port[q]);
+        if (release_port[q])
+          oldest[q] <= oldest[q] + 2'd1;
+      end
+      if (|release_port)
+        turn <= turn + 3'd1;
+    end
+  end
+
+  // DESCRIPTOR REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      desc_valid <= 1'b0;
+    else
+      desc_valid <= |release_port;
+  end
+
+  always_ff @(posedge clk) begin
+    desc_port   <= '0;
+    desc_head   <= '0;
+    desc_length <= '0;
+    desc_tag    <= '0;
+    desc_flags  <= '0;
+    for (int q = 0; q < GROUP_PORTS; q++) begin
+      if (release_port[q]) begin
+        desc_port   <= 3'(q);
+        desc_head   <= head_cell[q][oldest[q]];
+        desc_length <= length[q][oldest[q]];
+        desc_tag    <= tag[q][oldest[q]];
+        desc_flags  <= flags[q][oldest[q]];
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(event_valid && event_sop && count[event_port] >= 3'(DEPTH)))
+        else $error("writer_pending: packet opened on port %0d with a full table", event_port);
+      for (int q = 0; q < GROUP_PORTS; q++) begin
+        assert (linked[q] <= count[q])
+          else $error("writer_pending: port %0d has more linked packets than pending", q);
+        for (int k = 0; k < DEPTH; k++) begin
+          assert (outstanding[q][k] < 6'd40)
+            else $error("writer_pending: outstanding count of port %0d slot %0d wrapped", q, k);
+        end
+      end
+    end
+  end
+
+endmodule
