@@ -208,6 +208,7 @@ module ibw_part
 
   // BANK INSTANCES
   logic [BANKS-1:0]       bank_read;
+  logic [BANKS-1:0]       bank_hold;
   logic [7:0]             bank_addr;
   logic [BANKS*576-1:0]   bank_data;
   logic [BANKS-1:0]       bank_commit;
@@ -223,6 +224,7 @@ module ibw_part
       .push_last   (push_last),
       .push_data   (push_data),
       .read        (bank_read[bank]),
+      .hold        (bank_hold[bank]),
       .read_addr   (bank_addr),
       .read_data   (bank_data[576*bank +: 576]),
       .commit      (bank_commit[bank]),
@@ -265,6 +267,7 @@ module ibw_part
     .lnk_rsp_bytes  (lnk_rsp_bytes),
     .lnk_rsp_free   (lnk_rsp_free),
     .bank_read      (bank_read),
+    .bank_hold      (bank_hold),
     .bank_addr      (bank_addr),
     .bank_data      (bank_data)
   );
@@ -273,6 +276,8 @@ module ibw_part
   // A start is taken only while traffic is disabled. The fail register keeps
   // bank b macro m at bit 5b+m and gather macro l at bit 20+l for any BANKS.
   logic              bist_busy;
+  logic              bist_finished;
+  logic              bist_failed;
   logic [MACROS-1:0] bist_fail_map;
   logic [27:0]       fail_register;
 
@@ -284,8 +289,8 @@ module ibw_part
     .rst_n      (mbist_reset_n),
     .start      (bist_request && !traffic_enable),
     .busy       (bist_busy),
-    .done       (bist_done),
-    .fail       (bist_fail),
+    .done       (bist_finished),
+    .fail       (bist_failed),
     .fail_map   (bist_fail_map),
     .bist_en    (bist_en),
     .bist_write (bist_write),
@@ -294,6 +299,18 @@ module ibw_part
     .bist_data  (bist_data),
     .bist_match ({gather_match, bank_match})
   );
+
+  // The result ports get flops of their own, placed at the pins, so they
+  // follow the controller by one cycle.
+  always_ff @(posedge clk) begin
+    if (!mbist_reset_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_done <= bist_finished;
+      bist_fail <= bist_failed;
+    end
+  end
 
   always_comb begin
     fail_register                  = 28'd0;
@@ -322,8 +339,8 @@ module ibw_part
     .inject_double (inject_double),
     .inject_taken  (inject_taken),
     .bist_busy     (bist_busy),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail),
+    .bist_done     (bist_finished),
+    .bist_fail     (bist_failed),
     .bist_fail_map (fail_register)
   );
 

@@ -18,6 +18,23 @@ module lib_rf_128x64 (
   output logic        bist_match
 );
 
+  // MBIST BUNDLE REGISTER
+  // The shared bundle is registered here, so that each copy drives only the
+  // pins of its own macro.
+  logic        local_en;
+  logic        local_write;
+  logic        local_read;
+  logic [7:0]  local_addr;
+  logic        local_data;
+
+  always_ff @(posedge clk) begin
+    local_en    <= bist_en;
+    local_write <= bist_write;
+    local_read  <= bist_read;
+    local_addr  <= bist_addr;
+    local_data  <= bist_data;
+  end
+
   // MBIST MUX
   // Bundle addresses beyond this macro's range are ignored, so that macros of
   // different depths can share one bundle without aliasing.
@@ -29,13 +46,13 @@ module lib_rf_128x64 (
   logic [63:0] macro_data;
   logic [63:0] macro_mask;
 
-  assign in_range         = !bist_addr[7];
-  assign macro_read       = bist_en ? (bist_read & in_range) : read_enable;
-  assign macro_read_addr  = bist_en ? bist_addr[6:0] : read_addr;
-  assign macro_write      = bist_en ? (bist_write & in_range) : write_enable;
-  assign macro_write_addr = bist_en ? bist_addr[6:0] : write_addr;
-  assign macro_data       = bist_en ? {64{bist_data}} : write_data;
-  assign macro_mask       = bist_en ? {64{1'b1}} : write_mask;
+  assign in_range         = !local_addr[7];
+  assign macro_read       = local_en ? (local_read & in_range) : read_enable;
+  assign macro_read_addr  = local_en ? local_addr[6:0] : read_addr;
+  assign macro_write      = local_en ? (local_write & in_range) : write_enable;
+  assign macro_write_addr = local_en ? local_addr[6:0] : write_addr;
+  assign macro_data       = local_en ? {64{local_data}} : write_data;
+  assign macro_mask       = local_en ? {64{1'b1}} : write_mask;
 
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
@@ -50,13 +67,25 @@ module lib_rf_128x64 (
   );
 
   // MBIST COMPARE
-  logic expected;
-  logic checked;
+  // Each 16-bit group is checked for all ones and all zeros as the read data
+  // arrives, and the expected value picks one of the two in the next cycle.
+  logic       expected;
+  logic       expected_late;
+  logic       addressed;
+  logic       checked;
+  logic [3:0] group_ones;
+  logic [3:0] group_zeros;
 
   always_ff @(posedge clk) begin
-    expected   <= bist_data;
-    checked    <= in_range;
-    bist_match <= !checked || (expected ? (&read_data) : !(|read_data));
+    expected      <= local_data;
+    expected_late <= expected;
+    addressed     <= in_range;
+    checked       <= addressed;
+    for (int group = 0; group < 4; group++) begin
+      group_ones[group]  <= &read_data[16*group +: 16];
+      group_zeros[group] <= !(|read_data[16*group +: 16]);
+    end
+    bist_match <= !checked || (expected_late ? (&group_ones) : (&group_zeros));
   end
 
 endmodule

@@ -16,16 +16,33 @@ module lib_sram_256x128 (
   output logic         bist_match
 );
 
+  // MBIST BUNDLE REGISTER
+  // The shared bundle is registered here, so that each copy drives only the
+  // pins of its own macro.
+  logic         local_en;
+  logic         local_write;
+  logic         local_read;
+  logic [7:0]   local_addr;
+  logic         local_data;
+
+  always_ff @(posedge clk) begin
+    local_en    <= bist_en;
+    local_write <= bist_write;
+    local_read  <= bist_read;
+    local_addr  <= bist_addr;
+    local_data  <= bist_data;
+  end
+
   // MBIST MUX
   logic         macro_enable;
   logic         macro_write;
   logic [7:0]   macro_addr;
   logic [127:0] macro_data;
 
-  assign macro_enable = bist_en ? (bist_write | bist_read) : enable;
-  assign macro_write  = bist_en ? bist_write : write;
-  assign macro_addr   = bist_en ? bist_addr : addr;
-  assign macro_data   = bist_en ? {128{bist_data}} : write_data;
+  assign macro_enable = local_en ? (local_write | local_read) : enable;
+  assign macro_write  = local_en ? local_write : write;
+  assign macro_addr   = local_en ? local_addr : addr;
+  assign macro_data   = local_en ? {128{local_data}} : write_data;
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -37,11 +54,21 @@ module lib_sram_256x128 (
   );
 
   // MBIST COMPARE
-  logic expected;
+  // Each 16-bit group is checked for all ones and all zeros as the read data
+  // arrives, and the expected value picks one of the two in the next cycle.
+  logic         expected;
+  logic         expected_late;
+  logic [7:0]   group_ones;
+  logic [7:0]   group_zeros;
 
   always_ff @(posedge clk) begin
-    expected   <= bist_data;
-    bist_match <= expected ? (&read_data) : !(|read_data);
+    expected      <= local_data;
+    expected_late <= expected;
+    for (int group = 0; group < 8; group++) begin
+      group_ones[group]  <= &read_data[16*group +: 16];
+      group_zeros[group] <= !(|read_data[16*group +: 16]);
+    end
+    bist_match <= expected_late ? (&group_ones) : (&group_zeros);
   end
 
 endmodule

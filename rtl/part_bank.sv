@@ -10,6 +10,7 @@ module part_bank (
   input  logic [575:0] push_data,
 
   input  logic         read,
+  input  logic         hold,
   input  logic [7:0]   read_addr,
   output logic [575:0] read_data,
 
@@ -47,10 +48,11 @@ module part_bank (
 
   // ARBITRATION
   // A performed read owns the macros, otherwise the buffer writes its head.
+  // The buffer decides on hold, a copy of read, which spares read the load.
   logic       macro_enable;
   logic [7:0] macro_addr;
 
-  assign write        = nonempty && !read;
+  assign write        = nonempty && !hold;
   assign macro_enable = read || nonempty;
   assign macro_addr   = read ? read_addr : head_addr;
 

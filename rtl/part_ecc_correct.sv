@@ -1,14 +1,22 @@
-// Single-bit correction and double-bit detection of one 64-bit lane.
+// Single-bit correction of one 64-bit lane.
 module part_ecc_correct
   import part_ecc_pkg::*;
 (
   input  logic [63:0] data,
-  input  logic [15:0] syndrome_low,       // one-hot of syndrome[3:0]
-  input  logic [15:0] syndrome_high,      // one-hot of syndrome[7:4]
-  output logic [63:0] corrected,
-  output logic        single,
-  output logic        uncorrectable
+  input  logic [7:0]  syndrome,
+  output logic [63:0] corrected
 );
+
+  // SYNDROME NIBBLES
+  // Each nibble is decoded to one-hot, so that a column is matched with a
+  // single two-input gate.
+  logic [15:0] syndrome_low;
+  logic [15:0] syndrome_high;
+
+  for (genvar value = 0; value < 16; value++) begin : g_decode
+    assign syndrome_low[value]  = (syndrome[3:0] == 4'(value));
+    assign syndrome_high[value] = (syndrome[7:4] == 4'(value));
+  end
 
   // DATA BITS
   logic [63:0] flip;
@@ -19,17 +27,5 @@ module part_ecc_correct
   end
 
   assign corrected = data ^ flip;
-
-  // CHECK BITS
-  logic [7:0] check_hit;
-
-  for (genvar row = 0; row < 4; row++) begin : g_check
-    assign check_hit[row]     = syndrome_high[0] && syndrome_low[1 << row];
-    assign check_hit[row + 4] = syndrome_high[1 << row] && syndrome_low[0];
-  end
-
-  // STATUS
-  assign single        = (|flip) || (|check_hit);
-  assign uncorrectable = !(syndrome_high[0] && syndrome_low[0]) && !single;
 
 endmodule

@@ -20,4 +20,13 @@ package part_ecc_pkg;
       check_column[row] = CHECK_ROWS[row][index];
   endfunction
 
+  // Syndromes of a single flipped bit: the 64 data columns and the 8 check bits.
+  function automatic logic [255:0] correctable_syndromes();
+    correctable_syndromes = '0;
+    for (int index = 0; index < 64; index++)
+      correctable_syndromes[check_column(6'(index))] = 1'b1;
+    for (int row = 0; row < 8; row++)
+      correctable_syndromes[1 << row] = 1'b1;
+  endfunction
+
 endpackage

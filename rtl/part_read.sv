@@ -1,6 +1,7 @@
 // Egress read pipeline from the request register R0 to the response register R4.
 module part_read
   import ibw_pkg::*;
+  import part_ecc_pkg::*;
 #(
   parameter int BANKS = 4
 ) (
@@ -29,6 +30,7 @@ module part_read
   input  logic                   lnk_rsp_free,
 
   output logic [BANKS-1:0]       bank_read,
+  output logic [BANKS-1:0]       bank_hold,
   output logic [7:0]             bank_addr,
   input  logic [BANKS*576-1:0]   bank_data
 );
@@ -57,7 +59,9 @@ module part_read
 
   // R0 REQUEST
   // The bank decision is taken at the input flops, so that R0 drives the
-  // macros and the write buffers straight from registers.
+  // macros and the write buffers straight from registers. The write buffers
+  // get a copy of it (bank_hold), and the link request has flops of its own,
+  // which drive only the ports.
   logic       request_valid;
   logic [7:0] request_cell;
   logic [1:0] request_word;
@@ -65,22 +69,26 @@ module part_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      lnk_req_valid <= 1'b0;
       bank_read     <= '0;
+      bank_hold     <= '0;
     end else begin
       request_valid <= egr_req_valid;
-      for (int bank = 0; bank < BANKS; bank++)
+      lnk_req_valid <= egr_req_valid;
+      for (int bank = 0; bank < BANKS; bank++) begin
         bank_read[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
+        bank_hold[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     request_cell <= egr_req_cell;
     request_word <= egr_req_word;
+    lnk_req_cell <= egr_req_cell;
   end
 
-  assign lnk_req_valid = request_valid;
-  assign lnk_req_cell  = request_cell;
-  assign bank_addr     = {request_cell[5:0], request_word};
+  assign bank_addr = {request_cell[5:0], request_word};
 
   // R1 MACRO ACCESS
   logic             valid_1;
@@ -124,15 +132,14 @@ module part_read
   end
 
   // R3 SYNDROME
-  // Each syndrome is stored as two one-hot nibbles, so that R4 matches a
-  // column with a single two-input gate.
+  // The syndrome is held twice, once for the correction and once for the
+  // status, so that neither waits on the other's load.
   logic         valid_3;
   logic         performed_3;
   logic [511:0] data_3;
   logic [63:0]  parity;
-  logic [63:0]  syndrome;
-  logic [127:0] syndrome_low_3;
-  logic [127:0] syndrome_high_3;
+  logic [63:0]  syndrome_3;
+  logic [63:0]  status_syndrome_3;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_syndrome
     part_ecc_parity u_parity (
@@ -140,8 +147,6 @@ module part_read
       .parity (parity[8*lane +: 8])
     );
   end
-
-  assign syndrome = parity ^ data_2[575:512];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,29 +159,30 @@ module part_read
   end
 
   always_ff @(posedge clk) begin
-    data_3 <= data_2[511:0];
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int value = 0; value < 16; value++) begin
-        syndrome_low_3[16*lane + value]  <= (syndrome[8*lane +: 4] == 4'(value));
-        syndrome_high_3[16*lane + value] <= (syndrome[8*lane + 4 +: 4] == 4'(value));
-      end
-    end
+    data_3            <= data_2[511:0];
+    syndrome_3        <= parity ^ data_2[575:512];
+    status_syndrome_3 <= parity ^ data_2[575:512];
   end
 
   // R4 CORRECTION AND RESPONSE
+  // The status is looked up from the syndrome alone, so that it does not wait
+  // for the column matches.
+  localparam logic [255:0] CORRECTABLE   = correctable_syndromes();
+  localparam logic [255:0] UNCORRECTABLE = ~CORRECTABLE & ~256'd1;
+
   logic [511:0]     corrected;
   logic [LANES-1:0] single;
   logic [LANES-1:0] uncorrectable;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_correct
     part_ecc_correct u_correct (
-      .data          (data_3[64*lane +: 64]),
-      .syndrome_low  (syndrome_low_3[16*lane +: 16]),
-      .syndrome_high (syndrome_high_3[16*lane +: 16]),
-      .corrected     (corrected[64*lane +: 64]),
-      .single        (single[lane]),
-      .uncorrectable (uncorrectable[lane])
+      .data      (data_3[64*lane +: 64]),
+      .syndrome  (syndrome_3[8*lane +: 8]),
+      .corrected (corrected[64*lane +: 64])
     );
+
+    assign single[lane]        = CORRECTABLE[status_syndrome_3[8*lane +: 8]];
+    assign uncorrectable[lane] = UNCORRECTABLE[status_syndrome_3[8*lane +: 8]];
   end
 
   always_ff @(posedge clk) begin

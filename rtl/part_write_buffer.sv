@@ -23,41 +23,44 @@ module part_write_buffer
   localparam int DEPTH = BUFFER_WORDS - 1;
 
   // POINTERS
-  logic       head_valid;
-  logic [2:0] tail;
-  logic [2:0] read_pointer;
-  logic [2:0] count;
-  logic       head_free;
-  logic       from_entry;
-  logic       bypass;
-  logic       enqueue;
-  logic       load_head;
+  // Both pointers are one-hot, so that an entry is picked by an AND-OR of
+  // flops and no index is ever formed.
+  logic             head_valid;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [2:0]       count;
+  logic             stored;
+  logic             head_free;
+  logic             from_entry;
+  logic             bypass;
+  logic             enqueue;
+  logic             load_head;
+  logic [2:0]       next_count;
 
   assign nonempty   = head_valid;
   assign head_free  = !head_valid || pop;
-  assign from_entry = head_free && (count != 3'd0);
-  assign bypass     = head_free && (count == 3'd0) && push;
+  assign from_entry = head_free && stored;
+  assign bypass     = head_free && !stored && push;
   assign enqueue    = push && !bypass;
   assign load_head  = from_entry || bypass;
-
-  function automatic logic [2:0] advance(input logic [2:0] pointer);
-    return (pointer == 3'(DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
-  endfunction
+  assign next_count = count + 3'(enqueue) - 3'(from_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid   <= 1'b0;
-      tail         <= 3'd0;
-      read_pointer <= 3'd0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
       count        <= 3'd0;
+      stored       <= 1'b0;
     end else begin
       if (head_free)
         head_valid <= load_head;
       if (enqueue)
-        tail <= advance(tail);
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (from_entry)
-        read_pointer <= advance(read_pointer);
-      count <= count + 3'(enqueue) - 3'(from_entry);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      count  <= next_count;
+      stored <= (next_count != 3'd0);
     end
   end
 
@@ -74,7 +77,7 @@ module part_write_buffer
 
     lib_clock_gate u_gate (
       .clk         (clk),
-      .enable      (enqueue && (tail == 3'(entry))),
+      .enable      (enqueue && write_select[entry]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -91,22 +94,23 @@ module part_write_buffer
   end
 
   // HEAD REGISTER
-  // The source is chosen by the entry count alone and the read decision only
-  // reaches the clock gate, which keeps the bank's read off the wide mux.
-  logic [575:0] next_data;
-  logic [7:0]   next_addr;
-  logic         next_last;
+  // The source is chosen by the entry pointers alone and the read decision
+  // only reaches the clock gate, which keeps the bank's read off the wide mux.
+  logic [DEPTH-1:0] entry_pick;
+  logic [575:0]     next_data;
+  logic [7:0]       next_addr;
+  logic             next_last;
+
+  assign entry_pick = read_select & {DEPTH{stored}};
 
   always_comb begin
-    next_data = push_data;
-    next_addr = push_addr;
-    next_last = push_last;
+    next_data = push_data & {576{!stored}};
+    next_addr = push_addr & {8{!stored}};
+    next_last = push_last && !stored;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (count != 3'd0 && read_pointer == 3'(entry)) begin
-        next_data = entry_data[entry];
-        next_addr = entry_addr[entry];
-        next_last = entry_last[entry];
-      end
+      next_data = next_data | (entry_data[entry] & {576{entry_pick[entry]}});
+      next_addr = next_addr | (entry_addr[entry] & {8{entry_pick[entry]}});
+      next_last = next_last | (entry_last[entry] && entry_pick[entry]);
     end
   end
 
@@ -126,6 +130,6 @@ module part_write_buffer
   end
 
   // The scheduler's per-bank word count keeps the buffer from overflowing.
-  assert property (@(posedge clk) disable iff (!rst_n) !(enqueue && count == 3'(DEPTH) && !from_entry));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(enqueue && count == 3'(DEPTH) && !from_entry));
 
 endmodule
