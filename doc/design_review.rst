@@ -2,13 +2,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
-plan. They worked concrete cases through it and recomputed its budgets. Findings DR-1 to DR-16 come from the first
-review, and S-1 to S-5 from a second review of the revised plan. E-1 is a limit found while the specification was
-written, and it stays open. Every fix below is in the specification.
+The plan went through two reviews that read only the requirements and the plan, worked concrete cases through it and
+recomputed its budgets. DR-1 to DR-16 come from the first review, and S-1 to S-5 from the second, made on the revised
+plan. E-1 to E-3 are limits found while the specification was written against the RTL, and they stay open. Every fix
+below is in the specification.
 
-None of the covering runs has been made yet. Bench runs are ``+test=`` runs of the top-level testbench, and layout
-checks are runs of the flow at the level named.
+Of the covering runs, only the ingress unit bench named under E-2 has been run. Bench runs are ``+test=`` runs of the
+top-level testbench, and layout checks are runs of the flow at the level named.
 
 .. list-table::
    :header-rows: 1
@@ -173,4 +173,21 @@ checks are runs of the flow at the level named.
      - serious
      - Open. It needs a wider crossbar, which is an architecture change. The block drops and counts the excess.
      - ``+test=overflow`` (drops counted, truncation flagged)
+     - open
+   * - E-2
+     - A cell that starts on a lane other than 0 holds five of its port's eight gather entries, so its first word must
+       be read within about 24 to 32 cycles. When all eight ports of a group complete cells together, the last waits
+       about 28 cycles plus the pick loop, and words can drop below the line-rate envelope.
+     - serious
+     - Open. Entries are freed as each word is read, which is not enough for the aligned worst case. A deeper ring
+       or a faster drain is needed.
+     - ingress unit bench, random traffic at 60% load (a few words dropped); ``+test=sizes``
+     - open
+   * - E-3
+     - With the RTL's span of 13 + W cycles, at most 16 words are counted against a destination. A full-cell pick
+       then finds no bank when three banks hold 5 words each and the fourth was popped in the previous cycle, and
+       the rates at three and two banks rest on a span of 16.
+     - minor
+     - Open. The pick waits one cycle. Whether the corner recurs enough to lower the rate is not shown.
+     - ``make model`` (pick pipeline, reduced size), ``+test=held_bank``, ``+test=workload``
      - open

@@ -40,12 +40,15 @@ insertion delay is 650 ps within 590 to 710 ps at the slow corner, to match the 
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside. Both clocks must run
 while a reset is held. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``ctl_clk`` cycles for
-``ctl_rst_n``, both 5.12 ns. A core reset empties the buffer and leaves traffic disabled.
+``ctl_rst_n``, both 5.12 ns. A shorter pulse still resets its domain for at least one cycle. A core reset empties
+the buffer and leaves traffic disabled. Counting rising edges of ``clk``, the ports stop accepting on the fifth edge
+after ``rst_n`` falls and accept again on the sixth edge after the first edge that samples it high.
 
 Obligations of the egress reader
 ================================
 
-* Reserve a bank on ``egr{p}_rsv_`` exactly two cycles before each request to it. An unreserved request is refused.
+* Reserve a bank on ``egr{p}_rsv_`` exactly two cycles before each request to it. An unreserved request, or one
+  for a bank at or above ``BANKS``, is refused.
 * Send at most one request per partition per cycle, and take every response five cycles after its request.
 * Return a cell on ``fptr{p}_`` no earlier than the cycle of its last read request, and return it once.
 * Reset or flush together with the block's core reset, so that no request or return from before the reset arrives
@@ -61,6 +64,9 @@ Obligations of the MAC
 * Set ``mac_error`` only with ``mac_eop``.
 * Stay within the line-rate envelope for packet lengths whose remainder modulo 64 is 1 to 43, or expect drops. The
   drops are counted and the descriptors mark the packets truncated.
+* Expect a packet to be refused whole, and counted as dropped, when it starts while 16 packets of its group wait for
+  their end. Words can also drop within the envelope when all eight ports of a group complete lane-shifted cells
+  together (see *Design review*, row E-2).
 
 Software sequence
 =================
@@ -69,6 +75,9 @@ Software sequence
 2. Reset or flush the egress reader.
 3. Optionally run MBIST (``CTRL.mbist_start``), read the results, and make a core reset.
 4. Write ``CTRL.enable`` = 1.
+
+``CTRL.enable`` is cleared only while the MAC is idle. A packet whose words stop while the block is disabled and
+resume after it is enabled again is stored with a gap and not flagged.
 
 Hand-off views
 ==============

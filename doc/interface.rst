@@ -329,7 +329,14 @@ The MAC must keep these rules, and the testbench asserts them:
 * Fields other than ``valid`` are ignored when ``valid`` is 0.
 
 When a port's gather space is full, the word's bytes for that packet are dropped and counted, and the packet is
-truncated, or empty if nothing was stored. Stored data is never overwritten. Full line rate is carried without drops
+truncated, or empty if nothing was stored. Stored data is never overwritten.
+
+A partition admits a packet at its start only while fewer than 16 of its packets wait for their end-of-packet record
+to reach the top. A packet that starts while 16 wait is refused whole. It gets no header, no tag and no descriptor,
+each of its words counts once in ``DROP_WORDS``, and its end counts once in ``DROP_PACKETS``.
+
+A start on a port whose packet never ended closes that packet as truncated. Its descriptor has ``flags[1]`` set, and
+its header may end without a beat marked ``hdr_last``. Full line rate is carried without drops
 only where the packet length L has ``L mod 64`` equal to 0 or at least 44. Elsewhere the block carries at most
 ``(L + 20) / (64 * ceil(L/64))`` of line rate, for example 66% at 65 bytes, 87% at 257 bytes, 89% at 264 bytes and
 99% at 1,500 bytes.
@@ -339,12 +346,14 @@ Header copy
 
 Each packet's first ``min(L, 128)`` bytes leave on ``hdr{p}_`` as one or two 64-byte beats, beat 0 with packet
 bytes 0 to 63. A beat is complete when its last byte has arrived, or when the packet ends inside it. Every beat is on
-the pins no later than six cycles after the cycle in which the word that completes it was on ``mac{p}_``. Both beats
-can leave in one cycle. Beat 1 never leaves before beat 0 of the same packet.
+the pins exactly three cycles after the cycle in which the word that completes it was on ``mac{p}_``, which is
+within the specification's six. Both beats can leave in one cycle. Beat 1 never leaves before beat 0 of the same
+packet.
 
 ``hdr{p}_last`` marks the cycle that holds the header's last beat, and ``hdr{p}_count`` is valid in that cycle. The
-tag is a per-port sequence number that starts at 0 after a core reset and wraps at 256. It is the same in the header
-and the descriptor of a packet. A header is sent for every packet that starts while the block is enabled, including
+tag is a per-port sequence number. Each port's first admitted packet after a core reset gets tag 0, every admitted
+packet adds 1, and the tag wraps at 256. Refused packets take no tag. The tag is the same in the header and the
+descriptor of a packet. A header is sent for every admitted packet that starts while the block is enabled, including
 packets later truncated by a full gather buffer or marked with ``mac_error``.
 
 Descriptors
@@ -367,8 +376,9 @@ The reader reserves a bank of partition p on ``egr{p}_rsv_`` in cycle t-2 and re
 ``egr{p}_req_`` in cycle t. The response is on ``egr{p}_rsp_`` in cycle t+5, exactly, for every request, performed or
 not. Responses leave in request order, at most one per cycle.
 
-A request is performed when a reservation for the same bank was on the pins in cycle t-2 and the block is enabled.
-Otherwise it is refused: the bank is not read, data and link fields are zero, and the status carries bit 2 only.
+A request is performed when a reservation for the same bank was on the pins in cycle t-2, the bank is below
+``BANKS`` and the block is enabled. Otherwise it is refused. The bank is not read, data and link fields are zero,
+and the status carries bit 2 only.
 
 Response status
 ---------------
@@ -387,7 +397,7 @@ Response status
      - a double-bit error was found in at least one lane; those lanes are returned as read
    * - 2
      - refused
-     - no reservation, or the block is disabled; nothing was read
+     - no reservation, a bank at or above ``BANKS``, or the block disabled; nothing was read
    * - 3
      - unallocated
      - the cell was not allocated; it was read anyway
@@ -446,7 +456,16 @@ Where requests meet
    * - MAC word while disabled
      - discarded with its header bytes; no counter moves
    * - Words of a packet that started before ``CTRL.enable`` was set
-     - discarded up to the port's next ``sop``
+     - discarded up to the port's next ``sop``, each counted in ``DROP_WORDS``
+   * - ``CTRL.enable`` cleared and set again within one packet of a port
+     - the words of the gap are lost, and the rest is stored as if it followed on; the descriptor does not flag the
+       packet, so software clears ``CTRL.enable`` only while the MAC is idle
+   * - Packet start while 16 packets of the partition wait for their end
+     - refused whole, counted in ``DROP_WORDS`` and ``DROP_PACKETS``
+   * - Packet start on a port whose packet never ended
+     - the old packet is closed as truncated
+   * - Request for a bank at or above ``BANKS``
+     - refused (status bit 2), counted
    * - AXI access to a core register during a core reset
      - SLVERR, write ignored, read data 0
    * - MBIST start while enabled or busy
@@ -459,19 +478,29 @@ Where requests meet
      - served one at a time; the order is free
    * - Read of a counter in the cycle it increments
      - returns the value before the increment
+   * - Write to a partition counter in the cycle it counts
+     - the counter is cleared and that event is lost
    * - Error injection and MBIST
-     - the injection stays armed and applies to the next traffic write
+     - the injection stays armed and applies to the next word on ``xbi_``
+   * - MBIST start while words wait in a write buffer
+     - those words are lost
 
 Resets at the ports
 ===================
 
-While ``rst_n`` is low, and until the core ports accept again, every core output is held at zero and no core input
-is taken. When ``rst_n`` is released synchronously, the first cycle in which the ports accept is the fifth ``clk``
-cycle after the first edge that samples it high. An asynchronous release can add one cycle. The block then comes up
-disabled, and only ``CTRL.enable`` = 1 starts traffic.
+``rst_n`` is synchronized inside, and the core's logic is reset three flops after the synchronizer. Counting rising
+edges of ``clk`` from the fall of ``rst_n``, every port's input register is cleared on the fifth edge, so a transfer
+on the pins before that edge is taken and then lost. While the core is in reset every valid output is 0 and the
+other fields of a bus are ignored. Counting from the first edge that samples ``rst_n`` high, the first transfer is
+taken on the sixth edge. An asynchronous release can add one cycle. The block then comes up disabled, and only
+``CTRL.enable`` = 1 starts traffic.
 
-While ``ctl_rst_n`` is low, and for two ``ctl_clk`` cycles after the first edge that samples it high, ``axi_awready``,
-``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0. Traffic continues.
+The synchronizer's first stage clears asynchronously, so a low pulse on ``rst_n`` shorter than a cycle still resets
+the core for at least one cycle.
+
+While ``ctl_rst_n`` is low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
+0. The ready signals rise on the third ``ctl_clk`` edge that samples ``ctl_rst_n`` high. Traffic continues, and a
+register write that had already reached the core takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -485,25 +514,41 @@ While ``ctl_rst_n`` is low, and for two ``ctl_clk`` cycles after the first edge 
 
 In ``test_mode`` both resets come straight from their pins.
 
+Enable
+======
+
+``CTRL.enable`` reaches every port on the same edge. From that edge MAC words, reservations and pointer returns are
+taken, and up to it they are discarded. Clearing it stops them on one edge in the same way. A request whose
+reservation was discarded is refused.
+
 Registers
 =========
 
-The AXI4-Lite slave serves one access at a time. Registers are 32 bits at byte addresses, top registers at 0x0000
-to 0x03FF and partition p's at 0x1000 + 0x400 * p, word address ``(addr - base) >> 2``. ``axi_awprot`` and
-``axi_arprot`` are ignored. Every register is in the core domain.
+The AXI4-Lite slave serves one access at a time, and a waiting write goes before a waiting read. Registers are 32
+bits at byte addresses, top registers at 0x0000 to 0x007F and partition p's at 0x1000 + 0x400 * p, word address
+``(addr - base) >> 2``. ``axi_awprot`` and ``axi_arprot`` are ignored. Every register is in the core domain.
+
+Every access takes exactly seven ``clk`` cycles inside the core. With the slave idle, ``axi_bvalid`` or
+``axi_rvalid`` rises on the fifth ``ctl_clk`` edge after the edge that took the address (and, for a write, the
+data). ``axi_awready`` and ``axi_wready`` fall on the edge that takes the address or data and rise on the edge that
+takes the response, and ``axi_arready`` does the same for reads.
 
 An access ends with SLVERR, with read data 0 and no write made, when:
 
-* the address is not in the tables below,
+* the address is outside both windows, or is 0x020 to 0x03F,
 * the core is in reset,
 * a write to a partition register has ``axi_wstrb`` other than 0xF, or
 * a write to ``CTRL`` is refused (see ``CTRL``).
 
-Top registers take byte strobes. Counters are 32 bits, saturate at 0xFFFFFFFF, are cleared by a core reset, and any
-write clears them.
+Inside a partition's window, word addresses 0x0A to 0xFF read 0 and ignore writes, with OKAY. Writes to the top's
+read-only registers and counters are ignored, with OKAY. ``SCRATCH`` takes byte strobes, and a write to ``CTRL``
+acts only when ``axi_wstrb[0]`` is set.
 
 Top registers
 -------------
+
+The top counters are 32 bits, wrap at 0xFFFFFFFF, and are cleared only by a core reset. A read shows every event up
+to one cycle before the read.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +564,7 @@ Top registers
      - [0] ``enable``, [1] ``mbist_start``
      - RW, [1] reads 0
      - 0
-     - ``enable`` lets traffic in; ``mbist_start`` written 1 starts MBIST at both levels
+     - ``enable`` lets traffic in, and ``mbist_start`` written 1 starts MBIST at both levels
    * - 0x004
      - ``STATUS``
      - [0] top MBIST busy, [1] top done, [2] top fail, [3] ``mbist_lock``, [7:4] partition busy, [11:8] partition
@@ -534,7 +579,7 @@ Top registers
      - 0
      - no function
    * - 0x00C
-     - ``MBIST_RESULT``
+     - ``TOP_BIST_RESULT``
      - [3:0] free-list macros, [11:4] link macros
      - RO
      - 0
@@ -544,7 +589,7 @@ Top registers
      - [31:0]
      - counter
      - 0
-     - returns dropped as not allocated
+     - returns dropped as not allocated, all partitions
    * - 0x014
      - ``LINK_STALLS``
      - [31:0]
@@ -556,7 +601,7 @@ Top registers
      - [31:0]
      - counter
      - 0
-     - cycles in which a pick waited for a full descriptor queue of its port
+     - cycles in which a pick waited for a full pending-packet queue of its port
    * - 0x01C
      - ``CELLS_PICKED``
      - [31:0]
@@ -570,13 +615,16 @@ Top registers
      - 64
      - free slots of bank i = 4p + b, 0 to 64
 
-A write to ``CTRL`` is refused whole when it would set ``enable`` while ``mbist_lock`` is set, or set
-``mbist_start`` while ``enable`` is set, while the same write sets ``enable``, or while MBIST is busy.
+A write to ``CTRL`` is refused whole when it sets ``enable`` while ``mbist_lock`` is set, or when it sets
+``mbist_start`` while ``enable`` is set, while the same write sets ``enable``, or while MBIST is busy at either
+level.
 
 Partition registers
 -------------------
 
-Offsets from 0x1000 + 0x400 * p.
+Offsets from 0x1000 + 0x400 * p. The partition counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a
+core reset and by any write. A write clears its counter one cycle after it reaches the partition. A counter shows
+an event at most five cycles after the MAC word or the response that caused it was on the pins.
 
 .. list-table::
    :header-rows: 1
@@ -592,13 +640,13 @@ Offsets from 0x1000 + 0x400 * p.
      - [31:0]
      - counter
      - 0
-     - MAC words with bytes dropped for lack of gather space
+     - MAC words with bytes dropped, and words of refused or unopened packets
    * - 0x004
      - ``DROP_PACKETS``
      - [31:0]
      - counter
      - 0
-     - packets truncated or emptied
+     - packets truncated, emptied or refused
    * - 0x008
      - ``ECC_CORRECTED``
      - [31:0]
@@ -624,11 +672,12 @@ Offsets from 0x1000 + 0x400 * p.
      - 0
      - responses with status bit 3
    * - 0x018
-     - ``INJECT``
-     - [0] single, [1] double
-     - RW, cleared when applied
+     - ``ERROR_INJECT``
+     - [1:0]
+     - RW, cleared when used
      - 0
-     - written 1, flips one bit of the next bank write; written 2 or 3, flips two
+     - written 1, flips data bit 0 of lane 0 of the next word on ``xbi_``; written 2 or 3, flips bits 0 and 1;
+       written 0, disarms. Reads 1 or 2 while armed.
    * - 0x01C
      - ``BIST_STATUS``
      - [0] busy, [1] done, [2] fail
@@ -637,59 +686,68 @@ Offsets from 0x1000 + 0x400 * p.
      - the partition's MBIST controller
    * - 0x020
      - ``BIST_FAIL``
-     - [15:0] data macros (bank b, macro m at 4b + m), [19:16] check macros, [27:20] gather macros
+     - bit 5b + m for bank b and macro m (m = 4 is the check-bit macro), [27:20] gather macros 0 to 7
      - RO
      - 0
      - 1 = macro failed in the last MBIST
    * - 0x024
      - ``CONFIG``
-     - [31:0]
+     - [2:0]
      - RO
      - ``BANKS``
      - banks in the partition
 
-The injected error is made in the stored word after encoding, within one lane, so a later read of that word reports
-it as corrected or uncorrectable.
-"Next bank write" is the next word written from any write buffer of the partition.
+The flip is made after encoding, so a later read of that word reports it as corrected or uncorrectable. The next
+word on ``xbi_`` is the next word that the crossbar delivers to the partition, whichever bank it is for.
 
 MBIST
 =====
 
 MBIST is started by writing ``CTRL.mbist_start`` while ``CTRL.enable`` is 0. Both levels run March C- on every macro
-at speed. The busy bits in ``STATUS`` stay set until each controller has finished, then its done bit is set, with
-its fail bit if any macro failed. The failing macros are in ``MBIST_RESULT`` and in each partition's ``BIST_FAIL``.
-MBIST leaves the macros' contents changed, so ``STATUS.mbist_lock`` stays set, and a core reset must come before
-``CTRL.enable`` is written. The result registers are cleared by that reset, so they are read before it.
+at speed. A partition's run takes 2,568 cycles. The busy bits in ``STATUS`` stay set until each controller has
+finished, then its done bit is set, with its fail bit if any macro failed. The failing macros are in
+``TOP_BIST_RESULT`` and in each partition's ``BIST_FAIL``. MBIST leaves the macros written with its patterns, and
+words still in a write buffer when it starts are lost. ``STATUS.mbist_lock`` therefore stays set, and a core reset
+must come before ``CTRL.enable`` is written. The result registers are cleared by that reset, so they are read before
+it.
 
 Pipeline figures
 ================
 
-These figures fix how the top and the partitions meet. The planned values are listed, and the RTL's own values
-replace them where they differ.
+These figures fix how the top and the partitions meet. Cycles are counted between signals on the pins of the level
+named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Planned (cycles)
-   * - Request to response on ``egr_``
+     - Cycles
+   * - Request on ``egr_`` to response
      - 5, exact
-   * - Word on ``mac_`` to header beat on ``hdr_``
-     - at most 6
    * - Reservation ahead of request
      - 2, exact
+   * - Completing word on ``mac_`` to header beat on ``hdr_``
+     - 3, exact
+   * - Completing word on ``mac_`` to its record on ``sch_rec``
+     - 6
+   * - Record push to the credit's return, against 8 credits
+     - 7
+   * - Pick in the top (P) to ``sch_grant`` at the partition
+     - 1 (P+1, flop-driven)
+   * - ``sch_grant`` in the partition's input register (D) to word 0 on ``xbo_`` (G)
+     - 2 (D+2)
+   * - Word on ``xbo_`` of the source to ``xbi_`` of the destination
+     - 2
+   * - Last word on ``xbi_`` to ``sch_commit``
+     - 4
    * - Return on ``fptr_`` to effect (R)
      - 3
-   * - ``sch_grant`` registered in the partition to first ``xbo_`` word (G)
-     - 3
-   * - ``xbi_`` input register to write-buffer entry (encoding W1 and entry)
-     - 2
-   * - Pick to first pick that no longer counts the cell (S)
-     - 12 + W
-   * - ``lnk_req`` to ``lnk_rsp`` at the partition pins
-     - 3
+   * - ``lnk_req`` at the top's input to ``lnk_rsp`` from the top
+     - 3 (t+1 to t+4, flop-driven)
    * - ``reg_valid`` to ``reg_rdata``
      - 2, exact
+   * - Partition MBIST controller to ``bist_done`` and ``bist_fail``
+     - 1
 
 Partition interfaces
 ====================
@@ -788,7 +846,7 @@ flop, and every input enters a flop behind at most two levels of gating. The par
    * - ``sch_commit``
      - out
      - 4
-     - bank b wrote a cell's last word in the previous cycle
+     - bank b wrote a cell's last word in the previous cycle, four cycles after that word was on ``xbi_``
    * - ``lnk_req_valid``
      - out
      - 1
@@ -800,7 +858,7 @@ flop, and every input enters a flop behind at most two levels of gating. The par
    * - ``lnk_rsp_next``, ``lnk_rsp_end``, ``lnk_rsp_bytes``
      - in
      - 10, 1, 9
-     - link fields, three cycles after ``lnk_req``
+     - link fields, three cycles after ``lnk_req``, taken straight into R4
    * - ``lnk_rsp_free``
      - in
      - 1
@@ -879,16 +937,25 @@ Handshakes
 ----------
 
 * Credits: the top keeps a FIFO of eight records per source. After reset the partition holds eight credits. Each
-  pushed record costs one, and each ``sch_credit`` pulse returns one.
+  pushed record costs one, and each ``sch_credit`` pulse returns one. The loop from a push to its credit's return is
+  seven cycles, so one record per cycle is sustained.
+* Records: a cell's record is on ``sch_rec`` six cycles after the MAC word that completes the cell, and a closing
+  record carries 0 in ``bytes`` and ``words``.
 * Grants: the top raises ``sch_grant`` in P+1 for a pick in P, and only for records with ``cell`` = 1. The partition
-  registers it in P+2 and sends the cell's words on ``xbo_`` from P+2+G, one per cycle, with ``xbo_cell`` from the
-  grant and ``xbo_word`` counting from 0. The top grants the next cell of a source exactly when the previous burst's
-  last word will have left, so bursts of one source are back to back.
+  registers it in P+2 and sends the cell's words on ``xbo_`` from P+4, one per cycle, with ``xbo_cell`` from the
+  grant and ``xbo_word`` counting from 0. The top grants the next cell of a source exactly when the previous
+  burst's last word will have left, so bursts of one source are back to back. The gather entries of a cell are
+  freed as each word is read.
 * Crossbar: the slice of destination d takes the source whose band-registered word has ``xbo_cell[9:8]`` = d. The
-  scheduler lets at most one source target a destination in a cycle. A word reaches ``xbi_`` of the destination
-  three cycles after it is on ``xbo_`` (band register, slice register, then the pins).
-* Commits: ``sch_commit[b]`` is set in the cycle after the partition writes a cell's last word into bank b. Each
-  bank's cells commit in the order the bank received them.
+  scheduler lets at most one source target a destination in a cycle. A word on ``xbo_`` in cycle x is on ``xbi_`` of
+  the destination in x+2.
+* Bank writes: a word on ``xbi_`` in cycle x is registered at the end of x, encoded into the W1 register, and
+  presented to its bank in x+3 unless a read owns the bank. Words for a bank at or above ``BANKS`` are dropped.
+* Commits: ``sch_commit[b]`` is set in the cycle after the partition writes a cell's last word into bank b, at the
+  earliest four cycles after that word was on ``xbi_``. Each bank's cells commit in the order the bank received them.
 * Links: ``lnk_req`` is driven from R0 in t+1 for a request on ``egr_`` in t, and ``lnk_rsp`` is on the partition pins
-  in t+4, registered straight into R4.
+  in t+4, registered straight into R4. The partition sends a lookup for every request,
+  performed or not.
 * Registers: ``reg_valid`` is a single-cycle pulse, and no new access comes before ``reg_rdata`` of the previous one.
+* Enable: the partition registers ``enable`` at its pin, and the top's own copy for the pointer returns has one
+  stage more, so every port starts and stops on the same edge.

@@ -98,16 +98,27 @@ the head of its next packet, or both (see *Mundesley-IBW interface*, MAC bus). T
 * The drain rotates the lanes on the way out, so that packet byte ``256c + 64w + i`` leaves as byte ``i`` of word
   ``w`` of cell ``c``.
 
+Each port's eight entries form a ring. A cell that starts on lane 0 spans four entries, and one that starts on
+another lane spans five, the fifth shared with the next cell. An entry is freed as soon as the word that starts in it
+is read for the drain, and the last word of a cell frees the rest.
+
 A word can complete two cells (the tail of a packet and a full cell of the next), so the ready queue takes two cells
-per cycle and pushes two records to the top. A cell enters it with its port, flags and byte count. Completed cells
-stay in the gather buffer until they are drained.
+per cycle and pushes two records to the top. A cell enters it with its port, flags and byte count. The record passes
+a staging register and a pin register and is on ``sch_rec`` six cycles after the completing word. The top's FIFO of
+eight records per source is kept full by credits, which return seven cycles after the push.
+
+The ready queue holds 32 records. To keep it from overflowing, a packet is admitted at its start only while fewer
+than 16 packets of the partition wait for their end-of-packet record, because each open port can add at most two
+mid-packet cells. A refused packet gets no header, record or tag, and is counted as dropped. A start on a port whose
+packet never ended (as after ``CTRL.enable`` was cleared in mid-packet) closes that packet as truncated.
 
 Header copy
 -----------
 
 A per-port residue register of seven lanes assembles lane-aligned 64-byte beats. One word can complete both beats of
 a header (a 72-byte or 100-byte packet that starts on lane 7 or lane 3), so ``hdr_`` carries two beats per cycle and
-no beat ever waits. Every beat leaves within six cycles of the word that completes it. The header is copied from
+no beat ever waits. Every beat leaves exactly three cycles after the word that completes it, within the
+specification's six. The header is copied from
 every word accepted while traffic is enabled, whether or not the gather buffer had room, so a truncated packet
 still sends a full header.
 
@@ -115,9 +126,11 @@ Drain and bank write
 --------------------
 
 When the scheduler grants a cell, the partition reads its words from the gather buffer and sends them on ``xbo_``
-back to back, one word per cycle, a fixed G cycles after the grant reaches the partition. The crossbar delivers at
+back to back, one word per cycle. Word 0 leaves G = 2 cycles after the grant enters the partition's input
+register, for every grant. The crossbar delivers at
 most one word per cycle into a destination partition on ``xbi_``. The word is SEC-DED encoded (W1) and pushed into
-its bank's write buffer of eight words (two cells). A buffer writes its head word in every cycle in which its bank
+its bank's write buffer of eight words (two cells). A word on ``xbi_`` in cycle x reaches its bank in x+3 at the
+earliest, and words for a bank at or above ``BANKS`` are dropped. A buffer writes its head word in every cycle in which its bank
 is not read, including a reserved cycle in which no request came. When a cell's last word is written, the partition
 raises that bank's commit bit, so up to four commits can leave a partition in one cycle.
 
@@ -128,7 +141,8 @@ The egress reader reserves a bank two cycles before it requests a word from it. 
 which drives the bank macros' address pins directly. Read data passes the 4:1 bank multiplexer into R2, the
 syndrome is computed into R3, and R4 holds the corrected word with the cell's link fields from the top. The
 response is on the pins exactly five cycles after the request. A request whose bank was not reserved is not
-performed, because a buffered write may own the bank in that cycle.
+performed, because a buffered write may own the bank in that cycle, and neither is a request for a bank at or above
+``BANKS``.
 
 Top band
 ========
@@ -155,9 +169,32 @@ written once, when the cell's successor is picked, when the packet's last cell i
 closing record without a cell is popped. Up to four picks per cycle can target one macro, so every macro has a
 write queue, and a pick whose link write would find its queue full is not made.
 
-A descriptor leaves on ``desc{p}_`` when every cell of its packet has committed and its link entries are written,
-and every earlier packet of the same port has left. Descriptors are tracked per source port with a count of
-uncommitted cells for each pending packet, so a cell held back by reads delays only its own port.
+A descriptor leaves on ``desc{p}_`` when every cell of its packet has committed and its last link write has reached
+the macro, and every earlier packet of the same port has left. Queued link writes are never bypassed. Descriptors are tracked per source port with a count of
+uncommitted cells for each pending packet, so a cell held back by reads delays only its own port. The queues are
+sized as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+     - When full
+   * - Ready-cell records, per source partition
+     - 8
+     - the partition holds its records (credits)
+   * - Link writes, per source partition
+     - 8
+     - the pick waits (``LINK_STALLS``)
+   * - Commit owners, per destination bank
+     - 8
+     - cannot overflow, because a bank counts at most eight picked words
+   * - Pending packets, per port
+     - 4
+     - the port's start record waits (``PENDING_STALLS``)
+
+A return is held R = 3 cycles before it clears the map and enters the free list. A stray return is dropped and
+reported per partition, and ``STRAY_RETURNS`` adds them up.
 
 Throughput
 ==========
@@ -240,8 +277,8 @@ that is where ``L mod 64`` is 0 or at least 44. Elsewhere full line rate asks mo
      - 99% of line rate
 
 This is a limit of the one-word-per-cycle crossbar and is not met by this design. Closing it needs a wider crossbar,
-which is an architecture change. Below the envelope nothing is dropped. Above it the gather buffers fill and words
-are dropped by the rule in `Gather buffer`_.
+which is an architecture change. Above the envelope the gather buffers fill and words are dropped by the rule in
+`Gather buffer`_, which also gives the one case in which words can be dropped below it.
 
 Pick pipeline
 =============
@@ -249,45 +286,39 @@ Pick pipeline
 Span from pick to commit
 ------------------------
 
-The cycle numbers below are counted from a pick in cycle P. G is the delay from the grant at the partition input to
-the first ``xbo_`` word, taken as 3 cycles. Encoding and entry into the write buffer take 2 cycles. The values that
-the RTL actually has are recorded in *Mundesley-IBW interface*, section Pipeline figures, and replace these when
-they differ.
+The cycle numbers below are counted from a pick in cycle P, for word 0 of a W-word cell.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
-     - Word 0 of a W-word cell
+     - Step
    * - P
      - pick, free-list pop, count of the bank raised by W
    * - P+1
-     - grant register drives ``sch_grant``
+     - ``sch_grant`` on the partition pins
    * - P+2
      - grant in the source's input register
-   * - P+5
-     - word 0 on ``xbo_`` (P+2+G)
+   * - P+4
+     - word 0 on ``xbo_`` (G = 2)
    * - P+6
-     - band register
-   * - P+7
-     - slice output register drives ``xbi_``
-   * - P+8
-     - destination input register
+     - word 0 on ``xbi_`` of the destination
    * - P+9
-     - encoded (W1)
-   * - P+10
-     - in the write buffer, earliest bank write
+     - earliest bank write of word 0
+   * - P+8+W
+     - earliest bank write of the last word
    * - P+9+W
-     - earliest write of the last word
-   * - P+10+W
      - ``sch_commit`` on the pins
+   * - P+10+W
+     - commit in the top's input register
    * - P+11+W
-     - commit registered in the top, count lowered by W
-   * - P+12+W
+     - commit processed, count lowered by W
+   * - P+13+W
      - first pick that no longer counts the cell
 
-The span S from a pick to the first pick that no longer counts the cell is therefore 12 + W cycles when no read
-delays the cell, 16 cycles for a full cell and 13 for a one-word cell.
+The span S from a pick to the first pick that no longer counts the cell is 13 + W cycles when no read delays the
+cell and no other commit of the destination waits, 17 cycles for a full cell and 14 for a one-word cell. The top
+processes one commit per destination per cycle, so each commit waiting ahead adds a cycle.
 
 Eligibility
 -----------
@@ -314,22 +345,25 @@ facts:
 * A bank that is not read writes a word per cycle, at least as fast as words can arrive.
 
 Without reads, a cell picked at P' is counted until P' + 12 + W'. At a pick in cycle P the counted cells occupied
-the destination in distinct cycles no earlier than P - 15, so at most 15 words are counted. For a full-cell pick to
-fail, every bank other than the one popped in P-1 would need a count of at least 5, which is at least 15 words in
-three banks plus the word just picked into the fourth. That is 16 words, so the pick succeeds. One-word picks are
-the same with 12 counted words against a need of at least 8 in the three other banks, and every eligible bank has
-room for them.
+the destination in distinct cycles no earlier than P - 16, so at most 16 words are counted. One-word picks need at
+least 8 words in each of the three banks that were not popped in P-1, 24 in all, so they always find a bank. A
+full-cell pick finds none only when three banks hold 5 words each and the fourth was popped in P-1, which takes all
+16 words (for example a full cell and a one-word cell in each of three banks, then a one-word cell into the
+fourth). That pick waits one cycle, after which the fourth bank is eligible. We have not shown that this corner
+cannot recur often enough to lower the rate for a mix of full and one-word cells, so it stays open in the design
+review.
 
 Reads can only hold back the bank being read. That bank keeps its own cells counted longer, and its second buffer
 cell takes the cell that arrives while it waits. It becomes ineligible once it holds two cells, and the pick goes to
 one of the three banks that are not read. When the reader moves on, the bank it left writes a word per cycle and
-drains within eight cycles. So each bank carries one cell in flight while its second cell absorbs the reads, and a
-destination sustains B cells per span of 16 cycles. At four banks that is one cell per four cycles, which is line
-rate. At three banks it is three cells per 16 cycles, 3/4 of line rate, and at two banks 1/2. The reader can still
-delay a single pick at three or two banks by alternating between banks, but not below these rates.
+drains within eight cycles. So each bank carries one cell in flight while its second cell absorbs the reads. With
+a span of 16 cycles a destination would sustain B cells per span: one cell per
+four cycles at four banks, which is line rate, 3/4 of line rate at three banks and 1/2 at two. With the span of 17
+cycles that the RTL has, B cells per span falls short of these rates by 1 in 17, so the rates at four, three and two
+banks are open until the pick-pipeline model or the bench shows them.
 
-The pick-pipeline model is written to check this claim cycle by cycle, with every read pattern and every bank
-choice (see `Protocol models`_). Its result is listed in the design review.
+The pick-pipeline model checks this claim cycle by cycle, with every read pattern and every bank choice, at a reduced
+size (see `Protocol models`_).
 
 Gather buffer
 =============
@@ -339,13 +373,17 @@ consecutive cycles, which is 64 bytes per eight cycles and exactly 100G. After a
 needs that cell's space again only when 256 more bytes have arrived, which takes four more words and so at least
 32 cycles.
 
-The cell is freed when its last word has been read for the drain. That takes about 12 cycles of fixed pipeline
-(record push, top FIFO, pick, grant, G and the four words of the burst) plus its wait in the partition's ready queue.
-At four banks every free source is matched in the cycle it becomes free, because a busy source holds exactly one
-destination, so the ready queue drains a word per cycle. Within the envelope each port adds at most
-``ceil(n/8) + 1`` cell words in any n cycles, so the queue never holds more than 16 words beyond its drain. A cell
-is therefore freed within about 28 cycles of completing, inside the 32 that the port allows. These are estimates
-from the planned pipeline and are rechecked with the RTL's figures.
+A cell that starts on lane 0 holds four of its port's eight entries, and one that starts on another lane holds
+five. In the second case the port has room for three more words, which arrive at least 24 cycles apart in all, so
+the cell's first word must be read within about 24 to 32 cycles of the word that completed it, depending on where
+the packet's words fall.
+
+The fixed path from the completing word to the read of the cell's first word is about 10 cycles: the record on the
+pins after 6, the top's input register, the pick, the grant on the pins and the grant register. The cell then waits
+in its source's queue, which drains one word per cycle. When all eight ports of a group complete cells together, the
+last of them waits for the seven bursts ahead of it, about 28 cycles plus the pick loop. That exceeds the ring, so
+an aligned worst case at line rate can drop words. Random traffic at 60% load dropped a few words in the ingress
+unit bench. This bound is open in the design review.
 
 When a port's space is full anyway (overload above the envelope, or a port that breaks the MAC rule), the word's
 bytes for that packet are dropped and counted, and the packet is marked truncated in its descriptor, or empty if no
@@ -380,10 +418,14 @@ Resets
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are asynchronous active-low inputs at the
 west edge. Each goes through a two-flop synchronizer in its own domain (asynchronous assertion, synchronous release),
 bypassed to the pin under ``test_mode``. Inside both levels every register takes a synchronous reset, because the
-kit's scan flops have no asynchronous clear. The synchronized core reset runs through a pipeline of three stages to
-the top's logic and through three equal stages to each partition's ``rst_n`` pin, so every port stops and starts
-accepting in the same cycle. The control reset drives the AXI slave from its synchronizer, since that logic sits in
-one place.
+kit's scan flops have no asynchronous clear. Only the synchronizer's first stage clears asynchronously, and its
+second stage is a plain flop. The synchronized core reset reaches every branch three flops later: three in the top
+for its own logic, two in the top plus the partition's pin register for each partition. Every port therefore stops
+and starts accepting on the same edge. The control reset drives the AXI slave from its synchronizer, since that
+logic sits in one place.
+
+``CTRL.enable`` is registered at each partition's pins, and the copy that gates the pointer returns in the top has
+one extra stage, so every port starts and stops on the same edge.
 
 No port accepts a transfer while the logic behind it is in reset. Outputs are held at their reset values.
 
@@ -411,33 +453,34 @@ The core keeps running with its registers and ``CTRL.enable`` unchanged, so traf
 Minimum length
 --------------
 
-A reset must be held long enough for the synchronizer, the reset pipeline, the synchronous reset edge and any
-transfer between the two clocks. Both clocks run during reset.
+Because the synchronizer's first stage clears asynchronously, even a pulse on ``rst_n`` shorter than a cycle resets
+the core for at least one cycle. The register block holds its ready signal low one cycle longer than the reset, so
+at least one ``ctl_clk`` edge sees a core reset and the slave ends an access in flight with SLVERR. A control reset
+of any length clears the slave in one ``ctl_clk`` edge, and the old response that the core may still deliver is
+dropped, because no new access can reach the core before it.
+
+The lengths below are the ones that the testbench uses and that integration must meet. They cover the synchronizer,
+the reset pipeline and a full ``ctl_clk`` cycle with margin.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Needed
-     - Minimum
+     - Minimum, both clocks running
    * - ``rst_n``
-     - 2 ``clk`` (synchronizer) + 3 (pipeline) + 1 (reset edge) + 2 (one ``ctl_clk`` cycle, so the slave sees the
-       core in reset in either phase and a register transfer in flight is cleared)
      - 8 ``clk`` cycles, 4 ``ctl_clk`` cycles, 5.12 ns
    * - ``ctl_rst_n``
-     - 2 ``ctl_clk`` (synchronizer) + 1 (reset edge) + 1 (a core read already issued returns into a slave still in
-       reset)
      - 4 ``ctl_clk`` cycles, 5.12 ns
 
-The same lengths hold when both resets are asserted together, from any start state. When ``rst_n`` is released
-synchronously, the core ports accept transfers from the fifth ``clk`` cycle after the first edge that samples it
-high. An asynchronous release can add one cycle.
+The same lengths hold when both resets are asserted together, from any start state. Counting rising edges of
+``clk``, every port's input register is cleared on the fifth edge after ``rst_n`` falls, and the first transfer is
+taken on the sixth edge after the first edge that samples it high.
 
 Memory BIST
 -----------
 
-MBIST is started through ``CTRL`` and is accepted only while the block is disabled. It leaves every macro word at
-zero, so traffic after it would pop slot 0 repeatedly. A core reset is therefore required after MBIST, and a write
+MBIST is started through ``CTRL`` and is accepted only while the block is disabled. It leaves the macros written with
+its patterns, and words still in a write buffer when it starts are lost. A core reset is therefore required after MBIST, and a write
 that sets ``CTRL.enable`` is refused until one has been made.
 
 Test
@@ -453,9 +496,11 @@ Clock gates take ``test_mode | scan_en`` on their test input. Under ``test_mode`
 pins, so shift data never reaches a reset.
 
 MBIST runs March C- on every macro at speed in ``func`` mode. There is one controller per level, built from the same
-module. The partition's controller tests its 28 macros and the top's tests the 12 in the band. Macros of different
-depths are tested as separate groups, each with its own address range, so that no address aliases. The longest
-group is the 256-word bank macros at 10 operations per word, about 2,600 cycles.
+module. The partition's controller tests its 28 macros and the top's tests the 12 in the band. Each controller drives
+one bundle over the range of its deepest macro, and a shallower macro ignores addresses beyond its depth, so no
+address aliases. Each wrapper registers the bundle and compares in two stages, so a read issued in cycle c gives its
+match in c+4. At 10 operations per word, a partition run over 256 addresses takes 2,568 cycles, and the top's over
+128 addresses about 1,290.
 
 Timing budgets
 ==============
@@ -714,9 +759,9 @@ Protocol models
 ===============
 
 The cell ownership protocol (free, picked, buffered, committed, described, read, returned) and the pick pipeline are
-modelled in Murphi at the smallest size at which requests collide, and ``make model`` runs them. The pick-pipeline
-model follows the cycle table above with every read pattern and every bank choice. These decisions were taken while
-the protocol was written down:
+modelled in Murphi in ``model/``, and ``make model`` runs them. The models use the smallest size at which requests
+collide: two banks of two slots, two-word cells and a one-cycle flight from the pick to the write buffer. They do not
+model the RTL's full span or the commit queue. These decisions were taken while the protocol was written down:
 
 * The previous-bank exclusion lasts one cycle, and a pick sees free slots only as they stood at the start of the
   cycle.
@@ -724,3 +769,4 @@ the protocol was written down:
   still finds the cell allocated, because its lookup reads the map before the return clears it.
 * A return to an empty list, or a return in the cycle that pops the last entry, loads the head register directly.
 * A request for a cell that is not allocated is read and flagged. A return for one is dropped and counted.
+* A descriptor leaves only after its packet's last link write has reached the macro.

@@ -6,6 +6,7 @@ module ingress_port_state
   input  logic                  rst_n,
 
   input  logic                  in_valid,
+  input  logic                  in_disabled,
   input  logic [PORT_BITS-1:0]  in_port,
   input  logic                  in_sop,
   input  logic                  in_eop,
@@ -333,6 +334,15 @@ module ingress_port_state
         words_q[p]   <= 8'd0;
         header_q[p]  <= 2'd3;
         tag_q[p]     <= 8'hff;
+      end
+    end else if (in_disabled) begin
+      // Words are discarded while traffic is disabled, so every open packet
+      // is cut here and sends no further header beat.
+      for (int p = 0; p < PORTS; p++) begin
+        if (open_q[p]) begin
+          truncated_q[p] <= 1'b1;
+          header_q[p]    <= 2'd3;
+        end
       end
     end else if (in_valid) begin
       if (b_starts) begin

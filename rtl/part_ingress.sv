@@ -59,11 +59,16 @@ module part_ingress
   logic                 in_error;
   logic [WORD_BITS-1:0] in_data;
 
+  logic                 in_disabled;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      in_valid <= 1'b0;
-    else
-      in_valid <= mac_valid & enable;
+    if (!rst_n) begin
+      in_valid    <= 1'b0;
+      in_disabled <= 1'b1;
+    end else begin
+      in_valid    <= mac_valid & enable;
+      in_disabled <= !enable;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -129,6 +134,7 @@ module part_ingress
     .clk                 (clk),
     .rst_n               (rst_n),
     .in_valid            (in_valid),
+    .in_disabled         (in_disabled),
     .in_port             (in_port),
     .in_sop              (in_sop),
     .in_eop              (in_eop),
