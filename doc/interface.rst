@@ -490,16 +490,18 @@ Resets at the ports
 
 ``rst_n`` is synchronized inside, and the core's logic is reset three flops after the synchronizer. Counting rising
 edges of ``clk`` from the fall of ``rst_n``, every port's input register is cleared on the fifth edge, so a transfer
-on the pins before that edge is taken and then lost. While the core is in reset every valid output is 0 and the
-other fields of a bus are ignored. Counting from the first edge that samples ``rst_n`` high, the first transfer is
+on the pins before that edge is taken and then lost. The core is in reset from that edge on. Before it the block
+runs as usual, so header beats, descriptors and responses to requests taken earlier can still appear on the pins
+in the first four cycles after ``rst_n`` falls. While the core is in reset every valid output is 0 and the other
+fields of a bus are ignored. Counting from the first edge that samples ``rst_n`` high, the first transfer is
 taken on the sixth edge. An asynchronous release can add one cycle. The block then comes up disabled, and only
 ``CTRL.enable`` = 1 starts traffic.
 
 The synchronizer's first stage clears asynchronously, so a low pulse on ``rst_n`` shorter than a cycle still resets
 the core for at least one cycle.
 
-While ``ctl_rst_n`` is low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
-0. The ready signals rise on the third ``ctl_clk`` edge that samples ``ctl_rst_n`` high. Traffic continues, and a
+Counting rising edges of ``ctl_clk`` from the fall of ``ctl_rst_n``, ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0 from the second edge while ``ctl_rst_n`` stays low. The ready signals rise on the third ``ctl_clk`` edge that samples ``ctl_rst_n`` high. Traffic continues, and a
 register write that had already reached the core takes effect.
 
 .. list-table::
@@ -536,11 +538,12 @@ takes the response, and ``axi_arready`` does the same for reads.
 An access ends with SLVERR, with read data 0 and no write made, when:
 
 * the address is outside both windows, or is 0x020 to 0x03F,
+* the address is in a partition's window at a word address above 0x09,
 * the core is in reset,
 * a write to a partition register has ``axi_wstrb`` other than 0xF, or
 * a write to ``CTRL`` is refused (see ``CTRL``).
 
-Inside a partition's window, word addresses 0x0A to 0xFF read 0 and ignore writes, with OKAY. Writes to the top's
+Writes to the top's
 read-only registers and counters are ignored, with OKAY. ``SCRATCH`` takes byte strobes, and a write to ``CTRL``
 acts only when ``axi_wstrb[0]`` is set.
 

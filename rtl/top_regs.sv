@@ -97,7 +97,9 @@ module top_regs (
   logic       top_write;
 
   assign top_hit    = (access_addr[15:7] == '0) && (access_addr[6] || !access_addr[5]);
-  assign part_hit   = (access_addr[15:12] == 4'h1);
+  // A partition decodes word addresses 0x00 to 0x09; the rest of its window
+  // is answered with SLVERR here.
+  assign part_hit   = (access_addr[15:12] == 4'h1) && (access_addr[9:2] <= 8'd9);
   assign part_index = access_addr[11:10];
   assign top_word   = access_addr[6:2];
 
