@@ -1,0 +1,1133 @@
+`timescale 1ns/1ps
+
+module ibw_tb;
+  import ibw_ref_pkg::*;
+  import ibw_agent_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic ctl_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ctl_rst_n = 1'b0;
+  real  period_ns = 0.64;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    // ctl_clk rises on every second rising edge of clk, in the same time step
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      ctl_clk = ~ctl_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // DUT SIGNALS
+  logic         mac_valid [GROUPS];
+  logic [2:0]   mac_port  [GROUPS];
+  logic         mac_sop   [GROUPS];
+  logic         mac_eop   [GROUPS];
+  logic [2:0]   mac_start [GROUPS];
+  logic [5:0]   mac_end   [GROUPS];
+  logic         mac_error [GROUPS];
+  logic [511:0] mac_data  [GROUPS];
+  wire  [1:0]   hdr_valid [GROUPS];
+  wire  [2:0]   hdr_port  [GROUPS];
+  wire  [7:0]   hdr_tag   [GROUPS];
+  wire  [7:0]   hdr_count [GROUPS];
+  wire          hdr_last  [GROUPS];
+  wire  [1023:0] hdr_data [GROUPS];
+  logic         rsv_valid [GROUPS];
+  logic [1:0]   rsv_bank  [GROUPS];
+  logic         req_valid [GROUPS];
+  logic [7:0]   req_cell  [GROUPS];
+  logic [1:0]   req_word  [GROUPS];
+  wire          rsp_valid [GROUPS];
+  wire  [3:0]   rsp_status [GROUPS];
+  wire  [9:0]   rsp_next  [GROUPS];
+  wire          rsp_end   [GROUPS];
+  wire  [8:0]   rsp_bytes [GROUPS];
+  wire  [511:0] rsp_data  [GROUPS];
+  wire          desc_valid [GROUPS];
+  wire  [2:0]   desc_port [GROUPS];
+  wire  [9:0]   desc_head [GROUPS];
+  wire  [13:0]  desc_length [GROUPS];
+  wire  [7:0]   desc_tag  [GROUPS];
+  wire  [2:0]   desc_flags [GROUPS];
+  logic         fptr_valid [GROUPS];
+  logic [7:0]   fptr_cell [GROUPS];
+
+  logic         axi_awvalid = 1'b0;
+  wire          axi_awready;
+  logic [15:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  wire          axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = 4'hf;
+  wire          axi_bvalid;
+  logic         axi_bready = 1'b0;
+  wire  [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  wire          axi_arready;
+  logic [15:0]  axi_araddr = '0;
+  wire          axi_rvalid;
+  logic         axi_rready = 1'b0;
+  wire  [31:0]  axi_rdata;
+  wire  [1:0]   axi_rresp;
+  wire  [35:0]  scan_out;
+
+`define IBW_TB_GROUP(p) \
+    .mac``p``_valid(mac_valid[p]), .mac``p``_port(mac_port[p]), .mac``p``_sop(mac_sop[p]), \
+    .mac``p``_eop(mac_eop[p]), .mac``p``_start(mac_start[p]), .mac``p``_end(mac_end[p]), \
+    .mac``p``_error(mac_error[p]), .mac``p``_data(mac_data[p]), \
+    .hdr``p``_valid(hdr_valid[p]), .hdr``p``_port(hdr_port[p]), .hdr``p``_tag(hdr_tag[p]), \
+    .hdr``p``_count(hdr_count[p]), .hdr``p``_last(hdr_last[p]), .hdr``p``_data(hdr_data[p]), \
+    .egr``p``_rsv_valid(rsv_valid[p]), .egr``p``_rsv_bank(rsv_bank[p]), .egr``p``_req_valid(req_valid[p]), \
+    .egr``p``_req_cell(req_cell[p]), .egr``p``_req_word(req_word[p]), .egr``p``_rsp_valid(rsp_valid[p]), \
+    .egr``p``_rsp_status(rsp_status[p]), .egr``p``_rsp_next(rsp_next[p]), .egr``p``_rsp_end(rsp_end[p]), \
+    .egr``p``_rsp_bytes(rsp_bytes[p]), .egr``p``_rsp_data(rsp_data[p]), \
+    .desc``p``_valid(desc_valid[p]), .desc``p``_port(desc_port[p]), .desc``p``_head(desc_head[p]), \
+    .desc``p``_length(desc_length[p]), .desc``p``_tag(desc_tag[p]), .desc``p``_flags(desc_flags[p]), \
+    .fptr``p``_valid(fptr_valid[p]), .fptr``p``_cell(fptr_cell[p]),
+
+  ibw_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ctl_clk(ctl_clk),
+    .ctl_rst_n(ctl_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(36'd0),
+    .scan_out(scan_out),
+    `IBW_TB_GROUP(0)
+    `IBW_TB_GROUP(1)
+    `IBW_TB_GROUP(2)
+    `IBW_TB_GROUP(3)
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awprot(3'd0),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arprot(3'd0),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp)
+  );
+
+  // RUN STATE
+  string         test = "workload";
+  int            seed = 1;
+  longint        cycle = 0;
+  longint        watchdog_cycles = 20000;
+  bit            checking = 0;
+  bit            core_in_reset = 1;
+  int            core_reset_request = 0;   // cycles asked for by a task, applied by the cycle loop
+  int            core_reset_left = 0;
+  bit            probing = 0;        // readers send requests and returns while the core is out of service
+  ibw_random     random;
+  ibw_mac_driver drivers[GROUPS];
+  ibw_reader     readers[GROUPS];
+
+  // window counters of the workload
+  bit            counting = 0;
+  longint        window_cells = 0;
+  longint        window_words = 0;
+
+  // CYCLE LOOP
+  // Outputs are sampled at the edge that ends their cycle, and inputs for the
+  // next cycle are driven with nonblocking assignments at the same edge.
+  always @(posedge clk) begin
+    if (model != null) begin
+      model.cycle = cycle;
+      if (checking)
+        check_outputs();
+
+      cycle = cycle + 1;
+      model.cycle = cycle;
+      drive_core_reset();
+      for (int g = 0; g < GROUPS; g++) begin
+        drivers[g].step(cycle);
+        mac_valid[g] <= drivers[g].valid;
+        mac_port[g] <= drivers[g].port;
+        mac_sop[g] <= drivers[g].sop;
+        mac_eop[g] <= drivers[g].eop;
+        mac_start[g] <= drivers[g].start;
+        mac_end[g] <= drivers[g].last_byte;
+        mac_error[g] <= drivers[g].error;
+        mac_data[g] <= drivers[g].data;
+        if (probing) begin
+          if (readers[g].raw.size() == 0)
+            readers[g].add_raw(random.below(256), random.below(4), random.below(4) == 0 ? -1 : random.below(4),
+                               REQUEST_DISABLED);
+          if (random.below(4) == 0)
+            readers[g].stray.push_back(random.below(256));
+        end
+        readers[g].step(cycle);
+        rsv_valid[g] <= readers[g].rsv_valid;
+        rsv_bank[g] <= readers[g].rsv_bank;
+        req_valid[g] <= readers[g].req_valid;
+        req_cell[g] <= readers[g].req_cell;
+        req_word[g] <= readers[g].req_word;
+        fptr_valid[g] <= readers[g].fptr_valid;
+        fptr_cell[g] <= readers[g].fptr_cell;
+      end
+      if (cycle > watchdog_cycles) begin
+        model.report_outstanding();
+        $display("BENCH FAIL watchdog: run %s still going at cycle %0d", test, cycle);
+        $finish;
+      end
+    end
+  end
+
+  // From the first cycle with rst_n low the core drops all it holds, and
+  // every request still in flight loses its response.
+  function automatic void drive_core_reset();
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n <= 1'b1;
+        core_in_reset = 0;
+        model.core_reset_end(cycle);
+        $display("[%0d] rst_n high, ports accept from cycle %0d", cycle, model.accept_from);
+      end
+    end else if (core_reset_request > 0) begin
+      rst_n <= 1'b0;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_in_reset = 1;
+      $display("[%0d] rst_n low", cycle);
+      model.core_reset_begin(cycle);
+      for (int g = 0; g < GROUPS; g++) begin
+        foreach (readers[g].outstanding[i])
+          readers[g].outstanding[i].kind = REQUEST_IN_RESET;
+        readers[g].flush();
+        readers[g].active = 0;
+        readers[g].budget = 0;
+        readers[g].out_of_service = 1;
+        readers[g].stray.delete();
+      end
+      probing = 1;
+    end
+  endfunction
+
+  function automatic void check_outputs();
+    longint c;
+    c = cycle;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (mac_valid[g])
+        model.mac_word(g, c, mac_port[g], mac_sop[g], mac_eop[g], mac_start[g], mac_end[g],
+                       mac_error[g], mac_data[g]);
+      if (model.quiet(c)) begin
+        if ({hdr_valid[g], hdr_port[g], hdr_tag[g], hdr_count[g], hdr_last[g], hdr_data[g]} !== '0 ||
+            {desc_valid[g], desc_port[g], desc_head[g], desc_length[g], desc_tag[g], desc_flags[g]} !== '0 ||
+            {rsp_valid[g], rsp_status[g], rsp_next[g], rsp_end[g], rsp_bytes[g], rsp_data[g]} !== '0)
+          model.fail($sformatf("group %0d: core outputs not zero during core reset (hdr %b desc %b rsp %b)",
+                               g, hdr_valid[g], desc_valid[g], rsp_valid[g]));
+      end
+      if ($isunknown(hdr_valid[g]) || $isunknown(desc_valid[g])) begin
+        model.fail($sformatf("group %0d: hdr or desc valid unknown", g));
+        continue;
+      end
+      if (hdr_valid[g] != 0) begin
+        if (model.in_reset)
+          model.fail($sformatf("hdr%0d: beat while the core is in reset or disabled", g));
+        else
+          model.header(g, c, hdr_valid[g], hdr_port[g], hdr_tag[g], hdr_count[g], hdr_last[g], hdr_data[g]);
+      end
+      if (desc_valid[g]) begin
+        if (model.in_reset)
+          model.fail($sformatf("desc%0d: descriptor while the core is in reset or disabled", g));
+        else
+          model.descriptor(g, c, desc_port[g], desc_head[g], desc_length[g], desc_tag[g], desc_flags[g]);
+        if (counting)
+          window_cells += (desc_length[g] + CELL_BYTES - 1) / CELL_BYTES;
+      end
+      readers[g].sample(c, rsp_valid[g], rsp_status[g], rsp_next[g], rsp_end[g], rsp_bytes[g], rsp_data[g]);
+      if (counting && rsp_valid[g] === 1'b1 && rsp_status[g] == 4'b0000)
+        window_words++;
+    end
+    if (!model.in_reset)
+      model.check_header_deadlines(c);
+  endfunction
+
+  // AXI4-LITE MASTER
+  // A clocked process owns the bus, so it samples the slave at the edge as the
+  // slave does. Tasks hand it one access at a time.
+  localparam int AXI_TIMEOUT = 64;
+
+  bit          axi_start = 0;
+  bit          axi_busy = 0;
+  bit          axi_done = 0;
+  bit          axi_write_access = 0;
+  logic [15:0] axi_address = '0;
+  logic [31:0] axi_value = '0;
+  logic [3:0]  axi_strobe = 4'hf;
+  logic [1:0]  axi_response = '0;
+  bit          axi_aborted = 0;
+  bit          axi_address_done = 0;
+  bit          axi_data_done = 0;
+  int          axi_waited = 0;
+  longint      axi_start_cycle = 0;
+
+  // control reset tracking, in ctl_clk cycles
+  longint      ctl_cycle = 0;
+  bit          ctl_in_reset = 1;
+  int          ctl_reset_request = 0;
+  int          ctl_reset_left = 0;
+  bit          ctl_checking = 0;
+  longint      ctl_quiet_until = NEVER;
+
+  always @(posedge ctl_clk) begin
+    // ctl_cycle is the control cycle that just ended
+    if (model != null && ctl_checking && ctl_cycle <= ctl_quiet_until &&
+        {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      model.fail($sformatf("AXI handshakes not held at zero in control reset (aw %b w %b ar %b b %b r %b)",
+                           axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    ctl_cycle = ctl_cycle + 1;
+    if (ctl_reset_left > 0) begin
+      ctl_reset_left--;
+      if (ctl_reset_left == 0) begin
+        ctl_rst_n <= 1'b1;
+        ctl_in_reset = 0;
+        // the edge ending this cycle samples it high, then two more cycles
+        ctl_quiet_until = ctl_cycle + CTL_ACCEPT_DELAY;
+        $display("[%0d] ctl_rst_n high", cycle);
+      end
+    end else if (ctl_reset_request > 0) begin
+      ctl_rst_n <= 1'b0;
+      ctl_reset_left = ctl_reset_request;
+      ctl_reset_request = 0;
+      ctl_in_reset = 1;
+      ctl_quiet_until = NEVER;
+      $display("[%0d] ctl_rst_n low", cycle);
+    end
+
+    if (axi_busy && ctl_in_reset) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_bready <= 1'b0;
+      axi_arvalid <= 1'b0;
+      axi_rready <= 1'b0;
+      axi_aborted = 1;
+      axi_busy = 0;
+      axi_done = 1;
+    end else if (axi_busy) begin
+      if (axi_write_access) begin
+        if (axi_bready && axi_bvalid === 1'b1 && axi_address_done && axi_data_done) begin
+          axi_response = axi_bresp;
+          axi_bready <= 1'b0;
+          axi_busy = 0;
+          axi_done = 1;
+        end
+        if (axi_awvalid && axi_awready === 1'b1) begin
+          axi_address_done = 1;
+          axi_awvalid <= 1'b0;
+        end
+        if (axi_wvalid && axi_wready === 1'b1) begin
+          axi_data_done = 1;
+          axi_wvalid <= 1'b0;
+        end
+      end else begin
+        if (axi_rready && axi_rvalid === 1'b1 && axi_address_done) begin
+          axi_response = axi_rresp;
+          axi_value = axi_rdata;
+          axi_rready <= 1'b0;
+          axi_busy = 0;
+          axi_done = 1;
+        end
+        if (axi_arvalid && axi_arready === 1'b1) begin
+          axi_address_done = 1;
+          axi_arvalid <= 1'b0;
+        end
+      end
+      axi_waited = axi_waited + 1;
+      if (axi_busy && axi_waited > AXI_TIMEOUT) begin
+        model.fail($sformatf("AXI %s of %h hung", axi_write_access ? "write" : "read", axi_address));
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_bready <= 1'b0;
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b0;
+        axi_busy = 0;
+        axi_done = 1;
+      end
+    end else if (axi_start && !ctl_in_reset) begin
+      axi_start = 0;
+      axi_busy = 1;
+      axi_start_cycle = cycle;
+      axi_address_done = 0;
+      axi_data_done = 0;
+      axi_waited = 0;
+      axi_response = 2'bxx;
+      axi_aborted = 0;
+      if (axi_write_access) begin
+        axi_awvalid <= 1'b1;
+        axi_awaddr <= axi_address;
+        axi_wvalid <= 1'b1;
+        axi_wdata <= axi_value;
+        axi_wstrb <= axi_strobe;
+        axi_bready <= 1'b1;
+      end else begin
+        axi_arvalid <= 1'b1;
+        axi_araddr <= axi_address;
+        axi_rready <= 1'b1;
+        axi_value = 'x;
+      end
+    end
+  end
+
+  task automatic axi_access(input bit write, input logic [15:0] address, inout logic [31:0] value,
+                            output logic [1:0] response, output bit aborted);
+    axi_write_access = write;
+    axi_address = address;
+    axi_value = value;
+    axi_done = 0;
+    axi_start = 1;
+    wait (axi_done);
+    axi_done = 0;
+    value = axi_value;
+    response = axi_response;
+    aborted = axi_aborted;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] value, output logic [1:0] response,
+                           output bit aborted);
+    logic [31:0] data;
+    data = value;
+    axi_access(1, address, data, response, aborted);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] value, output logic [1:0] response,
+                          output bit aborted);
+    logic [31:0] data;
+    data = 'x;
+    axi_access(0, address, data, response, aborted);
+    value = data;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    logic [1:0] response;
+    bit aborted;
+    axi_write(address, value, response, aborted);
+    if (response !== AXI_OKAY)
+      model.fail($sformatf("AXI write to %h answered %b", address, response));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    bit aborted;
+    axi_read(address, value, response, aborted);
+    if (response !== AXI_OKAY)
+      model.fail($sformatf("AXI read of %h answered %b", address, response));
+    else if ($isunknown(value))
+      model.fail($sformatf("AXI read of %h returned unknown bits %h", address, value));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== want)
+      model.fail($sformatf("%s (register %h) is %0d, expected %0d", what, address, value, want));
+  endtask
+
+  task automatic slverr_expect(input bit write, input logic [15:0] address, input logic [31:0] value,
+                               input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    data = value;
+    axi_access(write, address, data, response, aborted);
+    if (response !== AXI_SLVERR)
+      model.fail($sformatf("%s: answered %b, expected SLVERR", what, response));
+    else if (!write && data !== '0)
+      model.fail($sformatf("%s: SLVERR with read data %h", what, data));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_idle();
+    for (int g = 0; g < GROUPS; g++)
+      if (!drivers[g].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit readers_idle();
+    for (int g = 0; g < GROUPS; g++)
+      if (readers[g].planned.size() != 0 || readers[g].outstanding.size() != 0 ||
+          readers[g].raw.size() != 0 || readers[g].stray.size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // traffic sent, every descriptor seen, every cell read and returned
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (!(drivers_idle() && model.pending_descriptors() == 0 && model.open_jobs() == 0 && readers_idle())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("not drained after %0d cycles: %0d descriptors and %0d cells outstanding",
+                             limit, model.pending_descriptors(), model.open_jobs()));
+        model.report_outstanding();
+        return;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  task automatic wait_sent();
+    while (!drivers_idle())
+      @(posedge clk);
+  endtask
+
+  task automatic set_readers(bit active);
+    for (int g = 0; g < GROUPS; g++)
+      readers[g].active = active;
+  endtask
+
+  // TRAFFIC
+  // Gap that keeps a port within the crossbar's share: a packet takes
+  // ceil(length / 64) crossbar words but only (length + 20) / 64 bus words.
+  function automatic int envelope_gap(int length);
+    int words;
+    words = (length + WORD_BYTES - 1) / WORD_BYTES;
+    return WORD_BYTES * words - length > 20 ? WORD_BYTES * words - length : 20;
+  endfunction
+
+  function automatic void send_all(int length, int count, int lane, int gap);
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        for (int k = 0; k < count; k++)
+          drivers[g].add(q, length, lane, gap);
+  endfunction
+
+  // mixed lengths and lanes, a little inside the envelope, which the sizes run probes
+  function automatic void send_mixed(int count);
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        for (int k = 0; k < count; k++) begin
+          int length;
+          length = 64 + random.below(700);
+          drivers[g].add(q, length, random.below(8), envelope_gap(length) + 32, random.below(16) == 0);
+        end
+  endfunction
+
+  // packets not yet begun are taken back, those in flight finish
+  function automatic void stop_drivers();
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        while (drivers[g].placed[q].size() > 1 ||
+               (drivers[g].placed[q].size() == 1 && drivers[g].placed[q][0].start >= drivers[g].position[q]))
+          void'(drivers[g].placed[q].pop_back());
+  endfunction
+
+  // RESETS
+  task automatic pulse_core_reset(int length);
+    core_reset_request = length;
+    wait (core_reset_request == 0);
+    wait (core_reset_left == 0);
+  endtask
+
+  task automatic pulse_ctl_reset(int length);
+    ctl_reset_request = length;
+    wait (ctl_reset_request == 0);
+    wait (ctl_reset_left == 0);
+  endtask
+
+  // stale pointers from before the reset come back while traffic is disabled
+  task automatic core_reset(int length, bit with_stale);
+    int stale[$];
+    foreach (model.owner[cell_number])
+      stale.push_back(cell_number);
+    pulse_core_reset(length);
+    wait_cycles(CORE_ACCEPT_DELAY + 2);
+    if (with_stale)
+      foreach (stale[i])
+        readers[stale[i] / (BANKS * SLOTS)].stray.push_back(stale[i] & 8'hff);
+  endtask
+
+  task automatic wait_accepting();
+    while (cycle < model.accept_from + 2)
+      @(posedge clk);
+  endtask
+
+  task automatic enable_traffic();
+    wait_accepting();
+    probing = 0;
+    stop_drivers();
+    while (!drivers_idle() || !readers_idle())
+      @(posedge clk);
+    wait_cycles(8);
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    wait_cycles(4);
+    for (int g = 0; g < GROUPS; g++) begin
+      readers[g].out_of_service = 0;
+      readers[g].active = 1;
+    end
+    model.in_reset = 0;
+    model.accepting = 1;
+  endtask
+
+  // both resets at their minimum length from whatever state the block starts in
+  task automatic start_block();
+    for (int g = 0; g < GROUPS; g++)
+      readers[g].out_of_service = 1;
+    model.accept_from = NEVER;
+    // time 0 is not an edge, so one more edge makes the full minimum length
+    core_reset_left = CORE_RESET_CYCLES + 1;
+    ctl_reset_left = CTL_RESET_CYCLES + 1;
+    wait (core_reset_left == 0);
+    checking = 1;
+    wait (ctl_reset_left == 0);
+    ctl_checking = 1;
+    enable_traffic();
+  endtask
+
+  // COUNTERS AND FREE LISTS
+  task automatic check_free_counts(int want);
+    for (int b = 0; b < GROUPS * BANKS; b++)
+      reg_expect(REG_FREE_COUNT + 4 * b, want, $sformatf("free count of bank %0d", b));
+  endtask
+
+  task automatic check_read_counters();
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_expect(part_reg(p, PART_REFUSED), model.refused_seen[p], $sformatf("partition %0d refused requests", p));
+      reg_expect(part_reg(p, PART_UNALLOCATED), model.unallocated_seen[p], $sformatf("partition %0d unallocated requests", p));
+      reg_expect(part_reg(p, PART_CORRECTED), model.corrected_seen[p], $sformatf("partition %0d corrected errors", p));
+      reg_expect(part_reg(p, PART_UNCORRECTED), model.uncorrected_seen[p], $sformatf("partition %0d uncorrectable errors", p));
+    end
+  endtask
+
+  task automatic check_write_counters();
+    logic [31:0] value;
+    longint packets;
+    longint words;
+    packets = 0;
+    words = 0;
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_DROP_PACKETS), value);
+      packets += value;
+      reg_read(part_reg(p, PART_DROP_WORDS), value);
+      words += value;
+    end
+    if (packets != model.truncated_packets + model.empty_packets)
+      model.fail($sformatf("drop counters add up to %0d packets, descriptors flagged %0d",
+                           packets, model.truncated_packets + model.empty_packets));
+    if (words != model.dropped_words.size())
+      model.fail($sformatf("drop counters add up to %0d words, descriptors show %0d", words, model.dropped_words.size()));
+    reg_expect(REG_CELLS_PICKED, model.described_cells_since_reset, "cells picked");
+    reg_expect(REG_STRAY, model.stray_expected, "stray returns");
+  endtask
+
+  task automatic check_idle_block();
+    check_free_counts(SLOTS);
+    check_read_counters();
+    check_write_counters();
+  endtask
+
+  task automatic finish_run();
+    model.check_drained();
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE header_latency_max %0d", model.header_worst);
+    $display("run %s: %0d packets described (%0d cells), %0d truncated, %0d empty, %0d header beats",
+             test, model.described_packets, model.described_cells, model.truncated_packets,
+             model.empty_packets, model.headers_seen);
+    if (model.described_packets == 0)
+      model.fail("no packet was described");
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  endtask
+
+  // RUNS
+
+  // Sustained power virus: 256-byte packets back to back on lane 0 at every
+  // port, each bus word the complement of the one before.
+  task automatic run_workload();
+    int window;
+    int cells_per_kcycle;
+    int words_per_kcycle;
+    watchdog_cycles = 8000;
+    window = 1024;
+    set_readers(0);
+    for (int g = 0; g < GROUPS; g++)
+      drivers[g].data_mode = DATA_VIRUS;
+    send_all(256, 64, 0, 0);
+    // a backlog of cells lets the readers run flat out through the window
+    wait_cycles(256);
+    set_readers(1);
+    wait_cycles(512);
+    window_cells = 0;
+    window_words = 0;
+    counting = 1;
+    $display("FIGURE steady_start_ns %0d", longint'(real'(cycle) * period_ns));
+    wait_cycles(window);
+    counting = 0;
+    $display("FIGURE steady_end_ns %0d", longint'(real'(cycle) * period_ns));
+    cells_per_kcycle = int'((window_cells * 1000 + window / 2) / window);
+    words_per_kcycle = int'((window_words * 1000 + window / 2) / window);
+    $display("FIGURE cell_writes_per_kcycle %0d", cells_per_kcycle);
+    $display("FIGURE read_words_per_kcycle %0d", words_per_kcycle);
+    if (cells_per_kcycle < 1000)
+      model.fail($sformatf("%0d cell writes per kcycle, the specification asks for 1000", cells_per_kcycle));
+    if (words_per_kcycle < 4000)
+      model.fail($sformatf("%0d read words per kcycle, the specification asks for 4000", words_per_kcycle));
+    stop_drivers();
+    wait_drained(4000);
+    if (model.cells_used() != CELLS)
+      model.fail($sformatf("only %0d of %0d cells were used", model.cells_used(), CELLS));
+    check_idle_block();
+  endtask
+
+  // DR-1 sizes on every start lane at the crossbar envelope, then DR-9
+  task automatic run_sizes();
+    int sizes[4] = '{64, 65, 257, 1500};
+    int counts[4] = '{40, 24, 10, 4};
+    watchdog_cycles = 9000;
+    foreach (sizes[s]) begin
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 0; q < GROUP_PORTS; q++)
+          for (int k = 0; k < counts[s]; k++)
+            drivers[g].add(q, sizes[s], (q + k + g) % 8, envelope_gap(sizes[s]), random.below(16) == 0);
+      wait_sent();
+    end
+    // one word completes two cells
+    send_all(264, 2, 7, envelope_gap(264));
+    wait_drained(3000);
+    check_idle_block();
+  endtask
+
+  // DR-2: 72 and 100-byte packets on lanes 7 and 3, eight ports one after another
+  task automatic run_headers();
+    watchdog_cycles = 4000;
+    for (int round = 0; round < 6; round++)
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 0; q < GROUP_PORTS; q++)
+          drivers[g].add(q, (round + q) % 2 == 0 ? 72 : 100, (round + q) % 2 == 0 ? 7 : 3, 20);
+    wait_drained(2000);
+    check_idle_block();
+  endtask
+
+  // DR-3, DR-4: each partition holds one bank by reading it for 20 cycles at
+  // full load, then every partition reserves a bank for 20 cycles with no request
+  task automatic run_held_bank();
+    int earlier[GROUPS];
+    int waited;
+    watchdog_cycles = 6000;
+    send_all(256, 24, 0, 0);
+    wait_cycles(200);
+    for (int p = 0; p < GROUPS; p++) begin
+      for (int g = 0; g < GROUPS; g++)
+        earlier[g] = model.described_count[g];
+      waited = 0;
+      while (!readers[p].hold(20) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 100)
+        model.fail($sformatf("partition %0d had no cell to hold a bank with", p));
+      wait_cycles(24);
+      for (int g = 0; g < GROUPS; g++)
+        if (model.described_count[g] == earlier[g])
+          model.fail($sformatf("no descriptor of group %0d while partition %0d held a bank", g, p));
+      wait_cycles(40);
+    end
+    for (int g = 0; g < GROUPS; g++)
+      earlier[g] = model.described_count[g];
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].reserve_only(p, 20);
+    wait_cycles(24);
+    for (int g = 0; g < GROUPS; g++)
+      if (model.described_count[g] == earlier[g])
+        model.fail($sformatf("no descriptor of group %0d during reservations without requests", g));
+    wait_drained(4000);
+    check_idle_block();
+  endtask
+
+  // request hazards, registers, and DR-10
+  task automatic run_requests();
+    int cell_number;
+    int mark;
+    watchdog_cycles = 6000;
+
+    // registers that need no traffic
+    for (int p = 0; p < GROUPS; p++)
+      reg_expect(part_reg(p, PART_CONFIG), BANKS, $sformatf("partition %0d CONFIG", p));
+    slverr_expect(0, 16'h0300, 0, "read of an unmapped top address");
+    slverr_expect(1, part_reg(1, 16'h3fc), 0, "write to an unmapped partition address");
+    slverr_expect(0, part_reg(3, 16'h028), 0, "read of an unmapped partition address");
+    axi_strobe = 4'h1;
+    slverr_expect(1, part_reg(2, PART_INJECT), INJECT_SINGLE, "partition write with a partial strobe");
+    axi_strobe = 4'hf;
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    axi_strobe = 4'h2;
+    reg_write(REG_SCRATCH, 32'hffff_ffff);
+    axi_strobe = 4'hf;
+    reg_expect(REG_SCRATCH, 32'h1234_ff78, "SCRATCH after a one-byte write");
+
+    // a few packets read normally
+    send_all(256, 1, 0, 0);
+    wait_drained(1000);
+
+    // no reservation, and a reservation of another bank
+    set_readers(0);
+    send_all(256, 1, 0, 0);
+    while (model.pending_descriptors() != 0 || !drivers_idle())
+      @(posedge clk);
+    for (int p = 0; p < GROUPS; p++) begin
+      if (model.jobs[p].size() == 0)
+        continue;
+      cell_number = model.jobs[p][0].cell_number & 8'hff;
+      readers[p].add_raw(cell_number, 0, -1, REQUEST_UNRESERVED);
+      readers[p].add_raw(cell_number, 1, ((cell_number >> 6) + 1) % BANKS, REQUEST_UNRESERVED);
+    end
+    wait_cycles(12);
+
+    // slot 63 is not handed out this early, so it is free
+    for (int p = 0; p < GROUPS; p++)
+      for (int b = 0; b < BANKS; b++)
+        readers[p].add_raw(b * SLOTS + 63, b, b, REQUEST_UNALLOCATED);
+    wait_cycles(12);
+
+    // returns of free cells are dropped and counted, in one cycle and one at a time
+    for (int p = 0; p < GROUPS; p++) begin
+      readers[p].stray.push_back(3 * SLOTS + 62);
+      model.stray_expected++;
+    end
+    wait_cycles(12);
+    reg_expect(REG_STRAY, model.stray_expected, "stray returns, four in one cycle");
+    for (int p = 0; p < GROUPS; p++) begin
+      readers[p].stray.push_back(2 * SLOTS + 61);
+      model.stray_expected++;
+      wait_cycles(3);
+    end
+    wait_cycles(12);
+    reg_expect(REG_STRAY, model.stray_expected, "stray returns");
+
+    // return in the same cycle as the last request
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].return_at_last_request = 1;
+    set_readers(1);
+    wait_drained(1000);
+    send_all(512, 2, 0, 0);
+    wait_drained(2000);
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].return_at_last_request = 0;
+    check_idle_block();
+
+    // DR-10: every list drained to zero, then refilled one return at a time
+    // while packets wait in the gather buffers
+    set_readers(0);
+    mark = model.described_packets;
+    send_all(64, CELLS / (GROUPS * GROUP_PORTS), 0, 20);
+    for (int q = 0; q < GROUP_PORTS; q++)
+      drivers[0].add(q, 64, 0, 20);
+    while (model.described_packets < mark + CELLS && cycle < watchdog_cycles - 100)
+      @(posedge clk);
+    wait_cycles(64);
+    if (model.pending_descriptors() != GROUP_PORTS)
+      model.fail($sformatf("%0d packets wait with the buffer full, expected %0d",
+                           model.pending_descriptors(), GROUP_PORTS));
+    check_free_counts(0);
+    for (int k = 0; k < GROUP_PORTS; k++) begin
+      for (int p = 0; p < GROUPS; p++)
+        readers[p].release_one();
+      wait_cycles(16);
+    end
+    set_readers(1);
+    wait_drained(3000);
+    check_idle_block();
+  endtask
+
+  // a packet longer than the free space, then overload at full line rate
+  task automatic run_overflow();
+    int flagged;
+    watchdog_cycles = 8000;
+    model.allow_drops = 1;
+    // fill all but eight cells, then four packets of 12 cells each
+    set_readers(0);
+    send_all(256, 31, 0, 0);
+    for (int q = 0; q < 24; q++)
+      drivers[q % GROUPS].add(q / GROUPS, 256, 0, 0);
+    wait_sent();
+    for (int g = 0; g < GROUPS; g++)
+      drivers[g].add(g + 2, 3000, g, 20);
+    wait_sent();
+    wait_cycles(100);
+    set_readers(1);
+    wait_drained(3000);
+    if (model.truncated_packets + model.empty_packets < GROUPS)
+      model.fail($sformatf("%0d of the long packets were cut", model.truncated_packets + model.empty_packets));
+    flagged = model.truncated_packets + model.empty_packets;
+
+    // 65-byte packets need two crossbar words for 85 bytes of line
+    send_all(65, 12, -1, 20);
+    wait_drained(4000);
+    if (model.truncated_packets + model.empty_packets == flagged)
+      model.fail("overload at line rate dropped nothing");
+    check_idle_block();
+  endtask
+
+  // single and double-bit errors injected in the next bank write of every partition
+  task automatic run_ecc();
+    watchdog_cycles = 5000;
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_write(part_reg(p, PART_INJECT), INJECT_SINGLE);
+      model.single_expected[p]++;
+    end
+    send_all(256, 2, 0, 0);
+    wait_drained(2000);
+    for (int p = 0; p < GROUPS; p++)
+      reg_expect(part_reg(p, PART_INJECT), 0, $sformatf("partition %0d INJECT after use", p));
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_write(part_reg(p, PART_INJECT), INJECT_DOUBLE);
+      model.double_expected[p]++;
+    end
+    send_all(256, 2, 0, 0);
+    wait_drained(2000);
+    for (int p = 0; p < GROUPS; p++) begin
+      if (model.corrected_seen[p] != model.single_expected[p])
+        model.fail($sformatf("partition %0d: %0d corrected responses, %0d injected",
+                             p, model.corrected_seen[p], model.single_expected[p]));
+      if (model.uncorrected_seen[p] != model.double_expected[p])
+        model.fail($sformatf("partition %0d: %0d uncorrectable responses, %0d injected",
+                             p, model.uncorrected_seen[p], model.double_expected[p]));
+    end
+    check_idle_block();
+  endtask
+
+  // rst_n alone in mid-traffic, long enough for a whole AXI access inside it
+  task automatic run_core_reset();
+    logic [31:0] value;
+    watchdog_cycles = 6000;
+    send_mixed(6);
+    wait_cycles(300);
+    fork
+      core_reset(32, 1);
+      begin
+        wait_cycles(3);
+        slverr_expect(0, REG_CTRL, 0, "read of CTRL during core reset");
+        slverr_expect(1, REG_SCRATCH, 32'hdead_beef, "write of SCRATCH during core reset");
+      end
+    join
+
+    // disabled: words discarded, stale returns dropped uncounted, requests refused
+    send_mixed(1);
+    wait_cycles(200);
+    probing = 0;
+    while (!readers_idle())
+      @(posedge clk);
+    reg_expect(REG_CTRL, 0, "CTRL after core reset");
+    reg_expect(REG_SCRATCH, 0, "SCRATCH after core reset");
+    check_free_counts(SLOTS);
+    check_read_counters();
+    check_write_counters();
+    enable_traffic();
+    send_mixed(3);
+    wait_drained(3000);
+    check_idle_block();
+  endtask
+
+  // ctl_rst_n alone in mid-traffic, once with an access in flight
+  task automatic run_ctl_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    watchdog_cycles = 5000;
+    reg_write(REG_SCRATCH, 32'h5a5a_0001);
+    send_mixed(6);
+    wait_cycles(300);
+    pulse_ctl_reset(CTL_RESET_CYCLES);
+    // an access in the first control cycle after the reset
+    reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL after control reset");
+    reg_expect(REG_SCRATCH, 32'h5a5a_0001, "SCRATCH after control reset");
+    fork
+      axi_read(part_reg(2, PART_CONFIG), value, response, aborted);
+      begin
+        wait (axi_busy);
+        wait_cycles(2);
+        pulse_ctl_reset(CTL_RESET_CYCLES);
+      end
+    join
+    if (!aborted)
+      model.fail("AXI read survived a control reset");
+    reg_expect(part_reg(2, PART_CONFIG), BANKS, "CONFIG read again after control reset");
+    wait_drained(4000);
+    check_idle_block();
+  endtask
+
+  // one register read with a reset asserted offset cycles after it starts
+  task automatic reset_in_transfer(int offset, bit core, bit control);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    fork
+      axi_read(part_reg(offset % GROUPS, PART_CONFIG), value, response, aborted);
+      begin
+        wait (axi_busy);
+        while (cycle < axi_start_cycle + offset)
+          @(posedge clk);
+        fork
+          if (core) core_reset(CORE_RESET_CYCLES, 0);
+          if (control) pulse_ctl_reset(CTL_RESET_CYCLES);
+        join
+      end
+    join
+    if (!aborted && !(response === AXI_OKAY && value === BANKS) && !(response === AXI_SLVERR && value === 0))
+      model.fail($sformatf("read with reset %0d cycles into it answered %b with %h", offset, response, value));
+    reg_expect(part_reg(offset % GROUPS, PART_CONFIG), BANKS,
+               $sformatf("CONFIG after a reset %0d cycles into a read", offset));
+  endtask
+
+  // minimum-length resets alone and together, then in each cycle of a transfer
+  task automatic run_both_resets();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    watchdog_cycles = 9000;
+    send_mixed(2);
+    wait_cycles(60);
+    core_reset(CORE_RESET_CYCLES, 0);
+    enable_traffic();
+    send_mixed(1);
+    wait_cycles(60);
+    pulse_ctl_reset(CTL_RESET_CYCLES);
+    reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL after control reset");
+    wait_drained(2000);
+
+    send_mixed(2);
+    wait_cycles(60);
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      pulse_ctl_reset(CTL_RESET_CYCLES);
+    join
+    reg_expect(REG_CTRL, 0, "CTRL after both resets");
+
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++)
+      reset_in_transfer(offset, 1, 0);
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++)
+      reset_in_transfer(offset, 0, 1);
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++)
+      reset_in_transfer(offset, 1, 1);
+
+    // a control reset in each cycle of a write, which lands whole or not at all
+    reg_write(REG_SCRATCH, 32'h0);
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
+      fork
+        axi_write(REG_SCRATCH, 32'h1234_0000 + offset, response, aborted);
+        begin
+          wait (axi_busy);
+          while (cycle < axi_start_cycle + offset)
+            @(posedge clk);
+          pulse_ctl_reset(CTL_RESET_CYCLES);
+        end
+      join
+      reg_read(REG_SCRATCH, value);
+      if (value !== 32'h1234_0000 + offset && (offset == 0 || value !== 32'h1234_0000 + offset - 1) &&
+          !(offset == 0 && value === 0))
+        model.fail($sformatf("SCRATCH is %h after a control reset %0d cycles into its write", value, offset));
+      reg_write(REG_SCRATCH, 32'h1234_0000 + offset);
+    end
+    reg_expect(REG_CTRL, 0, "CTRL after the transfer sweeps");
+
+    enable_traffic();
+    send_mixed(2);
+    wait_drained(2000);
+    check_idle_block();
+  endtask
+
+  // DR-14: MBIST at both levels, then a core reset and traffic
+  task automatic run_mbist();
+    logic [31:0] value;
+    int waited;
+    watchdog_cycles = MBIST_CYCLES + 5000;
+    send_all(256, 2, 0, 0);
+    wait_drained(1000);
+    slverr_expect(1, REG_CTRL, CTRL_MBIST | CTRL_ENABLE, "MBIST start while enabled");
+    reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL after a refused MBIST start");
+    reg_write(REG_CTRL, 0);
+    model.accepting = 0;
+    model.in_reset = 1;
+    wait_cycles(8);
+    reg_write(REG_CTRL, CTRL_MBIST);
+    waited = 0;
+    do begin
+      wait_cycles(64);
+      waited += 64;
+      reg_read(REG_STATUS, value);
+    end while ((value & STATUS_MBIST_DONE) != STATUS_MBIST_DONE && waited < MBIST_CYCLES);
+    $display("FIGURE mbist_cycles %0d", waited);
+    if ((value & STATUS_MBIST_DONE) != STATUS_MBIST_DONE)
+      model.fail($sformatf("MBIST not done after %0d cycles, STATUS %h", waited, value));
+    if ((value & (STATUS_MBIST_FAIL | STATUS_MBIST_BUSY)) != 0)
+      model.fail($sformatf("MBIST STATUS %h shows busy or fail", value));
+    if ((value & STATUS_MBIST_LOCK) == 0)
+      model.fail("STATUS.mbist_lock not set after MBIST");
+    reg_expect(REG_MBIST_RESULT, 0, "MBIST_RESULT");
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_expect(part_reg(p, PART_BIST_STATUS), 2, $sformatf("partition %0d BIST_STATUS", p));
+      reg_expect(part_reg(p, PART_BIST_FAIL), 0, $sformatf("partition %0d BIST_FAIL", p));
+    end
+    slverr_expect(1, REG_CTRL, CTRL_ENABLE, "enable after MBIST without a core reset");
+    core_reset(CORE_RESET_CYCLES, 0);
+    reg_expect(REG_STATUS, 0, "STATUS after the core reset");
+    enable_traffic();
+    send_all(256, 4, 0, 0);
+    send_mixed(2);
+    wait_drained(3000);
+    check_idle_block();
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    model = new();
+    void'($value$plusargs("max_errors=%d", model.print_limit));
+    for (int g = 0; g < GROUPS; g++) begin
+      drivers[g] = new(g, seed);
+      readers[g] = new(g, model);
+      mac_valid[g] = 1'b0;
+      rsv_valid[g] = 1'b0;
+      req_valid[g] = 1'b0;
+      fptr_valid[g] = 1'b0;
+    end
+    $display("run %s seed %0d period %0.3f ns", test, seed, period_ns);
+    start_block();
+    case (test)
+      "workload":    run_workload();
+      "sizes":       run_sizes();
+      "headers":     run_headers();
+      "held_bank":   run_held_bank();
+      "requests":    run_requests();
+      "overflow":    run_overflow();
+      "ecc":         run_ecc();
+      "core_reset":  run_core_reset();
+      "ctl_reset":   run_ctl_reset();
+      "both_resets": run_both_resets();
+      "mbist":       run_mbist();
+      default:       model.fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
