@@ -307,14 +307,27 @@ module ingress_port_state
   end
 
   // DROPS
+  // A start that closes a packet that never ended can also drop a one-word
+  // packet, so one word can end two dropped packets. The count has a single
+  // pulse per cycle, so the second is held in drop_owed_q and sent later.
+  logic       drop_open;
+  logic       drop_whole;
+  logic [3:0] drop_owed_q;
+  logic [3:0] drop_events;
+
+  assign drop_open   = a_closes & (truncated | refused | (a_bytes & !store_a) | a_forced);
+  assign drop_whole  = whole & !store_b;
+  assign drop_events = drop_owed_q + {3'd0, drop_open} + {3'd0, drop_whole};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_word   <= 1'b0;
       drop_packet <= 1'b0;
+      drop_owed_q <= 4'd0;
     end else begin
       drop_word   <= (a_bytes & !store_a) | (b_starts & !store_b) | stray;
-      drop_packet <= (a_closes & (truncated | refused | (a_bytes & !store_a) | a_forced)) |
-                     (whole & !store_b);
+      drop_packet <= drop_open | drop_whole | (drop_owed_q != 4'd0);
+      drop_owed_q <= (drop_events == 4'd0) ? 4'd0 : drop_events - 4'd1;
     end
   end
 
