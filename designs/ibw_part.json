@@ -51,7 +51,7 @@
       "+test=ecc",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=both_resets",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=mbist"
     ]
   },

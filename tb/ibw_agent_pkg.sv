@@ -165,8 +165,9 @@ package ibw_agent_pkg;
       reserve_only_bank = -1;
     endfunction
 
+    // Requests already reserved still go out, and the step marks them as
+    // requests in reset.
     function void flush();
-      planned.delete();
       raw.delete();
       raw_bank.delete();
       hold_cycles = 0;
@@ -209,7 +210,7 @@ package ibw_agent_pkg;
     function ibw_job next_job();
       if (!active && budget == 0)
         return null;
-      foreach (model.jobs[partition][i])
+      for (int i = 0; i < model.jobs[partition].size(); i++)
         if (model.jobs[partition][i].next_word < model.jobs[partition][i].words &&
             model.jobs[partition][i] != hold_job)
           return model.jobs[partition][i];
@@ -322,13 +323,13 @@ package ibw_agent_pkg;
         return;
       job = request.job;
       if (job.answered == job.words + job.extra && job.next_word == job.words && job != hold_job) begin
-        foreach (model.jobs[partition][i]) begin
+        for (int i = 0; i < model.jobs[partition].size(); i++) begin
           if (model.jobs[partition][i] == job) begin
             model.jobs[partition].delete(i);
             break;
           end
         end
-        if (job.last_request == 0)
+        if (job.last_request == 0 && !out_of_service)
           model.returns[partition].push_back(job.cell_number);
       end
     endfunction

@@ -11,17 +11,20 @@ package ibw_ref_pkg;
   localparam int CELL_BYTES  = 256;
   localparam int WORD_BYTES  = 64;
   localparam int PORT_SPACING = 8;      // cycles between two words of one port
+  localparam int ADMIT_LIMIT  = 16;     // waiting packets of a partition at which a start is refused
 
   // LATENCIES
   localparam int READ_LATENCY   = 5;
   localparam int RESERVE_LEAD   = 2;
-  localparam int HEADER_BOUND   = 6;
+  localparam int HEADER_LATENCY = 3;      // exact, inside the bound of six
 
   // RESETS AND TRANSFERS
   localparam int CORE_RESET_CYCLES  = 8;      // minimum rst_n, clk cycles
   localparam int CTL_RESET_CYCLES   = 4;      // minimum ctl_rst_n, ctl_clk cycles
-  localparam int CORE_ACCEPT_DELAY  = 5;      // ports accept in the fifth cycle after the edge that samples rst_n high
-  localparam int CTL_ACCEPT_DELAY   = 2;      // slave silent for two ctl_clk cycles after that edge
+  localparam int CORE_HOLD_EDGE     = 5;      // clk edge after the fall of rst_n that clears the core
+  localparam int CORE_ACCEPT_DELAY  = 5;      // first transfer on the sixth edge that samples rst_n high
+  localparam int CTL_HOLD_EDGE      = 2;      // ctl_clk edge after the fall of ctl_rst_n that zeroes the slave
+  localparam int CTL_READY_EDGE     = 3;      // ctl_clk edge sampling ctl_rst_n high that raises the readies
   localparam int TRANSFER_CYCLES    = 16;     // clk cycles of a register access across clocks
   localparam int MBIST_CYCLES       = 4000;
   localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
@@ -30,8 +33,10 @@ package ibw_ref_pkg;
   localparam logic [15:0] REG_CTRL         = 16'h0000;
   localparam logic [15:0] REG_STATUS       = 16'h0004;
   localparam logic [15:0] REG_SCRATCH      = 16'h0008;
-  localparam logic [15:0] REG_MBIST_RESULT = 16'h000c;
+  localparam logic [15:0] REG_TOP_BIST_RESULT = 16'h000c;
   localparam logic [15:0] REG_STRAY        = 16'h0010;
+  localparam logic [15:0] REG_LINK_STALLS  = 16'h0014;
+  localparam logic [15:0] REG_PENDING_STALLS = 16'h0018;
   localparam logic [15:0] REG_CELLS_PICKED = 16'h001c;
   localparam logic [15:0] REG_FREE_COUNT   = 16'h0040;  // bank i = 4p + b at 0x40 + 4i
   localparam logic [31:0] CTRL_ENABLE      = 32'h1;
@@ -42,16 +47,18 @@ package ibw_ref_pkg;
   localparam logic [31:0] STATUS_MBIST_LOCK = 32'h0000_0008;
   localparam logic [15:0] PART_DROP_WORDS   = 16'h000;
   localparam logic [15:0] PART_DROP_PACKETS = 16'h004;
-  localparam logic [15:0] PART_CORRECTED    = 16'h008;
-  localparam logic [15:0] PART_UNCORRECTED  = 16'h00c;
+  localparam logic [15:0] PART_ECC_CORRECTED     = 16'h008;
+  localparam logic [15:0] PART_ECC_UNCORRECTABLE = 16'h00c;
   localparam logic [15:0] PART_REFUSED      = 16'h010;
   localparam logic [15:0] PART_UNALLOCATED  = 16'h014;
-  localparam logic [15:0] PART_INJECT       = 16'h018;
+  localparam logic [15:0] PART_ERROR_INJECT = 16'h018;
   localparam logic [15:0] PART_BIST_STATUS  = 16'h01c;
   localparam logic [15:0] PART_BIST_FAIL    = 16'h020;
   localparam logic [15:0] PART_CONFIG       = 16'h024;
   localparam logic [31:0] INJECT_SINGLE     = 32'h1;
   localparam logic [31:0] INJECT_DOUBLE     = 32'h2;
+  localparam logic [31:0] INJECT_DOUBLE_ALT = 32'h3;    // flips two bits like 2, reads back as 2
+  localparam int          PART_LAST_WORD    = 9;        // CONFIG, higher word addresses answer SLVERR
   localparam logic [1:0]  AXI_OKAY          = 2'b00;
   localparam logic [1:0]  AXI_SLVERR        = 2'b10;
 
@@ -108,7 +115,10 @@ package ibw_ref_pkg;
     longint  word_cycles[$];
     bit      error = 0;
     bit      expected = 0;          // sent while the block took traffic
-    int      tag = 0;
+    bit      refused = 0;           // no header at its start, so refused whole
+    int      tag = -1;              // taken with its first header beat
+    int      waiting = 0;           // admitted packets of the partition without a descriptor at its start
+    string   load = "";
     int      start_lane = 0;
     longint  last_cycle = 0;
     bit      beat_done[2] = '{0, 0};
@@ -168,9 +178,11 @@ package ibw_ref_pkg;
     int        print_limit = 40;
     int        packet_count = 0;
     bit        allow_drops = 0;
+    string     load_note = "";
     bit        accepting = 0;       // core out of reset and CTRL.enable set
     bit        in_reset = 0;        // from a core reset until CTRL.enable is set again
-    longint    quiet_until = 0; // core outputs held at zero up to this cycle
+    longint    hold_from = 0;       // first cycle of a core reset with outputs held at zero
+    longint    quiet_until = 0;     // last such cycle
     longint    accept_from = 0;     // first cycle in which the core ports take transfers
     bit        dropped_words[longint];
 
@@ -194,6 +206,9 @@ package ibw_ref_pkg;
     int        stray_expected = 0;
     int        truncated_packets = 0;
     int        empty_packets = 0;
+    int        refused_packets = 0;
+    int        undescribed[GROUPS] = '{default: 0};
+    ibw_packet first_cut;
     int        described_count[GROUPS] = '{default: 0};
     bit        used[int];
     int        corrected_seen[GROUPS] = '{default: 0};
@@ -218,9 +233,9 @@ package ibw_ref_pkg;
       accept_from = 0;
     endfunction
 
-    function void fail(string message);
+    function void fail(string message, bit summary = 0);
       errors++;
-      if (error_prints < print_limit) begin
+      if (error_prints < print_limit || summary) begin
         $display("BENCH FAIL cycle %0d: %s", cycle, message);
         error_prints++;
       end
@@ -272,10 +287,10 @@ package ibw_ref_pkg;
       packet.port = q;
       packet.start_lane = start;
       packet.expected = accepting && !in_reset;
-      if (packet.expected) begin
-        packet.tag = next_tag[g][q];
-        next_tag[g][q] = (next_tag[g][q] + 1) % 256;
-      end
+      packet.load = load_note;
+      packet.waiting = undescribed[g];
+      if (packet.expected)
+        undescribed[g]++;
       open_packet[g][q] = packet;
       append(packet, c, data, 8 * start, high);
       update_beats(packet, c, ends);
@@ -289,8 +304,40 @@ package ibw_ref_pkg;
       packet.word_ends.push_back(packet.bytes.size());
       packet.word_cycles.push_back(c);
       packet.last_cycle = c;
+      if (packet.refused)
+        dropped_words[longint'(packet.group) * 64'h1_0000_0000 + c] = 1;
       if (!(accepting && !in_reset))
         packet.expected = 0;
+    endfunction
+
+    // A packet refused at its start shows only as a missing header beat 0.
+    function void refuse(ibw_packet packet);
+      int g;
+      int q;
+      g = packet.group;
+      q = packet.port;
+      packet.refused = 1;
+      packet.expected = 0;
+      refused_packets++;
+      undescribed[g]--;
+      if (packet.waiting < ADMIT_LIMIT)
+        fail($sformatf("hdr%0d: %s refused while at most %0d packets of the partition waited for their end",
+                       g, packet.name(), packet.waiting));
+      if (first_cut == null)
+        first_cut = packet;
+      for (int i = beats[g][q].size() - 1; i >= 0; i--)
+        if (beats[g][q][i].packet == packet)
+          beats[g][q].delete(i);
+      for (int i = 0; i < pending[g][q].size(); i++)
+        if (pending[g][q][i] == packet) begin
+          pending[g][q].delete(i);
+          break;
+        end
+      foreach (packet.word_cycles[i])
+        dropped_words[longint'(g) * 64'h1_0000_0000 + packet.word_cycles[i]] = 1;
+      if (!allow_drops)
+        fail($sformatf("hdr%0d: %s refused in a run without overload%s", g, packet.name(),
+                       packet.load == "" ? "" : {", ", packet.load}));
     endfunction
 
     function void close(ibw_packet packet, longint c, bit error);
@@ -352,11 +399,15 @@ package ibw_ref_pkg;
         headers_seen++;
         if (beat.index != b)
           fail($sformatf("hdr%0d: %s beat %0d due, beat %0d seen", g, beat.packet.name(), beat.index, b));
+        if (beat.packet.tag < 0) begin
+          beat.packet.tag = next_tag[g][q];
+          next_tag[g][q] = (next_tag[g][q] + 1) % 256;
+        end
         if (tag != beat.packet.tag[7:0])
           fail($sformatf("hdr%0d: %s tag %0d seen", g, beat.packet.name(), tag));
-        if (c <= beat.done_cycle || c > beat.done_cycle + HEADER_BOUND)
-          fail($sformatf("hdr%0d: %s beat %0d in cycle %0d, its word was in cycle %0d (bound %0d)",
-                         g, beat.packet.name(), b, c, beat.done_cycle, HEADER_BOUND));
+        if (c != beat.done_cycle + HEADER_LATENCY)
+          fail($sformatf("hdr%0d: %s beat %0d in cycle %0d, its word was in cycle %0d (latency %0d)",
+                         g, beat.packet.name(), b, c, beat.done_cycle, HEADER_LATENCY));
         if (c - beat.done_cycle > header_worst)
           header_worst = int'(c - beat.done_cycle);
         for (int i = 0; i < 64; i++) begin
@@ -388,12 +439,16 @@ package ibw_ref_pkg;
         for (int q = 0; q < GROUP_PORTS; q++) begin
           if (beats[g][q].size() == 0)
             continue;
-          if (c > beats[g][q][0].done_cycle + HEADER_BOUND) begin
-            fail($sformatf("hdr%0d: %s beat %0d missing %0d cycles after its word of cycle %0d",
-                           g, beats[g][q][0].packet.name(), beats[g][q][0].index, HEADER_BOUND,
-                           beats[g][q][0].done_cycle));
-            void'(beats[g][q].pop_front());
+          if (c < beats[g][q][0].done_cycle + HEADER_LATENCY)
+            continue;
+          if (beats[g][q][0].index == 0 && beats[g][q][0].packet.tag < 0) begin
+            refuse(beats[g][q][0].packet);
+            continue;
           end
+          fail($sformatf("hdr%0d: %s beat %0d missing %0d cycles after its word of cycle %0d",
+                         g, beats[g][q][0].packet.name(), beats[g][q][0].index, HEADER_LATENCY,
+                         beats[g][q][0].done_cycle));
+          void'(beats[g][q].pop_front());
         end
       end
     endfunction
@@ -417,13 +472,14 @@ package ibw_ref_pkg;
       end
       packet = pending[g][q].pop_front();
       size = packet.bytes.size();
-      if (tag != packet.tag[7:0]) begin
+      if (packet.tag < 0 || tag != packet.tag[7:0]) begin
         fail($sformatf("desc%0d: %s came with tag %0d (order or tag wrong)", g, packet.name(), tag));
         return;
       end
       if (flags[FLAG_ERROR] != packet.error)
         fail($sformatf("desc%0d: %s error flag %0b, expected %0b", g, packet.name(), flags[FLAG_ERROR], packet.error));
       packet.stored = length;
+      undescribed[g]--;
       described_packets++;
       described_count[g]++;
 
@@ -433,8 +489,11 @@ package ibw_ref_pkg;
           fail($sformatf("desc%0d: %s empty with length %0d", g, packet.name(), length));
         if (!flags[FLAG_TRUNCATED])
           fail($sformatf("desc%0d: %s empty but not truncated", g, packet.name()));
+        if (first_cut == null)
+          first_cut = packet;
         if (!allow_drops)
-          fail($sformatf("desc%0d: %s dropped whole in a run without overload", g, packet.name()));
+          fail($sformatf("desc%0d: %s dropped whole in a run without overload%s", g, packet.name(),
+                         packet.load == "" ? "" : {", ", packet.load}));
         foreach (packet.word_cycles[i])
           dropped_words[longint'(g) * 64'h1_0000_0000 + packet.word_cycles[i]] = 1;
         packet.cells = 0;
@@ -448,8 +507,11 @@ package ibw_ref_pkg;
         fail($sformatf("desc%0d: %s length %0d with truncated flag %0b", g, packet.name(), length, flags[FLAG_TRUNCATED]));
       if (length < size) begin
         truncated_packets++;
+        if (first_cut == null)
+          first_cut = packet;
         if (!allow_drops)
-          fail($sformatf("desc%0d: %s truncated to %0d bytes in a run without overload", g, packet.name(), length));
+          fail($sformatf("desc%0d: %s truncated to %0d bytes in a run without overload%s", g, packet.name(),
+                         length, packet.load == "" ? "" : {", ", packet.load}));
         boundary = 0;
         foreach (packet.word_ends[i]) begin
           if (packet.word_ends[i] == length)
@@ -582,13 +644,26 @@ package ibw_ref_pkg;
     endfunction
 
     // RESETS
-    // Core outputs are zero from the first cycle with rst_n low, so every
-    // expectation of older traffic ends there.
+    // c is the first cycle with rst_n low. The block runs on up to the fifth
+    // edge, so words, requests and returns up to the fourth are taken and
+    // outputs before that edge are checked as usual.
     function void core_reset_begin(longint c);
-      accepting = 0;
-      in_reset = 1;
+      hold_from = c + CORE_HOLD_EDGE;
       quiet_until = NEVER;
       accept_from = NEVER;
+    endfunction
+
+    // called before the outputs of cycle c are checked
+    function void tick(longint c);
+      if (c == hold_from - 1)
+        accepting = 0;
+      if (c == hold_from)
+        clear_core();
+    endfunction
+
+    function void clear_core();
+      accepting = 0;
+      in_reset = 1;
       for (int g = 0; g < GROUPS; g++) begin
         for (int q = 0; q < GROUP_PORTS; q++) begin
           beats[g][q].delete();
@@ -610,6 +685,8 @@ package ibw_ref_pkg;
       dropped_words.delete();
       truncated_packets = 0;
       empty_packets = 0;
+      refused_packets = 0;
+      undescribed = '{default: 0};
       described_cells_since_reset = 0;
       stray_expected = 0;
     endfunction
@@ -621,7 +698,7 @@ package ibw_ref_pkg;
     endfunction
 
     function bit quiet(longint c);
-      return in_reset && c <= quiet_until;
+      return in_reset && c >= hold_from && c <= quiet_until;
     endfunction
 
     // END OF RUN
@@ -662,6 +739,16 @@ package ibw_ref_pkg;
       for (int g = 0; g < GROUPS; g++)
         for (int q = 0; q < GROUP_PORTS; q++)
           total += pending[g][q].size();
+      return total;
+    endfunction
+
+    function int open_packets();
+      int total;
+      total = 0;
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 0; q < GROUP_PORTS; q++)
+          if (open_packet[g][q] != null)
+            total++;
       return total;
     endfunction
 

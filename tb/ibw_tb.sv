@@ -139,6 +139,8 @@ module ibw_tb;
   ibw_mac_driver drivers[GROUPS];
   ibw_reader     readers[GROUPS];
 
+  bit            edge_response[GROUPS];   // response valid in the last cycle before a core reset holds
+
   // window counters of the workload
   bit            counting = 0;
   longint        window_cells = 0;
@@ -150,6 +152,7 @@ module ibw_tb;
   always @(posedge clk) begin
     if (model != null) begin
       model.cycle = cycle;
+      model.tick(cycle);
       if (checking)
         check_outputs();
 
@@ -190,8 +193,6 @@ module ibw_tb;
     end
   end
 
-  // From the first cycle with rst_n low the core drops all it holds, and
-  // every request still in flight loses its response.
   function automatic void drive_core_reset();
     if (core_reset_left > 0) begin
       core_reset_left--;
@@ -209,8 +210,10 @@ module ibw_tb;
       $display("[%0d] rst_n low", cycle);
       model.core_reset_begin(cycle);
       for (int g = 0; g < GROUPS; g++) begin
-        foreach (readers[g].outstanding[i])
-          readers[g].outstanding[i].kind = REQUEST_IN_RESET;
+        // responses due before the fifth edge are still checked as usual
+        for (int i = 0; i < readers[g].outstanding.size(); i++)
+          if (readers[g].outstanding[i].cycle + READ_LATENCY >= model.hold_from)
+            readers[g].outstanding[i].kind = REQUEST_IN_RESET;
         readers[g].flush();
         readers[g].active = 0;
         readers[g].budget = 0;
@@ -228,13 +231,12 @@ module ibw_tb;
       if (mac_valid[g])
         model.mac_word(g, c, mac_port[g], mac_sop[g], mac_eop[g], mac_start[g], mac_end[g],
                        mac_error[g], mac_data[g]);
-      if (model.quiet(c)) begin
-        if ({hdr_valid[g], hdr_port[g], hdr_tag[g], hdr_count[g], hdr_last[g], hdr_data[g]} !== '0 ||
-            {desc_valid[g], desc_port[g], desc_head[g], desc_length[g], desc_tag[g], desc_flags[g]} !== '0 ||
-            {rsp_valid[g], rsp_status[g], rsp_next[g], rsp_end[g], rsp_bytes[g], rsp_data[g]} !== '0)
-          model.fail($sformatf("group %0d: core outputs not zero during core reset (hdr %b desc %b rsp %b)",
-                               g, hdr_valid[g], desc_valid[g], rsp_valid[g]));
-      end
+      // other fields of a bus are free while the core is in reset
+      if (model.quiet(c) && {hdr_valid[g], desc_valid[g], rsp_valid[g]} !== '0)
+        model.fail($sformatf("group %0d: valid outputs not zero in cycle %0d of the core reset (hdr %b desc %b rsp %b)",
+                             g, c - model.hold_from, hdr_valid[g], desc_valid[g], rsp_valid[g]));
+      if (c == model.hold_from - 1)
+        edge_response[g] = rsp_valid[g] === 1'b1;
       if ($isunknown(hdr_valid[g]) || $isunknown(desc_valid[g])) begin
         model.fail($sformatf("group %0d: hdr or desc valid unknown", g));
         continue;
@@ -280,28 +282,35 @@ module ibw_tb;
   int          axi_waited = 0;
   longint      axi_start_cycle = 0;
 
-  // control reset tracking, in ctl_clk cycles
-  longint      ctl_cycle = 0;
+  // control reset tracking, in ctl_clk edges
   bit          ctl_in_reset = 1;
   int          ctl_reset_request = 0;
   int          ctl_reset_left = 0;
-  bit          ctl_checking = 0;
-  longint      ctl_quiet_until = NEVER;
+  int          ctl_fall_edges = -1;     // edges since the fall of ctl_rst_n, -1 for the reset from time 0
+  int          ctl_rise_edges = -1;     // edges since its release, -1 while it is low
+  int          axi_address_edge = -1;   // ctl_rise_edges at the edge that took the last address
 
+  // Values sampled at an edge are those of the cycle that the edge ends. The
+  // reset from time 0 has no falling edge, so it is judged from its release.
   always @(posedge ctl_clk) begin
-    // ctl_cycle is the control cycle that just ended
-    if (model != null && ctl_checking && ctl_cycle <= ctl_quiet_until &&
+    if (ctl_fall_edges >= 0)
+      ctl_fall_edges++;
+    if (ctl_rise_edges >= 0)
+      ctl_rise_edges++;
+    if (model != null && (ctl_fall_edges > CTL_HOLD_EDGE || ctl_rise_edges >= 0) && ctl_rise_edges <= CTL_READY_EDGE &&
         {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
-      model.fail($sformatf("AXI handshakes not held at zero in control reset (aw %b w %b ar %b b %b r %b)",
-                           axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
-    ctl_cycle = ctl_cycle + 1;
+      model.fail($sformatf("AXI handshakes not zero %0d edges after the fall of ctl_rst_n, %0d after its release (aw %b w %b ar %b b %b r %b)",
+                           ctl_fall_edges, ctl_rise_edges, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    if (model != null && ctl_rise_edges == CTL_READY_EDGE + 1 && {axi_awready, axi_wready, axi_arready} !== 3'b111)
+      model.fail($sformatf("AXI readies not raised by the edge %0d after the release of ctl_rst_n (aw %b w %b ar %b)",
+                           CTL_READY_EDGE, axi_awready, axi_wready, axi_arready));
+
     if (ctl_reset_left > 0) begin
       ctl_reset_left--;
       if (ctl_reset_left == 0) begin
         ctl_rst_n <= 1'b1;
         ctl_in_reset = 0;
-        // the edge ending this cycle samples it high, then two more cycles
-        ctl_quiet_until = ctl_cycle + CTL_ACCEPT_DELAY;
+        ctl_rise_edges = 0;
         $display("[%0d] ctl_rst_n high", cycle);
       end
     end else if (ctl_reset_request > 0) begin
@@ -309,7 +318,8 @@ module ibw_tb;
       ctl_reset_left = ctl_reset_request;
       ctl_reset_request = 0;
       ctl_in_reset = 1;
-      ctl_quiet_until = NEVER;
+      ctl_fall_edges = 0;
+      ctl_rise_edges = -1;
       $display("[%0d] ctl_rst_n low", cycle);
     end
 
@@ -332,6 +342,7 @@ module ibw_tb;
         end
         if (axi_awvalid && axi_awready === 1'b1) begin
           axi_address_done = 1;
+          axi_address_edge = ctl_rise_edges;
           axi_awvalid <= 1'b0;
         end
         if (axi_wvalid && axi_wready === 1'b1) begin
@@ -348,6 +359,7 @@ module ibw_tb;
         end
         if (axi_arvalid && axi_arready === 1'b1) begin
           axi_address_done = 1;
+          axi_address_edge = ctl_rise_edges;
           axi_arvalid <= 1'b0;
         end
       end
@@ -474,11 +486,14 @@ module ibw_tb;
     return 1;
   endfunction
 
-  // traffic sent, every descriptor seen, every cell read and returned
+  // Traffic sent, every descriptor seen, every cell read and returned. The
+  // driver is idle one edge before the monitor closes its last packet, so
+  // open packets are counted too.
   task automatic wait_drained(int limit);
     int waited;
     waited = 0;
-    while (!(drivers_idle() && model.pending_descriptors() == 0 && model.open_jobs() == 0 && readers_idle())) begin
+    while (!(drivers_idle() && model.open_packets() == 0 && model.pending_descriptors() == 0 &&
+             model.open_jobs() == 0 && readers_idle())) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
@@ -595,7 +610,7 @@ module ibw_tb;
     wait (core_reset_left == 0);
     checking = 1;
     wait (ctl_reset_left == 0);
-    ctl_checking = 1;
+    $asserton;
     enable_traffic();
   endtask
 
@@ -609,8 +624,8 @@ module ibw_tb;
     for (int p = 0; p < GROUPS; p++) begin
       reg_expect(part_reg(p, PART_REFUSED), model.refused_seen[p], $sformatf("partition %0d refused requests", p));
       reg_expect(part_reg(p, PART_UNALLOCATED), model.unallocated_seen[p], $sformatf("partition %0d unallocated requests", p));
-      reg_expect(part_reg(p, PART_CORRECTED), model.corrected_seen[p], $sformatf("partition %0d corrected errors", p));
-      reg_expect(part_reg(p, PART_UNCORRECTED), model.uncorrected_seen[p], $sformatf("partition %0d uncorrectable errors", p));
+      reg_expect(part_reg(p, PART_ECC_CORRECTED), model.corrected_seen[p], $sformatf("partition %0d ECC_CORRECTED", p));
+      reg_expect(part_reg(p, PART_ECC_UNCORRECTABLE), model.uncorrected_seen[p], $sformatf("partition %0d ECC_UNCORRECTABLE", p));
     end
   endtask
 
@@ -626,9 +641,9 @@ module ibw_tb;
       reg_read(part_reg(p, PART_DROP_WORDS), value);
       words += value;
     end
-    if (packets != model.truncated_packets + model.empty_packets)
-      model.fail($sformatf("drop counters add up to %0d packets, descriptors flagged %0d",
-                           packets, model.truncated_packets + model.empty_packets));
+    if (packets != model.truncated_packets + model.empty_packets + model.refused_packets)
+      model.fail($sformatf("drop counters add up to %0d packets, the ports showed %0d truncated, %0d empty and %0d refused",
+                           packets, model.truncated_packets, model.empty_packets, model.refused_packets));
     if (words != model.dropped_words.size())
       model.fail($sformatf("drop counters add up to %0d words, descriptors show %0d", words, model.dropped_words.size()));
     reg_expect(REG_CELLS_PICKED, model.described_cells_since_reset, "cells picked");
@@ -645,9 +660,9 @@ module ibw_tb;
     model.check_drained();
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE header_latency_max %0d", model.header_worst);
-    $display("run %s: %0d packets described (%0d cells), %0d truncated, %0d empty, %0d header beats",
+    $display("run %s: %0d packets described (%0d cells), %0d truncated, %0d empty, %0d refused, %0d header beats",
              test, model.described_packets, model.described_cells, model.truncated_packets,
-             model.empty_packets, model.headers_seen);
+             model.empty_packets, model.refused_packets, model.headers_seen);
     if (model.described_packets == 0)
       model.fail("no packet was described");
     if (model.errors == 0)
@@ -703,16 +718,61 @@ module ibw_tb;
     int counts[4] = '{40, 24, 10, 4};
     watchdog_cycles = 9000;
     foreach (sizes[s]) begin
+      mark_streams();
       for (int g = 0; g < GROUPS; g++)
         for (int q = 0; q < GROUP_PORTS; q++)
           for (int k = 0; k < counts[s]; k++)
             drivers[g].add(q, sizes[s], (q + k + g) % 8, envelope_gap(sizes[s]), random.below(16) == 0);
+      note_load(sizes[s], counts[s]);
       wait_sent();
     end
+
     // one word completes two cells
+    mark_streams();
     send_all(264, 2, 7, envelope_gap(264));
+    note_load(264, 2);
     wait_drained(3000);
     check_idle_block();
+    if (model.first_cut != null)
+      report_cut();
+  endtask
+
+  // OFFERED LOAD
+  longint stream_mark[GROUPS][GROUP_PORTS];
+
+  function automatic void mark_streams();
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        stream_mark[g][q] = drivers[g].next_free[q] > drivers[g].position[q] ?
+                            drivers[g].next_free[q] : drivers[g].position[q];
+  endfunction
+
+  function automatic void note_load(int length, int count);
+    longint span;
+    real line;
+    real crossbar;
+    span = 0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        span += drivers[g].next_free[q] - stream_mark[g][q];
+    line = 100.0 * GROUPS * GROUP_PORTS * count * (length + 20) / span;
+    crossbar = 100.0 * GROUPS * GROUP_PORTS * count * WORD_BYTES * ((length + WORD_BYTES - 1) / WORD_BYTES) / span;
+    model.load_note = $sformatf("%0d-byte packets at %0.1f%% of line rate, %0.1f%% of the crossbar",
+                                length, line, crossbar);
+    $display("[%0d] load: %s", cycle, model.load_note);
+  endfunction
+
+  task automatic report_cut();
+    logic [31:0] words[GROUPS];
+    logic [31:0] packets[GROUPS];
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_DROP_WORDS), words[p]);
+      reg_read(part_reg(p, PART_DROP_PACKETS), packets[p]);
+    end
+    model.fail($sformatf("%0d packets cut at or below the line-rate envelope, first %s stored %0d bytes, %s, DROP_WORDS %0d %0d %0d %0d, DROP_PACKETS %0d %0d %0d %0d",
+                         model.truncated_packets + model.empty_packets + model.refused_packets,
+                         model.first_cut.name(), model.first_cut.stored, model.first_cut.load,
+                         words[0], words[1], words[2], words[3], packets[0], packets[1], packets[2], packets[3]), 1);
   endtask
 
   // DR-2: 72 and 100-byte packets on lanes 7 and 3, eight ports one after another
@@ -772,11 +832,24 @@ module ibw_tb;
     for (int p = 0; p < GROUPS; p++)
       reg_expect(part_reg(p, PART_CONFIG), BANKS, $sformatf("partition %0d CONFIG", p));
     slverr_expect(0, 16'h0300, 0, "read of an unmapped top address");
+    slverr_expect(0, 16'h0020, 0, "read of top address 0x020");
+    slverr_expect(1, 16'h003c, 0, "write to top address 0x03C");
     slverr_expect(1, part_reg(1, 16'h3fc), 0, "write to an unmapped partition address");
-    slverr_expect(0, part_reg(3, 16'h028), 0, "read of an unmapped partition address");
+    slverr_expect(0, part_reg(3, 4 * (PART_LAST_WORD + 1)), 0, "read of partition word address 0x0A");
     axi_strobe = 4'h1;
-    slverr_expect(1, part_reg(2, PART_INJECT), INJECT_SINGLE, "partition write with a partial strobe");
+    slverr_expect(1, part_reg(2, PART_ERROR_INJECT), INJECT_SINGLE, "partition write with a partial strobe");
     axi_strobe = 4'hf;
+    reg_expect(part_reg(2, PART_ERROR_INJECT), 0, "ERROR_INJECT after a refused write");
+
+    // read-only registers and counters of the top ignore writes
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_expect(REG_STATUS, 0, "STATUS after a write");
+    reg_write(REG_TOP_BIST_RESULT, 32'hffff_ffff);
+    reg_expect(REG_TOP_BIST_RESULT, 0, "TOP_BIST_RESULT after a write");
+    reg_write(REG_FREE_COUNT + 4 * 6, 32'h0);
+    reg_expect(REG_FREE_COUNT + 4 * 6, SLOTS, "FREE_COUNT[6] after a write");
+    reg_write(REG_LINK_STALLS, 32'h55);
+    reg_expect(REG_LINK_STALLS, 0, "LINK_STALLS after a write");
     reg_write(REG_SCRATCH, 32'h1234_5678);
     axi_strobe = 4'h2;
     reg_write(REG_SCRATCH, 32'hffff_ffff);
@@ -790,7 +863,7 @@ module ibw_tb;
     // no reservation, and a reservation of another bank
     set_readers(0);
     send_all(256, 1, 0, 0);
-    while (model.pending_descriptors() != 0 || !drivers_idle())
+    while (model.pending_descriptors() != 0 || model.open_packets() != 0 || !drivers_idle())
       @(posedge clk);
     for (int p = 0; p < GROUPS; p++) begin
       if (model.jobs[p].size() == 0)
@@ -800,6 +873,14 @@ module ibw_tb;
       readers[p].add_raw(cell_number, 1, ((cell_number >> 6) + 1) % BANKS, REQUEST_UNRESERVED);
     end
     wait_cycles(12);
+
+    // a write of any value clears a partition counter
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_expect(part_reg(p, PART_REFUSED), model.refused_seen[p], $sformatf("partition %0d REFUSED", p));
+      reg_write(part_reg(p, PART_REFUSED), 32'h1234_5678);
+      model.refused_seen[p] = 0;
+      reg_expect(part_reg(p, PART_REFUSED), 0, $sformatf("partition %0d REFUSED after a write", p));
+    end
 
     // slot 63 is not handed out this early, so it is free
     for (int p = 0; p < GROUPS; p++)
@@ -821,6 +902,8 @@ module ibw_tb;
     end
     wait_cycles(12);
     reg_expect(REG_STRAY, model.stray_expected, "stray returns");
+    reg_write(REG_STRAY, 32'h0);
+    reg_expect(REG_STRAY, model.stray_expected, "STRAY_RETURNS after a write");
 
     // return in the same cycle as the last request
     for (int p = 0; p < GROUPS; p++)
@@ -890,15 +973,21 @@ module ibw_tb;
   task automatic run_ecc();
     watchdog_cycles = 5000;
     for (int p = 0; p < GROUPS; p++) begin
-      reg_write(part_reg(p, PART_INJECT), INJECT_SINGLE);
+      reg_write(part_reg(p, PART_ERROR_INJECT), INJECT_DOUBLE_ALT);
+      reg_expect(part_reg(p, PART_ERROR_INJECT), INJECT_DOUBLE, $sformatf("partition %0d ERROR_INJECT armed with 3", p));
+      reg_write(part_reg(p, PART_ERROR_INJECT), 0);
+      reg_expect(part_reg(p, PART_ERROR_INJECT), 0, $sformatf("partition %0d ERROR_INJECT disarmed", p));
+      reg_write(part_reg(p, PART_ERROR_INJECT), INJECT_SINGLE);
+      reg_expect(part_reg(p, PART_ERROR_INJECT), INJECT_SINGLE, $sformatf("partition %0d ERROR_INJECT armed with 1", p));
       model.single_expected[p]++;
     end
     send_all(256, 2, 0, 0);
     wait_drained(2000);
     for (int p = 0; p < GROUPS; p++)
-      reg_expect(part_reg(p, PART_INJECT), 0, $sformatf("partition %0d INJECT after use", p));
+      reg_expect(part_reg(p, PART_ERROR_INJECT), 0, $sformatf("partition %0d ERROR_INJECT after use", p));
     for (int p = 0; p < GROUPS; p++) begin
-      reg_write(part_reg(p, PART_INJECT), INJECT_DOUBLE);
+      reg_write(part_reg(p, PART_ERROR_INJECT), INJECT_DOUBLE);
+      reg_expect(part_reg(p, PART_ERROR_INJECT), INJECT_DOUBLE, $sformatf("partition %0d ERROR_INJECT armed with 2", p));
       model.double_expected[p]++;
     end
     send_all(256, 2, 0, 0);
@@ -917,17 +1006,35 @@ module ibw_tb;
   // rst_n alone in mid-traffic, long enough for a whole AXI access inside it
   task automatic run_core_reset();
     logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
     watchdog_cycles = 6000;
     send_mixed(6);
     wait_cycles(300);
+
+    // refused requests in every cycle around the fall, so each egr port shows
+    // its last response in the cycle before the fifth edge
+    for (int p = 0; p < GROUPS; p++)
+      for (int k = 0; k < 16; k++)
+        readers[p].add_raw(k, 0, -1, REQUEST_UNRESERVED);
+    wait_cycles(8);
     fork
       core_reset(32, 1);
       begin
         wait_cycles(3);
         slverr_expect(0, REG_CTRL, 0, "read of CTRL during core reset");
         slverr_expect(1, REG_SCRATCH, 32'hdead_beef, "write of SCRATCH during core reset");
+
+        // a read that starts on the release can still meet the reset
+        wait (!core_in_reset);
+        axi_read(REG_SCRATCH, value, response, aborted);
+        if (value !== 0 || (response !== AXI_OKAY && response !== AXI_SLVERR))
+          model.fail($sformatf("SCRATCH read from the release of rst_n answered %b with %h", response, value));
       end
     join
+    for (int p = 0; p < GROUPS; p++)
+      if (!edge_response[p])
+        model.fail($sformatf("egr%0d: no response in the last cycle before the core reset took hold", p));
 
     // disabled: words discarded, stale returns dropped uncounted, requests refused
     send_mixed(1);
@@ -955,9 +1062,18 @@ module ibw_tb;
     reg_write(REG_SCRATCH, 32'h5a5a_0001);
     send_mixed(6);
     wait_cycles(300);
-    pulse_ctl_reset(CTL_RESET_CYCLES);
-    // an access in the first control cycle after the reset
-    reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL after control reset");
+
+    // an access waiting through the reset, taken on the first edge that sees the readies
+    fork
+      pulse_ctl_reset(CTL_RESET_CYCLES);
+      begin
+        wait (ctl_in_reset);
+        reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL read in the first cycle after a control reset");
+        if (axi_address_edge != CTL_READY_EDGE + 1)
+          model.fail($sformatf("first read after a control reset taken on edge %0d after the release, expected %0d",
+                               axi_address_edge, CTL_READY_EDGE + 1));
+      end
+    join
     reg_expect(REG_SCRATCH, 32'h5a5a_0001, "SCRATCH after control reset");
     fork
       axi_read(part_reg(2, PART_CONFIG), value, response, aborted);
@@ -1081,7 +1197,7 @@ module ibw_tb;
       model.fail($sformatf("MBIST STATUS %h shows busy or fail", value));
     if ((value & STATUS_MBIST_LOCK) == 0)
       model.fail("STATUS.mbist_lock not set after MBIST");
-    reg_expect(REG_MBIST_RESULT, 0, "MBIST_RESULT");
+    reg_expect(REG_TOP_BIST_RESULT, 0, "TOP_BIST_RESULT");
     for (int p = 0; p < GROUPS; p++) begin
       reg_expect(part_reg(p, PART_BIST_STATUS), 2, $sformatf("partition %0d BIST_STATUS", p));
       reg_expect(part_reg(p, PART_BIST_FAIL), 0, $sformatf("partition %0d BIST_FAIL", p));
@@ -1097,7 +1213,10 @@ module ibw_tb;
   endtask
 
   // MAIN
+  // Assertions in the design stay off until both resets have acted, because
+  // a run may start from a random state.
   initial begin
+    $assertoff;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 files=${1:-tb/ibw_tb.f}
 shift || true
-build=build/tb/verilator
+build=${TB_BUILD:-build/tb/verilator}
 mkdir -p "$build"
 
 runs=("$@")
