@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 
-.PHONY: help test bench early flow model docs signoff clean ci-flow ci-floorplan
+.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan
 
 help:
 	@echo "make test      checks that CI runs: bench and lock at both levels, flow through placement, early sign-off, floorplan check"
@@ -19,6 +19,11 @@ help:
 bench:
 	scripts/ci_step.sh bench-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_part.bench
 	scripts/ci_step.sh bench-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_top.bench
+
+# UNIT BENCHES
+unit:
+	scripts/ci_step.sh unit scripts/run_unit.sh
+	scripts/ci_step.sh unit-faults scripts/run_unit.sh --faults
 
 # LAYOUT THROUGH PLACEMENT
 flow: place-part place-top
@@ -44,7 +49,7 @@ ci-floorplan:
 
 test:
 	rm -f build/ci/results.txt
-	-$(MAKE) -k docs bench ci-flow early ci-floorplan
+	-$(MAKE) -k docs unit bench ci-flow early ci-floorplan
 	scripts/ci_step.sh --summary
 
 clean:
