@@ -53,6 +53,12 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# The link-table macro sits in the top, whose RTL the partition's bench runs
+# around the partition.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
