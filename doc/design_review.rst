@@ -164,7 +164,7 @@ top-level testbench, and layout checks are runs of the flow at the level named.
      - A return in the same cycle as its cell's last request clears the map before the request's lookup, and the
        read is flagged unallocated.
      - minor
-     - A return takes effect R = 3 cycles after the pins, so a request no later than the return is never flagged.
+     - A return takes effect R = 4 cycles after the pins, so a request no later than the return is never flagged.
      - ``make model`` (cell ownership), ``+test=requests``
      - not run yet
    * - E-1

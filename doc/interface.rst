@@ -415,7 +415,7 @@ the cell. ``rsp_bytes`` is the number of valid bytes in the cell (1 to 256). ``r
 Pointer returns
 ===============
 
-The reader returns a cell on ``fptr{p}_`` after its last read. A return takes effect R = 3 cycles after it is on the
+The reader returns a cell on ``fptr{p}_`` after its last read. A return takes effect R = 4 cycles after it is on the
 pins: the cell's map bit is cleared and its slot enters the bank's free list. At most one return per partition per
 cycle. A return for a cell that is not allocated when it takes effect is dropped and counted as stray. Returns are
 discarded without counting while the block is disabled or in reset.
@@ -530,8 +530,8 @@ The AXI4-Lite slave serves one access at a time, and a waiting write goes before
 bits at byte addresses, top registers at 0x0000 to 0x007F and partition p's at 0x1000 + 0x400 * p, word address
 ``(addr - base) >> 2``. ``axi_awprot`` and ``axi_arprot`` are ignored. Every register is in the core domain.
 
-Every access takes exactly seven ``clk`` cycles inside the core. With the slave idle, ``axi_bvalid`` or
-``axi_rvalid`` rises on the fifth ``ctl_clk`` edge after the edge that took the address (and, for a write, the
+Every access takes exactly nine ``clk`` cycles inside the core. With the slave idle, ``axi_bvalid`` or
+``axi_rvalid`` rises on the sixth ``ctl_clk`` edge after the edge that took the address (and, for a write, the
 data). ``axi_awready`` and ``axi_wready`` fall on the edge that takes the address or data and rise on the edge that
 takes the response, and ``axi_arready`` does the same for reads.
 
@@ -744,7 +744,7 @@ named.
    * - Last word on ``xbi_`` to ``sch_commit``
      - 4
    * - Return on ``fptr_`` to effect (R)
-     - 3
+     - 4
    * - ``lnk_req`` at the top's input to ``lnk_rsp`` from the top
      - 3 (t+1 to t+4, flop-driven)
    * - ``reg_valid`` to ``reg_rdata``
@@ -960,5 +960,6 @@ Handshakes
   in t+4, registered straight into R4. The partition sends a lookup for every request,
   performed or not.
 * Registers: ``reg_valid`` is a single-cycle pulse, and no new access comes before ``reg_rdata`` of the previous one.
-* Enable: the partition registers ``enable`` at its pin, and the top's own copy for the pointer returns has one
-  stage more, so every port starts and stops on the same edge.
+* Enable: the partition registers ``enable`` at its pin. The pointer returns pass a pin register at the east edge
+  before the writer, and the writer's copy of ``enable`` has two stages more, so every port starts and stops on the
+  same edge.

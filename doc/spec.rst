@@ -193,7 +193,7 @@ sized as follows:
      - 4
      - the port's start record waits (``PENDING_STALLS``)
 
-A return is held R = 3 cycles before it clears the map and enters the free list. A stray return is dropped and
+A return is held R = 4 cycles before it clears the map and enters the free list. A stray return is dropped and
 reported per partition, and ``STRAY_RETURNS`` adds them up.
 
 Throughput
@@ -765,7 +765,7 @@ model the RTL's full span or the commit queue. These decisions were taken while 
 
 * The previous-bank exclusion lasts one cycle, and a pick sees free slots only as they stood at the start of the
   cycle.
-* A return takes effect R = 3 cycles after it is on the pins. A request issued no later than the return therefore
+* A return takes effect R = 4 cycles after it is on the pins. A request issued no later than the return therefore
   still finds the cell allocated, because its lookup reads the map before the return clears it.
 * A return to an empty list, or a return in the cycle that pops the last entry, loads the head register directly.
 * A request for a cell that is not allocated is read and flagged. A return for one is dropped and counted.

@@ -516,6 +516,9 @@ module ibw_top (
   );
 
   // WRITER
+  logic          regs_writer_enable;
+  logic [3:0]    east_fptr_valid;
+  logic [31:0]   east_fptr_cell;
   logic          writer_enable;
   logic [3:0]    desc_valid;
   logic [11:0]   desc_port;
@@ -545,8 +548,8 @@ module ibw_top (
     .sch_commit     (part_sch_commit),
     .lnk_req_valid  (part_lnk_req_valid),
     .lnk_req_cell   (part_lnk_req_cell),
-    .fptr_valid     ({fptr3_valid, fptr2_valid, fptr1_valid, fptr0_valid}),
-    .fptr_cell      ({fptr3_cell, fptr2_cell, fptr1_cell, fptr0_cell}),
+    .fptr_valid     (east_fptr_valid),
+    .fptr_cell      (east_fptr_cell),
     .bist_en        (bist_en),
     .bist_write     (bist_write),
     .bist_read      (bist_read),
@@ -573,33 +576,71 @@ module ibw_top (
     .picks          (picks)
   );
 
-  assign desc0_valid  = desc_valid[0];
-  assign desc0_port   = desc_port[2:0];
-  assign desc0_head   = desc_head[9:0];
-  assign desc0_length = desc_length[13:0];
-  assign desc0_tag    = desc_tag[7:0];
-  assign desc0_flags  = desc_flags[2:0];
+  // EAST PINS
+  // Descriptors and pointer returns cross the band to the east edge through
+  // their own registers, so that placement can put them at the pins. Only the
+  // descriptor valid bits are reset, with the writer, so that they are 0 on
+  // the same edge as the other valid outputs. A return reaches the writer one
+  // cycle later, so the writer's enable copy has one stage more here too.
+  logic [3:0]  east_desc_valid;
+  logic [11:0] east_desc_port;
+  logic [39:0] east_desc_head;
+  logic [55:0] east_desc_length;
+  logic [31:0] east_desc_tag;
+  logic [11:0] east_desc_flags;
 
-  assign desc1_valid  = desc_valid[1];
-  assign desc1_port   = desc_port[5:3];
-  assign desc1_head   = desc_head[19:10];
-  assign desc1_length = desc_length[27:14];
-  assign desc1_tag    = desc_tag[15:8];
-  assign desc1_flags  = desc_flags[5:3];
+  always_ff @(posedge clk) begin
+    if (!writer_reset_n)
+      east_desc_valid <= '0;
+    else
+      east_desc_valid <= desc_valid;
+  end
 
-  assign desc2_valid  = desc_valid[2];
-  assign desc2_port   = desc_port[8:6];
-  assign desc2_head   = desc_head[29:20];
-  assign desc2_length = desc_length[41:28];
-  assign desc2_tag    = desc_tag[23:16];
-  assign desc2_flags  = desc_flags[8:6];
+  always_ff @(posedge clk) begin
+    east_desc_port   <= desc_port;
+    east_desc_head   <= desc_head;
+    east_desc_length <= desc_length;
+    east_desc_tag    <= desc_tag;
+    east_desc_flags  <= desc_flags;
+    east_fptr_valid  <= {fptr3_valid, fptr2_valid, fptr1_valid, fptr0_valid};
+    east_fptr_cell   <= {fptr3_cell, fptr2_cell, fptr1_cell, fptr0_cell};
+  end
 
-  assign desc3_valid  = desc_valid[3];
-  assign desc3_port   = desc_port[11:9];
-  assign desc3_head   = desc_head[39:30];
-  assign desc3_length = desc_length[55:42];
-  assign desc3_tag    = desc_tag[31:24];
-  assign desc3_flags  = desc_flags[11:9];
+  always_ff @(posedge clk) begin
+    if (!writer_reset_n)
+      writer_enable <= 1'b0;
+    else
+      writer_enable <= regs_writer_enable;
+  end
+
+  assign desc0_valid  = east_desc_valid[0];
+  assign desc0_port   = east_desc_port[2:0];
+  assign desc0_head   = east_desc_head[9:0];
+  assign desc0_length = east_desc_length[13:0];
+  assign desc0_tag    = east_desc_tag[7:0];
+  assign desc0_flags  = east_desc_flags[2:0];
+
+  assign desc1_valid  = east_desc_valid[1];
+  assign desc1_port   = east_desc_port[5:3];
+  assign desc1_head   = east_desc_head[19:10];
+  assign desc1_length = east_desc_length[27:14];
+  assign desc1_tag    = east_desc_tag[15:8];
+  assign desc1_flags  = east_desc_flags[5:3];
+
+  assign desc2_valid  = east_desc_valid[2];
+  assign desc2_port   = east_desc_port[8:6];
+  assign desc2_head   = east_desc_head[29:20];
+  assign desc2_length = east_desc_length[41:28];
+  assign desc2_tag    = east_desc_tag[23:16];
+  assign desc2_flags  = east_desc_flags[8:6];
+
+  assign desc3_valid  = east_desc_valid[3];
+  assign desc3_port   = east_desc_port[11:9];
+  assign desc3_head   = east_desc_head[39:30];
+  assign desc3_length = east_desc_length[55:42];
+  assign desc3_tag    = east_desc_tag[31:24];
+  assign desc3_flags  = east_desc_flags[11:9];
+
   // TOP MBIST
   logic        top_bist_start;
   logic        top_bist_busy;
@@ -686,7 +727,7 @@ module ibw_top (
     .reg_wdata         (part_reg_wdata),
     .reg_rdata         (part_reg_rdata),
     .part_enable       (part_enable),
-    .writer_enable     (writer_enable),
+    .writer_enable     (regs_writer_enable),
     .part_bist_start   (part_bist_start),
     .part_bist_done    (part_bist_done),
     .part_bist_fail    (part_bist_fail),

@@ -40,10 +40,10 @@ module top_axi (
   // ctl_clk rises on every second rising edge of clk, so these are plain
   // synchronous paths of one clk cycle. The request is a pulse of one ctl_clk
   // cycle, two clk cycles, and the core takes it on its first cycle only. The
-  // core answers in the clk cycle that ends on the fourth ctl_clk edge after
+  // core answers in the clk cycle that ends on the fifth ctl_clk edge after
   // the request, and holds core_ready low for at least two clk cycles in a
   // core reset, so one ctl_clk edge always sees the reset. After a reset of
-  // this domain the earliest new request leaves on that fourth edge, so an
+  // this domain the earliest new request leaves on that fifth edge, so an
   // old response is offered while nothing waits for it and is dropped.
 
   // CHANNEL BUFFERS

@@ -168,21 +168,27 @@ module top_regs (
   // PARTITION MBIST STATUS
   // Busy ends on the edge at which done is taken in, so that a read never
   // shows a partition both busy and done.
+  logic [3:0] relay_done;
+  logic [3:0] relay_fail;
   logic [3:0] part_done;
   logic [3:0] part_fail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_done <= '0;
-      part_fail <= '0;
-      part_busy <= '0;
+      relay_done <= '0;
+      relay_fail <= '0;
+      part_done  <= '0;
+      part_fail  <= '0;
+      part_busy  <= '0;
     end else begin
-      part_done <= part_bist_done;
-      part_fail <= part_bist_fail;
+      relay_done <= part_bist_done;
+      relay_fail <= part_bist_fail;
+      part_done  <= relay_done;
+      part_fail  <= relay_fail;
       for (int p = 0; p < 4; p++) begin
         if (bist_start)
           part_busy[p] <= 1'b1;
-        else if (part_bist_done[p] && !part_done[p])
+        else if (relay_done[p] && !part_done[p])
           part_busy[p] <= 1'b0;
       end
     end
@@ -289,7 +295,7 @@ module top_regs (
   end
 
   // ACCESS PIPELINE
-  // Every access takes seven cycles from request to response, the relay
+  // Every access takes nine cycles from request to response, the relay
   // stages and the partitions' two-cycle read included. A request always
   // arrives in the cycle after a ctl_clk edge, so with an odd latency the
   // one-cycle response ends on a ctl_clk edge and is sampled there once.
@@ -301,7 +307,12 @@ module top_regs (
   logic        held_part;
   logic [1:0]  held_index;
   logic [31:0] held_read;
-  logic [4:0]  in_flight;
+  logic [6:0]  in_flight;
+  logic [3:0]  relay_valid;
+  logic [3:0]  relay_write;
+  logic [7:0]  relay_addr [4];
+  logic [31:0] relay_wdata [4];
+  logic [31:0] relay_rdata [4];
   logic [31:0] part_rdata [4];
 
   always_ff @(posedge clk) begin
@@ -310,7 +321,7 @@ module top_regs (
       in_flight   <= '0;
     end else begin
       issue_valid <= access_valid && part_hit && !decode_error;
-      in_flight   <= {in_flight[3:0], access_valid};
+      in_flight   <= {in_flight[5:0], access_valid};
     end
   end
 
@@ -326,22 +337,30 @@ module top_regs (
     end
   end
 
-  // Relay and return registers, one set beside each partition
+  // Relay registers, one set mid-band and one beside each partition, in
+  // both directions. The far partitions sit up to 1.2 mm from this block,
+  // too far for one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reg_valid <= '0;
+      relay_valid <= '0;
+      reg_valid   <= '0;
     end else begin
       for (int p = 0; p < 4; p++)
-        reg_valid[p] <= issue_valid && (held_index == 2'(p));
+        relay_valid[p] <= issue_valid && (held_index == 2'(p));
+      reg_valid <= relay_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      reg_write[p]          <= issue_write;
-      reg_addr[8*p +: 8]    <= issue_addr;
-      reg_wdata[32*p +: 32] <= issue_wdata;
-      part_rdata[p]         <= reg_rdata[32*p +: 32];
+      relay_write[p]        <= issue_write;
+      relay_addr[p]         <= issue_addr;
+      relay_wdata[p]        <= issue_wdata;
+      reg_write[p]          <= relay_write[p];
+      reg_addr[8*p +: 8]    <= relay_addr[p];
+      reg_wdata[32*p +: 32] <= relay_wdata[p];
+      relay_rdata[p]        <= reg_rdata[32*p +: 32];
+      part_rdata[p]         <= relay_rdata[p];
     end
   end
 
@@ -350,11 +369,11 @@ module top_regs (
     if (!rst_n)
       response_valid <= 1'b0;
     else
-      response_valid <= in_flight[4];
+      response_valid <= in_flight[6];
   end
 
   always_ff @(posedge clk) begin
-    if (in_flight[4]) begin
+    if (in_flight[6]) begin
       response_error <= held_error;
       response_rdata <= held_part ? part_rdata[held_index] : held_read;
     end

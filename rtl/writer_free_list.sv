@@ -294,9 +294,19 @@ module writer_free_list
     end
   end
 
+  // LOOKUP
+  // The map is read in two steps, a group of 16 in the cycle of the lookup
+  // and the bit in the next. The group is taken as it stands in the lookup's
+  // cycle, so the answer is the same as a read of the whole map then.
+  logic [15:0] lookup_group;
+  logic [3:0]  lookup_bit;
+
   always_ff @(posedge clk) begin
-    lookup_free <= !allocated[lookup_cell];
+    lookup_group <= allocated[16*lookup_cell[7:4] +: 16];
+    lookup_bit   <= lookup_cell[3:0];
   end
+
+  assign lookup_free = !lookup_group[lookup_bit];
 
   // CHECKS
   always_ff @(posedge clk) begin

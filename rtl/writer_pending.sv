@@ -54,15 +54,29 @@ module writer_pending
 
   // RELEASE CHOICE
   // A packet's last link entry is queued at its eop, so a linked oldest packet
-  // is also closed and needs no flag of its own.
+  // is also closed and needs no flag of its own. Such a packet stays ready
+  // until it is released, so readiness is registered and the choice starts
+  // from flops. A port can then release every second cycle, four times the
+  // rate at which its packets can arrive.
+  logic [GROUP_PORTS-1:0] ready_now;
   logic [GROUP_PORTS-1:0] ready;
   logic [GROUP_PORTS-1:0] release_port;
   logic [2:0]             turn;
 
   always_comb begin
     for (int q = 0; q < GROUP_PORTS; q++) begin
-      ready[q] = linked[q] != '0 && outstanding[q][oldest[q]] == '0;
+      ready_now[q] = linked[q] != '0 && outstanding[q][oldest[q]] == '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready <= '0;
+    else
+      ready <= ready_now & ~release_port;
+  end
+
+  always_comb begin
     release_port = '0;
     for (int i = GROUP_PORTS - 1; i >= 0; i--) begin
       if (ready[3'(turn + 3'(i))]) begin
@@ -152,6 +166,8 @@ module writer_pending
       assert (!(event_valid && event_sop && count[event_port] >= 3'(DEPTH)))
         else $error("writer_pending: packet opened on port %0d with a full table", event_port);
       for (int q = 0; q < GROUP_PORTS; q++) begin
+        assert (!ready[q] || ready_now[q])
+          else $error("writer_pending: port %0d registered ready for a packet that is not", q);
         assert (linked[q] <= count[q])
           else $error("writer_pending: port %0d has more linked packets than pending", q);
         for (int k = 0; k < DEPTH; k++) begin

@@ -211,17 +211,23 @@ module writer_scheduler
   // NEXT REQUESTS
   // Requests for the next cycle are built for both outcomes of this cycle's
   // match and selected by it. A destination picked now loses one bank to the
-  // exclusion, so it is offered only where two banks fit the cell.
+  // exclusion, so it is offered only where two banks fit the cell. A source
+  // that is not picked is also built both with and without a closing record
+  // popped, so that close selects a finished result.
   logic [1:0][GROUPS-1:0]      source_ok;        // [picked][s]
   logic [1:0][GROUPS-1:0][1:0] source_words;
   logic [1:0][GROUPS-1:0]      source_link_wait;
   logic [1:0][GROUPS-1:0]      source_pending_wait;
+  logic [2:0][GROUPS-1:0]      outcome_ok;       // [held, closed, picked][s]
+  logic [2:0][GROUPS-1:0][1:0] outcome_words;
+  logic [2:0][GROUPS-1:0]      outcome_link_wait;
+  logic [2:0][GROUPS-1:0]      outcome_pending_wait;
   logic [GROUPS-1:0][2:0]      link_add;
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
       link_add[s] = 3'(!head_sop[s]) + 3'(head_eop[s]);
-      for (int v = 0; v < 2; v++) begin
+      for (int v = 0; v < 3; v++) begin
         logic [REC_BITS-1:0] next_record;
         logic                next_valid;
         logic                allocating;
@@ -231,17 +237,23 @@ module writer_scheduler
         logic                pending_ok;
         logic                link_ok;
         logic                cell_ready;
-        if (v == 1) begin
+        if (v == 2) begin
           next_record = pop_head[s];
           next_valid  = pop_valid[s];
           allocating  = head_sop[s];
           adding      = link_add[s];
           free        = (head_words[s] == 2'd0);
+        end else if (v == 1) begin
+          next_record = pop_head[s];
+          next_valid  = pop_valid[s];
+          allocating  = head_sop[s];
+          adding      = 3'd1;
+          free        = (source_busy[s] <= 2'd1);
         end else begin
-          next_record = close[s] ? pop_head[s] : hold_head[s];
-          next_valid  = close[s] ? pop_valid[s] : hold_valid[s];
-          allocating  = close[s] && head_sop[s];
-          adding      = 3'(close[s]);
+          next_record = hold_head[s];
+          next_valid  = hold_valid[s];
+          allocating  = 1'b0;
+          adding      = 3'd0;
           free        = (source_busy[s] <= 2'd1);
         end
         next_port  = next_record[REC_PORT_LSB +: PORT_BITS];
@@ -252,11 +264,19 @@ module writer_scheduler
         pending_ok = pending_ok || !next_record[REC_SOP];
         link_ok    = (5'(link_used[s]) + 5'(adding)) <= 5'(LINK_DEPTH - 2);
         cell_ready = next_valid && next_record[REC_CELL] && free;
-        source_ok[v][s]           = cell_ready && pending_ok && link_ok;
-        source_link_wait[v][s]    = cell_ready && pending_ok && !link_ok;
-        source_pending_wait[v][s] = cell_ready && !pending_ok;
-        source_words[v][s]        = next_record[REC_WORDS_LSB +: 2];
+        outcome_ok[v][s]           = cell_ready && pending_ok && link_ok;
+        outcome_link_wait[v][s]    = cell_ready && pending_ok && !link_ok;
+        outcome_pending_wait[v][s] = cell_ready && !pending_ok;
+        outcome_words[v][s]        = next_record[REC_WORDS_LSB +: 2];
       end
+      source_ok[1][s]           = outcome_ok[2][s];
+      source_words[1][s]        = outcome_words[2][s];
+      source_link_wait[1][s]    = outcome_link_wait[2][s];
+      source_pending_wait[1][s] = outcome_pending_wait[2][s];
+      source_ok[0][s]           = close[s] ? outcome_ok[1][s] : outcome_ok[0][s];
+      source_words[0][s]        = close[s] ? outcome_words[1][s] : outcome_words[0][s];
+      source_link_wait[0][s]    = close[s] ? outcome_link_wait[1][s] : outcome_link_wait[0][s];
+      source_pending_wait[0][s] = close[s] ? outcome_pending_wait[1][s] : outcome_pending_wait[0][s];
     end
   end
 

@@ -506,7 +506,7 @@ module unit_control;
     #1;
     if (request_valid && !u_regs.request_seen) request_time = $time;
     if (core_ready && !ready_before) ready_time = $time;
-    if (response_valid && !response_before && u_axi.busy && request_time != $time - 7 * 640)
+    if (response_valid && !response_before && u_axi.busy && request_time != $time - 9 * 640)
       fail($sformatf("response arrived for an older request (%0d cycles)", ($time - request_time) / 640));
     if (|reg_valid && reg_valid_before) fail("partition accessed twice");
     if (reg_valid != 0 && (reg_valid & (reg_valid - 1)) != 0) fail("two partitions accessed at once");
