@@ -136,6 +136,7 @@ package ibw_agent_pkg;
     ibw_ref       model;
     bit           active = 0;
     bit           return_at_last_request = 0;
+    int           returns_with_request = 0;     // fptr in the cycle of the cell's last request
     ibw_request   planned[$];
     ibw_request   outstanding[$];
     ibw_request   raw[$];       // test requests, issued ahead of the normal reads
@@ -242,6 +243,7 @@ package ibw_agent_pkg;
           request.job.last_request = c;
           fptr_valid = 1;
           fptr_cell = request.job.cell_number;
+          returns_with_request++;
           model.release_cell(request.job.cell_number);
         end
       end

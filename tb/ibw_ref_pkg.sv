@@ -125,6 +125,8 @@ package ibw_ref_pkg;
 
     int      stored = 0;            // descriptor length
     int      cells = 0;
+    int      head = -1;
+    longint  described_cycle = 0;
 
     function int cell_bytes(int index);
       int rest;
@@ -219,12 +221,18 @@ package ibw_ref_pkg;
     int        double_expected[GROUPS] = '{default: 0};
     int        headers_seen = 0;
     int        header_worst = 0;
+    int        first_header_tag[GROUPS][GROUP_PORTS];   // since the last core reset, -1 before any
+    int        first_descriptor_tag[GROUPS][GROUP_PORTS];
+    bit        logging = 0;
+    ibw_packet described_log[$];
 
     function new();
       for (int g = 0; g < GROUPS; g++) begin
         for (int q = 0; q < GROUP_PORTS; q++) begin
           last_word_cycle[g][q] = -100;
           next_tag[g][q] = 0;
+          first_header_tag[g][q] = -1;
+          first_descriptor_tag[g][q] = -1;
         end
       end
       accepting = 0;
@@ -405,6 +413,8 @@ package ibw_ref_pkg;
         end
         if (tag != beat.packet.tag[7:0])
           fail($sformatf("hdr%0d: %s tag %0d seen", g, beat.packet.name(), tag));
+        if (first_header_tag[g][q] < 0)
+          first_header_tag[g][q] = tag;
         if (c != beat.done_cycle + HEADER_LATENCY)
           fail($sformatf("hdr%0d: %s beat %0d in cycle %0d, its word was in cycle %0d (latency %0d)",
                          g, beat.packet.name(), b, c, beat.done_cycle, HEADER_LATENCY));
@@ -472,6 +482,11 @@ package ibw_ref_pkg;
       end
       packet = pending[g][q].pop_front();
       size = packet.bytes.size();
+      if (first_descriptor_tag[g][q] < 0)
+        first_descriptor_tag[g][q] = tag;
+      packet.described_cycle = c;
+      if (logging)
+        described_log.push_back(packet);
       if (packet.tag < 0 || tag != packet.tag[7:0]) begin
         fail($sformatf("desc%0d: %s came with tag %0d (order or tag wrong)", g, packet.name(), tag));
         return;
@@ -525,6 +540,7 @@ package ibw_ref_pkg;
       packet.cells = (length + CELL_BYTES - 1) / CELL_BYTES;
       described_cells += packet.cells;
       described_cells_since_reset += packet.cells;
+      packet.head = head;
       claim(head, packet, 0);
     endfunction
 
@@ -669,6 +685,8 @@ package ibw_ref_pkg;
           beats[g][q].delete();
           pending[g][q].delete();
           next_tag[g][q] = 0;
+          first_header_tag[g][q] = -1;
+          first_descriptor_tag[g][q] = -1;
           if (open_packet[g][q] != null)
             open_packet[g][q].expected = 0;
         end

@@ -506,6 +506,19 @@ module ibw_tb;
     wait_cycles(16);
   endtask
 
+  task automatic wait_described(int limit);
+    int waited;
+    waited = 0;
+    while (model.open_packets() != 0 || model.pending_descriptors() != 0) begin
+      if (waited == limit) begin
+        model.fail($sformatf("%0d descriptors still due %0d cycles after the last word", model.pending_descriptors(), limit));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic wait_sent();
     while (!drivers_idle())
       @(posedge clk);
@@ -582,13 +595,13 @@ module ibw_tb;
       @(posedge clk);
   endtask
 
-  task automatic enable_traffic();
+  task automatic enable_traffic(int settle = 8);
     wait_accepting();
     probing = 0;
     stop_drivers();
     while (!drivers_idle() || !readers_idle())
       @(posedge clk);
-    wait_cycles(8);
+    wait_cycles(settle);
     reg_write(REG_CTRL, CTRL_ENABLE);
     wait_cycles(4);
     for (int g = 0; g < GROUPS; g++) begin
@@ -791,7 +804,7 @@ module ibw_tb;
   task automatic run_held_bank();
     int earlier[GROUPS];
     int waited;
-    watchdog_cycles = 6000;
+    watchdog_cycles = 9000;
     send_all(256, 24, 0, 0);
     wait_cycles(200);
     for (int p = 0; p < GROUPS; p++) begin
@@ -820,12 +833,98 @@ module ibw_tb;
         model.fail($sformatf("no descriptor of group %0d during reservations without requests", g));
     wait_drained(4000);
     check_idle_block();
+
+    reservation_latency();
+    link_queues_full();
+  endtask
+
+  // One 256-byte packet per group at a time, with the readers stopped, gives
+  // the descriptor latency without reads. The same traffic then runs while
+  // every partition reserves one bank in every cycle without a request, and
+  // no descriptor may take longer.
+  task automatic reservation_latency();
+    int baseline;
+    int latency;
+    int hits;
+    int worst;
+    ibw_packet packet;
+    set_readers(0);
+    model.logging = 1;
+    model.described_log.delete();
+    for (int g = 0; g < GROUPS; g++)
+      for (int k = 0; k < 8; k++)
+        drivers[g].add(0, 256, 0, 64);
+    wait_sent();
+    wait_described(200);
+    baseline = 0;
+    foreach (model.described_log[i]) begin
+      latency = int'(model.described_log[i].described_cycle - model.described_log[i].last_cycle);
+      if (latency > baseline)
+        baseline = latency;
+    end
+    $display("[%0d] descriptor latency without reads: %0d cycles over %0d packets",
+             cycle, baseline, model.described_log.size());
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      model.described_log.delete();
+      for (int p = 0; p < GROUPS; p++)
+        readers[p].reserve_only(bank, watchdog_cycles);
+      wait_cycles(RESERVE_LEAD + 1);
+      for (int g = 0; g < GROUPS; g++)
+        for (int k = 0; k < 4; k++)
+          drivers[g].add(0, 256, 0, 64);
+      wait_sent();
+      wait_described(200);
+      for (int p = 0; p < GROUPS; p++)
+        readers[p].reserve_only(-1, 0);
+      hits = 0;
+      worst = 0;
+      foreach (model.described_log[i]) begin
+        packet = model.described_log[i];
+        latency = int'(packet.described_cycle - packet.last_cycle);
+        if (latency > worst)
+          worst = latency;
+        if (((packet.head >> 6) & 3) == bank)
+          hits++;
+        if (latency > baseline)
+          model.fail($sformatf("desc%0d: %s head %0d took %0d cycles while bank %0d was reserved without requests, %0d without reads",
+                               packet.group, packet.name(), packet.head, latency, bank, baseline));
+      end
+      $display("[%0d] bank %0d reserved without requests: %0d packets, %0d in the bank, latency up to %0d",
+               cycle, bank, model.described_log.size(), hits, worst);
+      if (hits == 0)
+        model.fail($sformatf("no cell was written to bank %0d while it was reserved", bank));
+    end
+    model.logging = 0;
+    model.described_log.delete();
+    set_readers(1);
+    wait_drained(2000);
+    check_idle_block();
+  endtask
+
+  // Every port ends a two-cell packet within eight cycles of the others. The
+  // one-word last cells make two link writes each, so the link write queues
+  // fill and the picks wait.
+  task automatic link_queues_full();
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    reg_read(REG_LINK_STALLS, stalls_before);
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        drivers[g].add(q, 257 + 7 * q, 0, 0);
+    wait_drained(2000);
+    reg_read(REG_LINK_STALLS, stalls_after);
+    $display("[%0d] LINK_STALLS %0d before the two-cell packets, %0d after", cycle, stalls_before, stalls_after);
+    if (stalls_after == stalls_before)
+      model.fail("LINK_STALLS did not count while 32 two-cell packets ended together");
+    check_idle_block();
   endtask
 
   // request hazards, registers, and DR-10
   task automatic run_requests();
     int cell_number;
     int mark;
+    int count;
     watchdog_cycles = 6000;
 
     // registers that need no traffic
@@ -905,15 +1004,25 @@ module ibw_tb;
     reg_write(REG_STRAY, 32'h0);
     reg_expect(REG_STRAY, model.stray_expected, "STRAY_RETURNS after a write");
 
-    // return in the same cycle as the last request
+    // return in the same cycle as the last request, whose response must still
+    // find the cell allocated
     for (int p = 0; p < GROUPS; p++)
       readers[p].return_at_last_request = 1;
     set_readers(1);
     wait_drained(1000);
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].returns_with_request = 0;
+    mark = model.described_cells;
     send_all(512, 2, 0, 0);
     wait_drained(2000);
-    for (int p = 0; p < GROUPS; p++)
+    count = 0;
+    for (int p = 0; p < GROUPS; p++) begin
       readers[p].return_at_last_request = 0;
+      count += readers[p].returns_with_request;
+    end
+    if (count != model.described_cells - mark)
+      model.fail($sformatf("%0d of %0d cells returned in the cycle of their last request",
+                           count, model.described_cells - mark));
     check_idle_block();
 
     // DR-10: every list drained to zero, then refilled one return at a time
@@ -1005,9 +1114,12 @@ module ibw_tb;
 
   // rst_n alone in mid-traffic, long enough for a whole AXI access inside it
   task automatic run_core_reset();
+    localparam int STALE_CYCLES = 20;
     logic [31:0] value;
     logic [1:0] response;
     bit aborted;
+    int stale[GROUPS][$];
+    int count;
     watchdog_cycles = 6000;
     send_mixed(6);
     wait_cycles(300);
@@ -1018,8 +1130,17 @@ module ibw_tb;
       for (int k = 0; k < 16; k++)
         readers[p].add_raw(k, 0, -1, REQUEST_UNRESERVED);
     wait_cycles(8);
+
+    // every port has used tags, so their restart shows
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        if (model.next_tag[g][q] == 0)
+          model.fail($sformatf("group %0d port %0d took no tag before the core reset", g, q));
+    foreach (model.owner[cell_number])
+      stale[cell_number / (BANKS * SLOTS)].push_back(cell_number & 8'hff);
+
     fork
-      core_reset(32, 1);
+      core_reset(32, 0);
       begin
         wait_cycles(3);
         slverr_expect(0, REG_CTRL, 0, "read of CTRL during core reset");
@@ -1036,7 +1157,7 @@ module ibw_tb;
       if (!edge_response[p])
         model.fail($sformatf("egr%0d: no response in the last cycle before the core reset took hold", p));
 
-    // disabled: words discarded, stale returns dropped uncounted, requests refused
+    // disabled: words discarded, stray returns dropped uncounted, requests refused
     send_mixed(1);
     wait_cycles(200);
     probing = 0;
@@ -1047,10 +1168,35 @@ module ibw_tb;
     check_free_counts(SLOTS);
     check_read_counters();
     check_write_counters();
-    enable_traffic();
+
+    // Each reader returns the cells it held before the reset, one a cycle for
+    // at least 20 cycles, and CTRL.enable is written right after the last. The
+    // last four are slot 0 of every bank, which the block hands out first, so a
+    // return taken after the enable would free a live cell or count as stray.
+    for (int p = 0; p < GROUPS; p++) begin
+      count = stale[p].size() > STALE_CYCLES - BANKS ? stale[p].size() : STALE_CYCLES - BANKS;
+      for (int k = 0; k < count; k++)
+        readers[p].stray.push_back(stale[p].size() != 0 ? stale[p][k % stale[p].size()]
+                                                        : (k % BANKS) * SLOTS + 1 + k / BANKS);
+      for (int b = 0; b < BANKS; b++)
+        readers[p].stray.push_back(b * SLOTS);
+    end
+    $display("[%0d] cells held at the reset, returned while disabled: %0d %0d %0d %0d", cycle,
+             stale[0].size(), stale[1].size(), stale[2].size(), stale[3].size());
+    enable_traffic(0);
+    $display("[%0d] CTRL.enable written after the last stale return", cycle);
+    check_free_counts(SLOTS);
+    check_write_counters();
+
+    // tags start again at 0 on every port
     send_mixed(3);
     wait_drained(3000);
     check_idle_block();
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        if (model.first_header_tag[g][q] != 0 || model.first_descriptor_tag[g][q] != 0)
+          model.fail($sformatf("group %0d port %0d: first header tag %0d and descriptor tag %0d after the core reset",
+                               g, q, model.first_header_tag[g][q], model.first_descriptor_tag[g][q]));
   endtask
 
   // ctl_rst_n alone in mid-traffic, once with an access in flight

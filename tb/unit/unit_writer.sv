@@ -56,6 +56,7 @@ module unit_writer;
   int generate_on;
   int hold_bank_extra [4][4];     // extra commit delay per destination bank
   int hold_return [4][4];         // 1: returns of that bank wait
+  int hold_commit [4][4];         // 1: commits of that bank wait
   int return_gap;                 // minimum cycles between returns of a partition
 
   typedef struct {
@@ -99,6 +100,7 @@ module unit_writer;
 
   typedef struct { int time_due; int cid; } return_t;
   return_t returns [4][$];
+  return_t forced_returns [4][$];  // sent in the cycle given, ahead of the others
   int last_return [4];
 
   typedef struct { int cid; int next; int end_flag; int bytes; int time_issued; } lookup_t;
@@ -116,11 +118,15 @@ module unit_writer;
   logic [3:0] stray_last;
   int stray_widest;
   int descriptors;
+  int last_grant_time [4];
+  int last_grant_cell [4];
+  int grant_log [$];
 
   // coverage of the free-list hazards
   int cover_direct_then_pop;
   int cover_return_with_last_pop;
   int cover_exclusion_reuse;
+  int cover_cross_bank;
 
   function automatic int ceil_div(int a, int b);
     return (a + b - 1) / b;
@@ -143,14 +149,16 @@ module unit_writer;
   endfunction
 
   // Make one packet of port q and queue its records.
-  task automatic new_packet(int s, int q);
+  task automatic new_packet(int s, int q, int fixed_length = 0);
     packet_t pk;
     int length, stored, truncated, empty;
     int id;
     length = 64;
     truncated = 0;
     empty = 0;
-    case (mode)
+    if (fixed_length > 0)
+      length = fixed_length;
+    else case (mode)
       0: length = 1024;
       1: length = 64;
       default: begin
@@ -212,6 +220,8 @@ module unit_writer;
       source_free_at[s] = 0;
       dest_free_at[s] = 0;
       returns[s].delete();
+      forced_returns[s].delete();
+      last_grant_time[s] = -1;
       lookups[s].delete();
       lookup_pipe[s].delete();
       last_return[s] = 0;
@@ -224,6 +234,7 @@ module unit_writer;
         last_commit[s][b] = 0;
         hold_bank_extra[s][b] = 0;
         hold_return[s][b] = 0;
+        hold_commit[s][b] = 0;
       end
     end
     for (int i = 0; i < 1024; i++) allocated[i] = 0;
@@ -235,7 +246,7 @@ module unit_writer;
     lnk_req_valid = 0; lnk_req_cell = 0; fptr_valid = 0; fptr_cell = 0;
     errors = 0; cycle = 0; generate_on = 0; mode = 0; return_gap = 0;
     window_start = 0; window_end = 0; stray_count = 0; stray_last = 0; stray_widest = 0; descriptors = 0; gap_violations = 0;
-    cover_direct_then_pop = 0; cover_return_with_last_pop = 0; cover_exclusion_reuse = 0;
+    cover_direct_then_pop = 0; cover_return_with_last_pop = 0; cover_exclusion_reuse = 0; cover_cross_bank = 0;
     clear_model();
   end
 
@@ -275,6 +286,9 @@ module unit_writer;
               $error("cid %0d allocated twice", cid); errors++;
             end
             allocated[cid] = 1;
+            last_grant_time[s] = pick_time;
+            last_grant_cell[s] = cid;
+            grant_log.push_back(cid);
             bank_words[d][b] += words;
             if (bank_words[d][b] > 8) begin
               $error("bank %0d.%0d holds %0d words", d, b, bank_words[d][b]); errors++;
@@ -381,6 +395,18 @@ module unit_writer;
       // returns, one per partition per cycle, in due order unless held
       for (int p = 0; p < 4; p++) begin
         fptr_valid[p] <= 0;
+        if (forced_returns[p].size() > 0 && forced_returns[p][0].time_due <= cycle) begin
+          return_t r;
+          r = forced_returns[p].pop_front();
+          if (r.time_due != cycle) begin
+            $error("return of cid %0d due in cycle %0d sent in %0d", r.cid, r.time_due, cycle); errors++;
+          end
+          fptr_valid[p] <= 1;
+          fptr_cell[8*p +: 8] <= 8'(r.cid);
+          allocated[r.cid] = 0;
+          last_return[p] = cycle;
+          continue;
+        end
         for (int i = 0; i < returns[p].size(); i++) begin
           if (returns[p][i].time_due <= cycle && !hold_return[p][(returns[p][i].cid >> 6) & 3]
               && cycle - last_return[p] >= return_gap) begin
@@ -397,7 +423,7 @@ module unit_writer;
       for (int d = 0; d < 4; d++) begin
         for (int b = 0; b < 4; b++) begin
           sch_commit[4*d + b] <= 0;
-          if (commits[d][b].size() > 0 && commits[d][b][0].time_due <= cycle) begin
+          if (commits[d][b].size() > 0 && commits[d][b][0].time_due <= cycle && !hold_commit[d][b]) begin
             commit_t c;
             c = commits[d][b].pop_front();
             sch_commit[4*d + b] <= 1;
@@ -455,6 +481,13 @@ module unit_writer;
           if (dut.g_destination[d].u_free_list.take[b] && dut.g_destination[d].u_free_list.popped[b] == 1'b0
               && take_two[d][b])
             cover_exclusion_reuse++;
+          for (int c = 0; c < 4; c++)
+            if (c != b && dut.g_destination[d].u_free_list.take[b] && !dut.g_destination[d].u_free_list.from_fresh[b]
+                && dut.g_destination[d].u_free_list.prefetched[b] == 2'd1
+                && dut.g_destination[d].u_free_list.stored[b] == 7'd0
+                && !dut.g_destination[d].u_free_list.arriving[b]
+                && dut.g_destination[d].u_free_list.direct[c])
+              cover_cross_bank++;
         end
       end
       for (int b = 0; b < 4; b++)
@@ -491,7 +524,8 @@ module unit_writer;
       int busy;
       busy = 0;
       for (int s = 0; s < 4; s++) begin
-        if (to_push[s].size() || ungranted[s].size() || returns[s].size() || lookups[s].size()) busy = 1;
+        if (to_push[s].size() || ungranted[s].size() || returns[s].size() || lookups[s].size()
+            || forced_returns[s].size()) busy = 1;
         for (int b = 0; b < 4; b++) if (commits[s][b].size()) busy = 1;
       end
       for (int q = 0; q < 32; q++) if (expect_queue[q].size()) busy = 1;
@@ -513,6 +547,175 @@ module unit_writer;
         if (free_count[28*d + 7*b +: 7] != 7'd64) begin
           $error("bank %0d.%0d ends with %0d free slots", d, b, free_count[28*d + 7*b +: 7]); errors++;
         end
+  endtask
+
+  // FREE-LIST HAZARDS AT EXACT CYCLES
+  // Every fresh slot is used and every return is held, so the lists of
+  // destination 0 hold only the cells that these tasks give back.
+  localparam int RETURN_DELAY = 3;   // fptr cycle to the cycle the return takes effect
+  int pick_delay;                    // record push to pick in an idle block
+
+  function automatic int free_slots(int d, int b);
+    return int'(free_count[28*d + 7*b +: 7]);
+  endfunction
+
+  task automatic return_at(int p, int b, int at, output int cid);
+    return_t r;
+    cid = -1;
+    for (int i = 0; i < returns[p].size(); i++) begin
+      if (((returns[p][i].cid >> 6) & 3) == b) begin
+        cid = returns[p][i].cid;
+        returns[p].delete(i);
+        break;
+      end
+    end
+    if (cid < 0) begin
+      $error("no held cell of bank %0d.%0d to return", p, b); errors++;
+      return;
+    end
+    r.cid = cid;
+    r.time_due = at;
+    forced_returns[p].push_back(r);
+  endtask
+
+  task automatic wait_free(int d, int b, int want);
+    int waited;
+    waited = 0;
+    while (free_slots(d, b) != want && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (free_slots(d, b) != want) begin
+      $error("bank %0d.%0d has %0d free slots, expected %0d", d, b, free_slots(d, b), want); errors++;
+    end
+  endtask
+
+  // A record queued here is pushed at the next falling edge, in cycle pushed.
+  task automatic push_cell(int q, int length, output int pushed);
+    @(posedge clk);
+    pushed = cycle;
+    new_packet(0, q, length);
+  endtask
+
+  task automatic wait_grant(int pushed, output int picked, output int cid);
+    int waited;
+    waited = 0;
+    while (last_grant_time[0] < pushed && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    picked = last_grant_time[0];
+    cid = last_grant_cell[0];
+    if (picked < pushed) begin
+      $error("record pushed in cycle %0d never picked", pushed); errors++;
+    end
+  endtask
+
+  task automatic check_pick(string what, int pushed, int bank);
+    int picked, cid;
+    wait_grant(pushed, picked, cid);
+    if (picked != pushed + pick_delay || cid >> 6 != bank) begin
+      $error("%s: pick of cid %0d in cycle %0d, expected bank 0.%0d in cycle %0d", what, cid, picked, bank,
+             pushed + pick_delay); errors++;
+    end
+  endtask
+
+  // One-word record of source 0 picked in the cycle that a return to
+  // return_bank takes effect. The return may have to go out before the push.
+  task automatic pick_with_return(string what, int q, int return_bank, int pick_bank, output int cid);
+    int target;
+    @(posedge clk);
+    target = cycle + (pick_delay > RETURN_DELAY ? pick_delay : RETURN_DELAY);
+    return_at(0, return_bank, target - RETURN_DELAY, cid);
+    while (cycle < target - pick_delay)
+      @(posedge clk);
+    new_packet(0, q, 64);
+    check_pick(what, target - pick_delay, pick_bank);
+  endtask
+
+  task automatic free_list_hazards();
+    int pushed, picked, cid, waited, covered;
+    int kept [$];
+    reset_block();
+    for (int d = 0; d < 4; d++) for (int b = 0; b < 4; b++) hold_return[d][b] = 1;
+
+    // use every fresh slot
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 256; k++)
+        new_packet(s, 8 * s + k % 8, 64);
+    waited = 0;
+    while (waited < 3000) begin
+      int busy;
+      busy = 0;
+      for (int s = 0; s < 4; s++) if (to_push[s].size() || ungranted[s].size() || lookups[s].size()) busy = 1;
+      for (int q = 0; q < 32; q++) if (expect_queue[q].size()) busy = 1;
+      if (!busy) break;
+      @(posedge clk);
+      waited++;
+    end
+    repeat (8) @(posedge clk);
+    for (int d = 0; d < 4; d++)
+      for (int b = 0; b < 4; b++)
+        if (free_slots(d, b) != 0) begin
+          $error("bank %0d.%0d keeps %0d free slots after 1024 picks", d, b, free_slots(d, b)); errors++;
+        end
+
+    // two four-word cells fill bank 0 with uncommitted words, so it stays ineligible
+    return_at(0, 0, cycle + 1, cid);
+    return_at(0, 0, cycle + 2, cid);
+    wait_free(0, 0, 2);
+    hold_commit[0][0] = 1;
+    push_cell(0, 256, pushed);
+    wait_grant(pushed, picked, cid);
+    pick_delay = picked - pushed;
+    $display("push to pick in an idle block: %0d cycles", pick_delay);
+    push_cell(1, 256, pushed);
+    wait_grant(pushed, picked, cid);
+    wait_free(0, 0, 0);
+
+    // bank 0 holds one entry and takes a return as bank 1 pops its last
+    return_at(0, 1, cycle + 1, cid);
+    return_at(0, 0, cycle + 2, cid);
+    kept.push_back(cid);
+    wait_free(0, 1, 1);
+    wait_free(0, 0, 1);
+    covered = cover_cross_bank;
+    pick_with_return("pop of the last entry of bank 1 with a return to bank 0", 2, 0, 1, cid);
+    kept.push_back(cid);
+    if (cover_cross_bank == covered) begin
+      $error("the return to bank 0.0 missed the last pop of bank 0.1"); errors++;
+    end
+    wait_free(0, 0, 2);
+    wait_free(0, 1, 0);
+
+    // a return to bank 1 as it pops its last entry
+    return_at(0, 1, cycle + 1, cid);
+    wait_free(0, 1, 1);
+    covered = cover_return_with_last_pop;
+    pick_with_return("pop of the last entry of bank 1 with a return to it", 3, 1, 1, cid);
+    kept.push_back(cid);
+    if (cover_return_with_last_pop == covered) begin
+      $error("the return to bank 0.1 missed its last pop"); errors++;
+    end
+    wait_free(0, 1, 1);
+
+    // the lists hand out exactly the cells given back
+    hold_commit[0][0] = 0;
+    grant_log.delete();
+    for (int k = 0; k < 3; k++)
+      new_packet(0, 4 + k, 64);
+    waited = 0;
+    while (grant_log.size() < 3 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    grant_log.sort();
+    kept.sort();
+    if (grant_log != kept) begin
+      $error("cells %p handed out after the hazards, %p given back", grant_log, kept); errors++;
+    end
+    for (int d = 0; d < 4; d++) for (int b = 0; b < 4; b++) hold_return[d][b] = 0;
+    drain(6000);
   endtask
 
   task automatic measure(string name, int start_after, int length, int expected_per_kcycle, int exact);
@@ -626,9 +829,12 @@ module unit_writer;
     repeat (3000) @(posedge clk);
     drain(8000);
 
-    $display("coverage: direct load then pop %0d, return with last pop %0d, bank reused after exclusion %0d",
-             cover_direct_then_pop, cover_return_with_last_pop, cover_exclusion_reuse);
-    if (cover_direct_then_pop == 0 || cover_return_with_last_pop == 0 || cover_exclusion_reuse == 0) begin
+    free_list_hazards();
+
+    $display("coverage: direct load then pop %0d, return with last pop %0d, bank reused after exclusion %0d, return next to a last pop in another bank %0d",
+             cover_direct_then_pop, cover_return_with_last_pop, cover_exclusion_reuse, cover_cross_bank);
+    if (cover_direct_then_pop == 0 || cover_return_with_last_pop == 0 || cover_exclusion_reuse == 0
+        || cover_cross_bank == 0) begin
       $error("a free-list hazard was not reached"); errors++;
     end
     $display("descriptors %0d, strays %0d, errors %0d", descriptors, stray_count, errors);
