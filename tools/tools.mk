@@ -1,11 +1,11 @@
-# SYNTHESIS (gatesyn), PLACEMENT (laypnr), PICTURES (openroad)
+# SYNTHESIS (gatesyn), PLACEMENT (laypnr)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
 SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 SYNTH ?= gatesyn
 LAYOUT ?= laypnr
-PICTURE ?= openroad
+PYTHON ?= python3
 
 PART_BUILD := $(FLOW_BUILD)/ibw_part
 TOP_BUILD := $(FLOW_BUILD)/ibw_top
@@ -14,7 +14,9 @@ TOP_NETLIST := $(TOP_BUILD)/synth/ibw_top.v
 PART_PLACED_DEF := $(PART_BUILD)/place/placed.def
 TOP_PLACED_DEF := $(TOP_BUILD)/place/placed.def
 PART_LEF := $(PART_BUILD)/abstract/ibw_part.lef
-PART_LIB := $(PART_BUILD)/abstract/ibw_part.lib
+PART_LIB := $(PART_BUILD)/abstract/ibw_part_slow.lib
+PLATFORM_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 
 # RTL
 PACKAGES := rtl/ibw_pkg.sv $(filter-out rtl/ibw_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
@@ -37,10 +39,11 @@ define run_stage
 endef
 
 SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER)
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
-FLOW_TCL := flow/libraries.tcl flow/pins.tcl flow/scan_swap.tcl
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PLACE_HOOK=tools/place_hook.tcl
+FLOW_TCL := flow/libraries.tcl flow/checks.tcl flow/pins.tcl flow/scan_swap.tcl
+PLACE_TCL := flow/libraries.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl tools/place_hook.tcl flow/picture.py
 
-.PHONY: synth-part floorplan-part place-part synth-top floorplan-top place-top check-floorplan check-floorplan-selftest paths-part paths-top
+.PHONY: synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top check-floorplan check-floorplan-selftest check-place-selftest
 
 # PARTITION
 synth-part:
@@ -48,8 +51,8 @@ synth-part:
 	  mkdir -p $(PART_BUILD)/synth && $(SYNTH_ENV) SYNTH_TOP=ibw_part SYNTH_OUT=$(PART_BUILD)/synth \
 	  SYNTH_SDC=constraints/ibw_part.sdc SYNTH_FILES="$(PART_RTL)" \
 	  $(SYNTH) tools/synth.tcl > $(PART_BUILD)/synth/log.txt 2>&1 && \
-	  python3 scripts/count_cells.py $(PART_NETLIST) > $(PART_BUILD)/synth/count.txt && \
-	  python3 tools/paths_by_unit.py $(PART_BUILD)/synth/paths.txt > $(FLOW_BUILD)/paths_part.txt)
+	  $(PYTHON) scripts/count_cells.py $(PART_NETLIST) > $(PART_BUILD)/synth/count.txt && \
+	  $(PYTHON) tools/paths_by_unit.py $(PART_BUILD)/synth/paths.txt > $(FLOW_BUILD)/paths_part.txt)
 
 floorplan-part: synth-part
 	$(call run_stage,$(PART_BUILD)/floorplan.stamp,$(PART_NETLIST) constraints/ibw_part.sdc $(FLOW_TCL) flow/ibw_part.settings.tcl flow/ibw_part.floorplan.tcl flow/ibw_part.grid.tcl,\
@@ -58,16 +61,23 @@ floorplan-part: synth-part
 	  $(LAYOUT) -threads $(THREADS) -exit flow/ibw_part.floorplan.tcl > $(PART_BUILD)/floorplan/log.txt 2>&1)
 
 place-part: floorplan-part
-	$(call run_stage,$(PART_BUILD)/place.stamp,$(PART_BUILD)/floorplan/floorplan.def constraints/ibw_part.sdc flow/libraries.tcl flow/ibw_part.settings.tcl flow/place.tcl flow/abstract.tcl flow/picture.tcl,\
-	  mkdir -p $(PART_BUILD)/place $(PART_BUILD)/abstract && $(LAYOUT_ENV) STAGE_OUT=$(PART_BUILD)/place \
+	$(call run_stage,$(PART_BUILD)/place.stamp,$(PART_BUILD)/floorplan/floorplan.def constraints/ibw_part.sdc flow/ibw_part.settings.tcl $(PLACE_TCL),\
+	  mkdir -p $(PART_BUILD)/place && $(LAYOUT_ENV) STAGE_OUT=$(PART_BUILD)/place \
 	  FLOORPLAN_DB=$(PART_BUILD)/floorplan/floorplan.odb DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
 	  $(LAYOUT) -threads $(THREADS) -exit flow/place.tcl > $(PART_BUILD)/place/log.txt 2>&1 && \
-	  python3 tools/paths_by_unit.py $(PART_BUILD)/place/paths.txt > $(PART_BUILD)/place/paths_by_unit.txt && \
-	  $(LAYOUT_ENV) STAGE_OUT=$(PART_BUILD)/abstract PLACED_DB=$(PART_BUILD)/place/placed.odb DESIGN=ibw_part \
-	  SDC=constraints/ibw_part.sdc \
-	  $(LAYOUT) -threads $(THREADS) -exit flow/abstract.tcl > $(PART_BUILD)/abstract/log.txt 2>&1 && \
-	  QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(PART_PLACED_DEF) PICTURE_PNG=$(FLOW_BUILD)/ibw_part.png \
-	  $(PICTURE) -exit flow/picture.tcl > $(PART_BUILD)/place/picture.log 2>&1)
+	  $(PYTHON) tools/paths_by_unit.py $(PART_BUILD)/place/paths.txt > $(PART_BUILD)/place/paths_by_unit.txt && \
+	  $(PYTHON) flow/picture.py --def $(PART_PLACED_DEF) $(PLATFORM_LEFS) --split u_ingress --png $(FLOW_BUILD)/ibw_part.png)
+
+# Each corner's view comes from a session of its own. With several corners
+# loaded, every view gets the slow clock-to-output.
+abstract-part: place-part
+	$(call run_stage,$(PART_BUILD)/abstract.stamp,$(PART_PLACED_DEF) constraints/ibw_part.sdc flow/libraries.tcl flow/checks.tcl flow/abstract.tcl,\
+	  mkdir -p $(PART_BUILD)/abstract && \
+	  for corner in slow typical fast; do \
+	    $(LAYOUT_ENV) LIBRARY_CORNER=$$corner STAGE_OUT=$(PART_BUILD)/abstract PLACED_DB=$(PART_BUILD)/place/placed.odb \
+	    DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
+	    $(LAYOUT) -threads $(THREADS) -exit flow/abstract.tcl > $(PART_BUILD)/abstract/log_$$corner.txt 2>&1 || exit 1; \
+	  done)
 
 # TOP
 synth-top:
@@ -75,32 +85,36 @@ synth-top:
 	  mkdir -p $(TOP_BUILD)/synth && $(SYNTH_ENV) SYNTH_TOP=ibw_top SYNTH_OUT=$(TOP_BUILD)/synth \
 	  SYNTH_SDC=constraints/ibw_top.sdc SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX=ibw_part \
 	  $(SYNTH) tools/synth.tcl > $(TOP_BUILD)/synth/log.txt 2>&1 && \
-	  python3 scripts/count_cells.py $(TOP_NETLIST) > $(TOP_BUILD)/synth/count.txt && \
-	  python3 tools/paths_by_unit.py $(TOP_BUILD)/synth/paths.txt > $(FLOW_BUILD)/paths_top.txt)
+	  $(PYTHON) scripts/count_cells.py $(TOP_NETLIST) > $(TOP_BUILD)/synth/count.txt && \
+	  $(PYTHON) tools/paths_by_unit.py $(TOP_BUILD)/synth/paths.txt > $(FLOW_BUILD)/paths_top.txt)
 
-floorplan-top: synth-top place-part
+floorplan-top: synth-top abstract-part
 	$(call run_stage,$(TOP_BUILD)/floorplan.stamp,$(TOP_NETLIST) $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc $(FLOW_TCL) flow/ibw_top.settings.tcl flow/ibw_top.floorplan.tcl flow/ibw_top.grid.tcl,\
 	  mkdir -p $(TOP_BUILD)/floorplan && $(LAYOUT_ENV) STAGE_OUT=$(TOP_BUILD)/floorplan NETLIST=$(TOP_NETLIST) \
 	  DESIGN=ibw_top SDC=constraints/ibw_top.sdc BLOCK_LEF=$(PART_LEF) BLOCK_LIB=$(PART_LIB) \
 	  $(LAYOUT) -threads $(THREADS) -exit flow/ibw_top.floorplan.tcl > $(TOP_BUILD)/floorplan/log.txt 2>&1)
 
 place-top: floorplan-top
-	$(call run_stage,$(TOP_BUILD)/place.stamp,$(TOP_BUILD)/floorplan/floorplan.def $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc flow/libraries.tcl flow/ibw_top.settings.tcl flow/place.tcl flow/picture.tcl,\
+	$(call run_stage,$(TOP_BUILD)/place.stamp,$(TOP_BUILD)/floorplan/floorplan.def $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc flow/ibw_top.settings.tcl $(PLACE_TCL),\
 	  mkdir -p $(TOP_BUILD)/place && $(LAYOUT_ENV) STAGE_OUT=$(TOP_BUILD)/place \
 	  FLOORPLAN_DB=$(TOP_BUILD)/floorplan/floorplan.odb DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
 	  BLOCK_LEF=$(PART_LEF) BLOCK_LIB=$(PART_LIB) \
 	  $(LAYOUT) -threads $(THREADS) -exit flow/place.tcl > $(TOP_BUILD)/place/log.txt 2>&1 && \
-	  python3 tools/paths_by_unit.py $(TOP_BUILD)/place/paths.txt > $(TOP_BUILD)/place/paths_by_unit.txt && \
-	  QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) BLOCK_LEF=$(PART_LEF) PICTURE_DEF=$(TOP_PLACED_DEF) \
-	  PICTURE_PNG=$(FLOW_BUILD)/ibw_top.png $(PICTURE) -exit flow/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1)
+	  $(PYTHON) tools/paths_by_unit.py $(TOP_BUILD)/place/paths.txt > $(TOP_BUILD)/place/paths_by_unit.txt && \
+	  $(PYTHON) flow/picture.py --def $(TOP_PLACED_DEF) $(PLATFORM_LEFS) --lef $(PART_LEF) --split u_writer --png $(FLOW_BUILD)/ibw_top.png)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan:
-	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_part \
+	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_part \
 	  --def $(PART_PLACED_DEF) --settings flow/ibw_part.settings.tcl
-	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_top \
+	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_top \
 	  --def $(TOP_PLACED_DEF) --settings flow/ibw_top.settings.tcl --block-lef $(PART_LEF)
 
 check-floorplan-selftest:
-	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_part \
+	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_part \
 	  --def $(PART_PLACED_DEF) --settings flow/ibw_part.settings.tcl --selftest $(FLOW_BUILD)/selftest
+
+check-place-selftest: place-part
+	mkdir -p $(FLOW_BUILD)/selftest
+	$(LAYOUT_ENV) PLACED_DB=$(PART_BUILD)/place/placed.odb SDC=constraints/ibw_part.sdc STAGE_OUT=$(FLOW_BUILD)/selftest \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/checks_selftest.tcl > $(FLOW_BUILD)/selftest/place.log 2>&1
