@@ -68,11 +68,18 @@ set_input_delay {*}$outside -min 0 $north_in
 set_output_delay {*}$outside -max 410 $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
-# Scan chains run on through the top to its west edge, so in shift mode each
-# side of the pin gets 40% of the period. In func mode they are timed like
-# any other north-edge port.
+# SCAN
+# The chains run on through the top to its west edge, so in shift mode each
+# side of the pin gets 40% of the period. In func mode they keep the budget
+# of the other north-edge ports.
 set scan_budget [expr {$::MODE eq "shift" ? 2000 : 410}]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$::MODE eq "func"} {
+  # Scan inputs reach only the scan muxes, which func mode holds on their data input, so they are held as well.
+  set_case_analysis 0 [get_ports scan_in*]
+  # The tester reads scan_out only while scan_en is high, which func mode holds low.
+  set_false_path -to [get_ports scan_out*]
+}

@@ -76,29 +76,29 @@ set_output_delay {*}$control_outside -max 640 $axi_out
 set_output_delay {*}$control_outside -min 0 $axi_out
 
 # West edge, resets
-# Both resets are asynchronous and enter two-flop synchronizers in their own
-# domain, so each is bounded to one period of that domain and has no hold
-# check. The zero input delay only gives the bound a start point.
+# The zero input delay only gives each bound a start point.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ctl_clk [get_ports ctl_rst_n]
+# Asynchronous core reset into its synchronizer, bounded to one core period.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# The synchronizer takes the core reset at any time, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
+# Asynchronous control reset into its synchronizer, bounded to one control period.
 set_max_delay -ignore_clock_latency $ctl_period -from [get_ports ctl_rst_n]
+# The synchronizer takes the control reset at any time, so it has no hold check.
 set_false_path -hold -from [get_ports ctl_rst_n]
 
 # West edge, scan
-# The 36 chains pass the band from the partitions to the west edge, so in
-# shift mode each side of the pin gets 40% of the period.
-if {$::MODE eq "shift"} {
-  set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
-  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-  set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-} else {
-  # The tester drives scan_in and reads scan_out only while scan_en is high,
-  # and func mode holds scan_en low, so no capture depends on these paths.
-  set_input_delay {*}$outside 0 [get_ports scan_in*]
-  set_output_delay {*}$outside 0 [get_ports scan_out*]
-  set_false_path -from [get_ports scan_in*]
+# The 36 chains pass the band from the partitions to the west edge, so each
+# side of the pin gets 40% of the period.
+set scan_budget [expr {0.4 * $clk_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$::MODE eq "func"} {
+  # Scan inputs reach only the scan muxes, which func mode holds on their data input, so they are held as well.
+  set_case_analysis 0 [get_ports scan_in*]
+  # The tester reads scan_out only while scan_en is high, which func mode holds low.
   set_false_path -to [get_ports scan_out*]
 }

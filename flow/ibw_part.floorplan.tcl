@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
 source $flow_dir/ibw_part.settings.tcl
 source $flow_dir/pins.tcl
+source $flow_dir/checks.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
@@ -9,8 +10,7 @@ file mkdir $out
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 source $flow_dir/scan_swap.tcl
-set ::MODE func
-read_sdc $::env(SDC)
+read_constraints $::env(SDC) func
 source $platform/setRC.tcl
 
 # SIZE
@@ -131,17 +131,76 @@ foreach inst [$block getInsts] {
 
 # PINS
 # South edge: MAC words, header copy and egress port, west to east. North
-# edge: crossbar and scheduler traffic west of the clock, bank writes, link,
-# register and BIST ports east of it.
+# edge: the crossbar buses are packed on both sides of the clock pin, with
+# the scheduler records west of them, so that each partition's legs to the
+# crossbar in the middle of the band stay short. The link ports sit at the
+# east end, above the read path's output register that they feed, and
+# under the top's link macros. Control, scan, register and BIST ports take
+# the rest of the edge.
 set south [ports_in_order {mac_* hdr_* egr_*}]
 spread_pins $south south [expr {$core_left + $pin_edge_margin}] [expr {$core_right - $pin_edge_margin}] $pin_layer $pin_min_pitch $pin_length
 set centre [expr {$die_width / 2}]
-set north_west [ports_in_order {xbo_* sch_* rst_n enable test_mode scan_en scan_in*}]
-set north_east [ports_in_order {scan_out* xbi_* lnk_* reg_* bist_*}]
-spread_pins $north_west north [expr {$core_left + $pin_edge_margin}] [expr {$centre - $clock_gap}] $pin_layer $pin_min_pitch $pin_length
+set crossbar_out [ports_in_order {sch_* xbo_*}]
+set crossbar_in [ports_in_order {xbi_*}]
+set link [ports_in_order {lnk_*}]
+set control [ports_in_order {scan_in* test_mode scan_en enable rst_n}]
+set status [ports_in_order {reg_* bist_* scan_out*}]
+set out_from [expr {$centre - $clock_gap - ([llength $crossbar_out] - 1) * $pin_min_pitch}]
+set in_to [expr {$centre + $clock_gap + ([llength $crossbar_in] - 1) * $pin_min_pitch}]
+set link_from [expr {$core_right - $pin_edge_margin - ([llength $link] - 1) * $status_pin_pitch}]
+spread_pins $control north [expr {$core_left + $pin_edge_margin}] [expr {$out_from - $clock_gap}] $pin_layer $pin_min_pitch $pin_length
+spread_pins $crossbar_out north $out_from [expr {$centre - $clock_gap}] $pin_layer $pin_min_pitch $pin_length
 spread_pins [list clk] north $centre $centre $pin_layer $pin_min_pitch $pin_length
-spread_pins $north_east north [expr {$centre + $clock_gap}] [expr {$core_right - $pin_edge_margin}] $pin_layer $pin_min_pitch $pin_length
+spread_pins $crossbar_in north [expr {$centre + $clock_gap}] $in_to $pin_layer $pin_min_pitch $pin_length
+spread_pins $status north [expr {$in_to + $clock_gap}] [expr {$link_from - $clock_gap}] $pin_layer $pin_min_pitch $pin_length
+spread_pins $link north $link_from [expr {$core_right - $pin_edge_margin}] $pin_layer $pin_min_pitch $pin_length
 check_all_pins_placed
+
+# RESET REGISTERS
+# Each unit registers rst_n once. These registers sit at the rst_n pin, so
+# that the wide trees behind them, not the input budget, take the distance
+# to the units.
+set reset_net [[$block findBTerm rst_n] getNet]
+set reset_registers {}
+foreach iterm [$reset_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "D"} {
+    lappend reset_registers [$iterm getInst]
+  }
+}
+set reset_pin [lindex [[$block findBTerm rst_n] getBPins] 0]
+set reset_x [ord::dbu_to_microns [[$reset_pin getBBox] xMin]]
+set region [odb::dbRegion_create $block reset_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [ord::microns_to_dbu [expr {$reset_x - $reset_region_size / 2}]] [ord::microns_to_dbu [expr {$core_top - $reset_region_size}]] \
+  [ord::microns_to_dbu [expr {$reset_x + $reset_region_size / 2}]] [ord::microns_to_dbu $core_top]
+set group [odb::dbGroup_create $region reset_registers]
+foreach inst $reset_registers {
+  $group addInst $inst
+}
+puts "reset registers: [llength $reset_registers] at the rst_n pin"
+
+# REGISTER BLOCK
+# The register block and the BIST status registers sit under their own
+# pins. Counter pulses from the units reach them in a full cycle, where the
+# register bus has only its share of one.
+set status_left [expr {$in_to + $clock_gap}]
+set status_right [expr {$link_from - $clock_gap}]
+set region [odb::dbRegion_create $block register_block]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [ord::microns_to_dbu $status_left] [ord::microns_to_dbu [expr {$core_top - $status_region_depth}]] \
+  [ord::microns_to_dbu $status_right] [ord::microns_to_dbu $core_top]
+set group [odb::dbGroup_create $region register_block]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_regs.* $name] || [string match bist_* $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "register block: $members cells under the status pins"
 
 # TAPS
 # The halo cuts the rows around each macro, which keeps cells off its pins.

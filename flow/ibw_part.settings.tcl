@@ -24,6 +24,9 @@ set pin_length 0.5
 set pin_min_pitch 0.096          ;# two M5 tracks
 set pin_edge_margin 2.0
 set clock_gap 4.0                ;# keeps signal pins clear of the clock pin
+set reset_region_size 10.8       ;# square at the rst_n pin that holds the units' reset registers
+set status_pin_pitch 0.48        ;# link ports, spread over the read path's output register
+set status_region_depth 21.6     ;# register block under the register and BIST pins
 
 # GRID
 set rail_pitch 0.54
@@ -31,6 +34,10 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
+
+# SCAN
+set scan_chain_count 8
+set scan_band_height 2.16        ;# eight rows a band of the serpentine
 
 # PLACEMENT
 set tap_distance 25

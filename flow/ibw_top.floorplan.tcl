@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
 source $flow_dir/ibw_top.settings.tcl
 source $flow_dir/pins.tcl
+source $flow_dir/checks.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
@@ -9,8 +10,7 @@ file mkdir $out
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 source $flow_dir/scan_swap.tcl
-set ::MODE func
-read_sdc $::env(SDC)
+read_constraints $::env(SDC) func
 source $platform/setRC.tcl
 
 # SIZE
@@ -66,29 +66,37 @@ foreach inst $partitions {
 set band_bottom [expr {$core_bottom + $part_height}]
 
 # BAND MACROS
-# The free list and the two link macros of partition p sit near the top of
-# the band above the east half of p, where its link pins are. The link pair
-# faces a channel, and the free list backs onto the west link macro.
-set macros_per_partition [expr {[llength $links] / max($count, 1)}]
-set index 0
-foreach inst $partitions {
-  set part_left [expr {$core_left + $partition_side_gap + $index * ($part_width + $partition_channel)}]
-  set group [list [lindex $free_lists $index]]
-  lappend group {*}[lrange $links [expr {$index * $macros_per_partition}] [expr {($index + 1) * $macros_per_partition - 1}]]
-  set x [expr {$part_left + 0.6 * $part_width}]
+# The two link macros of partition p sit near the top of the band above the
+# east half of p, where its link pins are, facing each other across a
+# channel. The free lists talk only to the scheduler and the pointer
+# returns, so they sit in the middle of the band beside the scheduler, in
+# facing pairs with their backs together.
+proc place_facing_row {macros x y channel halo} {
   set slot 0
-  foreach macro $group {
-    if {$macro eq ""} continue
+  foreach macro $macros {
     set master [$macro getMaster]
     set width [ord::dbu_to_microns [$master getWidth]]
     set height [ord::dbu_to_microns [$master getHeight]]
-    set y [expr {$core_top - $band_macro_gap - $height}]
-    set orientation [expr {$slot == 2 ? "R0" : "MY"}]
-    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
-    set x [expr {$x + $width + ($slot == 1 ? $band_macro_channel : 2 * $macro_halo)}]
+    set orientation [expr {$slot % 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$macro getName] -location [list $x [expr {$y - $height}]] -orientation $orientation
+    set x [expr {$x + $width + ($slot % 2 ? 2 * $halo : $channel)}]
     incr slot
   }
+}
+set macros_per_partition [expr {[llength $links] / max($count, 1)}]
+set band_macro_top [expr {$core_top - $band_macro_gap}]
+set index 0
+foreach inst $partitions {
+  set part_left [expr {$core_left + $partition_side_gap + $index * ($part_width + $partition_channel)}]
+  set group [lrange $links [expr {$index * $macros_per_partition}] [expr {($index + 1) * $macros_per_partition - 1}]]
+  place_facing_row $group [expr {$part_left + 0.6 * $part_width}] $band_macro_top $band_macro_channel $macro_halo
   incr index
+}
+if {[llength $free_lists]} {
+  set list_width [ord::dbu_to_microns [[[lindex $free_lists 0] getMaster] getWidth]]
+  set pairs [expr {([llength $free_lists] + 1) / 2}]
+  set row_width [expr {[llength $free_lists] * $list_width + $pairs * $band_macro_channel + ($pairs - 1) * 2 * $macro_halo}]
+  place_facing_row $free_lists [expr {($core_left + $core_right - $row_width) / 2}] $band_macro_top $band_macro_channel $macro_halo
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -133,6 +141,24 @@ for {set group 0} {$group < $count} {incr group} {
 set east [ports_in_order $east_prefixes]
 spread_pins $east east $band_from $band_to $side_layer $side_min_pitch $pin_length
 check_all_pins_placed
+
+# POINTER RETURN REGISTERS
+# The first register of each pointer return sits at the east edge. The
+# return waits three cycles before the map takes it, so the stages behind
+# this one carry it across the band.
+set region [odb::dbRegion_create $block return_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu [expr {$core_right - $east_register_depth}]] \
+  [ord::microns_to_dbu $band_bottom] [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $core_top]
+set group [odb::dbGroup_create $region return_registers]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $return_registers [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "return registers: $members at the east edge"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

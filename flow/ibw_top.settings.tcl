@@ -13,9 +13,11 @@ set band_height 120.96
 # MACROS
 set macro_halo 2.0
 set band_macro_gap 12.96         ;# between the top edge of the band and its macros
-set band_macro_channel 10.8      ;# between the facing link macros of one partition
+set band_macro_channel 10.8      ;# between facing link or free-list macros
 
 # PINS
+set east_register_depth 21.6     ;# strip at the east edge for the pointer return registers
+set return_registers {u_writer.g_destination*.u_free_list.return1_*}
 set south_layer M5
 set side_layer M4
 set pin_length 0.5
@@ -35,7 +37,16 @@ set m8_strap_pitch 25.0
 set m9_strap_width 1.6
 set m9_strap_pitch 25.0
 
+# SCAN
+set scan_chain_count 4              ;# the partitions' chains pass the band on their own ports
+set scan_band_height 4.32        ;# sixteen rows a band of the serpentine
+
 # PLACEMENT
+# The legs between the partitions' north pins and the middle of the band,
+# and the wires to the side ports, run up to 650 um on the upper layers.
+set long_net_layers M4-M7
+set long_net_block_pins {xbo_* xbi_* sch_* lnk_* reg_* bist_* rst_n enable}
+set long_net_ports {desc* fptr* axi_* rst_n ctl_rst_n}
 set tap_distance 25
 set place_density 0.62
 set min_layer M2

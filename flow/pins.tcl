@@ -49,7 +49,7 @@ proc spread_pins {names edge from to layer min_pitch length} {
   set track_start [lindex $tracks 0]
   set track_pitch [expr {[lindex $tracks 1] - $track_start}]
   set pitch [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
-  if {$count > 1 && $pitch < $min_pitch} {
+  if {$count > 1 && $pitch < $min_pitch - 1e-6} {
     error "[llength $names] pins need [expr {$min_pitch * ($count - 1)}] um on the $edge edge, and the span is [expr {$to - $from}] um"
   }
   set die [[ord::get_db_block] getDieArea]

@@ -1,18 +1,22 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
 source $flow_dir/$::env(DESIGN).settings.tcl
+source $flow_dir/checks.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
 read_db $::env(FLOORPLAN_DB)
-set ::MODE func
-read_sdc $::env(SDC)
+read_constraints $::env(SDC) func
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
   source $::env(PLACE_HOOK)
 }
+
+# SCAN CHAINS
+global_placement -density $place_density -pad_left 1 -pad_right 1
+source $flow_dir/scan_stitch.tcl
 
 # PORT BUFFERS
 # Only ports whose nets reach a cell get one. A top port that runs straight
@@ -39,6 +43,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 foreach name $direct {
   unset_dont_touch [get_nets $name]
 }
+global_connect
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
@@ -47,10 +52,11 @@ write_db $out/global.odb
 # REPAIR
 estimate_parasitics -placement
 repair_design
+global_connect
 detailed_placement
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -repair_tns 100
+global_connect
 detailed_placement
-check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
@@ -64,3 +70,6 @@ report_design_area > $out/area.txt
 write_db $out/placed.odb
 write_def $out/placed.def
 write_verilog $out/placed.v
+
+# CHECKS
+check_level $out

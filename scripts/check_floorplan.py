@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed level to the floorplan and scan targets.
-
-Reads the placed DEF, the LEF views it was made with and the level's flow
-settings, and fails on the first class of fault it finds: utilization,
-keep-outs around macros, macro orientation, pin sides and bus order, scan
-flops or chains, and routing layers.  --selftest writes faulty copies of the
-inputs and passes only if each of them fails.
-"""
 import argparse
 import glob
 import os
@@ -40,6 +32,11 @@ TARGETS = {
         "west": ["axi_", "clk", "ctl_clk", "rst_n", "ctl_rst_n", "scan_", "test_mode"],
     },
 }
+
+# Wires leave a memory's M4 pins on the vertical layers next to M4, and may
+# take this share of their tracks in the channel that the pin edge faces.
+ESCAPE_LAYERS = ("M3", "M5")
+CHANNEL_USE = 0.9
 
 # Flops that may stay without scan: the first stage of a synchronizer.
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(reset_sync|sync).*(first|stage\[?0|meta|_q1|\[0\])", re.I)
@@ -194,9 +191,8 @@ def macros_of(design, sizes):
     return found
 
 
-def check_keepouts(design, sizes, settings, report):
+def check_keepouts(design, sizes, macros, settings, report):
     halo = settings.get("macro_halo", 0.0)
-    macros = macros_of(design, sizes)
     boxes = [(x1 - halo, y1 - halo, x2 + halo, y2 + halo, name) for name, (_, x1, y1, x2, y2, _) in macros.items()]
     intruders = []
     for name, (master, x, y, orientation, status) in design["components"].items():
@@ -210,29 +206,81 @@ def check_keepouts(design, sizes, settings, report):
     if intruders:
         raise Fault(f"{len(intruders)} cells inside macro keep-outs, such as {intruders[0]}")
     report.append(f"keep-outs: {len(macros)} macros with {halo} um clear around them")
-    return macros
 
 
-def check_orientation(design, sizes, macros, lef_pins, settings, report):
-    faults = []
+def read_vertical_pitches(tech_lef):
+    pitches = {}
+    layer = None
+    direction = None
+    for line in open(tech_lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER" and words[1] in LAYERS:
+            layer, direction = words[1], None
+        elif layer and words[:1] == ["DIRECTION"]:
+            direction = words[1]
+        elif layer and words[:1] == ["PITCH"] and direction == "VERTICAL":
+            pitches[layer] = float(words[1])
+        elif layer and words[:1] == ["END"] and words[1:2] == [layer]:
+            layer = None
+    return pitches
+
+
+def pin_edge(master, lef_pins, sizes):
+    width = sizes[master][0]
+    xs = [(rect[0], rect[2]) for pin, rect in lef_pins.get(master, {}).items() if pin not in ("VDD", "VSS")]
+    if not xs:
+        return None, 0
+    if all(right < 0.5 for _, right in xs):
+        return "left", len(xs)
+    if all(left > width - 0.5 for left, _ in xs):
+        return "right", len(xs)
+    return None, len(xs)
+
+
+def check_orientation(design, sizes, macros, lef_pins, settings, pitches, report):
+    tracks_per_um = sum(1.0 / pitches[layer] for layer in ESCAPE_LAYERS)
+    left, bottom, right, top = design["die"]
+    margin = settings.get("core_margin", 0.0)
+    core_left, core_right = left + margin, right - margin
+    faces = {}
     for name, (master, x1, y1, x2, y2, orientation) in macros.items():
         if orientation not in ("N", "FN"):
-            faults.append(f"{name} is turned ({orientation}), so its pins leave the M4 rows")
+            raise Fault(f"{name} is turned ({orientation}), so its pins leave their layer's direction")
+        edge, pins = pin_edge(master, lef_pins, sizes)
+        if edge is None:
             continue
-        if not master.startswith("fakeram"):
-            continue
-        channel = settings.get("bank_channel", 0.0)
-        pin_west = orientation == "N"
-        edge = x1 if pin_west else x2
+        west = (edge == "left") == (orientation == "N")
+        faces[name] = ("west" if west else "east", x1 if west else x2, pins)
+    faults = []
+    narrowest = None
+    for name, (side, edge_x, pins) in faces.items():
+        _, x1, y1, x2, y2, _ = macros[name]
+        gap = edge_x - core_left if side == "west" else core_right - edge_x
+        facing = None
         for other, (_, ox1, oy1, ox2, oy2, _) in macros.items():
-            if other == name or oy1 >= y2 or oy2 <= y1:
+            if other == name or oy1 >= y2 - 1e-3 or oy2 <= y1 + 1e-3:
                 continue
-            gap = edge - ox2 if pin_west else ox1 - edge
-            if -1e-3 < gap < channel - 1e-3:
-                faults.append(f"the pins of {name} face {other} across {gap:.2f} um, under the {channel} um channel")
+            distance = edge_x - ox2 if side == "west" else ox1 - edge_x
+            if -1e-3 < distance < gap:
+                gap, facing = distance, other
+        shared = pins
+        if facing in faces:
+            other_side, other_edge, other_pins = faces[facing]
+            if other_side != side and abs(abs(other_edge - edge_x) - gap) < 1e-3:
+                shared += other_pins
+        needed = shared / tracks_per_um / CHANNEL_USE
+        if gap < needed - 1e-3:
+            against = facing or "the core edge"
+            faults.append(f"the {pins} pins of {name} face {against} across {gap:.2f} um, and {shared} pins need {needed:.2f} um")
+        if narrowest is None or gap - needed < narrowest[0]:
+            narrowest = (gap - needed, name, gap, needed)
     if faults:
-        raise Fault(f"{len(faults)} macro orientation faults, such as {faults[0]}")
-    report.append("macros: upright, and every bank macro's pin edge faces a full channel")
+        raise Fault(f"{len(faults)} macro channel faults, such as {faults[0]}")
+    if narrowest:
+        report.append(f"macros: upright, every pin edge faces a channel its pins fit; the tightest is {narrowest[1]}, "
+                      f"{narrowest[2]:.2f} um against {narrowest[3]:.2f} um")
+    else:
+        report.append("macros: upright")
 
 
 def check_pins(design, targets, report):
@@ -346,11 +394,12 @@ def run_checks(arguments):
     targets = TARGETS[arguments.level]
     settings = read_settings(arguments.settings)
     platform = arguments.platform
+    tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
     lefs = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")]
     if arguments.block_lef:
         lefs.append(arguments.block_lef)
-    for path in lefs:
+    for path in lefs + [tech_lef]:
         if not os.path.exists(path):
             raise Fault(f"cannot read {path}")
     if not os.path.exists(arguments.def_file):
@@ -362,8 +411,10 @@ def run_checks(arguments):
         raise Fault(f"{len(unplaced)} instances are not placed, such as {unescape(unplaced[0])}")
     report = []
     check_utilization(design, sizes, targets, settings, report)
-    macros = check_keepouts(design, sizes, settings, report)
-    check_orientation(design, sizes, macros, lef_pins, settings, report)
+    macros = macros_of(design, sizes)
+    pitches = read_vertical_pitches(tech_lef)
+    check_orientation(design, sizes, macros, lef_pins, settings, pitches, report)
+    check_keepouts(design, sizes, macros, settings, report)
     check_pins(design, targets, report)
     check_layers(design, targets, settings, report)
     check_scan(design, targets, report)
@@ -383,12 +434,12 @@ def selftest(arguments):
     if len(south) >= 2:
         first, second = south[0][0], south[1][0]
         swapped = text.replace(f"- {first} ", "- SWAP_PLACEHOLDER ").replace(f"- {second} ", f"- {first} ").replace("- SWAP_PLACEHOLDER ", f"- {second} ")
-        faults["pin order"] = (swapped, settings_text)
+        faults["pin order"] = (swapped, settings_text, "not in bit order")
 
     # A flop loses its scan twin.
     found = re.search(r"(- \S+ )SDFHx(\d)(_ASAP7_75t_\w+)", text)
     if found:
-        faults["flop without scan"] = (text.replace(found.group(0), f"{found.group(1)}DFFHQNx{found.group(2)}{found.group(3)}", 1), settings_text)
+        faults["flop without scan"] = (text.replace(found.group(0), f"{found.group(1)}DFFHQNx{found.group(2)}{found.group(3)}", 1), settings_text, "without scan")
 
     # A cell sits on a macro's pin edge.
     design = read_def(arguments.def_file)
@@ -401,19 +452,28 @@ def selftest(arguments):
         y = int(macro[1][2] * units)
         moved = re.sub(rf"(- {re.escape(cell)} \S+ \+ \S+ )\+ PLACED \( -?\d+ -?\d+ \)", rf"\1+ PLACED ( {x} {y} )", text, count=1)
         moved = re.sub(rf"(- {re.escape(cell)} \S+ )\+ PLACED \( -?\d+ -?\d+ \)", rf"\1+ PLACED ( {x} {y} )", moved, count=1)
-        faults["cell in a keep-out"] = (moved, settings_text)
+        faults["cell in a keep-out"] = (moved, settings_text, "keep-out")
 
     # A signal layer above the level's limit.
-    faults["routing layer"] = (text, re.sub(r"set max_layer \S+", "set max_layer M8", settings_text))
+    faults["routing layer"] = (text, re.sub(r"set max_layer \S+", "set max_layer M8", settings_text), "signal layers")
 
     # A bank macro mirrored, so that its pins face the back of its neighbour.
     upright = next((name for name, entry in design["components"].items() if entry[0].startswith("fakeram") and entry[3] == "N"), None)
     if upright:
         mirrored = re.sub(rf"(- {re.escape(upright)} \S+ .*?\( -?\d+ -?\d+ \) )N ", r"\1FN ", text, count=1, flags=re.S)
-        faults["macro orientation"] = (mirrored, settings_text)
+        faults["macro orientation"] = (mirrored, settings_text, "channel")
+
+        # The same macro turned on its side, and moved 2 um toward the pins it faces.
+        turned = re.sub(rf"(- {re.escape(upright)} \S+ .*?\( -?\d+ -?\d+ \) )N ", r"\1S ", text, count=1, flags=re.S)
+        faults["turned macro"] = (turned, settings_text, "is turned")
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        shift = int(2.0 * units)
+        narrowed = re.sub(rf"(- {re.escape(upright)} \S+ .*?\( )(-?\d+)( -?\d+ \) N )",
+                          lambda found: f"{found.group(1)}{int(found.group(2)) - shift}{found.group(3)}", text, count=1, flags=re.S)
+        faults["narrow channel"] = (narrowed, settings_text, "channel")
 
     failures = 0
-    for label, (def_text, settings) in faults.items():
+    for label, (def_text, settings, reason) in faults.items():
         def_path = os.path.join(folder, label.replace(" ", "_") + ".def")
         settings_path = os.path.join(folder, label.replace(" ", "_") + ".settings.tcl")
         open(def_path, "w").write(def_text)
@@ -427,16 +487,19 @@ def selftest(arguments):
         if result.returncode == 0:
             print(f"selftest: {label}: passed, but should have failed")
             failures += 1
+        elif not said or reason not in said[-1]:
+            print(f"selftest: {label}: failed for another reason ({said[-1] if said else 'no message'})")
+            failures += 1
         else:
             print(f"selftest: {label}: failed as it should ({said[-1] if said else 'no message'})")
-    if len(faults) < 5:
-        print(f"selftest: only {len(faults)} of 5 faulty inputs could be made")
+    if len(faults) < 7:
+        print(f"selftest: only {len(faults)} of 7 faulty inputs could be made")
         failures += 1
     return failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Holds a placed level to the floorplan and scan targets.")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)

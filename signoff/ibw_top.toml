@@ -7,8 +7,12 @@ def = "build/flow/ibw_top/place/placed.def"
 gds = "build/flow/ibw_top/final/ibw_top.gds"
 
 # PORT DRIVERS AND LOADS
+# Scan and test ports have no budget of their own in either mode; the SDC
+# gives them 40% of the period.
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -50,4 +54,4 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "ibw_part"
 lef = "build/flow/ibw_part/abstract/ibw_part.lef"
-lib = { slow = "build/flow/ibw_part/abstract/ibw_part.lib" }
+lib = { slow = "build/flow/ibw_part/abstract/ibw_part_slow.lib", typical = "build/flow/ibw_part/abstract/ibw_part_typical.lib", fast = "build/flow/ibw_part/abstract/ibw_part_fast.lib" }
