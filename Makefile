@@ -32,6 +32,11 @@ early:
 	scripts/ci_step.sh early-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --early $(PART_PLACED_DEF) --out build/signoff/ibw_part.early
 	scripts/ci_step.sh early-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) --out build/signoff/ibw_top.early
 
+# FULL SIGN-OFF (outside CI)
+signoff: flow
+	-signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_part
+	-signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_top
+
 # PROTOCOL MODELS
 model:
 	$(MAKE) -C model
@@ -46,6 +51,8 @@ ci-flow:
 
 ci-floorplan:
 	scripts/ci_step.sh floorplan $(MAKE) check-floorplan
+	scripts/ci_step.sh floorplan-selftest $(MAKE) check-floorplan-selftest
+	scripts/ci_step.sh place-selftest $(MAKE) check-place-selftest
 
 test:
 	rm -f build/ci/results.txt
