@@ -1,0 +1,121 @@
+Runs
+====
+
+Every layout figure is at the slow corner with scan flops, clock gates, 5% OCV and 20 ps uncertainty, with ideal
+clocks. No run has reached clock tree synthesis yet, so hold, overflow and router DRC are not measured.
+Figures that cross the partition boundary rest on the placed partition's abstract and the SRAMs' typical-only
+views, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Die (um)
+     - Record
+   * - first synthesis
+     - ``ibw_part``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 78,365
+     - -
+     - first_synthesis.rst
+   * - first synthesis
+     - ``ibw_top``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 75,134
+     - -
+     - first_synthesis.rst
+   * - first floorplan
+     - ``ibw_part``
+     - placement
+     - -114.9
+     - -54,950
+     - not timed
+     - not routed
+     - not routed
+     - -
+     - 330.048 x 254.880
+     - placement_first.rst
+   * - 62% floorplan
+     - ``ibw_part``
+     - placement
+     - -202.8
+     - -111,337
+     - not timed
+     - not routed
+     - not routed
+     - 78,365
+     - 305.856 x 241.920
+     - placement_first.rst
+   * - first top
+     - ``ibw_top``
+     - placement
+     - -87.0
+     - -19,125
+     - not timed
+     - not routed
+     - not routed
+     - 75,134
+     - 1,271.808 x 367.200
+     - placement_first.rst
+   * - new RTL
+     - ``ibw_part``
+     - placement
+     - -3.9
+     - -6.3
+     - not timed
+     - not routed
+     - not routed
+     - 80,769
+     - 305.856 x 241.920
+     - placement_second.rst
+   * - crossbar pins, regions
+     - ``ibw_part``
+     - placement
+     - -6.4
+     - -14.7
+     - not timed
+     - not routed
+     - not routed
+     - 80,896
+     - 305.856 x 241.920
+     - placement_second.rst
+   * - new abstract
+     - ``ibw_top``
+     - placement
+     - -119.0
+     - -27,757
+     - not timed
+     - not routed
+     - not routed
+     - 77,644
+     - 1,271.808 x 367.200
+     - placement_second.rst
+   * - free lists mid-band
+     - ``ibw_top``
+     - placement
+     - -20.0
+     - -224
+     - not timed
+     - not routed
+     - not routed
+     - 78,333
+     - 1,271.808 x 367.200
+     - placement_second.rst
