@@ -667,6 +667,13 @@ bus order. The ``mac_`` pins then sit under the realigner and the ``egr_`` pins 
 bus runs up to about 100 um east from the header copy, which the stage budget allows. On the north edge ``xbo_`` sits
 over the drain at the west, ``xbi_`` over the write buffers, and ``clk`` at the centre.
 
+The built floorplan packs the crossbar buses on both sides of the clock pin (``sch_`` and ``xbo_`` to the west,
+``xbi_`` to the east), so that each leg to the middle of the band is up to 150 um shorter. The ``lnk_`` pins sit at
+the east end of the north edge, above the read path that registers ``lnk_rsp`` into R4. The reset pin and the
+control inputs are at the west end, and the register, MBIST and scan ports fill the rest. Two placement regions
+keep the unit reset registers at the ``rst_n`` pin and the register block under its pins. The partition die is
+305.856 x 241.920 um at 61.0% starting utilization, from the first synthesis.
+
 Band height
 -----------
 
@@ -683,8 +690,11 @@ band needs H with
 so H is at least 112 um. With the straps along the band's edges we take 120 um. The band's own cells (about
 33,000, estimated) need about 17,000 um2 at 62%, which fits beneath the crossbar's wires.
 
-The slices, the scheduler and the commit tracking sit mid-band. The free-list and link macros sit above their
-partitions, the AXI slave and MBIST control at the west end, and the descriptor outputs at the east end.
+The slices, the scheduler and the commit tracking sit mid-band. The four free-list macros sit beside the
+scheduler in facing pairs, because they talk only to the scheduler and the pointer returns, and the link macros sit
+above their partitions with their pins facing each other. The AXI slave is at the west end. The descriptor output
+registers and the first pointer-return registers stand in a strip at the east edge. The built top die is 1,271.808
+x 367.200 um with a 120.96 um band and 8.64 um channels.
 
 Block outline
 -------------
