@@ -119,3 +119,14 @@ views, and are estimates.
      - 78,333
      - 1,271.808 x 367.200
      - placement_second.rst
+   * - clock tree trial
+     - ``ibw_part``
+     - global route
+     - -73.4
+     - -5,664
+     - -20.3 (SS only)
+     - 0
+     - not routed
+     - -
+     - 305.856 x 241.920
+     - cts_trial.rst
