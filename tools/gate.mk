@@ -1,0 +1,95 @@
+# GATE-LEVEL CHECKS (poppy, eqcheck)
+GATE_BUILD ?= build/gate
+GATE_THREADS ?= 2
+GATE_PART_NETLIST ?= build/flow/ibw_part/final/ibw_part.v
+GATE_TOP_NETLIST ?= build/flow/ibw_top/final/ibw_top.v
+SELFTEST_PART_NETLIST ?= build/flow/ibw_part/place/placed.v
+SELFTEST_TOP_NETLIST ?= build/flow/ibw_top/place/placed.v
+GATE_PYTHON ?= python3
+
+# The benches are zero-delay and start from X, with cells from the kit's
+# Liberty and macros from models/.
+GATE_SIM = poppy sim -nospecify --threads $(GATE_THREADS) --top {top} -f {files}
+GATE_CELLS := $(GATE_BUILD)/cells.v
+GATE_MODELS = $(GATE_CELLS) $(sort $(wildcard models/*.v))
+EQCHECK_ENV = THREADS=$(GATE_THREADS) EQCHECK_WALL_S=3600 EQCHECK_MEM_GB=6
+
+GATE_PART_RTL = rtl/ibw_pkg.sv $(filter-out rtl/ibw_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib_*.sv rtl/ingress_*.sv rtl/part_*.sv))) rtl/ibw_part.sv
+GATE_TOP_RTL = rtl/ibw_pkg.sv $(filter-out rtl/ibw_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib_*.sv rtl/top_*.sv rtl/writer_*.sv))) rtl/ibw_part.sv rtl/ibw_top.sv
+
+SCAN_SHIFT = $(GATE_PYTHON) tb/gate/scan_shift.py --models $(GATE_MODELS) --simulator '$(GATE_SIM)'
+FOUR_STATE = $(GATE_PYTHON) tb/gate/four_state.py --models $(GATE_MODELS) --simulator '$(GATE_SIM)'
+FAULT = $(GATE_PYTHON) tb/gate/faults.py --models $(GATE_MODELS)
+
+.PHONY: scan-shift-part scan-shift-top four-state-part four-state-top eqcheck-part eqcheck-top gate-selftest
+
+$(GATE_CELLS): tb/gate/cell_models.sh
+	mkdir -p $(GATE_BUILD)
+	tb/gate/cell_models.sh $@
+
+# SCAN SHIFT
+scan-shift-part: $(GATE_CELLS)
+	$(SCAN_SHIFT) --netlist $(GATE_PART_NETLIST) --expect-chains 8 --build $(GATE_BUILD)/scan-part
+
+scan-shift-top: $(GATE_CELLS)
+	$(SCAN_SHIFT) --netlist $(GATE_TOP_NETLIST) --partition $(GATE_PART_NETLIST) --expect-chains 36 \
+	  --build $(GATE_BUILD)/scan-top
+
+# FOUR-STATE RESET
+four-state-part: $(GATE_CELLS)
+	$(FOUR_STATE) --netlist $(GATE_PART_NETLIST) --build $(GATE_BUILD)/four-part
+
+four-state-top: $(GATE_CELLS)
+	$(FOUR_STATE) --netlist $(GATE_TOP_NETLIST) --partition $(GATE_PART_NETLIST) --build $(GATE_BUILD)/four-top
+
+# EQUIVALENCE
+eqcheck-part:
+	$(EQCHECK_ENV) tools/eqcheck.sh ibw_part $(GATE_PART_NETLIST) $(GATE_BUILD)/eqcheck-part $(GATE_PART_RTL)
+
+eqcheck-top:
+	$(EQCHECK_ENV) tools/eqcheck.sh ibw_top $(GATE_TOP_NETLIST) $(GATE_BUILD)/eqcheck-top $(GATE_TOP_RTL)
+
+# SELF-TEST
+# Each fault goes into a copy of a placed netlist, and the check that should
+# find it must fail with the expected reason. A fault that passes, or fails
+# for another reason, fails the self-test.
+SELFTEST = $(GATE_BUILD)/selftest
+# $(call expect_fail,name,expected text,command)
+define expect_fail
+	@mkdir -p $(SELFTEST)/$(1)
+	@if ( $(3) ) > $(SELFTEST)/$(1)/check.log 2>&1; then \
+	  echo "selftest $(1): the check passed a faulty netlist"; exit 1; \
+	elif ! grep -q '$(2)' $(SELFTEST)/$(1)/check.log; then \
+	  echo "selftest $(1): the check failed without '$(2)'"; exit 1; \
+	else \
+	  echo "selftest $(1): found ($(2))"; \
+	fi
+endef
+
+gate-selftest: $(GATE_CELLS)
+	@for fault in broken-chain plain-flop inverted-chain unknown-control inverted-output; do \
+	  $(FAULT) --netlist $(SELFTEST_PART_NETLIST) --fault $$fault --output $(SELFTEST)/$$fault/in/ibw_part.v || exit 1; \
+	done
+	@for fault in chain-through-first-stage no-reset-bypass; do \
+	  $(FAULT) --netlist $(SELFTEST_TOP_NETLIST) --partition $(SELFTEST_PART_NETLIST) --fault $$fault \
+	    --output $(SELFTEST)/$$fault/in/ibw_top.v || exit 1; \
+	done
+	$(call expect_fail,broken-chain,has no scan input,\
+	  $(SCAN_SHIFT) --netlist $(SELFTEST)/broken-chain/in/ibw_part.v --expect-chains 8 --build $(SELFTEST)/broken-chain/run)
+	$(call expect_fail,plain-flop,passes through DFFHQN,\
+	  $(SCAN_SHIFT) --netlist $(SELFTEST)/plain-flop/in/ibw_part.v --expect-chains 8 --build $(SELFTEST)/plain-flop/run)
+	$(call expect_fail,inverted-chain,FAIL inversion,\
+	  $(SCAN_SHIFT) --netlist $(SELFTEST)/inverted-chain/in/ibw_part.v --expect-chains 8 --build $(SELFTEST)/inverted-chain/run)
+	$(call expect_fail,chain-through-first-stage,passes through reset synchronizer first stage,\
+	  $(SCAN_SHIFT) --netlist $(SELFTEST)/chain-through-first-stage/in/ibw_top.v --partition $(SELFTEST_PART_NETLIST) \
+	  --expect-chains 36 --build $(SELFTEST)/chain-through-first-stage/run)
+	$(call expect_fail,no-reset-bypass,no net selects,\
+	  $(SCAN_SHIFT) --netlist $(SELFTEST)/no-reset-bypass/in/ibw_top.v --partition $(SELFTEST_PART_NETLIST) \
+	  --expect-chains 36 --build $(SELFTEST)/no-reset-bypass/run)
+	$(call expect_fail,unknown-control,hdr_valid is unknown after reset,\
+	  $(FOUR_STATE) --netlist $(SELFTEST)/unknown-control/in/ibw_part.v --build $(SELFTEST)/unknown-control/run)
+	$(call expect_fail,inverted-output,difference for PO: hdr_valid,\
+	  $(EQCHECK_ENV) tools/eqcheck.sh ibw_part $(SELFTEST)/inverted-output/in/ibw_part.v $(SELFTEST)/inverted-output/run $(GATE_PART_RTL))
+	@echo "GATE SELFTEST PASS"
