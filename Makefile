@@ -6,36 +6,48 @@ LEVELS := ibw_part ibw_top
 SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
+include tools/gate.mk
 
-.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan
+.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate
 
 help:
-	@echo "make test      checks that CI runs: bench and lock at both levels, flow through placement, early sign-off, floorplan check"
+	@echo "make test      checks that CI runs: bench and lock at both levels, flow through placement, early sign-off, floorplan check, gate-level checks"
 	@echo "make flow      synthesis, floorplan and placement of the partition, then the top"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command (outside CI)"
 
 # FUNCTION CHECKS
 bench:
-	scripts/ci_step.sh bench-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_part.bench
+	-scripts/ci_step.sh bench-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_part.bench
 	scripts/ci_step.sh bench-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_top.bench
 
 # UNIT BENCHES
 unit:
-	scripts/ci_step.sh unit scripts/run_unit.sh
+	-scripts/ci_step.sh unit scripts/run_unit.sh
 	scripts/ci_step.sh unit-faults scripts/run_unit.sh --faults
 
 # LAYOUT THROUGH PLACEMENT
 flow: place-part place-top
 
 early:
-	scripts/ci_step.sh early-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --early $(PART_PLACED_DEF) --out build/signoff/ibw_part.early
+	-scripts/ci_step.sh early-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --early $(PART_PLACED_DEF) --out build/signoff/ibw_part.early
 	scripts/ci_step.sh early-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) --out build/signoff/ibw_top.early
 
 # FULL SIGN-OFF (outside CI)
 signoff: flow
 	-signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_part
 	-signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_top
+
+# GATE-LEVEL CHECKS
+# Scan shift, four-state reset and equivalence on the last netlist that CI
+# builds, and the self-test of all three.
+GATE_CI_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/place/placed.v GATE_TOP_NETLIST=$(TOP_BUILD)/place/placed.v
+
+gate:
+	-scripts/ci_step.sh scan-shift $(MAKE) scan-shift-part scan-shift-top $(GATE_CI_NETLISTS)
+	-scripts/ci_step.sh four-state $(MAKE) four-state-part four-state-top $(GATE_CI_NETLISTS)
+	-scripts/ci_step.sh eqcheck $(MAKE) eqcheck-part eqcheck-top $(GATE_CI_NETLISTS)
+	-scripts/ci_step.sh gate-selftest $(MAKE) gate-selftest
 
 # PROTOCOL MODELS
 model:
@@ -50,13 +62,13 @@ ci-flow:
 	scripts/ci_step.sh flow-top $(MAKE) place-top
 
 ci-floorplan:
-	scripts/ci_step.sh floorplan $(MAKE) check-floorplan
-	scripts/ci_step.sh floorplan-selftest $(MAKE) check-floorplan-selftest
+	-scripts/ci_step.sh floorplan $(MAKE) check-floorplan
+	-scripts/ci_step.sh floorplan-selftest $(MAKE) check-floorplan-selftest
 	scripts/ci_step.sh place-selftest $(MAKE) check-place-selftest
 
 test:
 	rm -f build/ci/results.txt
-	-$(MAKE) -k docs unit bench ci-flow early ci-floorplan
+	-$(MAKE) -k docs unit bench ci-flow early ci-floorplan gate
 	scripts/ci_step.sh --summary
 
 clean:
