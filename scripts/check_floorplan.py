@@ -13,6 +13,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TARGETS = {
     "ibw_part": {
         "utilization": 0.62,
+        "band_utilization": None,
+        "partition_channel": None,
         "max_layer": "M6",
         "supply_layer": "M6",
         "chains": 8,
@@ -23,6 +25,8 @@ TARGETS = {
     },
     "ibw_top": {
         "utilization": None,
+        "band_utilization": 0.62,        # the band's own cells and macros, outside the partitions
+        "partition_channel": 12.0,
         "max_layer": "M7",
         "supply_layer": "M9",
         "chains": 4,
@@ -37,6 +41,11 @@ TARGETS = {
 # take this share of their tracks in the channel that the pin edge faces.
 ESCAPE_LAYERS = ("M3", "M5")
 CHANNEL_USE = 0.9
+
+# Cells without logic, left out of the starting utilization.
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+GROUPS = ["utilization", "channels", "macros", "pins", "layers", "scan"]
 
 # Flops that may stay without scan: the first stage of a synchronizer.
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(reset_sync|sync).*(first|stage\[?0|meta|_q1|\[0\])", re.I)
@@ -165,10 +174,10 @@ def check_utilization(design, sizes, targets, settings, report):
     core = (right - left - 2 * margin) * (top - bottom - 2 * margin)
     area = 0.0
     for master, *_ in design["components"].values():
-        if master in sizes:
+        if master in sizes and not master.startswith(("FILLER", "DECAP")):
             area += sizes[master][0] * sizes[master][1]
     placed = area / core
-    report.append(f"utilization {placed:.3f} placed (cells, taps and macros over the core)")
+    report.append(f"utilization {placed:.3f} placed (cells, taps and macros over the core, fill left out)")
     target = targets["utilization"]
     if target is None:
         return
@@ -176,6 +185,68 @@ def check_utilization(design, sizes, targets, settings, report):
         raise Fault(f"starting utilization is set to {settings.get('utilization')}, the target is {target}")
     if placed < target - 0.05 or placed > target + 0.16:
         raise Fault(f"placed utilization {placed:.3f} is outside {target - 0.05:.2f} to {target + 0.16:.2f}")
+
+
+def logic_area(design, sizes, blocks=()):
+    area = 0.0
+    for master, *_ in design["components"].values():
+        if master in sizes and master not in blocks and not master.startswith(PHYSICAL_ONLY):
+            area += sizes[master][0] * sizes[master][1]
+    return area
+
+
+def core_of(design, settings):
+    left, bottom, right, top = design["die"]
+    margin = settings.get("core_margin", 0.0)
+    return right - left - 2 * margin, top - bottom - 2 * margin
+
+
+# The die is rounded up to whole steps, so the starting utilization may lie
+# below the target by what one step in each direction takes away.
+def check_starting_utilization(floorplan, sizes, targets, settings, report):
+    width, height = core_of(floorplan, settings)
+    target = targets["utilization"]
+    if target is not None:
+        start = logic_area(floorplan, sizes) / (width * height)
+        if "width_step" not in settings or "height_step" not in settings:
+            raise Fault("the settings give no width_step or height_step for the die")
+        shrunk = (width - settings["width_step"]) * (height - settings["height_step"]) / (width * height)
+        report.append(f"starting utilization {start:.3f} of a {width:.3f} x {height:.3f} um core "
+                      f"(target {target}, {target * shrunk:.3f} once rounded up to the die steps)")
+        if start > target + 1e-6 or start < target * shrunk - 1e-6:
+            raise Fault(f"starting utilization {start:.3f} is outside {target * shrunk:.3f} to {target:.3f}")
+    ceiling = targets["band_utilization"]
+    if ceiling is not None:
+        blocks = {master for master, *_ in floorplan["components"].values() if master in sizes and master.startswith("ibw_part")}
+        block_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in floorplan["components"].values() if master in blocks)
+        if not blocks:
+            raise Fault("no partition found, so the band's area is unknown")
+        band = width * height - block_area
+        start = logic_area(floorplan, sizes, blocks) / band
+        report.append(f"starting utilization of the band {start:.3f} of {band:.0f} um2 outside the partitions (at most {ceiling})")
+        if start > ceiling + 1e-6:
+            raise Fault(f"starting utilization of the band {start:.3f} is over {ceiling}")
+
+
+def check_channels(design, sizes, targets, report):
+    limit = targets["partition_channel"]
+    if limit is None:
+        report.append("channels: the level holds no partitions")
+        return
+    partitions = sorted((x, y, name, master) for name, (master, x, y, orientation, status) in design["components"].items()
+                        if master.startswith("ibw_part") and x is not None)
+    if len(partitions) < 2:
+        raise Fault(f"{len(partitions)} partitions placed, so no channel can be measured")
+    rows = {round(y, 3) for _, y, _, _ in partitions}
+    if len(rows) != 1:
+        raise Fault(f"the partitions stand at {len(rows)} heights, not in one row")
+    gaps = []
+    for (x1, _, name1, master1), (x2, _, name2, _) in zip(partitions, partitions[1:]):
+        gap = x2 - (x1 + sizes[master1][0])
+        gaps.append(gap)
+        if gap < -1e-3 or gap > limit + 1e-3:
+            raise Fault(f"the channel between {name1} and {name2} is {gap:.2f} um, the limit is {limit} um")
+    report.append(f"channels: {len(gaps)} between partitions, {min(gaps):.2f} to {max(gaps):.2f} um (at most {limit} um)")
 
 
 def macros_of(design, sizes):
@@ -302,6 +373,8 @@ def check_pins(design, targets, report):
                     raise Fault(f"port {plain} is on the {side} edge, not the {wanted} edge")
                 groups.setdefault((wanted, max(matches, key=len)), []).append((plain, x, y))
                 break
+        else:
+            raise Fault(f"port {plain} belongs to no port group of any edge")
     for side, along in (("south", 1), ("north", 1), ("east", 2), ("west", 2)):
         previous_end = None
         for prefix in targets[side]:
@@ -325,6 +398,38 @@ def check_pins(design, targets, report):
                 previous_end = high
     counted = sum(len(members) for members in groups.values())
     report.append(f"pins: {counted} ports on their edges, groups and bits in order")
+
+
+# The top's south ports stand directly below the matching partition pins
+# (mac0_data[5] below u_part0's mac_data[5]), so a bus runs straight down.
+def check_pin_alignment(design, sizes, lef_pins, report):
+    partitions = {name: (master, x, y, orientation) for name, (master, x, y, orientation, status) in design["components"].items()
+                  if master.startswith("ibw_part")}
+    if not partitions:
+        raise Fault("no partition found to hold the south ports against")
+    offsets = []
+    for name, place in design["pins"].items():
+        plain = unescape(name)
+        found = re.match(r"^(mac|hdr|egr)(\d)_(.*)$", plain)
+        if not found:
+            continue
+        instance = f"u_part{found.group(2)}"
+        if instance not in partitions:
+            raise Fault(f"port {plain} has no partition {instance} above it")
+        master, x, y, orientation = partitions[instance]
+        if orientation != "N":
+            raise Fault(f"{instance} is placed {orientation}, so its pins are not where its abstract has them")
+        pin = f"{found.group(1)}_{found.group(3)}"
+        rect = lef_pins.get(master, {}).get(pin)
+        if rect is None:
+            raise Fault(f"port {plain} has no pin {pin} on {instance}")
+        offsets.append((abs(place[1] - (x + (rect[0] + rect[2]) / 2)), plain))
+    if not offsets:
+        raise Fault("no south port found")
+    worst, port = max(offsets)
+    if worst > 1e-3:
+        raise Fault(f"port {port} is {worst:.3f} um off the partition pin above it")
+    report.append(f"pins: {len(offsets)} south ports directly below their partition pins")
 
 
 def check_layers(design, targets, settings, report):
@@ -410,14 +515,37 @@ def run_checks(arguments):
     if unplaced:
         raise Fault(f"{len(unplaced)} instances are not placed, such as {unescape(unplaced[0])}")
     report = []
-    check_utilization(design, sizes, targets, settings, report)
-    macros = macros_of(design, sizes)
-    pitches = read_vertical_pitches(tech_lef)
-    check_orientation(design, sizes, macros, lef_pins, settings, pitches, report)
-    check_keepouts(design, sizes, macros, settings, report)
-    check_pins(design, targets, report)
-    check_layers(design, targets, settings, report)
-    check_scan(design, targets, report)
+    groups = arguments.only.split(",") if arguments.only else GROUPS
+    unknown = [group for group in groups if group not in GROUPS]
+    if unknown:
+        raise Fault(f"no check group {unknown[0]}; the groups are {', '.join(GROUPS)}")
+    if "utilization" in groups:
+        check_utilization(design, sizes, targets, settings, report)
+        if arguments.floorplan_def:
+            if not os.path.exists(arguments.floorplan_def):
+                raise Fault(f"cannot read {arguments.floorplan_def}")
+            check_starting_utilization(read_def(arguments.floorplan_def), sizes, targets, settings, report)
+        elif arguments.only:
+            raise Fault("the starting utilization needs the floorplan's DEF (--floorplan-def)")
+        else:
+            report.append("starting utilization not measured, since no floorplan DEF was given")
+    if "channels" in groups:
+        check_channels(design, sizes, targets, report)
+    if "macros" in groups:
+        macros = macros_of(design, sizes)
+        pitches = read_vertical_pitches(tech_lef)
+        check_orientation(design, sizes, macros, lef_pins, settings, pitches, report)
+        check_keepouts(design, sizes, macros, settings, report)
+    if "pins" in groups:
+        check_pins(design, targets, report)
+        if targets["partition_channel"] is not None:
+            if not arguments.block_lef:
+                raise Fault("the partition's abstract (--block-lef) is needed to check the south ports")
+            check_pin_alignment(design, sizes, lef_pins, report)
+    if "layers" in groups:
+        check_layers(design, targets, settings, report)
+    if "scan" in groups:
+        check_scan(design, targets, report)
     return report
 
 
@@ -472,8 +600,56 @@ def selftest(arguments):
                           lambda found: f"{found.group(1)}{int(found.group(2)) - shift}{found.group(3)}", text, count=1, flags=re.S)
         faults["narrow channel"] = (narrowed, settings_text, "channel")
 
+    # A port outside every group.
+    plain_port = next((name for name, place in design["pins"].items() if place and not place[3]), None)
+    if plain_port:
+        stray = re.sub(rf"^(\s*)- {re.escape(plain_port)} \+ NET ", r"\1- stray_port + NET ", text, count=1, flags=re.M)
+        faults["stray port"] = (stray, settings_text, "no port group")
+
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    floorplan_text = open(arguments.floorplan_def).read() if arguments.floorplan_def else None
+    targets = TARGETS[arguments.level]
+    if floorplan_text and targets["utilization"] is not None:
+        # The die a twentieth wider and taller than its steps allow.
+        grown = re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                       lambda found: f"DIEAREA ( {found.group(1)} {found.group(2)} ) ( {int(int(found.group(3)) * 1.05)} {int(int(found.group(4)) * 1.05)} )",
+                       floorplan_text, count=1)
+        faults["oversized die"] = (text, settings_text, "starting utilization", grown)
+
+    if targets["partition_channel"] is not None and arguments.block_lef:
+        block_sizes, _ = read_lef_sizes([arguments.block_lef])
+        partitions = sorted((entry[1], name) for name, entry in design["components"].items() if entry[0] in block_sizes)
+        settings = read_settings(arguments.settings)
+
+        # The band squeezed until its own cells fill nine tenths of it.
+        if floorplan_text:
+            floorplan = read_def(arguments.floorplan_def)
+            all_sizes, _ = read_lef_sizes(glob.glob(os.path.join(arguments.platform, "lef", "*.lef")) + [arguments.block_lef])
+            width, _ = core_of(floorplan, settings)
+            blocks = sum(block_sizes[entry[0]][0] * block_sizes[entry[0]][1] for entry in floorplan["components"].values() if entry[0] in block_sizes)
+            height = (logic_area(floorplan, all_sizes, block_sizes) / 0.9 + blocks) / width + 2 * settings.get("core_margin", 0.0)
+            squeezed = re.sub(r"(DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ )(-?\d+)( \))", lambda found: f"{found.group(1)}{int(height * units)}{found.group(3)}",
+                              floorplan_text, count=1)
+            faults["crowded band"] = (text, settings_text, "band", squeezed)
+
+        # The last partition moved 4 um east, which widens its channel past the limit.
+        if partitions:
+            last = partitions[-1][1]
+            shift = int(4.0 * units)
+            widened = re.sub(rf"(- {re.escape(last)} \S+ .*?\( )(-?\d+)( -?\d+ \) )",
+                             lambda found: f"{found.group(1)}{int(found.group(2)) + shift}{found.group(3)}", text, count=1, flags=re.S)
+            faults["wide channel"] = (widened, settings_text, "channel between")
+
+        # One south port moved a quarter of its pitch off the partition pin.
+        south_port = next((name for name in design["pins"] if re.match(r"^(mac|hdr|egr)\d_", unescape(name))), None)
+        if south_port:
+            nudge = int(0.024 * units)
+            moved_port = re.sub(rf"(^\s*- {re.escape(south_port)} \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+)",
+                                lambda found: f"{found.group(1)}{int(found.group(2)) + nudge}", text, count=1, flags=re.S | re.M)
+            faults["port off its partition pin"] = (moved_port, settings_text, "off the partition pin")
+
     failures = 0
-    for label, (def_text, settings, reason) in faults.items():
+    for label, (def_text, settings, reason, *floorplan) in faults.items():
         def_path = os.path.join(folder, label.replace(" ", "_") + ".def")
         settings_path = os.path.join(folder, label.replace(" ", "_") + ".settings.tcl")
         open(def_path, "w").write(def_text)
@@ -482,6 +658,12 @@ def selftest(arguments):
                    "--def", def_path, "--settings", settings_path]
         if arguments.block_lef:
             command += ["--block-lef", arguments.block_lef]
+        if floorplan:
+            floorplan_path = os.path.join(folder, label.replace(" ", "_") + ".floorplan.def")
+            open(floorplan_path, "w").write(floorplan[0])
+            command += ["--floorplan-def", floorplan_path]
+        elif arguments.floorplan_def:
+            command += ["--floorplan-def", arguments.floorplan_def]
         result = subprocess.run(command, capture_output=True, text=True)
         said = (result.stdout + result.stderr).strip().splitlines()
         if result.returncode == 0:
@@ -492,8 +674,9 @@ def selftest(arguments):
             failures += 1
         else:
             print(f"selftest: {label}: failed as it should ({said[-1] if said else 'no message'})")
-    if len(faults) < 7:
-        print(f"selftest: only {len(faults)} of 7 faulty inputs could be made")
+    expected = {"ibw_part": 8, "ibw_top": 7}[arguments.level] + (1 if arguments.floorplan_def else 0)
+    if len(faults) < expected:
+        print(f"selftest: only {len(faults)} of {expected} faulty inputs could be made")
         failures += 1
     return failures
 
@@ -505,6 +688,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--block-lef")
+    parser.add_argument("--floorplan-def", help="the level's DEF before placement, for the starting utilization")
+    parser.add_argument("--only", help="comma-separated check groups: " + ",".join(GROUPS))
     parser.add_argument("--selftest", metavar="FOLDER", help="write faulty copies here and check that each fails")
     arguments = parser.parse_args()
     try:
