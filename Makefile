@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include tools/gate.mk
+include tools/checks.mk
 
 .PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate
 
