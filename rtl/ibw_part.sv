@@ -179,13 +179,14 @@ module ibw_part
   );
 
   // BANK WRITE
-  logic [BANKS-1:0] push;
-  logic [7:0]       push_addr;
-  logic             push_last;
-  logic [575:0]     push_data;
-  logic             inject_single;
-  logic             inject_double;
-  logic             inject_taken;
+  logic [BANKS-1:0]     push;
+  logic [BANKS-1:0]     push_next;
+  logic [BANKS*8-1:0]   push_addr;
+  logic [BANKS-1:0]     push_last;
+  logic [BANKS*576-1:0] push_data;
+  logic                 inject_single;
+  logic                 inject_double;
+  logic                 inject_taken;
 
   part_write_encode #(
     .BANKS (BANKS)
@@ -201,6 +202,7 @@ module ibw_part
     .inject_double (inject_double),
     .inject_taken  (inject_taken),
     .push          (push),
+    .push_next     (push_next),
     .push_addr     (push_addr),
     .push_last     (push_last),
     .push_data     (push_data)
@@ -209,7 +211,8 @@ module ibw_part
   // BANK INSTANCES
   logic [BANKS-1:0]       bank_read;
   logic [BANKS-1:0]       bank_hold;
-  logic [7:0]             bank_addr;
+  logic [BANKS-1:0]       bank_gate_hold;
+  logic [BANKS*8-1:0]     bank_addr;
   logic [BANKS*576-1:0]   bank_data;
   logic [BANKS-1:0]       bank_commit;
   logic [BANK_MACROS-1:0] bank_match;
@@ -220,12 +223,14 @@ module ibw_part
       .rst_n       (bank_reset_n[bank]),
       .test_enable (test_enable),
       .push        (push[bank]),
-      .push_addr   (push_addr),
-      .push_last   (push_last),
-      .push_data   (push_data),
+      .push_next   (push_next[bank]),
+      .push_addr   (push_addr[8*bank +: 8]),
+      .push_last   (push_last[bank]),
+      .push_data   (push_data[576*bank +: 576]),
       .read        (bank_read[bank]),
       .hold        (bank_hold[bank]),
-      .read_addr   (bank_addr),
+      .gate_hold   (bank_gate_hold[bank]),
+      .read_addr   (bank_addr[8*bank +: 8]),
       .read_data   (bank_data[576*bank +: 576]),
       .commit      (bank_commit[bank]),
       .bist_en     (bist_en),
@@ -268,6 +273,7 @@ module ibw_part
     .lnk_rsp_free   (lnk_rsp_free),
     .bank_read      (bank_read),
     .bank_hold      (bank_hold),
+    .bank_gate_hold (bank_gate_hold),
     .bank_addr      (bank_addr),
     .bank_data      (bank_data)
   );

@@ -35,6 +35,19 @@ module lib_rf_128x64 (
     local_data  <= bist_data;
   end
 
+  // The data and mask muxes take their select and value from copies of the
+  // bundle register, one per 16 bits, so that no bundle flop drives the whole
+  // word.
+  localparam int SLICES = 4;
+
+  logic [SLICES-1:0] slice_en;
+  logic [SLICES-1:0] slice_data;
+
+  always_ff @(posedge clk) begin
+    slice_en   <= {SLICES{bist_en}};
+    slice_data <= {SLICES{bist_data}};
+  end
+
   // MBIST MUX
   // Bundle addresses beyond this macro's range are ignored, so that macros of
   // different depths can share one bundle without aliasing.
@@ -51,8 +64,11 @@ module lib_rf_128x64 (
   assign macro_read_addr  = local_en ? local_addr[6:0] : read_addr;
   assign macro_write      = local_en ? (local_write & in_range) : write_enable;
   assign macro_write_addr = local_en ? local_addr[6:0] : write_addr;
-  assign macro_data       = local_en ? {64{local_data}} : write_data;
-  assign macro_mask       = local_en ? {64{1'b1}} : write_mask;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    assign macro_data[16*slice +: 16] = slice_en[slice] ? {16{slice_data[slice]}} : write_data[16*slice +: 16];
+    assign macro_mask[16*slice +: 16] = slice_en[slice] ? 16'hffff : write_mask[16*slice +: 16];
+  end
 
   fakeregfile_128x64 u_macro (
     .rclk      (clk),

@@ -33,6 +33,18 @@ module lib_sram_256x128 (
     local_data  <= bist_data;
   end
 
+  // The data mux takes its select and value from copies of the bundle
+  // register, one per 16 bits, so that no bundle flop drives the whole word.
+  localparam int SLICES = 8;
+
+  logic [SLICES-1:0] slice_en;
+  logic [SLICES-1:0] slice_data;
+
+  always_ff @(posedge clk) begin
+    slice_en   <= {SLICES{bist_en}};
+    slice_data <= {SLICES{bist_data}};
+  end
+
   // MBIST MUX
   logic         macro_enable;
   logic         macro_write;
@@ -42,7 +54,10 @@ module lib_sram_256x128 (
   assign macro_enable = local_en ? (local_write | local_read) : enable;
   assign macro_write  = local_en ? local_write : write;
   assign macro_addr   = local_en ? local_addr : addr;
-  assign macro_data   = local_en ? {128{local_data}} : write_data;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    assign macro_data[16*slice +: 16] = slice_en[slice] ? {16{slice_data[slice]}} : write_data[16*slice +: 16];
+  end
 
   fakeram_256x128 u_macro (
     .clk     (clk),

@@ -5,12 +5,14 @@ module part_bank (
   input  logic         test_enable,
 
   input  logic         push,
+  input  logic         push_next,
   input  logic [7:0]   push_addr,
   input  logic         push_last,
   input  logic [575:0] push_data,
 
   input  logic         read,
   input  logic         hold,
+  input  logic         gate_hold,
   input  logic [7:0]   read_addr,
   output logic [575:0] read_data,
 
@@ -36,10 +38,12 @@ module part_bank (
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .push        (push),
+    .push_next   (push_next),
     .push_addr   (push_addr),
     .push_last   (push_last),
     .push_data   (push_data),
     .pop         (write),
+    .gate_hold   (gate_hold),
     .nonempty    (nonempty),
     .head_addr   (head_addr),
     .head_last   (head_last),
@@ -48,7 +52,8 @@ module part_bank (
 
   // ARBITRATION
   // A performed read owns the macros, otherwise the buffer writes its head.
-  // The buffer decides on hold, a copy of read, which spares read the load.
+  // The buffer decides on hold and its head gates on gate_hold, both copies
+  // of read, which spares read the load.
   logic       macro_enable;
   logic [7:0] macro_addr;
 
@@ -96,5 +101,7 @@ module part_bank (
     else
       commit <= write && head_last;
   end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) gate_hold == hold);
 
 endmodule

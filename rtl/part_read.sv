@@ -31,7 +31,8 @@ module part_read
 
   output logic [BANKS-1:0]       bank_read,
   output logic [BANKS-1:0]       bank_hold,
-  output logic [7:0]             bank_addr,
+  output logic [BANKS-1:0]       bank_gate_hold,
+  output logic [BANKS*8-1:0]     bank_addr,
   input  logic [BANKS*576-1:0]   bank_data
 );
 
@@ -60,47 +61,55 @@ module part_read
   // R0 REQUEST
   // The bank decision is taken at the input flops, so that R0 drives the
   // macros and the write buffers straight from registers. The write buffers
-  // get a copy of it (bank_hold), and the link request has flops of its own,
-  // which drive only the ports.
-  logic       request_valid;
-  logic [7:0] request_cell;
-  logic [1:0] request_word;
+  // get two copies of it (bank_hold for the pop, bank_gate_hold for the head
+  // gates), and the link request has flops of its own, which drive only the
+  // ports. Each bank has its own copy of the word address.
+  logic request_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
-      lnk_req_valid <= 1'b0;
-      bank_read     <= '0;
-      bank_hold     <= '0;
+      request_valid  <= 1'b0;
+      lnk_req_valid  <= 1'b0;
+      bank_read      <= '0;
+      bank_hold      <= '0;
+      bank_gate_hold <= '0;
     end else begin
-      request_valid <= egr_req_valid;
-      lnk_req_valid <= egr_req_valid;
+      request_valid  <= egr_req_valid;
+      lnk_req_valid  <= egr_req_valid;
       for (int bank = 0; bank < BANKS; bank++) begin
-        bank_read[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
-        bank_hold[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
+        bank_read[bank]      <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
+        bank_hold[bank]      <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
+        bank_gate_hold[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    request_cell <= egr_req_cell;
-    request_word <= egr_req_word;
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_addr[8*bank +: 8] <= {egr_req_cell[5:0], egr_req_word};
     lnk_req_cell <= egr_req_cell;
   end
 
-  assign bank_addr = {request_cell[5:0], request_word};
-
   // R1 MACRO ACCESS
+  // The bank select is held once per 64-bit group of the word, so that each
+  // copy drives only its own slice of the bank mux.
+  localparam int SLICES = LANES + 1;
+
   logic             valid_1;
   logic [BANKS-1:0] select_1;
+  logic [BANKS-1:0] slice_select_1 [SLICES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_1  <= 1'b0;
       select_1 <= '0;
+      for (int slice = 0; slice < SLICES; slice++)
+        slice_select_1[slice] <= '0;
     end else begin
       valid_1  <= request_valid;
       select_1 <= bank_read;
+      for (int slice = 0; slice < SLICES; slice++)
+        slice_select_1[slice] <= bank_read;
     end
   end
 
@@ -113,8 +122,9 @@ module part_read
 
   always_comb begin
     bank_word = '0;
-    for (int bank = 0; bank < BANKS; bank++)
-      bank_word = bank_word | (bank_data[576*bank +: 576] & {576{select_1[bank]}});
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int bank = 0; bank < BANKS; bank++)
+        bank_word[64*slice +: 64] = bank_word[64*slice +: 64] | (bank_data[576*bank + 64*slice +: 64] & {64{slice_select_1[slice][bank]}});
   end
 
   always_ff @(posedge clk) begin

@@ -15,10 +15,11 @@ module part_write_encode #(
   input  logic             inject_double,
   output logic             inject_taken,
 
-  output logic [BANKS-1:0] push,
-  output logic [7:0]       push_addr,
-  output logic             push_last,
-  output logic [575:0]     push_data
+  output logic [BANKS-1:0]     push,
+  output logic [BANKS-1:0]     push_next,
+  output logic [BANKS*8-1:0]   push_addr,
+  output logic [BANKS-1:0]     push_last,
+  output logic [BANKS*576-1:0] push_data
 );
 
   // INPUT REGISTER
@@ -61,26 +62,31 @@ module part_write_encode #(
   assign inject_taken = word_valid && (inject_single || inject_double);
 
   // W1 REGISTER
-  logic       encoded_valid;
-  logic [1:0] encoded_bank;
+  // The bank decode is done before the register, and its input terms go to
+  // the buffers as push_next for their registered gate enables.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_push
+    assign push_next[bank] = word_valid && (word_cell[7:6] == 2'(bank));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      encoded_valid <= 1'b0;
+      push <= '0;
     else
-      encoded_valid <= word_valid;
+      push <= push_next;
   end
+
+  // Each bank gets its own copy of the encoded word, which the placer can
+  // put next to that bank's buffer.
+  logic [575:0] encoded;
+
+  assign encoded = {check, word_data[511:2], word_data[1:0] ^ flip};
 
   always_ff @(posedge clk) begin
-    encoded_bank <= word_cell[7:6];
-    push_addr    <= {word_cell[5:0], word_index};
-    push_last    <= word_last;
-    push_data    <= {check, word_data[511:2], word_data[1:0] ^ flip};
-  end
-
-  // BANK PUSH
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_push
-    assign push[bank] = encoded_valid && (encoded_bank == 2'(bank));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      push_addr[8*bank +: 8]     <= {word_cell[5:0], word_index};
+      push_last[bank]            <= word_last;
+      push_data[576*bank +: 576] <= encoded;
+    end
   end
 
 endmodule

@@ -151,11 +151,12 @@ module writer_free_list
   // BANK UPDATE
   // Every next value is built twice, with and without a pop of the bank, so the
   // pick's bank select is the last gate before the registers.
-  logic [BANKS-1:0]      from_fresh;
-  logic [BANKS-1:0]      take;
-  logic [BANKS-1:0][3:0] pending_released;
-  logic [BANKS-1:0]      slot_kept;
-  logic [15:0]           eligible_next;
+  logic [BANKS-1:0]           from_fresh;
+  logic [BANKS-1:0]           take;
+  logic [BANKS-1:0][3:0]      pending_released;
+  logic [BANKS-1:0][3:0][3:0] pending_added;     // [b][w] after a pick of w+1 words
+  logic [BANKS-1:0]           slot_kept;
+  logic [15:0]                eligible_next;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -165,6 +166,8 @@ module writer_free_list
       pending_released[b] = pending[b];
       if (commit_valid && commit_bank == 2'(b))
         pending_released[b] = pending[b] - 4'(commit_words) - 4'd1;
+      for (int w = 0; w < 4; w++)
+        pending_added[b][w] = pending_released[b] + 4'(w) + 4'd1;
       slot_kept[b] = from_fresh[b] || prefetched[b] != '0 || arriving[b] || direct[b];
       for (int w = 0; w < 4; w++)
         eligible_next[4*b + w] = slot_kept[b] && (5'(pending[b]) + 5'(w) + 5'd1 <= 5'(BUFFER_WORDS));
@@ -233,7 +236,7 @@ module writer_free_list
           read_pointer[b] <= read_pointer[b] + 6'd1;
         if (list_write[b])
           write_pointer[b] <= write_pointer[b] + 6'd1;
-        pending[b] <= take[b] ? pending_released[b] + 4'(pick_words) + 4'd1 : pending_released[b];
+        pending[b] <= take[b] ? pending_added[b][pick_words] : pending_released[b];
         free_count[b] <= free_count[b] - 7'(take[b]) + 7'(accept && return_bank == 2'(b));
       end
       popped        <= take;

@@ -61,7 +61,8 @@ module writer_pending
   logic [GROUP_PORTS-1:0] ready_now;
   logic [GROUP_PORTS-1:0] ready;
   logic [GROUP_PORTS-1:0] release_port;
-  logic [2:0]             turn;
+  logic [GROUP_PORTS-1:0] turn_mask;       // ports at or above the turn
+  logic [GROUP_PORTS-1:0] turn_shifted;
 
   always_comb begin
     for (int q = 0; q < GROUP_PORTS; q++) begin
@@ -76,15 +77,27 @@ module writer_pending
       ready <= ready_now & ~release_port;
   end
 
+  // The turn is held as a mask of the ports from the turn upwards, so the
+  // round robin is two parallel first-one searches and no rotation.
+  logic [GROUP_PORTS-1:0] masked;
+  logic [GROUP_PORTS-1:0] masked_first;
+  logic [GROUP_PORTS-1:0] ready_first;
+
+  assign masked = ready & turn_mask;
+
   always_comb begin
-    release_port = '0;
-    for (int i = GROUP_PORTS - 1; i >= 0; i--) begin
-      if (ready[3'(turn + 3'(i))]) begin
-        release_port = '0;
-        release_port[3'(turn + 3'(i))] = 1'b1;
+    for (int q = 0; q < GROUP_PORTS; q++) begin
+      masked_first[q] = masked[q];
+      ready_first[q]  = ready[q];
+      for (int lower = 0; lower < q; lower++) begin
+        masked_first[q] = masked_first[q] && !masked[lower];
+        ready_first[q]  = ready_first[q] && !ready[lower];
       end
     end
   end
+
+  assign release_port = (masked != '0) ? masked_first : ready_first;
+  assign turn_shifted = {turn_mask[GROUP_PORTS-2:0], 1'b0};
 
   // TABLE UPDATE
   always_ff @(posedge clk) begin
@@ -110,7 +123,7 @@ module writer_pending
       oldest      <= '0;
       count       <= '0;
       linked      <= '0;
-      turn        <= '0;
+      turn_mask   <= '1;
     end else begin
       for (int q = 0; q < GROUP_PORTS; q++) begin
         logic opening;
@@ -131,7 +144,7 @@ module writer_pending
           oldest[q] <= oldest[q] + 2'd1;
       end
       if (|release_port)
-        turn <= turn + 3'd1;
+        turn_mask <= (turn_shifted == '0) ? '1 : turn_shifted;
     end
   end
 
@@ -143,26 +156,41 @@ module writer_pending
       desc_valid <= |release_port;
   end
 
-  always_ff @(posedge clk) begin
-    desc_port   <= '0;
-    desc_head   <= '0;
-    desc_length <= '0;
-    desc_tag    <= '0;
-    desc_flags  <= '0;
+  // The release is one-hot, so the fields are gathered by an AND-OR.
+  logic [2:0]             next_port;
+  logic [CELL_BITS-1:0]   next_head;
+  logic [LENGTH_BITS-1:0] next_length;
+  logic [TAG_BITS-1:0]    next_tag;
+  logic [2:0]             next_flags;
+
+  always_comb begin
+    next_port   = '0;
+    next_head   = '0;
+    next_length = '0;
+    next_tag    = '0;
+    next_flags  = '0;
     for (int q = 0; q < GROUP_PORTS; q++) begin
-      if (release_port[q]) begin
-        desc_port   <= 3'(q);
-        desc_head   <= head_cell[q][oldest[q]];
-        desc_length <= length[q][oldest[q]];
-        desc_tag    <= tag[q][oldest[q]];
-        desc_flags  <= flags[q][oldest[q]];
-      end
+      next_port   = next_port | (3'(q) & {3{release_port[q]}});
+      next_head   = next_head | (head_cell[q][oldest[q]] & {CELL_BITS{release_port[q]}});
+      next_length = next_length | (length[q][oldest[q]] & {LENGTH_BITS{release_port[q]}});
+      next_tag    = next_tag | (tag[q][oldest[q]] & {TAG_BITS{release_port[q]}});
+      next_flags  = next_flags | (flags[q][oldest[q]] & {3{release_port[q]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_port   <= next_port;
+    desc_head   <= next_head;
+    desc_length <= next_length;
+    desc_tag    <= next_tag;
+    desc_flags  <= next_flags;
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert ($onehot0(release_port))
+        else $error("writer_pending: more than one port released");
       assert (!(event_valid && event_sop && count[event_port] >= 3'(DEPTH)))
         else $error("writer_pending: packet opened on port %0d with a full table", event_port);
       for (int q = 0; q < GROUP_PORTS; q++) begin

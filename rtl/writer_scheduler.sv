@@ -280,21 +280,31 @@ module writer_scheduler
     end
   end
 
+  // Each request is finished for every outcome of the match before the match
+  // is known, so the match only steers a short mux at the end.
   logic [GROUPS-1:0][GROUPS-1:0] next_request;
+  logic [1:0][GROUPS-1:0][GROUPS-1:0] fits_two;    // [picked][s][d] two banks take the cell
+  logic [1:0][GROUPS-1:0][GROUPS-1:0] fits_one;    // [picked][s][d] one bank takes it, destination not picked
 
   always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        for (int d = 0; d < GROUPS; d++) begin
+          fits_two[o][s][d] = source_ok[o][s] && next_two[d][source_words[o][s]];
+          fits_one[o][s][d] = source_ok[o][s] && (dest_busy[d] <= 2'd1) && next_one[d][source_words[o][s]];
+        end
+      end
+    end
     for (int s = 0; s < GROUPS; s++) begin
       for (int d = 0; d < GROUPS; d++) begin
-        logic ok;
-        logic [1:0] words;
-        logic fits;
-        ok    = source_picked[s] ? source_ok[1][s] : source_ok[0][s];
-        words = source_picked[s] ? source_words[1][s] : source_words[0][s];
+        logic [1:0] when_picked;
+        logic [1:0] when_free;
+        when_picked = {fits_two[1][s][d], fits_two[0][s][d]} & {2{dest_single[d]}};
+        when_free   = {fits_one[1][s][d], fits_one[0][s][d]};
         if (dest_picked[d])
-          fits = dest_single[d] && next_two[d][words];
+          next_request[s][d] = source_picked[s] ? when_picked[1] : when_picked[0];
         else
-          fits = (dest_busy[d] <= 2'd1) && next_one[d][words];
-        next_request[s][d] = ok && fits;
+          next_request[s][d] = source_picked[s] ? when_free[1] : when_free[0];
       end
     end
   end
@@ -361,12 +371,14 @@ module writer_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant         <= '0;
+      event_cell    <= '0;
       event_valid   <= '0;
       commit_push   <= '0;
       link_stall    <= 1'b0;
       pending_stall <= 1'b0;
     end else begin
       grant         <= source_picked;
+      event_cell    <= source_picked;
       event_valid   <= pop;
       commit_push   <= dest_picked;
       link_stall    <= |(source_picked & source_link_wait[1]) | |(~source_picked & source_link_wait[0]);
@@ -376,6 +388,7 @@ module writer_scheduler
 
   always_ff @(posedge clk) begin
     grant_cell    <= picked_cell;
+    event_cell_id <= picked_cell;
     event_record  <= head;
     event_slot    <= packet_slot;
     for (int d = 0; d < GROUPS; d++) begin
@@ -385,10 +398,10 @@ module writer_scheduler
     end
   end
 
-  // The event copies of the grant and of the pick count share their registers.
-  assign event_cell    = grant;
-  assign event_cell_id = grant_cell;
-  assign picks         = commit_push;
+  // The grant registers drive only the partition ports and the events have
+  // copies of their own, so the port copies can be placed toward the pins.
+  // The pick count shares the commit register.
+  assign picks = commit_push;
 
   // CHECKS
   always_ff @(posedge clk) begin
