@@ -175,14 +175,14 @@ top-level testbench, and layout checks are runs of the flow at the level named.
      - ``+test=overflow`` (drops counted, truncation flagged)
      - open
    * - E-2
-     - A cell that starts on a lane other than 0 holds five of its port's eight gather entries, so its first word must
-       be read within about 24 to 32 cycles. When all eight ports of a group complete cells together, the last waits
-       about 28 cycles plus the pick loop, and words can drop below the line-rate envelope.
+     - A cell that starts on a lane other than 0 held five of its port's eight gather rows, so its first word had to be
+       read within about 24 to 32 cycles. When all eight ports of a group complete cells together, the last waits
+       about 28 cycles plus the pick loop, and ``+test=sizes`` cut 53 packets at 97.6% and 98.7% of the crossbar.
      - serious
-     - Open. Entries are freed as each word is read, which is not enough for the aligned worst case. A deeper ring
-       or a faster drain is needed.
-     - ingress unit bench, random traffic at 60% load (a few words dropped); ``+test=sizes``
-     - open
+     - The 64 rows are one pool shared by the eight ports, with a map of free rows and a link from each row of a cell
+       to the next. At the envelope at most 44 rows are held, plus one for each pick the top misses while cells wait.
+     - ingress unit bench (envelope phases with no drops, row ownership checked in every cycle); ``+test=sizes``
+     - closed
    * - E-3
      - With the RTL's span of 13 + W cycles, at most 16 words are counted against a destination. A full-cell pick
        then finds no bank when three banks hold 5 words each and the fourth was popped in the previous cycle, and

@@ -90,17 +90,17 @@ At most one MAC word arrives per cycle, tagged with its port. A word carries the
 the head of its next packet, or both (see *Mundesley-IBW interface*, MAC bus). The ingress pipeline is:
 
 * I0 registers the word at the south edge.
-* I1 reads the port's state (lane offset, gather position, byte and cell counts, eight entries in flops) and writes
-  it back in the same cycle, because the next word may belong to the same port.
+* I1 reads the port's state (lane offset, the open cell's rows, byte and cell counts) and takes the word's rows from
+  the gather pool. It writes the state back in the same cycle, because the next word may belong to the same port.
 * I2 writes each 64-bit lane unrotated into its own gather macro at its own address. The eight two-port 64x64
-  macros form a 64-entry gather buffer, eight entries (512 bytes, two cells) per port. Because the lanes are stored
-  unrotated, the tail of one packet and the head of the next never meet in one macro word.
+  macros form a gather buffer of 64 rows that the eight ports share (see `Gather buffer`_). Because the lanes are
+  stored unrotated, the tail of one packet and the head of the next never meet in one macro word.
 * The drain rotates the lanes on the way out, so that packet byte ``256c + 64w + i`` leaves as byte ``i`` of word
   ``w`` of cell ``c``.
 
-Each port's eight entries form a ring. A cell that starts on lane 0 spans four entries, and one that starts on
-another lane spans five, the fifth shared with the next cell. An entry is freed as soon as the word that starts in it
-is read for the drain, and the last word of a cell frees the rest.
+A cell that starts on lane 0 spans four rows, and one that starts on another lane spans five, the fifth shared with
+the next cell. A row goes back to the pool as soon as the word that starts in it is read for the drain, and the last
+word of a cell returns the rest of its own rows.
 
 A word can complete two cells (the tail of a packet and a full cell of the next), so the ready queue takes two cells
 per cycle and pushes two records to the top. A cell enters it with its port, flags and byte count. The record passes
@@ -108,9 +108,10 @@ a staging register and a pin register and is on ``sch_rec`` six cycles after the
 eight records per source is kept full by credits, which return seven cycles after the push.
 
 The ready queue holds 32 records. To keep it from overflowing, a packet is admitted at its start only while fewer
-than 16 packets of the partition wait for their end-of-packet record, because each open port can add at most two
-mid-packet cells. A refused packet gets no header, record or tag, and is counted as dropped. A start on a port whose
-packet never ended (as after ``CTRL.enable`` was cleared in mid-packet) closes that packet as truncated.
+than 16 packets of the partition wait for their end-of-packet record. A mid-packet cell in the queue holds four rows
+of its own, so at most 16 of them wait as well. A refused packet gets no header, record or tag, and is counted as
+dropped. A start on a port whose packet never ended (as after ``CTRL.enable`` was cleared in mid-packet) closes that
+packet as truncated.
 
 Header copy
 -----------
@@ -277,8 +278,8 @@ that is where ``L mod 64`` is 0 or at least 44. Elsewhere full line rate asks mo
      - 99% of line rate
 
 This is a limit of the one-word-per-cycle crossbar and is not met by this design. Closing it needs a wider crossbar,
-which is an architecture change. Above the envelope the gather buffers fill and words are dropped by the rule in
-`Gather buffer`_, which also gives the one case in which words can be dropped below it.
+which is an architecture change. Above the envelope the gather buffer fills and words are dropped by the rule in
+`Gather buffer`_, which also bounds the buffer's occupancy at the envelope.
 
 Pick pipeline
 =============
@@ -368,26 +369,83 @@ size (see `Protocol models`_).
 Gather buffer
 =============
 
-A port's gather space is eight cell words (512 bytes). The MAC sends at most one word per port in any eight
-consecutive cycles, which is 64 bytes per eight cycles and exactly 100G. After a word completes a cell, the port
-needs that cell's space again only when 256 more bytes have arrived, which takes four more words and so at least
-32 cycles.
+The gather buffer is one pool of 64 rows, a row being the same address in all eight macros. Any port can take any
+free row, so a port whose cells wait behind those of the other seven can hold more than eight rows while the others
+hold fewer.
 
-A cell that starts on lane 0 holds four of its port's eight entries, and one that starts on another lane holds
-five. In the second case the port has room for three more words, which arrive at least 24 cycles apart in all, so
-the cell's first word must be read within about 24 to 32 cycles of the word that completed it, depending on where
-the packet's words fall.
+Free rows are kept in a 64-bit map, and up to four of them wait in a ready ring of flops. I1 takes a word's row from
+the head of the ring, or two rows for a word that carries a tail and a head, so the store decision only compares the
+ring's count with one or two. The ring is refilled with the lowest and highest free rows of the map, and how many it
+takes depends only on its registered count, which keeps the search of the map off the path of the store decision. A
+row that the drain returns is in the map two cycles after its read and in the ring one cycle later.
 
-The fixed path from the completing word to the read of the cell's first word is about 10 cycles: the record on the
-pins after 6, the top's input register, the pick, the grant on the pins and the grant register. The cell then waits
-in its source's queue, which drains one word per cycle. When all eight ports of a group complete cells together, the
-last of them waits for the seven bursts ahead of it, about 28 cycles plus the pick loop. That exceeds the ring, so
-an aligned worst case at line rate can drop words. Random traffic at 60% load dropped a few words in the ingress
-unit bench. This bound is open in the design review.
+For the open packet of each port, I1 keeps the first and second rows of the current cell and the last row stored.
+Every row stored after the first of a cell writes a link from the previous row to it, into a table of 64 links beside
+the drain. The first row of a cell gets no link, because the previous cell's last row can already be back in the pool
+and in use by another port. A cell's drain entry carries its first two rows, and the drain looks up the row after
+next once per word.
 
-When a port's space is full anyway (overload above the envelope, or a port that breaks the MAC rule), the word's
-bytes for that packet are dropped and counted, and the packet is marked truncated in its descriptor, or empty if no
-byte was stored. Stored data is never overwritten.
+Occupancy at the envelope
+-------------------------
+
+We bound the rows held at the line-rate envelope, where packets of 65, 257 and 1,500 bytes take one row for each cell
+word. The bound uses these facts:
+
+* The MAC sends at most one word per cycle into a partition, so at most one row is taken per cycle.
+* A cell that is not yet complete holds at most four rows (the row shared with the previous cell and three more),
+  which is at most 32 open rows across the eight ports.
+* The first row of a complete cell can be taken again F = 12 cycles after the row that completed it, at the earliest.
+  That is 5 cycles from I1 to ``sch_rec``, 4 through the top's input register and pick, the grant on the pins and the
+  grant register, which reads the row, and 3 through the return register, the map and the ring.
+* From then on the drain reads one word per cycle while cells wait and the top picks the source, and every word
+  returns at least the row that it starts in.
+
+We treat the drain as a queue whose arrivals are delayed by F. With N(t) the rows held in cycle t, O the open rows,
+A(u, t] the rows taken after cycle u up to t, and S the cycles in which cells waited but the top did not pick the
+source,
+
+.. math::
+
+   N(t) \le \max_{u \le t} \left( O(u) + A(u, t] - (t - u) \right) + F + S \le 32 + 12 + S = 44 + S.
+
+A word is dropped only when all 64 rows are held, so the pool covers 20 missed picks in one busy period, on top of
+whatever slack the load leaves. The MAC rule sets the share of one port: its last cell waits behind at most about 44
+held rows, during which the port takes a row every eight cycles, so one port holds up to about 11 rows. A fixed ring
+of eight rows per port was not enough for that, and ``+test=sizes`` cut 53 packets with it.
+
+A 64-byte packet that starts on a lane other than 0 touches two words and takes two rows for its one cell word, and
+the drain returns both rows with that word. At most one such packet completes per cycle, so at most F of them wait,
+and N(t) is at most 8 + 2F = 32 rows.
+
+We read the most rows held off the pool's map with a probe added to a local build of the benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Load
+     - Most rows held
+   * - Ingress unit bench, envelope phases (eight ports aligned, grants 3 cycles after the record), seeds 1 to 6
+     - 100% of the crossbar
+     - 39 to 41
+   * - ``+test=sizes``
+     - 47 to 99% of the crossbar
+     - 43
+   * - ``+test=workload``
+     - 256-byte cells
+     - 34
+   * - ``+test=overflow``
+     - above the envelope
+     - 64
+
+Overload
+--------
+
+When the pool is empty anyway (overload above the envelope, or a port that breaks the MAC rule), the word's bytes for
+that packet are dropped and counted, and the packet is marked truncated in its descriptor, or empty if no byte was
+stored. Stored data is never overwritten. Because the rows are shared, one port above the envelope can take rows that
+the others need, so in overload the drops fall on every port that finds the pool empty and not only on the port that
+caused it.
 
 Clocks and modes
 ================

@@ -6,8 +6,12 @@ module ingress_drain
   input  logic                  rst_n,
 
   input  logic [1:0]            drain_write,
-  input  logic [19:0]           drain_entry0,
-  input  logic [19:0]           drain_entry1,
+  input  logic [25:0]           drain_entry0,
+  input  logic [25:0]           drain_entry1,
+
+  input  logic                  link_write,
+  input  logic [5:0]            link_row,
+  input  logic [5:0]            link_next,
 
   input  logic                  sch_grant,
   input  logic [CELL_BITS-1:0]  sch_grant_cell,
@@ -16,9 +20,9 @@ module ingress_drain
   output logic [6*LANES-1:0]    read_addr,
   input  logic [WORD_BITS-1:0]  read_data,
 
-  output logic                  free_valid,
-  output logic [PORT_BITS-1:0]  free_port,
-  output logic [2:0]            free_count,
+  output logic [1:0]            return_valid,
+  output logic [5:0]            return_row0,
+  output logic [5:0]            return_row1,
 
   output logic                  xbo_valid,
   output logic                  xbo_first,
@@ -28,13 +32,24 @@ module ingress_drain
   output logic [WORD_BITS-1:0]  xbo_data
 );
 
-  // Every undrained cell holds its own first ring entry, so at most 64 wait.
+  // Every undrained cell holds its own first row, so at most 64 wait.
   localparam int DEPTH = 64;
+  localparam int ROWS  = 64;
+
+  // ROW LINKS
+  // Within a cell each row points to the next. A link is written long before
+  // the drain follows it, because the cell is complete first.
+  logic [5:0] link_q [ROWS];
+
+  always_ff @(posedge clk) begin
+    if (link_write)
+      link_q[link_row] <= link_next;
+  end
 
   // CELL QUEUE
-  // Entry: port, first ring entry, start lane, words - 1, last byte of the
-  // last word, ring entries to free.
-  logic [19:0] queue_q [DEPTH];
+  // Entry: first row, second row, start lane, words - 1, last byte of the
+  // last word, rows to return.
+  logic [25:0] queue_q [DEPTH];
   logic [6:0]  write_q;
   logic [5:0]  write_next_q;
   logic [6:0]  read_q;
@@ -67,10 +82,10 @@ module ingress_drain
   // HEAD OF QUEUE
   // Both the head and the entry behind it are registered, so that a cell
   // popped in the previous cycle is already replaced when the next grant comes.
-  logic [19:0] head0_q;
-  logic [19:0] head1_q;
+  logic [25:0] head0_q;
+  logic [25:0] head1_q;
   logic        popped_q;
-  logic [19:0] head;
+  logic [25:0] head;
 
   always_ff @(posedge clk) begin
     head0_q <= queue_q[read_q[5:0]];
@@ -103,8 +118,8 @@ module ingress_drain
 
   // BURST
   logic                 active_q;
-  logic [PORT_BITS-1:0] port_q;
-  logic [2:0]           entry_q;
+  logic [5:0]           row_q;
+  logic [5:0]           row_next_q;
   logic [2:0]           lane_q;
   logic [1:0]           words_q;
   logic [1:0]           word_q;
@@ -113,8 +128,8 @@ module ingress_drain
   logic [CELL_BITS-1:0] cell_q;
 
   logic                 issue;
-  logic [PORT_BITS-1:0] port;
-  logic [2:0]           entry;
+  logic [5:0]           row;
+  logic [5:0]           row_next;
   logic [2:0]           lane;
   logic [1:0]           words;
   logic [1:0]           word;
@@ -124,8 +139,8 @@ module ingress_drain
   logic                 last;
 
   assign issue       = grant_q | active_q;
-  assign port        = grant_q ? head[19:17] : port_q;
-  assign entry       = grant_q ? head[16:14] : entry_q;
+  assign row         = grant_q ? head[25:20] : row_q;
+  assign row_next    = grant_q ? head[19:14] : row_next_q;
   assign lane        = grant_q ? head[13:11] : lane_q;
   assign words       = grant_q ? head[10:9]  : words_q;
   assign last_byte   = grant_q ? head[8:3]   : end_q;
@@ -144,40 +159,45 @@ module ingress_drain
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      port_q  <= port;
-      entry_q <= entry + 3'd1;
-      lane_q  <= lane;
-      words_q <= words;
-      word_q  <= word + 2'd1;
-      end_q   <= last_byte;
-      free_q  <= free;
-      cell_q  <= destination;
+      row_q      <= row_next;
+      row_next_q <= link_q[row_next];
+      lane_q     <= lane;
+      words_q    <= words;
+      word_q     <= word + 2'd1;
+      end_q      <= last_byte;
+      free_q     <= free;
+      cell_q     <= destination;
     end
   end
 
   // GATHER READ
-  // Lanes at or above the start lane come from the word's own entry, the
-  // lanes below it from the next one.
+  // Lanes at or above the start lane come from the word's own row, the lanes
+  // below it from the next one.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       read_enable[l]      = issue;
-      read_addr[6*l +: 6] = {port, (3'(l) >= lane) ? entry : entry + 3'd1};
+      read_addr[6*l +: 6] = (3'(l) >= lane) ? row : row_next;
     end
   end
 
-  // FREE RING ENTRIES
-  // A ring entry is no longer needed once the word that starts in it is read,
-  // so each word frees one entry and the last word frees the rest.
+  // ROW RETURN
+  // A row is no longer needed once the word that starts in it is read, so each
+  // word returns its own row. The last word of a cell that ends its packet
+  // also returns the next row when the cell's bytes reach into it.
+  logic spill;
+
+  assign spill = last & (free == {1'b0, word} + 3'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      free_valid <= 1'b0;
+      return_valid <= 2'b00;
     else
-      free_valid <= issue;
+      return_valid <= {issue & spill, issue};
   end
 
   always_ff @(posedge clk) begin
-    free_port  <= port;
-    free_count <= last ? free - {1'b0, word} : 3'd1;
+    return_row0 <= row;
+    return_row1 <= row_next;
   end
 
   // REALIGN STAGE
@@ -245,6 +265,8 @@ module ingress_drain
         else $error("grant during a burst");
       assert (!(grant_q && write_q == read_q))
         else $error("grant with no ready cell");
+      assert (!(issue && last && free != {1'b0, word} + 3'd1 && !spill))
+        else $error("last word returns %0d rows", free - {1'b0, word});
     end
   end
 

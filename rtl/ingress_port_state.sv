@@ -14,14 +14,18 @@ module ingress_port_state
   input  logic [5:0]            in_end,
   input  logic                  in_error,
 
-  input  logic                  free_valid,
-  input  logic [PORT_BITS-1:0]  free_port,
-  input  logic [2:0]            free_count,
+  input  logic [1:0]            return_valid,
+  input  logic [5:0]            return_row0,
+  input  logic [5:0]            return_row1,
   input  logic [1:0]            eop_pushed,
 
   output logic [PORT_BITS-1:0]  word_port,
   output logic [LANES-1:0]      write_enable,
   output logic [6*LANES-1:0]    write_addr,
+
+  output logic                  link_write,
+  output logic [5:0]            link_row,
+  output logic [5:0]            link_next,
 
   output logic                  header_low,
   output logic                  header_high,
@@ -41,7 +45,9 @@ module ingress_port_state
   output logic                  record_a_sop,
   output logic                  record_a_eop,
   output logic                  record_a_second,
-  output logic [2:0]            record_a_entry,
+  output logic [5:0]            record_a_row,
+  output logic [5:0]            record_a_next_row,
+  output logic [5:0]            record_a_new_row,
   output logic [2:0]            record_a_entries,
   output logic [2:0]            record_a_lane,
   output logic [5:0]            record_a_end,
@@ -51,7 +57,7 @@ module ingress_port_state
   output logic [TAG_BITS-1:0]   record_a_tag,
   output logic                  record_b,
   output logic                  record_b_cell,
-  output logic [2:0]            record_b_entry,
+  output logic [5:0]            record_b_row,
   output logic [2:0]            record_b_lane,
   output logic [5:0]            record_b_end,
   output logic                  record_b_error,
@@ -63,9 +69,12 @@ module ingress_port_state
 
   localparam int PORTS = GROUP_PORTS;
 
+  localparam int ROWS  = 64;
+
   // A packet is admitted at its start only while fewer than 16 packets wait
-  // for their end-of-packet record. With at most two mid-packet cells per port
-  // this keeps the 32-entry ready queue from overflowing.
+  // for their end-of-packet record. A waiting mid-packet cell holds four rows
+  // of its own, so at most 16 of them wait, and the 32-entry ready queue
+  // can't overflow.
   localparam int PENDING_LIMIT = 16;
 
   // PORT TABLE
@@ -74,13 +83,13 @@ module ingress_port_state
   logic [PORTS-1:0] truncated_q;            // bytes of the open packet were dropped
   logic [PORTS-1:0] first_q;                // no cell record yet for the open packet
   logic [2:0]       lane_q    [PORTS];      // start lane of the open packet
-  logic [2:0]       entries_q [PORTS];      // ring entries written for the current cell
-  logic [2:0]       cell_q    [PORTS];      // ring index of the current cell's first entry
-  logic [2:0]       tail_q    [PORTS];      // next ring index to allocate
+  logic [2:0]       entries_q [PORTS];      // rows written for the current cell
+  logic [5:0]       cell_q    [PORTS];      // first row of the current cell
+  logic [5:0]       next_q    [PORTS];      // second row of the current cell
+  logic [5:0]       tail_q    [PORTS];      // last row stored for the open packet
   logic [7:0]       words_q   [PORTS];      // words stored for the open packet
   logic [1:0]       header_q  [PORTS];      // word index in the packet, 3 once the header is out
   logic [7:0]       tag_q     [PORTS];      // tag of the latest admitted packet
-  logic [3:0]       used_q    [PORTS];      // ring entries allocated and not yet freed
 
   logic       open;
   logic       refused;
@@ -88,8 +97,9 @@ module ingress_port_state
   logic       first;
   logic [2:0] lane;
   logic [2:0] entries;
-  logic [2:0] cell_first;
-  logic [2:0] tail;
+  logic [5:0] cell_first;
+  logic [5:0] cell_next;
+  logic [5:0] tail;
   logic [7:0] words;
   logic [1:0] header;
   logic [7:0] tag;
@@ -101,6 +111,7 @@ module ingress_port_state
   assign lane       = lane_q[in_port];
   assign entries    = entries_q[in_port];
   assign cell_first = cell_q[in_port];
+  assign cell_next  = next_q[in_port];
   assign tail       = tail_q[in_port];
   assign words      = words_q[in_port];
   assign header     = header_q[in_port];
@@ -137,40 +148,92 @@ module ingress_port_state
   assign stray    = !open & (middle | tail_only);
   assign b_starts = in_valid & in_sop;
 
-  // GATHER SPACE
-  // The allocation of the word one stage ahead is not yet in used_q, so it is
-  // added here when that word belongs to the same port.
-  logic [PORTS-1:0] space1;
-  logic [PORTS-1:0] space2;
-  logic [PORTS-1:0] space3;
-  logic [PORTS-1:0] space4;
-  logic [1:0]       alloc_q;
-  logic [1:0]       in_flight;
-  logic             room_a;
-  logic             room_b;
+  // ROW POOL
+  // Free rows wait in a map, and up to four of them in a small ready ring, so
+  // that a word takes its rows without a search. The ring is refilled from the
+  // map by its registered count alone, which keeps the search off the path of
+  // the store decision.
+  logic [ROWS-1:0] free_map_q;
+  logic [5:0]      ready_q [4];
+  logic [1:0]      ready_head_q;
+  logic [1:0]      ready_tail_q;
+  logic [2:0]      ready_count_q;
+
+  logic            room_a;
+  logic            room_b;
+  logic [5:0]      a_row;
+  logic [5:0]      spare_row;
+
+  assign room_a    = ready_count_q != 3'd0;
+  assign room_b    = ready_count_q >= 3'd2;
+  assign a_row     = ready_q[ready_head_q];
+  assign spare_row = ready_q[ready_head_q + 2'd1];
+
+  // Lowest and highest free rows, searched by groups of eight
+  logic [7:0] group_any;
+  logic [7:0] group_many;
+  logic [7:0] group_lowest;
+  logic [7:0] group_highest;
+  logic [7:0] lowest_in  [8];
+  logic [7:0] highest_in [8];
+  logic [2:0] lowest_bit  [8];
+  logic [2:0] highest_bit [8];
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      space1[p] = used_q[p] <= 4'd7;
-      space2[p] = used_q[p] <= 4'd6;
-      space3[p] = used_q[p] <= 4'd5;
-      space4[p] = used_q[p] <= 4'd4;
+    for (int g = 0; g < 8; g++) begin
+      logic [7:0] group;
+      group = free_map_q[8*g +: 8];
+      group_any[g]  = group != 8'd0;
+      group_many[g] = (group & (group - 8'd1)) != 8'd0;
+      lowest_bit[g]  = 3'd0;
+      highest_bit[g] = 3'd0;
+      for (int i = 0; i < 8; i++) begin
+        lowest_in[g][i]  = group[i] & ((group & 8'((1 << i) - 1)) == 8'd0);
+        highest_in[g][i] = group[i] & ((group & ~8'((2 << i) - 1)) == 8'd0);
+        lowest_bit[g]  = lowest_bit[g] | (lowest_in[g][i] ? 3'(i) : 3'd0);
+        highest_bit[g] = highest_bit[g] | (highest_in[g][i] ? 3'(i) : 3'd0);
+      end
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_lowest[g]  = group_any[g] & ((group_any & 8'((1 << g) - 1)) == 8'd0);
+      group_highest[g] = group_any[g] & ((group_any & ~8'((2 << g) - 1)) == 8'd0);
     end
   end
 
-  assign in_flight = (word_port == in_port) ? alloc_q : 2'd0;
+  logic            any_free;
+  logic            two_free;
+  logic [5:0]      low_row;
+  logic [5:0]      high_row;
+  logic [ROWS-1:0] low_hot;
+  logic [ROWS-1:0] high_hot;
+
+  assign any_free = group_any != 8'd0;
+  assign two_free = (group_many != 8'd0) | ((group_any & (group_any - 8'd1)) != 8'd0);
 
   always_comb begin
-    case (in_flight)
-      2'd0:    room_a = space1[in_port];
-      2'd1:    room_a = space2[in_port];
-      default: room_a = space3[in_port];
-    endcase
-    case (in_flight)
-      2'd0:    room_b = space2[in_port];
-      2'd1:    room_b = space3[in_port];
-      default: room_b = space4[in_port];
-    endcase
+    low_row  = 6'd0;
+    high_row = 6'd0;
+    for (int g = 0; g < 8; g++) begin
+      low_row  = low_row | (group_lowest[g] ? {3'(g), lowest_bit[g]} : 6'd0);
+      high_row = high_row | (group_highest[g] ? {3'(g), highest_bit[g]} : 6'd0);
+      for (int i = 0; i < 8; i++) begin
+        low_hot[8*g + i]  = group_lowest[g] & lowest_in[g][i];
+        high_hot[8*g + i] = group_highest[g] & highest_in[g][i];
+      end
+    end
+  end
+
+  // Refill and return
+  logic            take_low;
+  logic            take_high;
+  logic [ROWS-1:0] returned;
+
+  assign take_low  = any_free & (ready_count_q <= 3'd3);
+  assign take_high = two_free & (ready_count_q <= 3'd2);
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++)
+      returned[r] = (return_valid[0] & (return_row0 == 6'(r))) | (return_valid[1] & (return_row1 == 6'(r)));
   end
 
   logic admit_b;
@@ -184,8 +247,8 @@ module ingress_port_state
   assign store_b = admit_b & (store_a ? room_b : room_a);
 
   // CELL COMPLETION
-  // A cell starts at the packet's start lane of its first entry and spans four
-  // entries, or five when that lane is not 0.
+  // A cell starts at the packet's start lane in its first row and spans four
+  // rows, or five when that lane is not 0.
   logic [5:0] a_last;
   logic       reaches_lane;
   logic       past_lane;
@@ -215,25 +278,25 @@ module ingress_port_state
   assign lane_zero = (lane == 3'd0);
 
   // WORD PORT AND GATHER WRITE
-  logic [2:0] a_index;
-  logic [2:0] b_index;
+  logic [5:0] b_row;
+  logic [2:0] entries_kept;
 
-  assign a_index = tail;
-  assign b_index = tail + {2'b00, store_a};
+  assign b_row        = store_a ? spare_row : a_row;
+  assign entries_kept = full ? entries_next - 3'd4 : entries_next;
 
   always_ff @(posedge clk) begin
     word_port <= in_port;
     for (int l = 0; l < LANES; l++) begin
       logic lane_b;
       lane_b = store_b & (3'(l) >= in_start) & (!whole | (3'(l) <= in_end[5:3]));
-      write_addr[6*l +: 6] <= {in_port, lane_b ? b_index : a_index};
+      write_addr[6*l +: 6] <= lane_b ? b_row : a_row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= '0;
-      alloc_q      <= 2'd0;
+      link_write   <= 1'b0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         logic lane_a;
@@ -242,8 +305,16 @@ module ingress_port_state
         lane_b = store_b & (3'(l) >= in_start) & (!whole | (3'(l) <= in_end[5:3]));
         write_enable[l] <= lane_a | lane_b;
       end
-      alloc_q <= {1'b0, store_a} + {1'b0, store_b};
+      link_write <= store_a & (entries != 3'd0);
     end
+  end
+
+  // Rows are linked only within a cell. The first row of a cell gets no link,
+  // because the previous cell's last row may already be back in the pool and
+  // in use by another port.
+  always_ff @(posedge clk) begin
+    link_row  <= tail;
+    link_next <= a_row;
   end
 
   // HEADER OUTPUT TO I2
@@ -290,7 +361,9 @@ module ingress_port_state
     record_a_sop       <= first;
     record_a_eop       <= a_closes & !second;
     record_a_second    <= second;
-    record_a_entry     <= cell_first;
+    record_a_row       <= (entries == 3'd0) ? a_row : cell_first;
+    record_a_next_row  <= (entries == 3'd1) ? a_row : cell_next;
+    record_a_new_row   <= a_row;
     record_a_entries   <= entries_next;
     record_a_lane      <= lane;
     record_a_end       <= store_a ? a_last : 6'd63;
@@ -299,7 +372,7 @@ module ingress_port_state
     record_a_error     <= in_error & a_ends;
     record_a_tag       <= tag;
     record_b_cell      <= store_b;
-    record_b_entry     <= b_index;
+    record_b_row       <= b_row;
     record_b_lane      <= in_start;
     record_b_end       <= in_end;
     record_b_error     <= in_error;
@@ -342,8 +415,9 @@ module ingress_port_state
       for (int p = 0; p < PORTS; p++) begin
         lane_q[p]    <= 3'd0;
         entries_q[p] <= 3'd0;
-        cell_q[p]    <= 3'd0;
-        tail_q[p]    <= 3'd0;
+        cell_q[p]    <= 6'd0;
+        next_q[p]    <= 6'd0;
+        tail_q[p]    <= 6'd0;
         words_q[p]   <= 8'd0;
         header_q[p]  <= 2'd3;
         tag_q[p]     <= 8'hff;
@@ -365,7 +439,8 @@ module ingress_port_state
         first_q[in_port]     <= 1'b1;
         lane_q[in_port]      <= in_start;
         entries_q[in_port]   <= {2'b00, store_b};
-        cell_q[in_port]      <= b_index;
+        cell_q[in_port]      <= b_row;
+        tail_q[in_port]      <= b_row;
         words_q[in_port]     <= {7'd0, store_b};
         header_q[in_port]    <= 2'd1;
         if (admit_b)
@@ -376,30 +451,38 @@ module ingress_port_state
         truncated_q[in_port] <= truncated | (a_bytes & !store_a);
         if (full)
           first_q[in_port] <= 1'b0;
-        entries_q[in_port] <= full ? entries_next - 3'd4 : entries_next;
-        if (full)
-          cell_q[in_port] <= cell_first + 3'd4;
+        entries_q[in_port] <= entries_kept;
+        if (store_a & (entries_kept == 3'd1))
+          cell_q[in_port] <= a_row;
+        if (store_a & (entries_kept == 3'd2))
+          next_q[in_port] <= a_row;
+        if (store_a)
+          tail_q[in_port] <= a_row;
         words_q[in_port] <= words + {7'd0, store_a};
         if (a_bytes & (header != 2'd3))
           header_q[in_port] <= header + 2'd1;
       end
-      tail_q[in_port] <= tail + {2'b00, store_a} + {2'b00, store_b};
     end
   end
 
-  // RING OCCUPANCY
+  // POOL UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++)
-        used_q[p] <= 4'd0;
+      free_map_q    <= '1;
+      ready_head_q  <= 2'd0;
+      ready_tail_q  <= 2'd0;
+      ready_count_q <= 3'd0;
+      for (int k = 0; k < 4; k++)
+        ready_q[k] <= 6'd0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        logic [3:0] added;
-        logic [3:0] freed;
-        added = (word_port == 3'(p)) ? {2'b00, alloc_q} : 4'd0;
-        freed = (free_valid & (free_port == 3'(p))) ? {1'b0, free_count} : 4'd0;
-        used_q[p] <= used_q[p] + added - freed;
-      end
+      free_map_q    <= (free_map_q & ~({ROWS{take_low}} & low_hot) & ~({ROWS{take_high}} & high_hot)) | returned;
+      ready_head_q  <= ready_head_q + {1'b0, store_a} + {1'b0, store_b};
+      ready_tail_q  <= ready_tail_q + {1'b0, take_low} + {1'b0, take_high};
+      ready_count_q <= ready_count_q + {2'd0, take_low} + {2'd0, take_high} - {2'd0, store_a} - {2'd0, store_b};
+      if (take_low)
+        ready_q[ready_tail_q] <= low_row;
+      if (take_high)
+        ready_q[ready_tail_q + 2'd1] <= high_row;
     end
   end
 
@@ -427,6 +510,18 @@ module ingress_port_state
           default: pending_q[k] <= pending_q[k];
         endcase
       end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(return_valid[0] && free_map_q[return_row0]))
+        else $error("row %0d returned while free", return_row0);
+      assert (!(return_valid[1] && free_map_q[return_row1]))
+        else $error("row %0d returned while free", return_row1);
+      assert (!(return_valid == 2'b11 && return_row0 == return_row1))
+        else $error("row %0d returned twice", return_row0);
     end
   end
 

@@ -12,7 +12,9 @@ module ingress_ready_queue
   input  logic                  record_a_sop,
   input  logic                  record_a_eop,
   input  logic                  record_a_second,
-  input  logic [2:0]            record_a_entry,
+  input  logic [5:0]            record_a_row,
+  input  logic [5:0]            record_a_next_row,
+  input  logic [5:0]            record_a_new_row,
   input  logic [2:0]            record_a_entries,
   input  logic [2:0]            record_a_lane,
   input  logic [5:0]            record_a_end,
@@ -22,7 +24,7 @@ module ingress_ready_queue
   input  logic [TAG_BITS-1:0]   record_a_tag,
   input  logic                  record_b,
   input  logic                  record_b_cell,
-  input  logic [2:0]            record_b_entry,
+  input  logic [5:0]            record_b_row,
   input  logic [2:0]            record_b_lane,
   input  logic [5:0]            record_b_end,
   input  logic                  record_b_error,
@@ -35,8 +37,8 @@ module ingress_ready_queue
   output logic [1:0]            eop_pushed,
 
   output logic [1:0]            drain_write,
-  output logic [19:0]           drain_entry0,
-  output logic [19:0]           drain_entry1
+  output logic [25:0]           drain_entry0,
+  output logic [25:0]           drain_entry1
 );
 
   localparam int DEPTH = 32;
@@ -49,7 +51,7 @@ module ingress_ready_queue
   logic [1:0]             a_words;
   logic [2:0]             a_free;
   logic [REC_BITS-1:0]    a_record;
-  logic [19:0]            a_drain;
+  logic [25:0]            a_drain;
 
   assign a_length = (record_a_words == 8'd0) ? '0 :
                     {record_a_words - 8'd1, 6'd0} + {8'd0, record_a_end} + 14'd1 -
@@ -63,29 +65,29 @@ module ingress_ready_queue
 
   assign a_record = {record_a_tag, record_a_truncated, record_a_error, a_length, a_bytes,
                      record_a_eop, record_a_sop, a_words, record_a_cell, port};
-  assign a_drain  = {port, record_a_entry, record_a_lane, a_words, a_bytes[5:0], a_free};
+  assign a_drain  = {record_a_row, record_a_next_row, record_a_lane, a_words, a_bytes[5:0], a_free};
 
   // SECOND CELL OF THE OPEN PACKET
   logic [7:0]          second_bytes;
   logic [REC_BITS-1:0] second_record;
-  logic [19:0]         second_drain;
+  logic [25:0]         second_drain;
 
   assign second_bytes  = {2'b00, record_a_end} - {2'b00, record_a_lane, 3'b000};
   assign second_record = {record_a_tag, record_a_truncated, record_a_error, a_length, second_bytes,
                           1'b1, 1'b0, 2'd0, 1'b1, port};
-  assign second_drain  = {port, record_a_entry + 3'd4, record_a_lane, 2'd0, second_bytes[5:0], 3'd1};
+  assign second_drain  = {record_a_new_row, record_a_new_row, record_a_lane, 2'd0, second_bytes[5:0], 3'd1};
 
   // PACKET THAT STARTS AND ENDS IN ONE WORD
   logic [LENGTH_BITS-1:0] b_length;
   logic [7:0]             b_bytes;
   logic [REC_BITS-1:0]    b_record;
-  logic [19:0]            b_drain;
+  logic [25:0]            b_drain;
 
   assign b_bytes  = record_b_cell ? {2'b00, record_b_end} - {2'b00, record_b_lane, 3'b000} : 8'd0;
   assign b_length = record_b_cell ? {6'd0, b_bytes} + 14'd1 : '0;
   assign b_record = {record_b_tag, !record_b_cell, record_b_error, b_length, b_bytes,
                      1'b1, 1'b1, 2'd0, record_b_cell, port};
-  assign b_drain  = {port, record_b_entry, record_b_lane, 2'd0, b_bytes[5:0], 3'd1};
+  assign b_drain  = {record_b_row, record_b_row, record_b_lane, 2'd0, b_bytes[5:0], 3'd1};
 
   // SLOTS
   // The second slot holds the open packet's second cell or the one-word
@@ -93,7 +95,7 @@ module ingress_ready_queue
   logic                slot1;
   logic                slot1_cell;
   logic [REC_BITS-1:0] slot1_record;
-  logic [19:0]         slot1_drain;
+  logic [25:0]         slot1_drain;
   logic                cell0;
 
   assign slot1        = record_a_second | record_b;

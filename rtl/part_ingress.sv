@@ -105,7 +105,9 @@ module part_ingress
   logic                   record_a_sop;
   logic                   record_a_eop;
   logic                   record_a_second;
-  logic [2:0]             record_a_entry;
+  logic [5:0]             record_a_row;
+  logic [5:0]             record_a_next_row;
+  logic [5:0]             record_a_new_row;
   logic [2:0]             record_a_entries;
   logic [2:0]             record_a_lane;
   logic [5:0]             record_a_end;
@@ -115,15 +117,18 @@ module part_ingress
   logic [TAG_BITS-1:0]    record_a_tag;
   logic                   record_b;
   logic                   record_b_cell;
-  logic [2:0]             record_b_entry;
+  logic [5:0]             record_b_row;
   logic [2:0]             record_b_lane;
   logic [5:0]             record_b_end;
   logic                   record_b_error;
   logic [TAG_BITS-1:0]    record_b_tag;
 
-  logic                   free_valid;
-  logic [PORT_BITS-1:0]   free_port;
-  logic [2:0]             free_count;
+  logic [1:0]             return_valid;
+  logic [5:0]             return_row0;
+  logic [5:0]             return_row1;
+  logic                   link_write;
+  logic [5:0]             link_row;
+  logic [5:0]             link_next;
   logic [1:0]             eop_pushed;
 
   always_ff @(posedge clk) begin
@@ -141,13 +146,16 @@ module part_ingress
     .in_start            (in_start),
     .in_end              (in_end),
     .in_error            (in_error),
-    .free_valid          (free_valid),
-    .free_port           (free_port),
-    .free_count          (free_count),
+    .return_valid        (return_valid),
+    .return_row0         (return_row0),
+    .return_row1         (return_row1),
     .eop_pushed          (eop_pushed),
     .word_port           (word_port),
     .write_enable        (write_enable),
     .write_addr          (write_addr),
+    .link_write          (link_write),
+    .link_row            (link_row),
+    .link_next           (link_next),
     .header_low          (header_low),
     .header_high         (header_high),
     .header_low_residue  (header_low_residue),
@@ -165,7 +173,9 @@ module part_ingress
     .record_a_sop        (record_a_sop),
     .record_a_eop        (record_a_eop),
     .record_a_second     (record_a_second),
-    .record_a_entry      (record_a_entry),
+    .record_a_row        (record_a_row),
+    .record_a_next_row   (record_a_next_row),
+    .record_a_new_row    (record_a_new_row),
     .record_a_entries    (record_a_entries),
     .record_a_lane       (record_a_lane),
     .record_a_end        (record_a_end),
@@ -175,7 +185,7 @@ module part_ingress
     .record_a_tag        (record_a_tag),
     .record_b            (record_b),
     .record_b_cell       (record_b_cell),
-    .record_b_entry      (record_b_entry),
+    .record_b_row        (record_b_row),
     .record_b_lane       (record_b_lane),
     .record_b_end        (record_b_end),
     .record_b_error      (record_b_error),
@@ -213,8 +223,8 @@ module part_ingress
 
   // I2 READY CELLS
   logic [1:0]  drain_write;
-  logic [19:0] drain_entry0;
-  logic [19:0] drain_entry1;
+  logic [25:0] drain_entry0;
+  logic [25:0] drain_entry1;
 
   ingress_ready_queue u_ready_queue (
     .clk                (clk),
@@ -226,7 +236,9 @@ module part_ingress
     .record_a_sop       (record_a_sop),
     .record_a_eop       (record_a_eop),
     .record_a_second    (record_a_second),
-    .record_a_entry     (record_a_entry),
+    .record_a_row       (record_a_row),
+    .record_a_next_row  (record_a_next_row),
+    .record_a_new_row   (record_a_new_row),
     .record_a_entries   (record_a_entries),
     .record_a_lane      (record_a_lane),
     .record_a_end       (record_a_end),
@@ -236,7 +248,7 @@ module part_ingress
     .record_a_tag       (record_a_tag),
     .record_b           (record_b),
     .record_b_cell      (record_b_cell),
-    .record_b_entry     (record_b_entry),
+    .record_b_row       (record_b_row),
     .record_b_lane      (record_b_lane),
     .record_b_end       (record_b_end),
     .record_b_error     (record_b_error),
@@ -279,14 +291,17 @@ module part_ingress
     .drain_write    (drain_write),
     .drain_entry0   (drain_entry0),
     .drain_entry1   (drain_entry1),
+    .link_write     (link_write),
+    .link_row       (link_row),
+    .link_next      (link_next),
     .sch_grant      (sch_grant),
     .sch_grant_cell (sch_grant_cell),
     .read_enable    (read_enable),
     .read_addr      (read_addr),
     .read_data      (read_data),
-    .free_valid     (free_valid),
-    .free_port      (free_port),
-    .free_count     (free_count),
+    .return_valid   (return_valid),
+    .return_row0    (return_row0),
+    .return_row1    (return_row1),
     .xbo_valid      (xbo_valid),
     .xbo_first      (xbo_first),
     .xbo_last       (xbo_last),

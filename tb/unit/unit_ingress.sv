@@ -195,6 +195,7 @@ module unit_ingress;
   int  waiting = 0;            // admitted packets whose eop record has not been on sch_rec yet
   int  drops_packet_phase = 0;
   int  stall_period = 0;       // stall toggles every stall_period cycles when nonzero
+  int  pick_delay = 0;         // cycles from a record on sch_rec to its grant, beyond the first
 
   // drop cases seen at I1
   int  seen_tail_refused_head = 0;      // open packet admitted, new packet refused
@@ -212,6 +213,7 @@ module unit_ingress;
     int       offset;
     int       bytes;
     int       words;
+    int       seen;
     bit [39:0] record;
   } cell_t;
 
@@ -269,6 +271,7 @@ module unit_ingress;
       c.offset = rec_offset[p];
       c.bytes = bytes;
       c.words = int'(r[5:4]) + 1;
+      c.seen = cycle;
       c.record = r;
       top_queue.push_back(c);
     end else begin
@@ -281,6 +284,7 @@ module unit_ingress;
       c.offset = rec_offset[p];
       c.bytes = 0;
       c.words = 0;
+      c.seen = cycle;
       c.record = r;
       top_queue.push_back(c);
     end
@@ -474,7 +478,7 @@ module unit_ingress;
         if (c.words == 0) begin
           void'(top_queue.pop_front());
           if (!immediate_credit) credit_owed++;
-        end else if (!stall && cycle >= next_grant_cycle) begin
+        end else if (!stall && cycle >= next_grant_cycle && cycle >= c.seen + pick_delay) begin
           void'(top_queue.pop_front());
           if (!immediate_credit) credit_owed++;
           sch_grant      <= 1'b1;
@@ -592,6 +596,24 @@ module unit_ingress;
     end
   endtask
 
+  // Packets of one length at the crossbar's envelope: each starts a new word on its port's own lane,
+  // so a port sends one cell word for every bus word.
+  task automatic make_envelope(int len, int count);
+    for (int p = 0; p < 8; p++) begin
+      int lens [$];
+      int lanes [$];
+      bit pack [$];
+      bit errs [$];
+      for (int i = 0; i < count; i++) begin
+        lens.push_back(len);
+        lanes.push_back(p);
+        pack.push_back(1'b0);
+        errs.push_back(1'b0);
+      end
+      build_port(p, lens, lanes, pack, errs);
+    end
+  endtask
+
   // Random lengths, every packet packed behind the last where the lanes allow.
   task automatic make_packed(int count, int error_percent);
     int choices [4] = '{64, 65, 257, 1500};
@@ -700,9 +722,14 @@ module unit_ingress;
         errors++;
       end
     end
+    if ($countones(dut.u_port_state.free_map_q) + int'(dut.u_port_state.ready_count_q) != 64) begin
+      $error("%s: the pool holds %0d free rows of 64", name,
+             $countones(dut.u_port_state.free_map_q) + int'(dut.u_port_state.ready_count_q));
+      errors++;
+    end
     for (int p = 0; p < 8; p++)
-      if (dut.u_port_state.used_q[p] != 4'd0) begin
-        $error("%s: port %0d still holds %0d ring entries", name, p, dut.u_port_state.used_q[p]);
+      if (rows_held[p] != 0) begin
+        $error("%s: port %0d still holds %0d rows", name, p, rows_held[p]);
         errors++;
       end
     if (!same_port_burst)
@@ -747,11 +774,11 @@ module unit_ingress;
     idle_percent = 75;
     run_phase("mix", first, 1);
 
-    // the same at a higher load, where bursts of cells from all ports can fill a ring
+    // the same at a higher load
     first = npk;
     make_mix(1, 50, 10);
     idle_percent = 40;
-    run_phase("mix_loaded", first, 0);
+    run_phase("mix_loaded", first, 1);
 
     // DR-2: 72 and 100 byte packets on lanes 7 and 3, all ports in consecutive cycles
     first = npk;
@@ -767,6 +794,27 @@ module unit_ingress;
     make_same(264, 7, 6);
     idle_percent = 40;
     run_phase("cells_264_lane7", first, 1);
+
+    // E-2: at the envelope all eight ports complete cells in eight consecutive cycles, and the last
+    // cell waits for seven bursts, so its port must hold more than eight rows
+    pick_delay = 3;
+    most_rows_phase = 0;
+    first = npk;
+    make_envelope(257, 12);
+    idle_percent = 0;
+    run_phase("envelope_257", first, 1);
+    first = npk;
+    make_envelope(1500, 3);
+    run_phase("envelope_1500", first, 1);
+    first = npk;
+    make_envelope(65, 24);
+    run_phase("envelope_65", first, 1);
+    $display("envelope: most rows held by one port %0d", most_rows_phase);
+    if (most_rows_phase <= 8) begin
+      $error("envelope: no port held more than eight rows");
+      errors++;
+    end
+    pick_delay = 0;
 
     // bursts with a gap between grants
     first = npk;
@@ -874,6 +922,7 @@ module unit_ingress;
     idle_percent = 75;
     run_phase("after", first, 1);
 
+    $display("FIGURE most_rows_one_port %0d", most_rows);
     $display("FIGURE header_latency min %0d max %0d", min_header_latency, max_header_latency);
     $display("FIGURE record_latency min %0d max %0d", min_record_latency, max_record_latency);
     $display("FIGURE two_beat_cycles %0d two_record_cycles %0d", two_beat_cycles, two_record_cycles);
@@ -915,6 +964,51 @@ module unit_ingress;
         seen_refused_tail++;
       if (dut.u_port_state.a_forced & dut.u_port_state.whole & !dut.u_port_state.store_b)
         seen_forced_whole_dropped++;
+    end
+  end
+
+  // ROW OWNERSHIP
+  // Every row the pool hands out must be free, and every row the drain returns
+  // must be held.
+  int row_owner [64] = '{default: -1};
+  int rows_held [8];
+  int most_rows = 0;
+  int most_rows_phase = 0;
+
+  task automatic take_row(int row, int p);
+    if (row_owner[row] != -1) begin
+      $error("row %0d handed to port %0d while port %0d holds it", row, p, row_owner[row]);
+      errors++;
+    end
+    row_owner[row] = p;
+    rows_held[p]++;
+    if (rows_held[p] > most_rows) most_rows = rows_held[p];
+    if (rows_held[p] > most_rows_phase) most_rows_phase = rows_held[p];
+  endtask
+
+  task automatic give_row(int row);
+    if (row_owner[row] == -1) begin
+      $error("row %0d returned while free", row);
+      errors++;
+    end else begin
+      rows_held[row_owner[row]]--;
+    end
+    row_owner[row] = -1;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      row_owner = '{default: -1};
+      rows_held = '{default: 0};
+    end else begin
+      if (dut.u_drain.return_valid[0])
+        give_row(int'(dut.u_drain.return_row0));
+      if (dut.u_drain.return_valid[1])
+        give_row(int'(dut.u_drain.return_row1));
+      if (dut.u_port_state.store_a)
+        take_row(int'(dut.u_port_state.a_row), int'(dut.u_port_state.in_port));
+      if (dut.u_port_state.store_b)
+        take_row(int'(dut.u_port_state.b_row), int'(dut.u_port_state.in_port));
     end
   end
 
