@@ -7,6 +7,7 @@ package ibw_agent_pkg;
   class ibw_plan;
     int     length = 0;
     bit     error = 0;
+    bit     abandoned = 0;          // never ends, the port's next start closes it
     longint start = 0;              // stream byte of packet byte 0
 
     function longint last();
@@ -44,12 +45,13 @@ package ibw_agent_pkg;
     endfunction
 
     // lane < 0 takes the first lane that the gap allows
-    function void add(int q, int length, int lane, int gap, bit error = 0);
+    function void add(int q, int length, int lane, int gap, bit error = 0, bit abandoned = 0);
       ibw_plan plan;
       longint earliest;
       plan = new();
       plan.length = length;
       plan.error = error;
+      plan.abandoned = abandoned;
       earliest = next_free[q] > position[q] ? next_free[q] : position[q];
       earliest = (earliest + 7) / 8 * 8;
       if (lane >= 0)
@@ -104,9 +106,9 @@ package ibw_agent_pkg;
       // tail of the open packet
       plan = placed[q][0];
       if (plan.start < base && plan.last() < base + WORD_BYTES) begin
-        eop = 1;
-        last_byte = plan.last() - base;
-        error = plan.error;
+        eop = !plan.abandoned;
+        last_byte = eop ? plan.last() - base : 0;
+        error = eop && plan.error;
         void'(placed[q].pop_front());
       end
 
@@ -116,10 +118,11 @@ package ibw_agent_pkg;
         sop = 1;
         start = (plan.start - base) / 8;
         model.intended[group][q].push_back(plan.length);
+        model.abandoned[group][q].push_back(plan.abandoned);
         if (plan.last() < base + WORD_BYTES) begin
-          eop = 1;
-          last_byte = plan.last() - base;
-          error = plan.error;
+          eop = !plan.abandoned;
+          last_byte = eop ? plan.last() - base : 0;
+          error = eop && plan.error;
           void'(placed[q].pop_front());
         end
       end
@@ -150,6 +153,9 @@ package ibw_agent_pkg;
     int           reserve_only_cycles = 0;
     bit           out_of_service = 0;  // core in reset or disabled
     int           budget = 0;       // cells that may be read while not active
+    ibw_request   unanswered[$];    // requests in issue order, for the latency figure
+    int           latency_worst = -1;
+    int           latency_count = 0;
 
     bit           rsv_valid = 0;
     bit [1:0]     rsv_bank = 0;
@@ -238,6 +244,7 @@ package ibw_agent_pkg;
         req_cell = request.cell_number;
         req_word = request.word;
         outstanding.push_back(request);
+        unanswered.push_back(request);
         if (request.job != null && request.job.next_word == request.job.words &&
             request.word == request.job.words - 1 && return_at_last_request) begin
           request.job.last_request = c;
@@ -320,6 +327,8 @@ package ibw_agent_pkg;
         model.fail($sformatf("egr%0d: response valid unknown", partition));
         return;
       end
+      if (valid)
+        time_response(c);
       model.response(partition, c, request, valid, status, next, end_flag, bytes, data);
       if (request == null || request.job == null)
         return;
@@ -334,6 +343,22 @@ package ibw_agent_pkg;
         if (job.last_request == 0 && !out_of_service)
           model.returns[partition].push_back(job.cell_number);
       end
+    endfunction
+
+    // A response belongs to the oldest request still unanswered. Requests
+    // taken by a core reset get none, and one missed for 16 cycles has
+    // already failed, so both are skipped.
+    function void time_response(longint c);
+      int latency;
+      while (unanswered.size() != 0 &&
+             (unanswered[0].kind == REQUEST_IN_RESET || unanswered[0].cycle + 16 < c))
+        void'(unanswered.pop_front());
+      if (unanswered.size() == 0)
+        return;
+      latency = int'(c - unanswered.pop_front().cycle);
+      latency_count++;
+      if (latency > latency_worst)
+        latency_worst = latency;
     endfunction
   endclass
 

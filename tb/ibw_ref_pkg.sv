@@ -17,6 +17,7 @@ package ibw_ref_pkg;
   localparam int READ_LATENCY   = 5;
   localparam int RESERVE_LEAD   = 2;
   localparam int HEADER_LATENCY = 3;      // exact, inside the bound of six
+  localparam int HEADER_LIMIT   = 6;
 
   // RESETS AND TRANSFERS
   localparam int CORE_RESET_CYCLES  = 8;      // minimum rst_n, clk cycles
@@ -114,6 +115,8 @@ package ibw_ref_pkg;
     int      word_ends[$];      // packet length after each of its bus words
     longint  word_cycles[$];
     bit      error = 0;
+    bit      abandoned = 0;         // closed by the port's next start, so truncated
+    int      cut_at = -1;           // bytes seen when CTRL.enable was cleared inside it
     bit      expected = 0;          // sent while the block took traffic
     bit      refused = 0;           // no header at its start, so refused whole
     int      tag = -1;              // taken with its first header beat
@@ -195,6 +198,7 @@ package ibw_ref_pkg;
     ibw_beat   beats[GROUPS][GROUP_PORTS][$];
     ibw_packet pending[GROUPS][GROUP_PORTS][$];
     int        intended[GROUPS][GROUP_PORTS][$];    // lengths the MAC driver started, to check the bus monitor
+    bit        abandoned[GROUPS][GROUP_PORTS][$];   // and whether each is left without an end
 
     // cells
     ibw_packet owner[int];
@@ -209,6 +213,11 @@ package ibw_ref_pkg;
     int        truncated_packets = 0;
     int        empty_packets = 0;
     int        refused_packets = 0;
+    int        abandoned_packets = 0;   // closed by a later start with every byte stored
+    int        cut_packets = 0;         // open while CTRL.enable was cleared
+    longint    enable_write = 0;        // cycle in which the write setting CTRL.enable again began
+    longint    enable_surely = 0;       // cycle from which every port surely takes words again
+    int        dropped_words_slack = 0; // words of cut packets that may or may not count
     int        undescribed[GROUPS] = '{default: 0};
     ibw_packet first_cut;
     int        described_count[GROUPS] = '{default: 0};
@@ -249,6 +258,14 @@ package ibw_ref_pkg;
       end
     endfunction
 
+    // called as the bench starts to clear CTRL.enable
+    function void cut_open_packets();
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 0; q < GROUP_PORTS; q++)
+          if (open_packet[g][q] != null && open_packet[g][q].expected)
+            open_packet[g][q].cut_at = open_packet[g][q].bytes.size();
+    endfunction
+
     // MAC BUS MONITOR
 
     function void mac_word(int g, longint c, bit [2:0] port, bit sop, bit eop, bit [2:0] start,
@@ -265,7 +282,12 @@ package ibw_ref_pkg;
       if (error && !eop)
         fail($sformatf("MAC rule: group %0d port %0d error without eop", g, q));
 
+      // A start while a packet the driver abandoned is open closes that packet
       packet = open_packet[g][q];
+      if (packet != null && packet.abandoned && sop && !(eop && 8 * start > last_byte)) begin
+        close(packet, c, 0);
+        packet = null;
+      end
       if (packet != null) begin
         if (sop && !(eop && 8 * start > last_byte))
           fail($sformatf("MAC rule: group %0d port %0d starts a packet while one is open", g, q));
@@ -294,6 +316,8 @@ package ibw_ref_pkg;
       packet.group = g;
       packet.port = q;
       packet.start_lane = start;
+      if (abandoned[g][q].size() != 0)
+        packet.abandoned = abandoned[g][q].pop_front();
       packet.expected = accepting && !in_reset;
       packet.load = load_note;
       packet.waiting = undescribed[g];
@@ -455,9 +479,14 @@ package ibw_ref_pkg;
             refuse(beats[g][q][0].packet);
             continue;
           end
+          // a late beat is still timed, up to the limit
+          if (c < beats[g][q][0].done_cycle + HEADER_LIMIT)
+            continue;
           fail($sformatf("hdr%0d: %s beat %0d missing %0d cycles after its word of cycle %0d",
-                         g, beats[g][q][0].packet.name(), beats[g][q][0].index, HEADER_LATENCY,
+                         g, beats[g][q][0].packet.name(), beats[g][q][0].index, HEADER_LIMIT,
                          beats[g][q][0].done_cycle));
+          if (header_worst < HEADER_LIMIT + 1)
+            header_worst = HEADER_LIMIT + 1;
           void'(beats[g][q].pop_front());
         end
       end
@@ -518,8 +547,37 @@ package ibw_ref_pkg;
         fail($sformatf("desc%0d: %s length %0d", g, packet.name(), length));
         return;
       end
-      if (flags[FLAG_TRUNCATED] != (length < size))
+
+      // Words of the disabled cycles are lost uncounted, and later words are
+      // dropped and counted. The edge on which the enable returns is known
+      // only to within the register write, so words in that span may count.
+      if (packet.cut_at >= 0) begin
+        cut_packets++;
+        if (!flags[FLAG_TRUNCATED] || length < packet.cut_at)
+          fail($sformatf("desc%0d: %s cut after %0d bytes, length %0d with truncated flag %0b",
+                         g, packet.name(), packet.cut_at, length, flags[FLAG_TRUNCATED]));
+        boundary = 0;
+        foreach (packet.word_ends[i]) begin
+          if (packet.word_ends[i] == length)
+            boundary = 1;
+          if (packet.word_ends[i] > length && packet.word_cycles[i] >= enable_surely)
+            dropped_words[longint'(g) * 64'h1_0000_0000 + packet.word_cycles[i]] = 1;
+          else if (packet.word_ends[i] > length && packet.word_cycles[i] >= enable_write)
+            dropped_words_slack++;
+        end
+        if (!boundary)
+          fail($sformatf("desc%0d: %s stored %0d bytes, not a whole number of its bus words", g, packet.name(), length));
+        packet.cells = (length + CELL_BYTES - 1) / CELL_BYTES;
+        described_cells += packet.cells;
+        described_cells_since_reset += packet.cells;
+        packet.head = head;
+        claim(head, packet, 0);
+        return;
+      end
+      if (flags[FLAG_TRUNCATED] != (length < size || packet.abandoned))
         fail($sformatf("desc%0d: %s length %0d with truncated flag %0b", g, packet.name(), length, flags[FLAG_TRUNCATED]));
+      if (packet.abandoned && length == size)
+        abandoned_packets++;
       if (length < size) begin
         truncated_packets++;
         if (first_cut == null)

@@ -654,11 +654,14 @@ module ibw_tb;
       reg_read(part_reg(p, PART_DROP_WORDS), value);
       words += value;
     end
-    if (packets != model.truncated_packets + model.empty_packets + model.refused_packets)
-      model.fail($sformatf("drop counters add up to %0d packets, the ports showed %0d truncated, %0d empty and %0d refused",
-                           packets, model.truncated_packets, model.empty_packets, model.refused_packets));
-    if (words != model.dropped_words.size())
-      model.fail($sformatf("drop counters add up to %0d words, descriptors show %0d", words, model.dropped_words.size()));
+    if (packets != model.truncated_packets + model.empty_packets + model.refused_packets + model.abandoned_packets +
+                   model.cut_packets)
+      model.fail($sformatf("drop counters add up to %0d packets, the ports showed %0d truncated, %0d empty, %0d refused, %0d closed by a start and %0d cut by CTRL.enable",
+                           packets, model.truncated_packets, model.empty_packets, model.refused_packets,
+                           model.abandoned_packets, model.cut_packets));
+    if (words < model.dropped_words.size() || words > model.dropped_words.size() + model.dropped_words_slack)
+      model.fail($sformatf("drop counters add up to %0d words, descriptors show %0d and %0d more that may count",
+                           words, model.dropped_words.size(), model.dropped_words_slack));
     reg_expect(REG_CELLS_PICKED, model.described_cells_since_reset, "cells picked");
     reg_expect(REG_STRAY, model.stray_expected, "stray returns");
   endtask
@@ -669,13 +672,58 @@ module ibw_tb;
     check_write_counters();
   endtask
 
+  // With the block idle every cell is free. A request for each must be
+  // flagged and a return of each must count as stray, which also carries
+  // every partition's UNALLOCATED count past its low byte.
+  task automatic sweep_free_cells();
+    for (int p = 0; p < GROUPS; p++)
+      for (int cell_number = 0; cell_number < BANKS * SLOTS; cell_number++)
+        readers[p].add_raw(cell_number, cell_number % 4, cell_number / SLOTS, REQUEST_UNALLOCATED);
+    while (!readers_idle())
+      @(posedge clk);
+    wait_cycles(8);
+    for (int p = 0; p < GROUPS; p++)
+      for (int cell_number = BANKS * SLOTS - 1; cell_number >= 0; cell_number--) begin
+        readers[p].stray.push_back(cell_number);
+        model.stray_expected++;
+      end
+    while (!readers_idle())
+      @(posedge clk);
+    wait_cycles(8);
+    check_idle_block();
+    for (int p = 0; p < GROUPS; p++)
+      if (model.unallocated_seen[p] < BANKS * SLOTS)
+        model.fail($sformatf("partition %0d: %0d requests flagged in the sweep of free cells",
+                             p, model.unallocated_seen[p]));
+  endtask
+
+  // Worst request-to-response and word-to-beat delays over the run. The
+  // checks above already ask for exactly five and three cycles.
+  function automatic void report_latency();
+    int worst;
+    int count;
+    worst = -1;
+    count = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      count += readers[g].latency_count;
+      if (readers[g].latency_worst > worst)
+        worst = readers[g].latency_worst;
+    end
+    if (count != 0)
+      $display("FIGURE read_latency_max_cycles %0d", worst);
+    if (model.headers_seen != 0)
+      $display("FIGURE header_latency_max_cycles %0d", model.header_worst);
+    $display("run %s: %0d responses timed, %0d header beats timed", test, count, model.headers_seen);
+  endfunction
+
   task automatic finish_run();
     model.check_drained();
     $display("FIGURE cycles %0d", cycle);
-    $display("FIGURE header_latency_max %0d", model.header_worst);
-    $display("run %s: %0d packets described (%0d cells), %0d truncated, %0d empty, %0d refused, %0d header beats",
+    report_latency();
+    $display("run %s: %0d packets described (%0d cells), %0d truncated, %0d empty, %0d refused, %0d closed by a start, %0d cut, %0d header beats",
              test, model.described_packets, model.described_cells, model.truncated_packets,
-             model.empty_packets, model.refused_packets, model.headers_seen);
+             model.empty_packets, model.refused_packets, model.abandoned_packets, model.cut_packets,
+             model.headers_seen);
     if (model.described_packets == 0)
       model.fail("no packet was described");
     if (model.errors == 0)
@@ -723,6 +771,7 @@ module ibw_tb;
     if (model.cells_used() != CELLS)
       model.fail($sformatf("only %0d of %0d cells were used", model.cells_used(), CELLS));
     check_idle_block();
+    sweep_free_cells();
   endtask
 
   // DR-1 sizes on every start lane at the crossbar envelope, then DR-9
@@ -797,6 +846,47 @@ module ibw_tb;
           drivers[g].add(q, (round + q) % 2 == 0 ? 72 : 100, (round + q) % 2 == 0 ? 7 : 3, 20);
     wait_drained(2000);
     check_idle_block();
+
+    // Every port leaves a 192-byte packet without an end. The next start
+    // closes it as truncated with every byte stored, and its descriptor must
+    // not take the error flag of the whole packet that closes it.
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++) begin
+        drivers[g].add(q, 192, 0, 0, 0, 1);
+        if (q % 2 == 0)
+          drivers[g].add(q, 64, 0, 20, 1);
+        else
+          drivers[g].add(q, 300, q, 20, 1);
+      end
+    wait_drained(2000);
+    check_idle_block();
+    if (model.abandoned_packets != GROUPS * GROUP_PORTS)
+      model.fail($sformatf("%0d of %0d packets closed by a start", model.abandoned_packets, GROUPS * GROUP_PORTS));
+
+    // CTRL.enable cleared for 64 cycles inside a 3,000-byte packet on every
+    // port, after the headers are out. Each packet must end truncated with
+    // no further header beat. The readers stop first, because requests and
+    // returns are refused while disabled.
+    set_readers(0);
+    while (!readers_idle() || model.returns[0].size() + model.returns[1].size() +
+                              model.returns[2].size() + model.returns[3].size() != 0)
+      @(posedge clk);
+    send_all(3000, 1, 0, 20);
+    wait_cycles(120);
+    model.cut_open_packets();
+    reg_write(REG_CTRL, 0);
+    wait_cycles(64);
+    model.enable_write = cycle;
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    model.enable_surely = cycle + 8;
+    wait_sent();
+    set_readers(1);
+    wait_drained(3000);
+    check_idle_block();
+    $display("[%0d] %0d packets cut by CTRL.enable, %0d of their words counted or not by the edge", cycle,
+             model.cut_packets, model.dropped_words_slack);
+    if (model.cut_packets != GROUPS * GROUP_PORTS)
+      model.fail($sformatf("%0d of %0d packets cut by CTRL.enable", model.cut_packets, GROUPS * GROUP_PORTS));
   endtask
 
   // DR-3, DR-4: each partition holds one bank by reading it for 20 cycles at
@@ -836,6 +926,37 @@ module ibw_tb;
 
     reservation_latency();
     link_queues_full();
+    pending_full();
+  endtask
+
+  // One port of every group at a time sends 64-byte packets back to back
+  // while every partition holds a bank. A packet whose cell waits in a held
+  // bank keeps the later packets of its port from leaving, so the port's
+  // descriptor FIFO fills and PENDING_STALLS must rise.
+  task automatic pending_full();
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    reg_read(REG_PENDING_STALLS, stalls_before);
+    set_readers(0);
+    send_all(256, 1, 0, 0);
+    wait_sent();
+    wait_described(200);
+    for (int q = 0; q < GROUP_PORTS; q++) begin
+      for (int p = 0; p < GROUPS; p++)
+        void'(readers[p].hold(64));
+      for (int g = 0; g < GROUPS; g++)
+        for (int k = 0; k < 6; k++)
+          drivers[g].add(q, 64, 0, 0);
+      wait_sent();
+      wait_cycles(24);
+    end
+    set_readers(1);
+    wait_drained(3000);
+    reg_read(REG_PENDING_STALLS, stalls_after);
+    $display("[%0d] PENDING_STALLS %0d before the held banks, %0d after", cycle, stalls_before, stalls_after);
+    if (stalls_after == stalls_before)
+      model.fail("PENDING_STALLS did not count while packets waited behind held banks");
+    check_idle_block();
   endtask
 
   // One 256-byte packet per group at a time, with the readers stopped, gives
@@ -1047,35 +1168,80 @@ module ibw_tb;
     set_readers(1);
     wait_drained(3000);
     check_idle_block();
+    sweep_free_cells();
+    clear_counters(PART_REFUSED, PART_UNALLOCATED);
   endtask
 
   // a packet longer than the free space, then overload at full line rate
   task automatic run_overflow();
-    int flagged;
-    watchdog_cycles = 8000;
+    int dropped;
+    watchdog_cycles = 12000;
     model.allow_drops = 1;
-    // fill all but eight cells, then four packets of 12 cells each
+    // Fill all but eight cells, then three jumbo packets per group. Each is
+    // longer than the free cells and the partition's gather space together.
     set_readers(0);
     send_all(256, 31, 0, 0);
     for (int q = 0; q < 24; q++)
       drivers[q % GROUPS].add(q / GROUPS, 256, 0, 0);
     wait_sent();
     for (int g = 0; g < GROUPS; g++)
-      drivers[g].add(g + 2, 3000, g, 20);
+      for (int k = 0; k < 3; k++)
+        drivers[g].add((g + 2 + k) % GROUP_PORTS, 9216, g, 20);
     wait_sent();
     wait_cycles(100);
     set_readers(1);
     wait_drained(3000);
-    if (model.truncated_packets + model.empty_packets < GROUPS)
+    if (model.truncated_packets + model.empty_packets < 3 * GROUPS)
       model.fail($sformatf("%0d of the long packets were cut", model.truncated_packets + model.empty_packets));
-    flagged = model.truncated_packets + model.empty_packets;
+    dropped = model.truncated_packets + model.empty_packets + model.refused_packets;
 
     // 65-byte packets need two crossbar words for 85 bytes of line
     send_all(65, 12, -1, 20);
     wait_drained(4000);
-    if (model.truncated_packets + model.empty_packets == flagged)
+    $display("[%0d] overload: %0d truncated, %0d empty, %0d refused", cycle,
+             model.truncated_packets, model.empty_packets, model.refused_packets);
+    if (model.truncated_packets + model.empty_packets + model.refused_packets == dropped)
       model.fail("overload at line rate dropped nothing");
     check_idle_block();
+
+    // every cell in use and 64-byte packets back to back, so most are refused
+    set_readers(0);
+    send_all(256, CELLS / (GROUPS * GROUP_PORTS), 0, 0);
+    send_all(64, 40, 0, 0);
+    wait_sent();
+    wait_cycles(64);
+    set_readers(1);
+    wait_drained(4000);
+    check_idle_block();
+    report_drops();
+    clear_counters(PART_DROP_WORDS, PART_DROP_PACKETS);
+  endtask
+
+  // Each partition's drop counters must pass 255 so that the carry out of
+  // the low byte is checked. Their sums are checked against the ports.
+  task automatic report_drops();
+    logic [31:0] words[GROUPS];
+    logic [31:0] packets[GROUPS];
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_DROP_WORDS), words[p]);
+      reg_read(part_reg(p, PART_DROP_PACKETS), packets[p]);
+      if (words[p] < 256 || packets[p] < 256)
+        model.fail($sformatf("partition %0d dropped %0d words and %0d packets, the test needs 256 of each",
+                             p, words[p], packets[p]));
+    end
+    $display("[%0d] DROP_WORDS %0d %0d %0d %0d, DROP_PACKETS %0d %0d %0d %0d", cycle,
+             words[0], words[1], words[2], words[3], packets[0], packets[1], packets[2], packets[3]);
+  endtask
+
+  // A write of any value clears a partition counter. Run last, because the
+  // model's sums no longer hold after it.
+  task automatic clear_counters(logic [15:0] first, logic [15:0] second);
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_write(part_reg(p, first), 32'hffff_ffff);
+      reg_write(part_reg(p, second), 32'h0);
+      reg_expect(part_reg(p, first), 0, $sformatf("partition %0d counter %h after a write", p, first));
+      reg_expect(part_reg(p, second), 0, $sformatf("partition %0d counter %h after a write", p, second));
+    end
   endtask
 
   // single and double-bit errors injected in the next bank write of every partition
@@ -1110,6 +1276,7 @@ module ibw_tb;
                              p, model.uncorrected_seen[p], model.double_expected[p]));
     end
     check_idle_block();
+    clear_counters(PART_ECC_CORRECTED, PART_ECC_UNCORRECTABLE);
   endtask
 
   // rst_n alone in mid-traffic, long enough for a whole AXI access inside it

@@ -26,7 +26,7 @@ fi
 
 # BUILD
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${TB_JOBS:-3}" \
        --top-module ibw_tb -Mdir "$build" -o ibw_tb -f "$files" > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
