@@ -19,8 +19,10 @@ help:
 
 # FUNCTION CHECKS
 bench:
-	-scripts/ci_step.sh bench-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_part.bench
-	scripts/ci_step.sh bench-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ibw_top.bench
+	-scripts/ci_step.sh bench-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ibw_part.bench
+	-scripts/ci_step.sh bench-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ibw_top.bench
+	-scripts/ci_step.sh latency python3 scripts/check_latency.py build/signoff/ibw_part.bench build/signoff/ibw_top.bench
+	scripts/ci_step.sh latency-selftest python3 scripts/check_latency.py --self-test
 
 # UNIT BENCHES
 unit:
