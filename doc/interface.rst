@@ -328,8 +328,8 @@ The MAC must keep these rules, and the testbench asserts them:
 * ``mac_error`` is set only with ``mac_eop``, and it marks the packet that ends in the word.
 * Fields other than ``valid`` are ignored when ``valid`` is 0.
 
-When a port's gather space is full, the word's bytes for that packet are dropped and counted, and the packet is
-truncated, or empty if nothing was stored. Stored data is never overwritten.
+When the partition's gather pool has no free row, the word's bytes for that packet are dropped and counted, and the
+packet is truncated, or empty if nothing was stored. Stored data is never overwritten.
 
 A partition admits a packet at its start only while fewer than 16 of its packets wait for their end-of-packet record
 to reach the top. A packet that starts while 16 wait is refused whole. It gets no header, no tag and no descriptor,
@@ -457,9 +457,9 @@ Where requests meet
      - discarded with its header bytes; no counter moves
    * - Words of a packet that started before ``CTRL.enable`` was set
      - discarded up to the port's next ``sop``, each counted in ``DROP_WORDS``
-   * - ``CTRL.enable`` cleared and set again within one packet of a port
-     - the words of the gap are lost, and the rest is stored as if it followed on; the descriptor does not flag the
-       packet, so software clears ``CTRL.enable`` only while the MAC is idle
+   * - ``CTRL.enable`` cleared within one packet of a port
+     - the open packet is closed as truncated and sends no further header beat; once ``CTRL.enable`` is set again,
+       the port's words up to its next ``sop`` are discarded and counted in ``DROP_WORDS``
    * - Packet start while 16 packets of the partition wait for their end
      - refused whole, counted in ``DROP_WORDS`` and ``DROP_PACKETS``
    * - Packet start on a port whose packet never ended
