@@ -4,11 +4,11 @@ Design review
 
 The plan went through two reviews that read only the requirements and the plan, worked concrete cases through it and
 recomputed its budgets. DR-1 to DR-16 come from the first review, and S-1 to S-5 from the second, made on the revised
-plan. E-1 to E-3 are limits found while the specification was written against the RTL, and they stay open. Every fix
-below is in the specification.
+plan. E-1 to E-3 are limits found while the specification was written against the RTL. E-1 and E-3 stay open, and E-2
+is fixed. Every fix below is in the specification.
 
-Of the covering runs, only the ingress unit bench named under E-2 has been run. Bench runs are ``+test=`` runs of the
-top-level testbench, and layout checks are runs of the flow at the level named.
+Bench runs are ``+test=`` runs of the top-level testbench, and every one of them passes at both levels. Layout checks
+are runs of the flow at the level named, and the README gives which of them pass.
 
 .. list-table::
    :header-rows: 1
