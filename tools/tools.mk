@@ -1,4 +1,4 @@
-# SYNTHESIS (gatesyn), PLACEMENT (laypnr)
+# SYNTHESIS (gatesyn), PLACEMENT, CLOCK TREE AND ROUTING (laypnr), GDS (KLayout)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
@@ -24,11 +24,13 @@ PART_RTL = $(PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib_*.sv rtl/
 TOP_RTL = $(PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib_*.sv rtl/top_*.sv rtl/writer_*.sv))) rtl/ibw_part.sv rtl/ibw_top.sv
 
 # A stage runs again only when the content of its inputs or its command
-# changes. Its stamp holds a hash of both, written once the stage succeeds.
+# changes. The thread count is left out of the hash, so a stage built with
+# other threads is kept; CI and the release build use the default of 4, so
+# that their results repeat. Its stamp holds a hash of both, written once the stage succeeds.
 # $(call run_stage,stamp,input files,command)
 define run_stage
 	@mkdir -p $(dir $(1))
-	@hash=$$( { cat $(2); printf '%s' '$(subst ','"'"',$(3))'; } | sha256sum | cut -c1-16 ); \
+	@hash=$$( { cat $(2); printf '%s' '$(subst ','"'"',$(subst -threads $(THREADS),-threads,$(3)))'; } | sha256sum | cut -c1-16 ); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
 	  echo "$(notdir $(basename $(1))): inputs unchanged, kept"; \
 	else \
@@ -43,7 +45,8 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PLACE_HOOK=tools/place_hook.tcl
 FLOW_TCL := flow/libraries.tcl flow/checks.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_TCL := flow/libraries.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl tools/place_hook.tcl flow/picture.py
 
-.PHONY: synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top check-floorplan check-floorplan-selftest check-place-selftest
+.PHONY: synth-part floorplan-part place-part cts-part route-part finish-part abstract-part synth-top floorplan-top place-top \
+  cts-top route-top finish-top check-floorplan check-floorplan-selftest check-place-selftest
 
 # PARTITION
 synth-part:
@@ -68,14 +71,46 @@ place-part: floorplan-part
 	  $(PYTHON) tools/paths_by_unit.py $(PART_BUILD)/place/paths.txt > $(PART_BUILD)/place/paths_by_unit.txt && \
 	  $(PYTHON) flow/picture.py --def $(PART_PLACED_DEF) $(PLATFORM_LEFS) --split u_ingress --png $(FLOW_BUILD)/ibw_part.png)
 
+# Each stage's wall time and memory peak go to its time.txt.
+STAGE_ENV = $(LAYOUT_ENV) STAGE_HOOK=tools/stage_hook.tcl
+STAGE_TIME = /usr/bin/time -v -o
+STAGE_TCL := flow/corners.tcl flow/checks.tcl flow/reports.tcl tools/place_hook.tcl tools/stage_hook.tcl
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef \
+  fakeregfile_64x64.lef fakeregfile_128x64.lef)
+CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+# The kit's memories have no layout; sign-off reads their obstructions.
+MERGE_GDS = $(KLAYOUT_PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
+
+cts-part: place-part
+	$(call run_stage,$(PART_BUILD)/cts.stamp,$(PART_BUILD)/place/placed.def constraints/ibw_part.sdc flow/ibw_part.settings.tcl flow/ibw_part.clock.tcl flow/cts.tcl $(STAGE_TCL),\
+	  mkdir -p $(PART_BUILD)/cts && $(STAGE_ENV) STAGE_OUT=$(PART_BUILD)/cts PLACED_DB=$(PART_BUILD)/place/placed.odb \
+	  DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
+	  $(STAGE_TIME) $(PART_BUILD)/cts/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/cts.tcl > $(PART_BUILD)/cts/log.txt 2>&1)
+
+route-part: cts-part
+	$(call run_stage,$(PART_BUILD)/route.stamp,$(PART_BUILD)/cts/cts.def constraints/ibw_part.sdc flow/ibw_part.settings.tcl flow/route.tcl $(STAGE_TCL),\
+	  mkdir -p $(PART_BUILD)/route && $(STAGE_ENV) STAGE_OUT=$(PART_BUILD)/route CTS_DB=$(PART_BUILD)/cts/cts.odb \
+	  DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
+	  $(STAGE_TIME) $(PART_BUILD)/route/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/route.tcl > $(PART_BUILD)/route/log.txt 2>&1)
+
+finish-part: route-part
+	$(call run_stage,$(PART_BUILD)/finish.stamp,$(PART_BUILD)/route/route.def constraints/ibw_part.sdc flow/ibw_part.settings.tcl flow/finish.tcl flow/merge_gds.py $(STAGE_TCL),\
+	  mkdir -p $(PART_BUILD)/final && $(STAGE_ENV) STAGE_OUT=$(PART_BUILD)/final ROUTED_DB=$(PART_BUILD)/route/route.odb \
+	  DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
+	  $(STAGE_TIME) $(PART_BUILD)/final/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/finish.tcl > $(PART_BUILD)/final/log.txt 2>&1 && \
+	  $(MERGE_GDS) --def $(PART_BUILD)/final/ibw_part.def --design ibw_part --out $(PART_BUILD)/final/ibw_part.gds > $(PART_BUILD)/final/gds.log 2>&1)
+
 # Each corner's view comes from a session of its own. With several corners
 # loaded, every view gets the slow clock-to-output.
-abstract-part: place-part
-	$(call run_stage,$(PART_BUILD)/abstract.stamp,$(PART_PLACED_DEF) constraints/ibw_part.sdc flow/libraries.tcl flow/checks.tcl flow/abstract.tcl,\
+abstract-part: finish-part
+	$(call run_stage,$(PART_BUILD)/abstract.stamp,$(PART_BUILD)/final/ibw_part.def $(PART_BUILD)/final/ibw_part.spef constraints/ibw_part.sdc flow/libraries.tcl flow/checks.tcl flow/abstract.tcl,\
 	  mkdir -p $(PART_BUILD)/abstract && \
 	  for corner in slow typical fast; do \
-	    $(LAYOUT_ENV) LIBRARY_CORNER=$$corner STAGE_OUT=$(PART_BUILD)/abstract PLACED_DB=$(PART_BUILD)/place/placed.odb \
-	    DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
+	    $(LAYOUT_ENV) LIBRARY_CORNER=$$corner STAGE_OUT=$(PART_BUILD)/abstract FINAL_DB=$(PART_BUILD)/final/ibw_part.odb \
+	    SPEF=$(PART_BUILD)/final/ibw_part.spef DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
 	    $(LAYOUT) -threads $(THREADS) -exit flow/abstract.tcl > $(PART_BUILD)/abstract/log_$$corner.txt 2>&1 || exit 1; \
 	  done)
 
@@ -102,6 +137,28 @@ place-top: floorplan-top
 	  $(LAYOUT) -threads $(THREADS) -exit flow/place.tcl > $(TOP_BUILD)/place/log.txt 2>&1 && \
 	  $(PYTHON) tools/paths_by_unit.py $(TOP_BUILD)/place/paths.txt > $(TOP_BUILD)/place/paths_by_unit.txt && \
 	  $(PYTHON) flow/picture.py --def $(TOP_PLACED_DEF) $(PLATFORM_LEFS) --lef $(PART_LEF) --split u_writer --png $(FLOW_BUILD)/ibw_top.png)
+
+TOP_BLOCK_ENV = BLOCK_LEF=$(PART_LEF) BLOCK_LIB=$(PART_LIB) BLOCK_LIB_FAST=$(PART_BUILD)/abstract/ibw_part_fast.lib
+
+cts-top: place-top
+	$(call run_stage,$(TOP_BUILD)/cts.stamp,$(TOP_BUILD)/place/placed.def $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc flow/ibw_top.settings.tcl flow/ibw_top.clock.tcl flow/cts.tcl $(STAGE_TCL),\
+	  mkdir -p $(TOP_BUILD)/cts && $(STAGE_ENV) $(TOP_BLOCK_ENV) STAGE_OUT=$(TOP_BUILD)/cts PLACED_DB=$(TOP_BUILD)/place/placed.odb \
+	  DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
+	  $(STAGE_TIME) $(TOP_BUILD)/cts/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/cts.tcl > $(TOP_BUILD)/cts/log.txt 2>&1)
+
+route-top: cts-top
+	$(call run_stage,$(TOP_BUILD)/route.stamp,$(TOP_BUILD)/cts/cts.def $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc flow/ibw_top.settings.tcl flow/route.tcl $(STAGE_TCL),\
+	  mkdir -p $(TOP_BUILD)/route && $(STAGE_ENV) $(TOP_BLOCK_ENV) STAGE_OUT=$(TOP_BUILD)/route CTS_DB=$(TOP_BUILD)/cts/cts.odb \
+	  DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
+	  $(STAGE_TIME) $(TOP_BUILD)/route/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/route.tcl > $(TOP_BUILD)/route/log.txt 2>&1)
+
+finish-top: route-top
+	$(call run_stage,$(TOP_BUILD)/finish.stamp,$(TOP_BUILD)/route/route.def $(PART_LEF) $(PART_LIB) $(PART_BUILD)/final/ibw_part.gds constraints/ibw_top.sdc flow/ibw_top.settings.tcl flow/finish.tcl flow/merge_gds.py $(STAGE_TCL),\
+	  mkdir -p $(TOP_BUILD)/final && $(STAGE_ENV) $(TOP_BLOCK_ENV) STAGE_OUT=$(TOP_BUILD)/final ROUTED_DB=$(TOP_BUILD)/route/route.odb \
+	  DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
+	  $(STAGE_TIME) $(TOP_BUILD)/final/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/finish.tcl > $(TOP_BUILD)/final/log.txt 2>&1 && \
+	  $(MERGE_GDS) --lef $(PART_LEF) --gds $(PART_BUILD)/final/ibw_part.gds \
+	  --def $(TOP_BUILD)/final/ibw_top.def --design ibw_top --out $(TOP_BUILD)/final/ibw_top.gds > $(TOP_BUILD)/final/gds.log 2>&1)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan:

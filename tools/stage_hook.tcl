@@ -1,0 +1,15 @@
+# Options of the layout tool's own for the stages after placement.
+
+# The tree's skew is held to 40 ps. Clusters of 32 registers a leaf take a
+# level off the tree.
+set cts_options {-max_skew 40 -sink_clustering_size 32}
+
+# After detailed routing, timing is repaired on extracted wires and the
+# touched nets routed again, in rounds that are undone where they lose. The
+# router's report of the last round replaces the first one's.
+proc repair_routed {out} {
+  global platform hold_margin
+  repair_routed_timing -rounds 3 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -output_drc $out/drc.rpt]
+}
