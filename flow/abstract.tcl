@@ -5,7 +5,7 @@ set out $::env(STAGE_OUT)
 set design $::env(DESIGN)
 file mkdir $out
 
-read_db $::env(PLACED_DB)
+read_db $::env(FINAL_DB)
 
 # CONSTRAINTS
 # The views are read beside the top's own port drivers, so the level's
@@ -22,13 +22,17 @@ foreach line [split $text "\n"] {
   }
 }
 close $sink
+
+# The fast corner's XOR cells lack a timing group, which the timer tells
+# once, as it first builds its graph, so that is done ahead of the
+# constraints.
+with_output_to_variable graph { report_worst_slack -max }
+set ::clock_tree_built 1
 read_constraints $view_sdc func
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 
 # VIEWS
-# The placed level stands in for the routed one until that exists, so the
-# top's timing across the boundary is an estimate.
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef

@@ -3,7 +3,7 @@ design = "designs/ibw_part.json"
 
 [files]
 synth = "build/flow/ibw_part/synth/ibw_part.v"
-def = "build/flow/ibw_part/place/placed.def"
+def = "build/flow/ibw_part/final/ibw_part.def"
 gds = "build/flow/ibw_part/final/ibw_part.gds"
 
 # PORT BUDGETS

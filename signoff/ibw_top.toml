@@ -3,7 +3,7 @@ design = "designs/ibw_top.json"
 
 [files]
 synth = "build/flow/ibw_top/synth/ibw_top.v"
-def = "build/flow/ibw_top/place/placed.def"
+def = "build/flow/ibw_top/final/ibw_top.def"
 gds = "build/flow/ibw_top/final/ibw_top.gds"
 
 # PORT DRIVERS AND LOADS
