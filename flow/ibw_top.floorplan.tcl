@@ -65,19 +65,44 @@ foreach inst $partitions {
 }
 set band_bottom [expr {$core_bottom + $part_height}]
 
+# ROUTING BLOCKAGES
+# The horizontal layers south of the partitions are closed to the top's
+# signals, which only cross that strip upright from the south ports. Left
+# open, the global router takes crossbar wires from the band down over a
+# partition on M7, along the south edge and back up, some 500 um for a leg
+# of 80 um.
+set tech [ord::get_db_tech]
+set die_box [$block getDieArea]
+# The blockage stops short of the lowest row's rails.
+set blockage_top [ord::microns_to_dbu [expr {$core_bottom - 0.1}]]
+foreach layer {M2 M4 M6} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$die_box xMin] [$die_box yMin] [$die_box xMax] $blockage_top
+}
+
 # BAND MACROS
 # The two link macros of partition p sit near the top of the band above the
-# east half of p, where its link pins are, facing each other across a
-# channel. The free lists talk only to the scheduler and the pointer
-# returns, so they sit in the middle of the band beside the scheduler, in
-# facing pairs with their backs together.
-proc place_facing_row {macros x y channel halo} {
+# east half of p, where its link pins are, both with their pins to the
+# west. The free lists talk only to the scheduler and the pointer returns,
+# so they sit in the middle of the band beside the scheduler, in facing
+# pairs with their backs together.
+
+# A macro with its pins to the west has its origin just east of an M5
+# track. Where the track fell just inside, the router broke the M4 spacing
+# to the macro's supply bars at every pin of the 128x64 macro.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_tracks [lrange [$m5_grid getGridX] 0 1]
+set m5_offset [ord::dbu_to_microns [lindex $m5_tracks 0]]
+set m5_pitch [ord::dbu_to_microns [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
+proc place_facing_row {macros x y channel halo {orientations {MY R0}}} {
   set slot 0
   foreach macro $macros {
     set master [$macro getMaster]
     set width [ord::dbu_to_microns [$master getWidth]]
     set height [ord::dbu_to_microns [$master getHeight]]
-    set orientation [expr {$slot % 2 ? "R0" : "MY"}]
+    set orientation [lindex $orientations [expr {$slot % 2}]]
+    if {$orientation eq "R0"} {
+      set x [expr {$::m5_offset + ceil(($x - $::m5_offset) / $::m5_pitch) * $::m5_pitch + $::macro_track_offset}]
+    }
     place_macro -macro_name [$macro getName] -location [list $x [expr {$y - $height}]] -orientation $orientation
     set x [expr {$x + $width + ($slot % 2 ? 2 * $halo : $channel)}]
     incr slot
@@ -89,7 +114,7 @@ set index 0
 foreach inst $partitions {
   set part_left [expr {$core_left + $partition_side_gap + $index * ($part_width + $partition_channel)}]
   set group [lrange $links [expr {$index * $macros_per_partition}] [expr {($index + 1) * $macros_per_partition - 1}]]
-  place_facing_row $group [expr {$part_left + 0.6 * $part_width}] $band_macro_top $band_macro_channel $macro_halo
+  place_facing_row $group [expr {$part_left + 0.6 * $part_width}] $band_macro_top $band_macro_channel $macro_halo {R0 R0}
   incr index
 }
 if {[llength $free_lists]} {
@@ -163,6 +188,15 @@ puts "return registers: $members at the east edge"
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PIN ESCAPE STRIP
+# Global placement leaves the band's lowest rows empty. The partitions'
+# crossbar pins come up there at four or five a micron, and their vias
+# and first bends need the strip's tracks. The blockage is soft, so that
+# the taps stand and repairs can still place a buffer there.
+set escape [odb::dbBlockage_create $block [$core_box xMin] [ord::microns_to_dbu $band_bottom] [$core_box xMax] \
+  [ord::microns_to_dbu [expr {$band_bottom + $pin_escape_height}]]]
+$escape setSoft
 
 # GRID
 source $flow_dir/ibw_top.grid.tcl

@@ -13,7 +13,9 @@ set band_height 120.96
 # MACROS
 set macro_halo 2.0
 set band_macro_gap 12.96         ;# between the top edge of the band and its macros
+set pin_escape_height 12.96      ;# lowest rows of the band, kept free of cells
 set band_macro_channel 10.8      ;# between facing link or free-list macros
+set macro_track_offset 0.006     ;# east of an M5 track
 
 # PINS
 set east_register_depth 21.6     ;# strip at the east edge for the pointer return registers
@@ -32,10 +34,15 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_pitch 25.0
-set m9_strap_width 1.6
-set m9_strap_pitch 25.0
+set m8_strap_width 2.0            ;# the layer's widest
+set m8_strap_spacing 1.0
+set m8_strap_pitch 6.0
+set m9_strap_width 3.0
+set m9_strap_spacing 1.0
+set m9_strap_pitch 8.0            ;# two straps of each rail under every 16 um pad
+set partition_m7_strap_pitch 5.4  ;# over the partitions, clear of the band's crossbar columns
+set register_file_m5_strap_pitch 0.54
+set register_file_m7_strap_pitch 2.7
 
 # SCAN
 set scan_chain_count 4              ;# the partitions' chains pass the band on their own ports
@@ -51,3 +58,24 @@ set tap_distance 25
 set place_density 0.62
 set min_layer M2
 set max_layer M7
+
+# CLOCK TREE
+set clock_insertion_target 650    ;# every register, slow corner
+set clock_insertion_limit 710
+set partition_tree_budget 250     ;# stands in while the partition's view has no tree
+set sram_clock_lead 50
+set sram_group_span 20            ;# facing macros share one clock driver
+set sram_branch_estimate 100      ;# the two buffers from a branch of the tree to a group
+set sram_branch_reach 80
+set clock_trunk_layers {M6 M7}
+set clock_repeater_distance 220
+set clock_trunk_cell BUFx24_ASAP7_75t_SL
+set clock_tap_cell BUFx12f_ASAP7_75t_SL
+set clock_drop_cell BUFx24_ASAP7_75t_SL
+set clock_file_cell BUFx16f_ASAP7_75t_SL
+set clock_branch_cell BUFx4f_ASAP7_75t_SL
+set clock_pad_cell BUFx2_ASAP7_75t_R
+set clock_pad_estimate 26
+set clock_trim_cell BUFx2_ASAP7_75t_SL
+set clock_trim_estimate 24
+set clock_tree_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
