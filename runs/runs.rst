@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every layout figure is at the slow corner with scan flops, clock gates, 5% OCV and 20 ps uncertainty, with ideal
-clocks. No run has reached clock tree synthesis yet, so hold, overflow and router DRC are not measured.
+Every setup figure is at the slow corner with scan flops, clock gates, 5% OCV and 20 ps uncertainty. Up to the
+clock tree trial the clocks are ideal, and hold, overflow and router DRC are not measured. In the first pass, hold
+is at the fast corner and the figures are sign-off's.
 Figures that cross the partition boundary rest on the placed partition's abstract and the SRAMs' typical-only
 views, and are estimates.
 
@@ -130,3 +131,25 @@ views, and are estimates.
      - -
      - 305.856 x 241.920
      - cts_trial.rst
+   * - first pass
+     - ``ibw_part``
+     - GDS, sign-off
+     - -24.9
+     - -2,573
+     - -5.0
+     - 0
+     - 0
+     - 126,771
+     - 305.856 x 254.880
+     - first_pass.rst
+   * - first pass
+     - ``ibw_top``
+     - GDS, sign-off timing
+     - -267.7
+     - -
+     - -178.4
+     - 88,674 edges
+     - 295
+     - -
+     - 1,271.808 x 380.160
+     - first_pass.rst
