@@ -68,8 +68,10 @@ Partition sign-off
    FAIL  slack        hold/shift/SS: -0.003535 ns, scan_in[7] to a stored_data SI pin; 1 endpoint
    FAIL  ir           drop/VDD: 2.9429 % (at most 0.8), 20.6 mV at u_ingress.u_gather.g_lane[5].u_rf.u_macro
 
-Lock, design, bench, coverage, gate simulation, equivalence, rtl, crossings, placement, grid, corners,
-parasitics, power, macros and LVS pass.
+Lock, size, design, bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, placement, grid,
+corners, parasitics, power, macros, routing, DRC and LVS pass. When this record was written, 105 minutes into the
+run, the checks clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported, so the
+verdict of this run is not known.
 
 - The slew misses are the scan enable. Its buffer tree splits the port net and the clock gates' enables, but not
   the nets below the first buffers, which reach hundreds of ``SE`` pins each.
