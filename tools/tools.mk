@@ -163,9 +163,10 @@ finish-top: route-top
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_part \
-	  --def $(PART_PLACED_DEF) --settings flow/ibw_part.settings.tcl
+	  --def $(PART_PLACED_DEF) --settings flow/ibw_part.settings.tcl --floorplan-def $(PART_BUILD)/floorplan/floorplan.def
 	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_top \
-	  --def $(TOP_PLACED_DEF) --settings flow/ibw_top.settings.tcl --block-lef $(PART_LEF)
+	  --def $(TOP_PLACED_DEF) --settings flow/ibw_top.settings.tcl --block-lef $(PART_LEF) \
+	  --floorplan-def $(TOP_BUILD)/floorplan/floorplan.def
 
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --level ibw_part \
