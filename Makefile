@@ -12,7 +12,7 @@ include tools/checks.mk
 .PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate
 
 help:
-	@echo "make test      checks that CI runs: bench and lock at both levels, flow through placement, early sign-off, floorplan check, gate-level checks"
+	@echo "make test      checks that CI runs: bench and lock at both levels, flow (partition to GDS, top as far as it routes), early sign-off, floorplan and target checks, gate-level checks"
 	@echo "make flow      synthesis, floorplan and placement of the partition, then the top"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command (outside CI)"
@@ -44,12 +44,15 @@ signoff: flow
 # GATE-LEVEL CHECKS
 # Scan shift, four-state reset and equivalence on the last netlist that CI
 # builds, and the self-test of all three.
-GATE_CI_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/place/placed.v GATE_TOP_NETLIST=$(TOP_BUILD)/place/placed.v
+GATE_CI_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/final/ibw_part.v GATE_TOP_NETLIST=$(TOP_BUILD)/place/placed.v
+# Equivalence gives no answer on the routed partition yet (listed in
+# signoff/pending as eqcheck-final), so it proves the placed netlists.
+GATE_EQ_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/place/placed.v GATE_TOP_NETLIST=$(TOP_BUILD)/place/placed.v
 
 gate:
 	-scripts/ci_step.sh scan-shift $(MAKE) scan-shift-part scan-shift-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh four-state $(MAKE) four-state-part four-state-top $(GATE_CI_NETLISTS)
-	-scripts/ci_step.sh eqcheck $(MAKE) eqcheck-part eqcheck-top $(GATE_CI_NETLISTS)
+	-scripts/ci_step.sh eqcheck $(MAKE) eqcheck-part eqcheck-top $(GATE_EQ_NETLISTS)
 	-scripts/ci_step.sh gate-selftest $(MAKE) gate-selftest
 
 # PROTOCOL MODELS
@@ -60,14 +63,18 @@ model:
 docs:
 	scripts/ci_step.sh docs bash -c 'for f in doc/*.rst tools/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$$f" /dev/null || exit 1; done'
 
+# The partition is routed to GDS; the top goes as far as it has routed.
 ci-flow:
-	scripts/ci_step.sh flow-part $(MAKE) place-part
+	scripts/ci_step.sh flow-part $(MAKE) finish-part
 	scripts/ci_step.sh flow-top $(MAKE) place-top
+	-scripts/ci_step.sh flow-slack python3 scripts/check_stage_slack.py --level ibw_part=$(PART_BUILD)/final/final_figures.txt
+	scripts/ci_step.sh flow-slack-selftest python3 scripts/check_stage_slack.py --self-test
 
 ci-floorplan:
 	-scripts/ci_step.sh floorplan $(MAKE) check-floorplan
 	-scripts/ci_step.sh floorplan-selftest $(MAKE) check-floorplan-selftest
-	scripts/ci_step.sh place-selftest $(MAKE) check-place-selftest
+	-scripts/ci_step.sh place-selftest $(MAKE) check-place-selftest
+	scripts/ci_step.sh checks-selftest $(MAKE) checks-selftest
 
 test:
 	rm -f build/ci/results.txt
