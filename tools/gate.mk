@@ -3,6 +3,10 @@ GATE_BUILD ?= build/gate
 GATE_THREADS ?= 2
 GATE_PART_NETLIST ?= build/flow/ibw_part/final/ibw_part.v
 GATE_TOP_NETLIST ?= build/flow/ibw_top/final/ibw_top.v
+GATE_PART_PLACED ?= build/flow/ibw_part/place/placed.v
+GATE_TOP_PLACED ?= build/flow/ibw_top/place/placed.v
+GATE_PART_STAGES ?= $(wildcard build/flow/ibw_part/synth/stages)
+GATE_TOP_STAGES ?= $(wildcard build/flow/ibw_top/synth/stages)
 SELFTEST_PART_NETLIST ?= build/flow/ibw_part/place/placed.v
 SELFTEST_TOP_NETLIST ?= build/flow/ibw_top/place/placed.v
 GATE_PYTHON ?= python3
@@ -12,7 +16,8 @@ GATE_PYTHON ?= python3
 GATE_SIM = poppy sim -nospecify --threads $(GATE_THREADS) --top {top} -f {files}
 GATE_CELLS := $(GATE_BUILD)/cells.v
 GATE_MODELS = $(GATE_CELLS) $(sort $(wildcard models/*.v))
-EQCHECK_ENV = THREADS=$(GATE_THREADS) EQCHECK_WALL_S=3600 EQCHECK_MEM_GB=6
+EQCHECK_THREADS ?= 4
+EQCHECK_ENV = THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=3600 EQCHECK_MEM_GB=6
 
 GATE_PART_RTL = rtl/ibw_pkg.sv $(filter-out rtl/ibw_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib_*.sv rtl/ingress_*.sv rtl/part_*.sv))) rtl/ibw_part.sv
@@ -23,7 +28,8 @@ SCAN_SHIFT = $(GATE_PYTHON) tb/gate/scan_shift.py --models $(GATE_MODELS) --simu
 FOUR_STATE = $(GATE_PYTHON) tb/gate/four_state.py --models $(GATE_MODELS) --simulator '$(GATE_SIM)'
 FAULT = $(GATE_PYTHON) tb/gate/faults.py --models $(GATE_MODELS)
 
-.PHONY: scan-shift-part scan-shift-top four-state-part four-state-top eqcheck-part eqcheck-top gate-selftest
+.PHONY: scan-shift-part scan-shift-top four-state-part four-state-top eqcheck-part eqcheck-top gate-selftest \
+  eqcheck-selftest
 
 $(GATE_CELLS): tb/gate/cell_models.sh
 	mkdir -p $(GATE_BUILD)
@@ -45,11 +51,18 @@ four-state-top: $(GATE_CELLS)
 	$(FOUR_STATE) --netlist $(GATE_TOP_NETLIST) --partition $(GATE_PART_NETLIST) --build $(GATE_BUILD)/four-top
 
 # EQUIVALENCE
+# A netlist after the clock stage is proved against the placed netlist of
+# the same run, and that one against the RTL.
+# $(call eqcheck_options,placed netlist,netlist,stages folder)
+eqcheck_options = $(if $(filter $(abspath $(1)),$(abspath $(2))),,--through $(1)) $(if $(3),--stages $(3))
+
 eqcheck-part:
-	$(EQCHECK_ENV) tools/eqcheck.sh ibw_part $(GATE_PART_NETLIST) $(GATE_BUILD)/eqcheck-part $(GATE_PART_RTL)
+	$(EQCHECK_ENV) tools/eqcheck.sh $(call eqcheck_options,$(GATE_PART_PLACED),$(GATE_PART_NETLIST),$(GATE_PART_STAGES)) \
+	  ibw_part $(GATE_PART_NETLIST) $(GATE_BUILD)/eqcheck-part $(GATE_PART_RTL)
 
 eqcheck-top:
-	$(EQCHECK_ENV) tools/eqcheck.sh ibw_top $(GATE_TOP_NETLIST) $(GATE_BUILD)/eqcheck-top $(GATE_TOP_RTL)
+	$(EQCHECK_ENV) tools/eqcheck.sh $(call eqcheck_options,$(GATE_TOP_PLACED),$(GATE_TOP_NETLIST),$(GATE_TOP_STAGES)) \
+	  ibw_top $(GATE_TOP_NETLIST) $(GATE_BUILD)/eqcheck-top $(GATE_TOP_RTL)
 
 # SELF-TEST
 # Each fault goes into a copy of a placed netlist, and the check that should
@@ -68,8 +81,8 @@ define expect_fail
 	fi
 endef
 
-gate-selftest: $(GATE_CELLS)
-	@for fault in broken-chain plain-flop inverted-chain unknown-control inverted-output; do \
+gate-selftest: $(GATE_CELLS) eqcheck-selftest
+	@for fault in broken-chain plain-flop inverted-chain unknown-control; do \
 	  $(FAULT) --netlist $(SELFTEST_PART_NETLIST) --fault $$fault --output $(SELFTEST)/$$fault/in/ibw_part.v || exit 1; \
 	done
 	@for fault in chain-through-first-stage no-reset-bypass; do \
@@ -90,6 +103,21 @@ gate-selftest: $(GATE_CELLS)
 	  --expect-chains 36 --build $(SELFTEST)/no-reset-bypass/run)
 	$(call expect_fail,unknown-control,hdr_valid is unknown after reset,\
 	  $(FOUR_STATE) --netlist $(SELFTEST)/unknown-control/in/ibw_part.v --build $(SELFTEST)/unknown-control/run)
+	@echo "GATE SELFTEST PASS"
+
+# The second link of the chain is tried with a copy of a placed netlist as
+# the final one, so the self-test needs no routed level.
+eqcheck-selftest: $(GATE_CELLS)
+	$(FAULT) --netlist $(SELFTEST_PART_NETLIST) --fault inverted-output --output $(SELFTEST)/inverted-output/in/ibw_part.v
+	@mkdir -p $(SELFTEST)/copied-gate/in
+	$(GATE_PYTHON) tb/gate/clock_gate_fault.py --netlist $(SELFTEST_PART_NETLIST) --output $(SELFTEST)/copied-gate/in/ibw_part.v
 	$(call expect_fail,inverted-output,difference for PO: hdr_valid,\
 	  $(EQCHECK_ENV) tools/eqcheck.sh ibw_part $(SELFTEST)/inverted-output/in/ibw_part.v $(SELFTEST)/inverted-output/run $(GATE_PART_RTL))
-	@echo "GATE SELFTEST PASS"
+	$(call expect_fail,inverted-output-through,placed against the final netlist: not equivalent,\
+	  $(EQCHECK_ENV) tools/eqcheck.sh --through $(SELFTEST_PART_NETLIST) ibw_part $(SELFTEST)/inverted-output/in/ibw_part.v \
+	  $(SELFTEST)/inverted-output-through/run $(GATE_PART_RTL))
+	$(call expect_fail,copied-gate,placed against the final netlist: not equivalent,\
+	  $(EQCHECK_ENV) tools/eqcheck.sh --through $(SELFTEST_PART_NETLIST) ibw_part $(SELFTEST)/copied-gate/in/ibw_part.v \
+	  $(SELFTEST)/copied-gate/run $(GATE_PART_RTL))
+	$(call expect_fail,undecided,no answer within the budget,\
+	  $(EQCHECK_ENV) EQCHECK_WALL_S=5 tools/eqcheck.sh ibw_part $(SELFTEST_PART_NETLIST) $(SELFTEST)/undecided/run $(GATE_PART_RTL))

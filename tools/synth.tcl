@@ -63,7 +63,8 @@ set MODE func
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SYNTH_SDC)
 
 # BUILD
-synthesize
+# The stages give the equivalence check its hints.
+synthesize -stages $out/stages
 
 # RESULTS
 write_netlist $out/$top.v
