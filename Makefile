@@ -45,14 +45,11 @@ signoff: flow
 # Scan shift, four-state reset and equivalence on the last netlist that CI
 # builds, and the self-test of all three.
 GATE_CI_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/final/ibw_part.v GATE_TOP_NETLIST=$(TOP_BUILD)/place/placed.v
-# Equivalence gives no answer on the routed partition yet (listed in
-# signoff/pending as eqcheck-final), so it proves the placed netlists.
-GATE_EQ_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/place/placed.v GATE_TOP_NETLIST=$(TOP_BUILD)/place/placed.v
 
 gate:
 	-scripts/ci_step.sh scan-shift $(MAKE) scan-shift-part scan-shift-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh four-state $(MAKE) four-state-part four-state-top $(GATE_CI_NETLISTS)
-	-scripts/ci_step.sh eqcheck $(MAKE) eqcheck-part eqcheck-top $(GATE_EQ_NETLISTS)
+	-scripts/ci_step.sh eqcheck $(MAKE) eqcheck-part eqcheck-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh gate-selftest $(MAKE) gate-selftest
 
 # PROTOCOL MODELS
