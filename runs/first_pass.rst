@@ -69,9 +69,24 @@ Partition sign-off
    FAIL  ir           drop/VDD: 2.9429 % (at most 0.8), 20.6 mV at u_ingress.u_gather.g_lane[5].u_rf.u_macro
 
 Lock, size, design, bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, placement, grid,
-corners, parasitics, power, macros, routing, DRC and LVS pass. When this record was written, 105 minutes into the
-run, the checks clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported, so the
-verdict of this run is not known.
+corners, parasitics, power, macros, routing, DRC and LVS pass. When this record was first written, 105 minutes
+into the run, the checks clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported.
+The same layout, rebuilt from the same files with identical figures, was then given those checks alone
+(``--only clocks,sdc,constrained,exceptions,levels,goals,faults,record``, 107 minutes on two jobs):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       runs/signoff.csv has no row for ibw_part: run once with --record, and commit it
+
+The verdict of the first pass is therefore a fail on structure (since allowed), electrical, slack, ir and
+record. The record item needs a full run with ``--record`` whose row is committed.
 
 - The slew misses are the scan enable. Its buffer tree splits the port net and the clock gates' enables, but not
   the nets below the first buffers, which reach hundreds of ``SE`` pins each.
@@ -82,10 +97,14 @@ verdict of this run is not known.
 - The drop is at the gather register files, which the trial of the grid also found (the grid trial record). It
   needs denser M5 over them.
 - Our own equivalence check passes on the placed netlist but found no register relation on the final one within
-  1,800 s, with or without the copied clock gates allowed. Sign-off's own equivalence check passes on it.
+  1,800 s, with or without the copied clock gates allowed. Sign-off's own equivalence check passes on it. The
+  copied gates' latches have no partner in the RTL. The check now proves the final netlist in two links, RTL to
+  the placed netlist and the placed netlist to the final one, where every flop keeps its name. Both links pass
+  on this layout (36 s and 16 s, under 1 GB), and the self-test's copied gate on a wrong enable fails the second.
+- The scan shift through all eight chains (4,580 and 4,581 flops) and the four-state reset pass on the final
+  netlist, once the gate-level models gained empty modules for the filler cells.
 
-Not run on this layout: the scan shift and four-state simulations (run on the placed netlists), the flat timing
-and the insertion script over both levels, which need the routed top.
+Not run on this layout: the flat timing and the insertion script over both levels, which need the routed top.
 
 Top
 ---
