@@ -4,6 +4,18 @@
 # level off the tree.
 set cts_options {-max_skew 40 -sink_clustering_size 32}
 
+# Nets of ports under case analysis keep all their loads unless the repair
+# is asked to buffer them too.
+if {[info exists repair_case_ports] && $repair_case_ports} {
+  set repair_design_options {-case_ports}
+}
+
+# A level's settings may give the slew that the tree aims at on register
+# clock pins (clock_sink_slew), which then sets the depth of its tree.
+if {[info exists clock_sink_slew]} {
+  lappend cts_options -max_slew $clock_sink_slew
+}
+
 # After detailed routing, timing is repaired on extracted wires and the
 # touched nets routed again, in rounds that are undone where they lose. The
 # router's report of the last round replaces the first one's.

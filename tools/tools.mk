@@ -147,7 +147,7 @@ cts-top: place-top
 	  $(STAGE_TIME) $(TOP_BUILD)/cts/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/cts.tcl > $(TOP_BUILD)/cts/log.txt 2>&1)
 
 route-top: cts-top
-	$(call run_stage,$(TOP_BUILD)/route.stamp,$(TOP_BUILD)/cts/cts.def $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc flow/ibw_top.settings.tcl flow/route.tcl $(STAGE_TCL),\
+	$(call run_stage,$(TOP_BUILD)/route.stamp,$(TOP_BUILD)/cts/cts.def $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc flow/ibw_top.settings.tcl flow/ibw_top.global_route.tcl flow/route.tcl $(STAGE_TCL),\
 	  mkdir -p $(TOP_BUILD)/route && $(STAGE_ENV) $(TOP_BLOCK_ENV) STAGE_OUT=$(TOP_BUILD)/route CTS_DB=$(TOP_BUILD)/cts/cts.odb \
 	  DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
 	  $(STAGE_TIME) $(TOP_BUILD)/route/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/route.tcl > $(TOP_BUILD)/route/log.txt 2>&1)
@@ -158,7 +158,9 @@ finish-top: route-top
 	  DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
 	  $(STAGE_TIME) $(TOP_BUILD)/final/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/finish.tcl > $(TOP_BUILD)/final/log.txt 2>&1 && \
 	  $(MERGE_GDS) --lef $(PART_LEF) --gds $(PART_BUILD)/final/ibw_part.gds \
-	  --def $(TOP_BUILD)/final/ibw_top.def --design ibw_top --out $(TOP_BUILD)/final/ibw_top.gds > $(TOP_BUILD)/final/gds.log 2>&1)
+	  --def $(TOP_BUILD)/final/ibw_top.def --design ibw_top --out $(TOP_BUILD)/final/ibw_top.gds > $(TOP_BUILD)/final/gds.log 2>&1 && \
+	  $(PYTHON) flow/picture.py --def $(TOP_BUILD)/final/ibw_top.def $(PLATFORM_LEFS) --lef $(PART_LEF) --split u_writer \
+	  --png $(FLOW_BUILD)/ibw_top_routed.png)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan:
