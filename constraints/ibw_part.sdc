@@ -45,8 +45,14 @@ set mac_in [get_ports mac_*]
 set egr_in [get_ports -filter "direction == input" egr_*]
 set egr_out [get_ports -filter "direction == output" egr_*]
 set hdr_out [get_ports hdr_*]
+# The top has no room for hold cells at its south ports, and it times its
+# trunk early against a late partition clock, about 25 ps at the fast
+# corner. The MAC inputs, which run straight into the I0 registers, take
+# that off their minimum. The egress requests keep zero, because their read
+# decision has no setup slack to give to hold cells.
+set south_hold_margin 25
 set_input_delay {*}$outside -max 310 $mac_in
-set_input_delay {*}$outside -min 0 $mac_in
+set_input_delay {*}$outside -min -$south_hold_margin $mac_in
 set_input_delay {*}$outside -max 340 $egr_in
 set_input_delay {*}$outside -min 0 $egr_in
 set_output_delay {*}$outside -max 280 $hdr_out

@@ -11,6 +11,8 @@ file mkdir $out
 foreach {name value} {
   clock_wire_layer M5
   hold_margin 5
+  hold_modes func
+  held_port_buffers {}
   cts_options {}
   dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 } {
@@ -53,10 +55,44 @@ global_connect
 detailed_placement
 
 # HOLD
+# Shift paths (scan_in and the chains' SI pins) are held off in func mode,
+# so a level that lists shift among its hold modes repairs them in a read
+# of its own.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+foreach mode $hold_modes {
+  if {$mode eq "func"} continue
+  read_constraints $::env(SDC) $mode
+  repair_timing -hold -hold_margin $hold_margin
+  read_constraints $::env(SDC) func
+}
 global_connect
 detailed_placement
+
+# PORT BUFFERS
+# The repairs after routing may fold a port buffer into an inverter pair or
+# a gate. A level holds the buffers of the ports that its settings name, at
+# the size that the repairs above gave them. The others stay free for
+# sizing.
+set held {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set named 0
+  foreach pattern $held_port_buffers {
+    if {[string match $pattern [$bterm getName]]} {
+      set named 1
+    }
+  }
+  set iterms [$net getITerms]
+  if {$named && [llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend held [[[lindex $iterms 0] getInst] getName]
+  }
+}
+if {[llength $held]} {
+  set_dont_touch [get_cells $held]
+}
+puts "port buffers held: [llength $held]"
 
 # REPORTS
 estimate_parasitics -placement

@@ -112,36 +112,159 @@ foreach gate $gates {
     place_at $copy {*}[centre $group]
   }
 }
-puts "clock gates: [llength $gates], copies added $copies"
+
+# The gates are ICGx1, which pass the clock slowly into a cluster. Every
+# copy becomes the fast flavour's ICGx4, about 15 ps quicker.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+puts "clock gates: [llength $gates], copies added $copies, all $clock_gate_cell"
 
 # TEST SIGNALS
 # test_mode and scan_en are constant in both modes, so the repairs leave
-# their nets alone. The clock gates' test enables would see a slow edge
-# across the die, so they get a tree here.
+# their nets alone and never split them. Placement has already put buffers
+# behind the ports, so every net of those buffer trees is split here, down
+# to groups of 16 pins within 60 um.
+proc tree_nets {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && $next ni $nets} {
+          lappend nets $next
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 set test_nets {}
 foreach port {test_mode scan_en} {
-  lappend test_nets [[$block findBTerm $port] getNet]
+  lappend test_nets {*}[tree_nets [[$block findBTerm $port] getNet]]
 }
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]]} {
-    set net [[$gate findITerm SE] getNet]
-    if {$net ni $test_nets} {
-      lappend test_nets $net
+    foreach net [tree_nets [[$gate findITerm SE] getNet]] {
+      if {$net ni $test_nets} {
+        lappend test_nets $net
+      }
     }
   }
 }
-set test_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# The repairs after placement left small inverters and buffers in these
+# trees, some of them driving a dozen enables, so those are made strong.
+set strong_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+set strong_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+foreach net $test_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INVx(1|2|3|p)} $master]} {
+      $inst swapMaster $strong_inverter
+    } elseif {[regexp {^BUFx(2|3)_} $master]} {
+      $inst swapMaster $strong_buffer
+    }
+  }
+}
+
+# The upper levels drive few buffers, so they take a stronger cell and
+# fewer loads, and a span held to 150 um keeps their wires short. The span
+# grows past that only where a level would merge nothing.
+set leaf_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set branch_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set added 0
 foreach net $test_nets {
   set span 60.0
+  set count 16
+  set buffer $leaf_buffer
+  set levels 0
   while {1} {
-    set groups [split_by_location [load_pins $net] 16 $span]
+    set loads [load_pins $net]
+    set groups [split_by_location $loads $count $span]
     if {[llength $groups] < 2} break
-    incr added [llength [split_net $net $groups $test_buffer test_tree A Y]]
-    set span 1e6
+    if {[llength $groups] == [llength $loads]} {
+      set span [expr {2 * $span}]
+      continue
+    }
+    incr added [llength [split_net $net $groups $buffer test_tree A Y]]
+    incr levels
+    set span [expr {min(2 * $span, 150.0)}]
+    set count 6
+    set buffer $branch_buffer
+  }
+
+  # The top level gets a strong buffer at the centre of its loads and one
+  # beside the net's driver, which may be a small port or repair buffer.
+  if {$levels > 1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set loads [load_pins $net]
+    incr added [llength [split_net $net [split_by_location $loads [llength $loads] 1e6] $branch_buffer test_tree A Y]]
+    if {$driver ne ""} {
+      set box [$driver getBBox]
+      set group [lmap iterm [load_pins $net] { list $iterm 0 0 }]
+      set inst [lindex [split_net $net [list $group] $branch_buffer test_tree A Y] 0]
+      place_at $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
+      incr added
+    }
   }
 }
 puts "test signals: [llength $test_nets] nets, $added buffers"
+
+# PORT BUFFERS
+# The repairs after placement replace some port buffers with inverter
+# pairs or fold them into gates, mostly on the critical lnk_rsp inputs.
+# Every port whose net does not meet a single buffer gets one back here,
+# strong enough to need no sizing, and held against the later repairs.
+set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set restored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $clock_net} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set name [$bterm getName]
+  set inst [odb::dbInst_create $block $port_master "port_buffer_[llength $restored]"]
+  set inner [odb::dbNet_create $block "port_buffer_net_[llength $restored]"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits], $core_margin + 1.0), [ord::dbu_to_microns [[$block getDieArea] xMax]] - $core_margin - 2.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits], $core_margin + 1.0), [ord::dbu_to_microns [[$block getDieArea] yMax]] - $core_margin - 2.0)}]
+  place_at $inst $x $y
+  lappend restored $name
+}
+if {[llength $restored]} {
+  set_dont_touch [get_cells -quiet port_buffer_*]
+}
+puts "port buffers: [llength $restored] restored ([lrange $restored 0 9])"
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own. They are
@@ -159,9 +282,14 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# The clock is routed on M5 and M6 only, so the trunks are priced at those
+# layers' resistance. Strong inverters and buffers drive the long branches,
+# since every stage that the distance from the north pin to the south
+# corners costs adds to the insertion delay.
+set_routing_layers -clock $clock_min_layer-$clock_max_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+  -buf_list {INVx13_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx6_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -170,11 +298,10 @@ estimate_parasitics -placement
 # Each macro gets a chain of buffers from a nearby net of the free part of
 # the register tree, the last one beside its clock pins. The chain is made
 # longer or shorter until the macro leads the register median by
-# sram_clock_lead, within 6 ps; a chain that is late at one buffer moves to
-# an earlier net.
-set sram_clock_lead 75.0
-set sram_tap_reach 80.0
-set sram_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+# sram_clock_lead, within 6 ps; a chain that is late at its shortest moves
+# to an earlier net.
+set sram_clock_lead 50.0
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set units [$block getDefUnits]
 
 proc arrival {pin} {
@@ -195,25 +322,31 @@ proc register_median {} {
 }
 
 # Nets of the tree that no clock gate lies ahead of, with their driver.
+# The tree holds inverters, so only nets of the clock's own polarity are
+# taps.
 set taps {}
-set queue [list $clock_net]
+set queue [list [list $clock_net 0]]
 while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} continue
     set next [[$inst findITerm Y] getNet]
     if {$next eq "NULL"} continue
-    lappend queue $next
+    set polarity [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    lappend queue [list $next $polarity]
+    if {$polarity} continue
     set location [$inst getLocation]
     lappend taps [list $next "[$inst getName]/Y" [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]]
   }
 }
 
-# Replaces a macro's chain with LENGTH buffers from TAP, spread evenly from
-# the tap's driver to the macro, so that the tap sees one short wire.
+# Replaces a macro's chain with LENGTH buffers from TAP, the first beside
+# the tap's driver and the last beside the macro, so that the tap net
+# carries one more pin and no long wire.
 proc build_chain {name length tap} {
   global block sram_buffer branches
   lassign [dict get $branches $name] x y pins chain
@@ -235,7 +368,7 @@ proc build_chain {name length tap} {
       set input [odb::dbNet_create $block "${name}_clock_net_$index"]
     }
     [$inst findITerm Y] connect $input
-    set share [expr {double($index) / $length}]
+    set share [expr {double($index - 1) / ($length - 1)}]
     place_at $inst [expr {$tap_x + ($x - $tap_x) * $share}] [expr {$tap_y + ($y - $tap_y) * $share}]
     lappend chain $inst
   }
@@ -263,61 +396,50 @@ foreach iterm $sram_pins {
   dict set branches $name [list $x $y [concat $pins [list "$name/[[$iterm getMTerm] getName]"]] $chain]
 }
 
-# The latest net within reach that arrives before LATEST, else the
-# earliest one within twice the reach. The clock's root net is never
-# tapped, since a wire across the die there slows the whole tree.
-proc pick_tap {x y latest} {
-  global taps tap_arrivals sram_tap_reach
+# A chain needs a buffer for every sram_buffer_span um of its way, and at
+# least two, and each buffer takes about sram_buffer_delay. Of the nets
+# from which such a chain can still reach AIM, the latest is taken, so that
+# the macro shares as much of the registers' clock path as it can; if none
+# can, the one that misses by least. Returns the tap, its arrival and the
+# chain length.
+set sram_buffer_span 60.0
+set sram_buffer_delay 30.0
+proc pick_tap {x y aim} {
+  global taps tap_arrivals sram_buffer_span sram_buffer_delay
   set best {}
-  set best_arrival -1e9
-  set earliest {}
-  set earliest_arrival 1e9
+  set best_key {}
   foreach tap $taps tap_arrival $tap_arrivals {
     lassign $tap net driver tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance <= $sram_tap_reach && $tap_arrival <= $latest && $tap_arrival > $best_arrival} {
-      set best_arrival $tap_arrival
-      set best [list $tap $tap_arrival]
-    }
-    if {$distance <= 2 * $sram_tap_reach && $tap_arrival < $earliest_arrival} {
-      set earliest_arrival $tap_arrival
-      set earliest [list $tap $tap_arrival]
-    }
-  }
-  if {$best ne ""} {
-    return $best
-  }
-  if {$earliest ne ""} {
-    return $earliest
-  }
-  set nearest_distance 1e9
-  foreach tap $taps tap_arrival $tap_arrivals {
-    lassign $tap net driver tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set earliest [list $tap $tap_arrival]
+    set shortest [expr {max(2, int(ceil($distance / $sram_buffer_span)) + 1)}]
+    set spare [expr {$aim - $tap_arrival - $shortest * $sram_buffer_delay}]
+    set key [expr {$spare >= 0 ? [list 1 $tap_arrival [expr {-$distance}]] : [list 0 $spare 0]}]
+    if {$best eq "" || [lindex $key 0] > [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && ([lindex $key 1] > [lindex $best_key 1] ||
+        ([lindex $key 1] == [lindex $best_key 1] && [lindex $key 2] > [lindex $best_key 2])))} {
+      set best_key $key
+      set length [expr {max($shortest, int(round(($aim - $tap_arrival) / $sram_buffer_delay)))}]
+      set best [list $tap $tap_arrival $length $shortest]
     }
   }
-  return $earliest
+  return $best
 }
 
-# First guess: room for one buffer, and one more for every 18 ps left to
-# the aim.
 set tap_arrivals [lmap tap $taps {arrival [lindex $tap 1]}]
 set choice {}
 dict for {name branch} $branches {
   lassign $branch x y
-  lassign [pick_tap $x $y [expr {$aim - 25.0}]] tap tap_arrival
-  set length [expr {max(1, int(round(($aim - $tap_arrival - 25.0) / 18.0)) + 1)}]
-  dict set choice $name [list $tap $tap_arrival $length]
-  build_chain $name $length $tap
+  set choice_now [pick_tap $x $y $aim]
+  dict set choice $name $choice_now
+  build_chain $name [lindex $choice_now 2] [lindex $choice_now 0]
 }
 
 # Each round moves a chain by at most two buffers, because chains that
 # share a tap pull on each other. The aim follows the median as the tree's
 # load changes.
-for {set round 0} {$round < 8} {incr round} {
+set settled {}
+set last [dict map {name value} $choice { list }]
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set median [register_median]
   set aim [expr {$median - $sram_clock_lead}]
@@ -326,19 +448,32 @@ for {set round 0} {$round < 8} {incr round} {
   set changes 0
   dict for {name branch} $branches {
     lassign $branch x y pins chain
-    lassign [dict get $choice $name] tap tap_arrival length
+    lassign [dict get $choice $name] tap tap_arrival length shortest
     set error [expr {[arrival [lindex $pins 0]] - $aim}]
     set worst [expr {max($worst, abs($error))}]
-    if {abs($error) <= 6.0} continue
-    set steps [expr {min(2, max(1, int(round(abs($error) / 18.0))))}]
+    if {abs($error) <= 6.0 || [dict exists $settled $name]} continue
+    # A chain that swings across the aim keeps the closer of its two lengths.
+    set previous [dict get $last $name]
+    dict set last $name [list $length $error [dict get $choice $name]]
+    if {[llength $previous] && [lindex $previous 1] * $error < 0} {
+      if {abs([lindex $previous 1]) < abs($error)} {
+        dict set choice $name [lindex $previous 2]
+        lassign [lindex $previous 2] tap tap_arrival length shortest
+        build_chain $name $length $tap
+        incr changes
+      }
+      dict set settled $name 1
+      continue
+    }
+    set steps [expr {min(2, max(1, int(round(abs($error) / $sram_buffer_delay))))}]
     if {$error < 0} {
       incr length $steps
-    } elseif {$length > $steps} {
+    } elseif {$length - $steps >= $shortest} {
       incr length -$steps
     } else {
-      lassign [pick_tap $x $y [expr {$tap_arrival - $error}]] tap tap_arrival
+      lassign [pick_tap $x $y [expr {$aim - $error}]] tap tap_arrival length shortest
     }
-    dict set choice $name [list $tap $tap_arrival $length]
+    dict set choice $name [list $tap $tap_arrival $length $shortest]
     build_chain $name $length $tap
     incr changes
   }

@@ -15,6 +15,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# REGISTER FILES
+# A gather register file is 8.36 um wide, so the core's M5 pitch crosses its
+# M4 supply bars only once or twice, and its current crowds into those vias.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $register_file_m5_strap_pitch -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
 # MACROS
 # The macros' supply pins are M4 bars, joined to the M5 straps that cross them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \

@@ -34,6 +34,7 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
+set register_file_m5_strap_pitch 1.08   ;# a gather register file draws about 12 mW on 234 um2
 
 # SCAN
 set scan_chain_count 8
@@ -44,3 +45,13 @@ set tap_distance 25
 set place_density 0.68
 set min_layer M2
 set max_layer M6
+
+# CLOCK TREE
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_min_layer M5
+set clock_max_layer M6
+set clock_sink_slew 60           ;# ps at register clock pins, slow corner
+
+# REPAIR
+set hold_modes {func shift}
+set held_port_buffers {lnk_rsp_* egr_req_* mac_*}   ;# ports whose buffers the repairs removed
