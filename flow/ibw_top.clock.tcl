@@ -70,22 +70,9 @@ proc pin_names {iterms} {
 }
 
 # PARTITION TREE
-# The partition's view gives its own insertion delay as the clock tree path
-# of its clock pin, a table over the pin's slew. A view of a placed
-# partition gives none, and the partition's budget stands in.
-set view_latency 0.0
-if {[info exists ::env(BLOCK_LIB)] && $::env(BLOCK_LIB) ne ""} {
-  set stream [open $::env(BLOCK_LIB)]
-  set text [read $stream]
-  close $stream
-  if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.,]+)"\)} $text -> values]} {
-    set sum 0.0
-    foreach value [split $values ,] {
-      set sum [expr {$sum + $value}]
-    }
-    set view_latency [expr {$sum / [llength [split $values ,]]}]
-  }
-}
+# A view of a placed partition gives no tree of its own, and the
+# partition's budget stands in.
+set view_latency [block_tree_latency]
 set partition_latency [expr {$view_latency > 0 ? $view_latency : $partition_tree_budget}]
 puts [format "clock: partition tree %.1f ps (view %.1f ps)" $partition_latency $view_latency]
 
@@ -144,13 +131,18 @@ foreach half {0 1} {
 }
 
 # PARTITION TAPS
+# Each tap also keeps the length of trunk between the port and itself.
 set taps {}
+set trunk_lengths {}
+set middle_length [expr {abs($middle_x - $root_x)}]
 for {set index 0} {$index < 4} {incr index} {
   set pin [lindex $partition_pins $index]
   lassign [pin_center $pin] pin_x pin_y
   set net [add_buffer clock_partition$index $clock_drop_cell [lindex $node_nets $index] $pin_x [expr {$pin_y + 1.0}]]
   $pin connect $net
   dict set taps clock_partition$index [list partition [pin_names [list $pin]] [expr {$clock_insertion_target - $partition_latency}]]
+  set half [lindex $half_x [expr {$index / 2}]]
+  dict set trunk_lengths clock_partition$index [expr {$middle_length + abs($half - $middle_x) + abs([lindex $node_x $index] - $half)}]
 }
 
 # BAND TAPS
@@ -195,6 +187,7 @@ foreach region [dict keys $regions] {
   }
   lappend band_nets [$net getName]
   dict set taps clock_band_$region [list band [pin_names $members] $clock_insertion_target]
+  dict set trunk_lengths clock_band_$region [expr {$middle_length + abs($x - $middle_x)}]
 }
 
 # CONTROL CLOCK
@@ -212,6 +205,7 @@ foreach iterm $control_pins {
 }
 lappend band_nets [$net getName]
 dict set taps clock_control [list control [pin_names $control_pins] $clock_insertion_target]
+dict set trunk_lengths clock_control 0.0
 
 # TRUNK RULE
 set ndr_layers [join $clock_trunk_layers :]
@@ -228,6 +222,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $band_nets -buf_list $clock_tree_cells -root_buf $clock_tap_cell {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ROUTED ARRIVALS
+# The placement estimate misses part of the trunk's delay: on the first
+# routed tops, a tap arrived about 0.15 ps later for each micron of trunk
+# ahead of it (the partitions 154 to 181 ps, the middle of the band 114 ps),
+# while the control clock, which has no trunk, kept its time. Every tap is
+# padded to its target as it will arrive once routed.
+proc expected {name pins} {
+  return [expr {[lindex [arrivals $pins] 0] + $::clock_trunk_growth * [dict get $::trunk_lengths $name]}]
+}
 
 # PADDING
 # Buffers go in front of a tap's first cell until the mean arrival at its
@@ -252,7 +256,7 @@ proc pad_taps {names} {
     set added 0
     foreach name $names {
       lassign [dict get $::taps $name] kind pins target
-      set mean [lindex [arrivals $pins] 0]
+      set mean [expected $name $pins]
       set steps [expr {$share * ($target - $mean) / $delay}]
       set count [expr {$round < 3 ? int(floor($steps)) : int(round($steps))}]
       puts [format "clock: round %d %-22s mean %6.1f target %6.1f pad %d" $round $name $mean $target $count]
@@ -287,7 +291,7 @@ set partition_arrival 0.0
 dict for {name tap} $taps {
   lassign $tap kind pins target
   if {$kind eq "partition"} {
-    set partition_arrival [expr {max($partition_arrival, [lindex [arrivals $pins] 0], $target)}]
+    set partition_arrival [expr {max($partition_arrival, [expected $name $pins], $target)}]
   }
 }
 set register_target [expr {max($clock_insertion_target, $partition_arrival + $partition_latency)}]
@@ -310,7 +314,7 @@ set room 1e9
 foreach name [dict keys $taps] {
   lassign [dict get $taps $name] kind pins target
   if {$kind eq "band"} {
-    set room [expr {min($room, $target - [lindex [arrivals $pins] 0])}]
+    set room [expr {min($room, $target - [expected $name $pins])}]
   }
 }
 set count [expr {int(floor($room / $pad_delay - 0.5))}]
@@ -428,7 +432,9 @@ dict for {region source} $regions {
     set y [expr {$sum_y / [llength $group]}]
     set name clock_files_${region}_$count
     set target [expr {$register_target - $sram_clock_lead}]
-    set branch [pick_branch $branches $x $y [expr {$target - $sram_branch_estimate}]]
+    dict set trunk_lengths $name [dict get $trunk_lengths clock_band_$region]
+    set growth [expr {$clock_trunk_growth * [dict get $trunk_lengths $name]}]
+    set branch [pick_branch $branches $x $y [expr {$target - $growth - $sram_branch_estimate}]]
     lassign $branch branch_net driver branch_x branch_y
     set net [add_buffer $name $clock_branch_cell [$block findNet $branch_net] $branch_x [expr {$branch_y + 0.3}]]
     set net [add_line ${name}_drive $clock_file_cell $net $branch_x $branch_y $x $y]
@@ -450,7 +456,7 @@ foreach attempt {1 2 3} {
   set moved 0
   foreach group $file_groups {
     lassign $group name branches x y target pins
-    set mean [lindex [arrivals [pin_names $pins]] 0]
+    set mean [expected $name [pin_names $pins]]
     if {$mean <= $target} continue
     set delay [expr {$mean - [get_property [get_pins $name/A] arrival_max_rise]}]
     set branch [pick_branch $branches $x $y [expr {$target - $delay}]]
@@ -478,32 +484,10 @@ foreach name $clock_buffers {
   set_dont_touch [get_cells $name]
 }
 
-# SOUTH PORTS
-# Nets from a south port straight to a partition pin get no hold buffers.
-# The ports sit 2 um below their partition with no room for cells, so hold
-# at these pins must be met inside the partition.
-set core_bottom [[$block getCoreArea] yMin]
-set direct 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
-  if {[[$bterm getBBox] yMax] > $core_bottom} continue
-  set cells 0
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      incr cells
-    }
-  }
-  if {$cells == 0} {
-    set_dont_touch [get_nets [$net getName]]
-    incr direct
-  }
-}
-puts "clock: $direct nets from south ports straight to partitions kept as they are"
-
 # REPORT
 dict for {name tap} $taps {
   lassign $tap kind pins target
   lassign [arrivals $pins] mean low high
-  puts [format "clock: %-18s %5d sinks mean %6.1f min %6.1f max %6.1f target %6.1f" $name [llength $pins] $mean $low $high $target]
+  puts [format "clock: %-18s %5d sinks mean %6.1f min %6.1f max %6.1f routed %6.1f target %6.1f" $name [llength $pins] \
+    $mean $low $high [expected $name $pins] $target]
 }

@@ -39,7 +39,7 @@ set part_height [ord::dbu_to_microns [$part_master getHeight]]
 set count [llength $partitions]
 
 set core_width [expr {$count * $part_width + ($count - 1) * $partition_channel + 2 * $partition_side_gap}]
-set core_height [expr {$part_height + $band_height}]
+set core_height [expr {$south_strip_height + $part_height + $band_height}]
 set die_width [expr {ceil(($core_width + 2 * $core_margin) / $width_step) * $width_step}]
 set die_height [expr {ceil(($core_height + 2 * $core_margin) / $height_step) * $height_step}]
 puts [format "size: %d partitions of %.3f x %.3f um, die %.3f x %.3f um" $count $part_width $part_height $die_width $die_height]
@@ -55,29 +55,16 @@ set core_right [ord::dbu_to_microns [$core_box xMax]]
 set core_top [ord::dbu_to_microns [$core_box yMax]]
 
 # PARTITIONS
-# A row on the core's south edge, so that each south pin of a partition sits
-# just above the top's own port.
+# A row just above the strip of port buffers on the core's south edge, so
+# that each south pin of a partition sits straight above the top's own port.
+set part_bottom [expr {$core_bottom + $south_strip_height}]
 set index 0
 foreach inst $partitions {
   set x [expr {$core_left + $partition_side_gap + $index * ($part_width + $partition_channel)}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $part_bottom] -orientation R0 -exact
   incr index
 }
-set band_bottom [expr {$core_bottom + $part_height}]
-
-# ROUTING BLOCKAGES
-# The horizontal layers south of the partitions are closed to the top's
-# signals, which only cross that strip upright from the south ports. Left
-# open, the global router takes crossbar wires from the band down over a
-# partition on M7, along the south edge and back up, some 500 um for a leg
-# of 80 um.
-set tech [ord::get_db_tech]
-set die_box [$block getDieArea]
-# The blockage stops short of the lowest row's rails.
-set blockage_top [ord::microns_to_dbu [expr {$core_bottom - 0.1}]]
-foreach layer {M2 M4 M6} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [$die_box xMin] [$die_box yMin] [$die_box xMax] $blockage_top
-}
+set band_bottom [expr {$part_bottom + $part_height}]
 
 # BAND MACROS
 # The two link macros of partition p sit near the top of the band above the
@@ -89,6 +76,7 @@ foreach layer {M2 M4 M6} {
 # A macro with its pins to the west has its origin just east of an M5
 # track. Where the track fell just inside, the router broke the M4 spacing
 # to the macro's supply bars at every pin of the 128x64 macro.
+set tech [ord::get_db_tech]
 set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 set m5_tracks [lrange [$m5_grid getGridX] 0 1]
 set m5_offset [ord::dbu_to_microns [lindex $m5_tracks 0]]
@@ -141,7 +129,7 @@ foreach bterm [$block getBTerms] {
     if {$inst ni $partitions} continue
     set box [$iterm getBBox]
     set part_pin_y [ord::dbu_to_microns [$box yMin]]
-    if {$part_pin_y > $core_bottom + 1.0} continue
+    if {$part_pin_y > $part_bottom + 1.0} continue
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     place_pin -pin_name [$bterm getName] -layer $south_layer -location [list $x [expr {$pin_length / 2}]] \
       -pin_size [list [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $south_layer] getWidth]] $pin_length]
@@ -167,27 +155,141 @@ set east [ports_in_order $east_prefixes]
 spread_pins $east east $band_from $band_to $side_layer $side_min_pitch $pin_length
 check_all_pins_placed
 
-# POINTER RETURN REGISTERS
-# The first register of each pointer return sits at the east edge. The
+# PORT BUFFERS
+# A port whose net runs straight to a partition pin gets a buffer of its own
+# beside it: a south port in the strip below the partitions, a scan port of
+# the partitions' chains at the west edge. The partition pin moves to a new
+# net, so the port keeps its net. Every net at a port buffer is held, so
+# that placement buffers the port no second time, and the south buffers are
+# held whole, so that no repair takes logic out of the strip.
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set south_buffers {}
+set west_region [odb::dbRegion_create $block west_port_buffers]
+$west_region setRegionType INCLUSIVE
+odb::dbBox_create $west_region [$core_box xMin] [ord::microns_to_dbu $band_bottom] \
+  [ord::microns_to_dbu [expr {$core_left + $west_buffer_depth}]] [$core_box yMax]
+set west_group [odb::dbGroup_create $west_region west_port_buffers]
+set port_buffers {south 0 west 0}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set pins [$net getITerms]
+  set direct [llength $pins]
+  foreach iterm $pins {
+    if {[$iterm getInst] ni $partitions} {
+      set direct 0
+    }
+  }
+  if {!$direct} continue
+
+  set name port_buffer_[regsub -all {[][]} [$bterm getName] _]
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  $net setDoNotTouch 1
+
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] < [ord::microns_to_dbu $part_bottom]} {
+    set side south
+    lappend south_buffers [list $x $inst]
+    $inner setDoNotTouch 1
+    $inst setDoNotTouch 1
+  } else {
+    set side west
+    $west_group addInst $inst
+    $inst setLocation [ord::microns_to_dbu [expr {$core_left + 1.0}]] [$box yMin]
+    $inst setPlacementStatus PLACED
+  }
+  dict incr port_buffers $side
+}
+puts "port buffers: [dict get $port_buffers south] south, [dict get $port_buffers west] west"
+
+# EAST PIN REGISTERS
+# The descriptor output registers and the first register of each pointer
+# return sit at the east edge, beside their ports. Descriptors then spend
+# their cycle on the wire from the pending tables to this strip, and a
 # return waits three cycles before the map takes it, so the stages behind
-# this one carry it across the band.
-set region [odb::dbRegion_create $block return_registers]
+# it carry it across the band.
+set region [odb::dbRegion_create $block east_registers]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [ord::microns_to_dbu [expr {$core_right - $east_register_depth}]] \
   [ord::microns_to_dbu $band_bottom] [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $core_top]
-set group [odb::dbGroup_create $region return_registers]
+set group [odb::dbGroup_create $region east_registers]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match $return_registers [$inst getName]]} {
-    $group addInst $inst
-    incr members
+  foreach pattern $east_registers {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
   }
 }
-puts "return registers: $members at the east edge"
+puts "east registers: $members at the east edge"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SOUTH PORT BUFFER ROWS
+# The south port buffers are placed here, west to east, each in the row of
+# the strip where it lands nearest its port, clear of the taps. They stay
+# fixed, since global placement pulled the band's logic out of shape when
+# it also spread these 8,500 cells.
+set strip_top [ord::microns_to_dbu $part_bottom]
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $strip_top && [$box yMax] <= $strip_top} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set strip_rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_y >= $strip_top} continue
+  set spans [expr {[dict exists $taken $row_y] ? [lsort -integer -index 0 [dict get $taken $row_y]] : {}}]
+  lappend strip_rows [list $row $row_x $row_y [[$row getSite] getWidth] $spans $row_x]
+}
+set buffer_width [$buffer_master getWidth]
+foreach pair [lsort -integer -index 0 $south_buffers] {
+  lassign $pair x inst
+  set target [expr {$x - $buffer_width / 2}]
+  set best {}
+  set index 0
+  foreach entry $strip_rows {
+    lassign $entry row row_x row_y site_width spans next
+    set spot [expr {max($next, $row_x + (($target - $row_x) / $site_width) * $site_width)}]
+    foreach span $spans {
+      lassign $span low high
+      if {$spot < $high && $spot + $buffer_width > $low} {
+        set spot [expr {$row_x + (($high - $row_x + $site_width - 1) / $site_width) * $site_width}]
+      }
+    }
+    if {![llength $best] || abs($spot - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $index $spot]
+    }
+    incr index
+  }
+  lassign $best index spot
+  lassign [lindex $strip_rows $index] row row_x row_y
+  $inst setOrient [$row getOrient]
+  $inst setLocation $spot $row_y
+  $inst setPlacementStatus FIRM
+  lset strip_rows $index 5 [expr {$spot + $buffer_width}]
+}
 
 # PIN ESCAPE STRIP
 # Global placement leaves the band's lowest rows empty. The partitions'

@@ -1,14 +1,16 @@
 # FLOORPLAN
-# The band height comes from routing: about 2,200 crossbar wires cross every
-# vertical cut, which at 65% of the M4 and M6 tracks takes 95 um, and the
-# band's own cells and macros add the rest.
+# The band height comes from routing. Global routes of the first layouts
+# carry about 3,200 wires across the cuts at the middle of the band, where
+# the crossbar's four buses meet its own wiring, and a link or free-list
+# macro closes M2 and M4 over 28 to 34 um of the height.
 set site asap7sc7p5t
 set core_margin 2.16
 set width_step 1.728
 set height_step 4.32
 set partition_channel 8.64       ;# between partitions, under the 12 um limit
 set partition_side_gap 8.64      ;# west of the first and east of the last
-set band_height 120.96
+set band_height 138.24
+set south_strip_height 4.32      ;# rows for the south port buffers, under the partitions
 
 # MACROS
 set macro_halo 2.0
@@ -18,8 +20,10 @@ set band_macro_channel 10.8      ;# between facing link or free-list macros
 set macro_track_offset 0.006     ;# east of an M5 track
 
 # PINS
-set east_register_depth 21.6     ;# strip at the east edge for the pointer return registers
-set return_registers {u_writer.g_destination*.u_free_list.return1_*}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set west_buffer_depth 10.8       ;# strip at the west edge for the buffers of the partitions' scan ports
+set east_register_depth 21.6     ;# strip at the east edge for the descriptor and pointer return registers
+set east_registers {east_desc_* u_writer.g_destination*.u_free_list.return1_*}
 set south_layer M5
 set side_layer M4
 set pin_length 0.5
@@ -69,6 +73,7 @@ set sram_branch_estimate 100      ;# the two buffers from a branch of the tree t
 set sram_branch_reach 80
 set clock_trunk_layers {M6 M7}
 set clock_repeater_distance 220
+set clock_trunk_growth 0.15       ;# ps a micron of trunk that routing adds to the placement estimate
 set clock_trunk_cell BUFx24_ASAP7_75t_SL
 set clock_tap_cell BUFx12f_ASAP7_75t_SL
 set clock_drop_cell BUFx24_ASAP7_75t_SL
@@ -79,3 +84,21 @@ set clock_pad_estimate 26
 set clock_trim_cell BUFx2_ASAP7_75t_SL
 set clock_trim_estimate 24
 set clock_tree_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# ROUTING
+# The global router counts the tracks as they are. Its own estimate of what
+# detailed routing can fill is what the floorplan was judged by, and a cut of
+# 5% only moved a few gcell edges over the reduced count without freeing
+# the crowded places.
+set global_route_adjustment 0.0
+
+# Hold is repaired after the tree and again on extracted wires, not on
+# global routes: there the clock trunk reads up to 250 ps later at the
+# partitions than after the tree, and hold repair on those figures put in
+# 7,000 buffers.
+set global_route_repairs {design setup}
+
+# The scan inputs are held by case analysis in func mode, the only mode that
+# the flow times, yet they run up to 1,100 um along the band to the
+# partitions' chains. Their nets are repaired as well.
+set repair_case_ports 1

@@ -1,12 +1,47 @@
 # Stage reports: setup at the slow corner, hold at the fast one, the tree,
 # limits, area and the count of hold buffers. Figures also go to
 # OUT/TAG_figures.txt, one name and value a line.
+
+# A hardened block's view gives the block's own insertion delay as the
+# clock tree path of its clock pin, a table over the pin's slew, whose mean
+# is returned. A level without blocks, or a view without the table, gives 0.
+proc block_tree_latency {} {
+  if {![info exists ::env(BLOCK_LIB)] || $::env(BLOCK_LIB) eq ""} {
+    return 0.0
+  }
+  set stream [open $::env(BLOCK_LIB)]
+  set text [read $stream]
+  close $stream
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.,]+)"\)} $text -> values]} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach value [split $values ,] {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength [split $values ,]]}]
+}
+
+# The clock pin of a hardened block stands for the block's registers, so
+# its arrival counts with the block's own tree added.
 proc clock_figures {} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      dict set blocks [$master getName] 1
+    }
+  }
+  set block_latency [expr {[dict size $blocks] ? [block_tree_latency] : 0.0}]
   set times {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
-    if {[string match fake* [get_property [get_property $pin instance] ref_name]]} continue
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {[string match fake* $cell]} continue
     set time [get_property $pin arrival_max_rise]
     if {$time > -1e6} {
+      if {[dict exists $blocks $cell]} {
+        set time [expr {$time + $block_latency}]
+      }
       lappend times $time
     }
   }

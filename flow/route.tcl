@@ -11,6 +11,8 @@ file mkdir $out
 foreach {name value} {
   clock_wire_layer M5
   hold_margin 5
+  repair_design_options {}
+  global_route_repairs {design setup hold}
   dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 } {
   if {![info exists $name]} {
@@ -28,7 +30,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC) func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_layer-$max_layer
+if {[info exists clock_trunk_layers]} {
+  set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_trunk_layers -]
+} else {
+  set_routing_layers -signal $min_layer-$max_layer
+}
 set_dont_use $dont_use_cells
 foreach hook {PLACE_HOOK STAGE_HOOK} {
   if {[info exists ::env($hook)] && $::env($hook) ne ""} {
@@ -38,16 +44,29 @@ foreach hook {PLACE_HOOK STAGE_HOOK} {
 
 # GLOBAL ROUTE
 # Overflow stops the stage: detailed routing is not worth starting then.
+if {[file exists $flow_dir/$design.global_route.tcl]} {
+  source $flow_dir/$design.global_route.tcl
+}
+# The router writes its congestion report only where there is congestion.
+file delete -force $out/congestion.rpt
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_reports $out global
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A level's settings may leave a repair out here.
+if {"design" in $global_route_repairs} {
+  repair_design {*}$repair_design_options
+}
+if {"setup" in $global_route_repairs} {
+  repair_timing -setup -repair_tns 100
+}
+if {"hold" in $global_route_repairs} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 global_connect
 detailed_placement
+file delete -force $out/congestion.rpt
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_reports $out repaired
@@ -55,7 +74,23 @@ check_placement -verbose -report_file_name $out/placement.rpt
 write_db $out/global.odb
 
 # DETAILED ROUTE
+proc router_violations {path} {
+  if {![file exists $path]} {
+    error "the router wrote no report to $path"
+  }
+  set channel [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# A route that the router gives up on is taken up once more from its own
+# wires. At the top the first pass left 253 violations in the band, which
+# the second cleared.
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $out/drc.rpt -verbose 1
+if {[router_violations $out/drc.rpt]} {
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $out/drc.rpt -verbose 1
+}
 write_db $out/detailed.odb
 
 # REPAIR ON EXTRACTED WIRES
@@ -63,17 +98,15 @@ write_db $out/detailed.odb
 # stage hook.
 if {[llength [info procs repair_routed]]} {
   repair_routed $out
+  if {[router_violations $out/drc.rpt]} {
+    detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $out/drc.rpt -verbose 1
+  }
 }
 write_db $out/route.odb
 write_def $out/route.def
 
 # A routed database with violations is kept for a look, but ends the stage.
-set violations 0
-if {[file exists $out/drc.rpt]} {
-  set channel [open $out/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
+set violations [router_violations $out/drc.rpt]
 puts "router violations: $violations"
 if {$violations} {
   error "$violations router violations (see $out/drc.rpt)"

@@ -3,7 +3,9 @@ Runs
 
 Every setup figure is at the slow corner with scan flops, clock gates, 5% OCV and 20 ps uncertainty. Up to the
 clock tree trial the clocks are ideal, and hold, overflow and router DRC are not measured. In the first pass, hold
-is at the fast corner and the figures are sign-off's.
+is at the fast corner and the figures are sign-off's. In the closure rows, hold is func hold at the fast corner,
+sign-off's where the stage names it and the flow's otherwise, and the shift misses are in the record. The top's
+run through the flow gives the flow's own figures on extracted wires, hold at the fast corner.
 Figures that cross the partition boundary rest on the placed partition's abstract and the SRAMs' typical-only
 views, and are estimates.
 
@@ -153,3 +155,58 @@ views, and are estimates.
      - -
      - 1,271.808 x 380.160
      - first_pass.rst
+   * - closure a
+     - ``ibw_part``
+     - GDS, sign-off slack
+     - -25.7
+     - -132.7
+     - met
+     - 0
+     - 0
+     - 129,440
+     - 305.856 x 254.880
+     - part_closure.rst
+   * - closure b
+     - ``ibw_part``
+     - GDS, flow
+     - -44.4
+     - -4,779
+     - 5.0
+     - 0
+     - 0
+     - 125,333
+     - 305.856 x 254.880
+     - part_closure.rst
+   * - closure c
+     - ``ibw_part``
+     - GDS, sign-off slack
+     - -30.7
+     - -1,641
+     - met
+     - 0
+     - 0
+     - 129,265
+     - 305.856 x 254.880
+     - part_closure.rst
+   * - closure d
+     - ``ibw_part``
+     - GDS, flow
+     - -51.0
+     - -13,966
+     - 6.1
+     - 0
+     - 0
+     - 130,769
+     - 305.856 x 254.880
+     - part_closure.rst
+   * - routed through the flow
+     - ``ibw_top``
+     - GDS
+     - -143.3
+     - -125,763
+     - -148.3
+     - 0
+     - 0
+     - 117,443
+     - 1,271.808 x 401.760
+     - top_route.rst

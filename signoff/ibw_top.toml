@@ -1,4 +1,4 @@
-include = "signoff/ibw_top.limits.toml"
+include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.power.toml"]
 design = "designs/ibw_top.json"
 
 [files]
