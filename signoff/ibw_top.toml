@@ -55,3 +55,12 @@ model = ["models/fakeregfile_128x64.v"]
 name = "ibw_part"
 lef = "build/flow/ibw_part/abstract/ibw_part.lef"
 lib = { slow = "build/flow/ibw_part/abstract/ibw_part_slow.lib", typical = "build/flow/ibw_part/abstract/ibw_part_typical.lib", fast = "build/flow/ibw_part/abstract/ibw_part_fast.lib" }
+
+# STRUCTURE
+# Registers are addressed by word and the protection attributes are ignored
+# (the interface specification, Registers), so these AXI4-Lite inputs have
+# no reader.
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]", "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]"]
+reason = "word addresses use bits 15:2, and awprot and arprot are ignored by the register interface"
