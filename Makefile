@@ -9,10 +9,10 @@ include tools/tools.mk
 include tools/gate.mk
 include tools/checks.mk
 
-.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate
+.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate pictures
 
 help:
-	@echo "make test      checks that CI runs: bench and lock at both levels, flow (partition to GDS, top as far as it routes), early sign-off, floorplan and target checks, gate-level checks"
+	@echo "make test      checks that CI runs: bench and lock at both levels, flow of both levels to GDS, early sign-off, floorplan and target checks, gate-level checks"
 	@echo "make flow      synthesis, floorplan and placement of the partition, then the top"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command (outside CI)"
@@ -37,20 +37,36 @@ early:
 	scripts/ci_step.sh early-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_PLACED_DEF) --out build/signoff/ibw_top.early
 
 # FULL SIGN-OFF (outside CI)
-signoff: flow
+# One level at a time, since a whole run of the top takes most of the memory.
+ROUTED_CHECKS = PART_CHECK_DEF=$(PART_BUILD)/final/ibw_part.def TOP_CHECK_DEF=$(TOP_BUILD)/final/ibw_top.def \
+  PART_CHECK_DB=$(PART_BUILD)/final/ibw_part.odb TOP_CHECK_DB=$(TOP_BUILD)/final/ibw_top.odb \
+  CHECK_PARASITICS=extraction CHECK_CLOCK_TREE=1
+
+signoff:
+	$(MAKE) finish-top
 	-signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_part
 	-signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_top
+	-$(MAKE) -k check-slvt check-utilization check-pins check-clock flat-timing $(ROUTED_CHECKS)
+	-$(MAKE) -k scan-shift-part scan-shift-top four-state-part four-state-top eqcheck-part eqcheck-top
 
 # GATE-LEVEL CHECKS
 # Scan shift, four-state reset and equivalence on the last netlist that CI
 # builds, and the self-test of all three.
-GATE_CI_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/final/ibw_part.v GATE_TOP_NETLIST=$(TOP_BUILD)/place/placed.v
+GATE_CI_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/final/ibw_part.v GATE_TOP_NETLIST=$(TOP_BUILD)/final/ibw_top.v
 
 gate:
 	-scripts/ci_step.sh scan-shift $(MAKE) scan-shift-part scan-shift-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh four-state $(MAKE) four-state-part four-state-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh eqcheck $(MAKE) eqcheck-part eqcheck-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh gate-selftest $(MAKE) gate-selftest
+
+# LAYOUT PICTURES
+# The committed pictures in doc/images are drawn from the final DEFs here.
+pictures:
+	python3 flow/picture.py --def $(PART_BUILD)/final/ibw_part.def $(PLATFORM_LEFS) --split u_ingress \
+	  --png doc/images/ibw_part_routed.png
+	python3 flow/picture.py --def $(TOP_BUILD)/final/ibw_top.def $(PLATFORM_LEFS) --lef $(PART_LEF) --split u_writer \
+	  --png doc/images/ibw_top_routed.png
 
 # PROTOCOL MODELS
 model:
@@ -60,11 +76,12 @@ model:
 docs:
 	scripts/ci_step.sh docs bash -c 'for f in doc/*.rst tools/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$$f" /dev/null || exit 1; done'
 
-# The partition is routed to GDS; the top goes as far as it has routed.
+# Both levels are routed to GDS.
 ci-flow:
 	scripts/ci_step.sh flow-part $(MAKE) finish-part
-	scripts/ci_step.sh flow-top $(MAKE) place-top
-	-scripts/ci_step.sh flow-slack python3 scripts/check_stage_slack.py --level ibw_part=$(PART_BUILD)/final/final_figures.txt
+	scripts/ci_step.sh flow-top $(MAKE) finish-top
+	-scripts/ci_step.sh flow-slack python3 scripts/check_stage_slack.py --level ibw_part=$(PART_BUILD)/final/final_figures.txt \
+	  --level ibw_top=$(TOP_BUILD)/final/final_figures.txt
 	scripts/ci_step.sh flow-slack-selftest python3 scripts/check_stage_slack.py --self-test
 
 ci-floorplan:
