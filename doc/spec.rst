@@ -730,7 +730,7 @@ The built floorplan packs the crossbar buses on both sides of the clock pin (``s
 the east end of the north edge, above the read path that registers ``lnk_rsp`` into R4. The reset pin and the
 control inputs are at the west end, and the register, MBIST and scan ports fill the rest. Two placement regions
 keep the unit reset registers at the ``rst_n`` pin and the register block under its pins. The partition die is
-305.856 x 241.920 um at 61.0% starting utilization, from the first synthesis.
+305.856 x 254.880 um (core 301.536 x 250.560 um) at 61.1% starting utilization.
 
 Band height
 -----------
@@ -751,8 +751,14 @@ so H is at least 112 um. With the straps along the band's edges we take 120 um. 
 The slices, the scheduler and the commit tracking sit mid-band. The four free-list macros sit beside the
 scheduler in facing pairs, because they talk only to the scheduler and the pointer returns, and the link macros sit
 above their partitions with their pins facing each other. The AXI slave is at the west end. The descriptor output
-registers and the first pointer-return registers stand in a strip at the east edge. The built top die is 1,271.808
-x 367.200 um with a 120.96 um band and 8.64 um channels.
+registers and the first pointer-return registers stand in a strip at the east edge.
+
+The routed top carries about 3,200 wires across the middle cuts, not 2,200, because the crossbar's fan-out meets
+its buses there, and the link and free-list macros close M2 to M4 over 28 to 34 um of the band's height. Judged
+at global route, a band of 138.24 um routed with the least crowding, and taller bands did not shrink the crowded
+area at the macros' pin edges. A strip of 4.32 um south of the partitions holds a port buffer for each south port
+that runs straight to a partition pin. The built top die is 1,271.808 x 401.760 um with a 138.24 um band and
+8.64 um channels.
 
 Block outline
 -------------

@@ -210,3 +210,14 @@ views, and are estimates.
      - 117,443
      - 1,271.808 x 401.760
      - top_route.rst
+   * - on the closure partition (5c1ad96)
+     - ``ibw_top``
+     - GDS
+     - -133.7
+     - -232,268
+     - -100.6
+     - 0
+     - 0
+     - 117,617
+     - 1,271.808 x 401.760
+     - top_route.rst

@@ -183,3 +183,55 @@ The crossbar leg from ``u_part3`` to its band register is at -121 ps at SS (-267
 scan input is over the slew limit any more. The clocks check had not reported 76 minutes into the run, when this record was
 written, so its verdict is not known. Sign-off's routing, DRC, LVS and IR checks were not run
 on this layout.
+
+On the partition's closure views
+--------------------------------
+
+The same top scripts were then run on the partition views of the partition closure record (commit 5c1ad96, both
+levels from ``make finish-top THREADS=4``). The partition came out identical to that record's run e (same final
+DEF), and the top again routed with no router violation and no overflow after the last global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - On the first-pass partition
+     - On the closure partition
+   * - Setup WNS / TNS (ps), flow, slow
+     - -143.3 / -125,763
+     - -133.7 / -232,268
+   * - Hold WNS / TNS (ps), flow, fast
+     - -148.3 / -
+     - -100.6 / -131,859
+   * - Insertion min / median / max (ps), flow
+     - 867 / 901 / 920
+     - 830 / 869 / 884
+   * - Cells, hold buffers (at macros)
+     - 117,443, 2,567
+     - 117,617, 3,891 (254)
+
+Our own scripts on these two routed levels (``make check-clock flat-timing check-slvt check-utilization
+check-pins`` with the final databases and extracted parasitics):
+
+.. code-block:: text
+
+   registers (slow)    count  min (ps)  median  max (ps)  band
+   ibw_top clk         19518     769.7   827.5     841.8  72.1
+   ibw_top ctl_clk       164     781.4   812.9     815.4  34.0
+   u_part0 clk         36647     737.0   781.3     806.8  69.7
+   u_part3 clk         36647     759.1   803.6     829.1  70.0
+   all registers      166270     737.0   800.2     841.8  104.7
+   clock slow: FAIL, insertion 737.0 to 841.8 ps outside 590 to 710 ps (target 650)
+   clock typical: FAIL, skew band 149.1 ps over 120 ps
+   clock fast: FAIL, skew band 210.2 ps over 120 ps
+   flat timing slow func: FAIL   worst setup -101.5 ps u_part2 -> ports, -100.9 ps ports -> u_part0
+   flat timing fast func: FAIL   worst hold -32.4 ps ports -> u_part2 (515 endpoints)
+   flat timing fast shift: FAIL  worst hold -32.4 ps ports -> u_part2; shift setup met
+   slvt ibw_part: 12.5% PASS     slvt ibw_top: 20.9% PASS
+   check_floorplan: utilization, channels and pins PASS at both levels
+
+- At the fast corner ``ctl_clk`` reaches its registers at about 444 ps and ``clk`` the band's at 520 ps and the
+  partitions' at 590 to 640 ps, so the skew band is widest there. The padding was aimed at the slow corner.
+- Hold buffers stand on 9 of 3,640 SRAM inputs in the partition and 13 of 1,720 in the top, at most three in a row.
+- The scan shift through all 36 chains, the four-state reset and the equivalence chain (RTL, placed, final) pass on
+  the routed top netlist with the routed partition.
