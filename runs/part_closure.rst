@@ -204,10 +204,33 @@ Not run or open
 - The SRAM leads spread from 26 to 78 ps around the 50 ps aim.
 - Hold in shift mode still misses by 4.6 ps on one ``scan_in`` path at the slow corner. Only the tree stage repairs
   shift paths, and routing takes 7 to 20 ps off them.
-- Sign-off's clocks item did not finish on run a after 33 minutes in its slow-corner audit and was stopped, and
-  was not run on run c. Skew and port-register spread are therefore from the flow only (48 ps spread of all
-  registers, derated).
+- The SRAM leads and skew figures above are the flow's. Sign-off's clocks item passed on run e's layout in the
+  whole run below.
 - Hold buffers rose from 12,243 to 13,823, of which 704 were added for shift paths at the tree stage. How many the
   MAC inputs' 25 ps took was not counted.
-- Not run on these layouts: the full sign-off, the gate-level scan shift and four-state benches, equivalence, the
-  floorplan check and CI's self-tests, and the top with the new views.
+- Lock was not compared in the whole run below, because that run was made from a second checkout of the same
+  files at a place where the locked limits are not found. CI compares it on every landing.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ibw_part.toml -j 3 --record`` on run e's layout, which ``make finish-top`` at commit 5c1ad96
+rebuilds with the same final DEF, took 104 minutes and ended open. Its figures are in ``runs/signoff.csv``,
+written by that run.
+
+.. code-block:: text
+
+   PASS  size, structure, placement, design, equiv, lvs, grid, crossings, coverage, parasitics,
+         electrical, corners, rtl, bench, macros, power, routing, gatesim, drc, mutants,
+         exceptions, clocks, constrained, sdc
+   OPEN  slack   setup/func/SS -30.7 ps, reg_addr[6] to u_regs.access_page (370 endpoints, TNS -1,641 ps)
+                 hold/shift/SS -4.6 ps, scan_in[6] to a stored_data SI pin (1 endpoint)
+   OPEN  ir      drop/VDD 1.2511 %, drop/VSS 1.3199 % (at most 0.8)
+   N/A   lock (see above), frozen, antenna, rebuilt, levels, goals, faults, record (figures written)
+   SIGNOFF OPEN ibw_part (not signed off): 24 passed; open: ir, slack
+
+At the other corners setup is met (+65.3 ps func FF) and hold is met in both modes at the fast corner (+2.1 ps) and
+in func mode at the slow corner (+23.0 ps). Gate simulation of every bench run on the final netlist passed,
+MBIST included.
+The scan shift through all eight chains, the four-state reset, the equivalence chain and the floorplan and SLVT
+checks (12.5%) pass on the same layout, built at commit 5c1ad96.
