@@ -115,9 +115,14 @@ checks-selftest: check-levels
 	$(call expect_failure,$(SELFTEST_OUT)/late_register.log,skew band,\
 	  $(CHECK_ENV) PART_NETLIST=$(SELFTEST_OUT)/late_register/ibw_part.v PART_SPEF=$(SELFTEST_OUT)/late_register/ibw_part.spef \
 	  SDC=constraints/ibw_part.sdc LIBRARY_CORNER=typical STAGE_OUT=$(SELFTEST_OUT)/late_register $(CHECK_SESSION) flow/clock_latency.tcl)
-	@grep -q '^hold buffers at SRAM inputs: 2 on 1 of' $(SELFTEST_OUT)/hold_buffers.levels.log && \
-	  echo "selftest: hold_buffers: both added buffers are counted ($$(grep -m1 '^hold buffers' $(SELFTEST_OUT)/hold_buffers.levels.log))" || \
-	  { echo "selftest: hold_buffers: the two added buffers were not counted (see $(SELFTEST_OUT)/hold_buffers.levels.log)"; exit 1; }
+	@count='s/^hold buffers at SRAM inputs: \([0-9]*\) on \([0-9]*\) of.*/\1 \2/p'; \
+	  base=$$(sed -n "$$count" $(SELFTEST_OUT)/tree.log); faulted=$$(sed -n "$$count" $(SELFTEST_OUT)/hold_buffers.levels.log); \
+	  set -- $$base; expected="$$(($${1:-0} + 2)) $$(($${2:-0} + 1))"; \
+	  if [ -n "$$base" ] && [ "$$faulted" = "$$expected" ]; then \
+	    echo "selftest: hold_buffers: both added buffers are counted ($$base before, $$faulted after: buffers, inputs)"; \
+	  else \
+	    echo "selftest: hold_buffers: the two added buffers were not counted ($$base before, $$faulted after; see $(SELFTEST_OUT)/hold_buffers.levels.log)"; exit 1; \
+	  fi
 	$(call expect_failure,$(SELFTEST_OUT)/missing_parasitics.log,cannot read,\
 	  $(FLAT_ENV) PART_SPEF=$(SELFTEST_OUT)/none.spef LIBRARY_CORNER=typical STAGE_OUT=$(SELFTEST_OUT) $(CHECK_SESSION) flow/clock_latency.tcl)
 	awk '/^\*D_NET/ { count++; skip = (count % 50 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
