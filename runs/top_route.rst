@@ -235,3 +235,10 @@ check-pins`` with the final databases and extracted parasitics):
 - Hold buffers stand on 9 of 3,640 SRAM inputs in the partition and 13 of 1,720 in the top, at most three in a row.
 - The scan shift through all 36 chains, the four-state reset and the equivalence chain (RTL, placed, final) pass on
   the routed top netlist with the routed partition.
+
+Sign-off's ``--only structure`` passes on this top once the ten AXI4-Lite inputs that the register interface
+ignores are allowed, and a run of ``--only power,ir,grid`` passed grid (7 of 7) and power (4 of 4) before it was
+stopped for memory. A second run, ``--only ir`` (``build/signoff/top_ir2``), wrote the VDD voltages: the worst
+cell pin sits at 676.9 mV, a drop of 3.29% (23.1 mV) at 620.5, 384.8 um, in the middle of the band by its north
+edge over the scheduler and the free-list macros, against the top's 1.6% share. Its VSS analysis had not ended
+when this was written. No whole sign-off run of the top has been made.
