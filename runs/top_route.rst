@@ -240,5 +240,6 @@ Sign-off's ``--only structure`` passes on this top once the ten AXI4-Lite inputs
 ignores are allowed, and a run of ``--only power,ir,grid`` passed grid (7 of 7) and power (4 of 4) before it was
 stopped for memory. A second run, ``--only ir`` (``build/signoff/top_ir2``), wrote the VDD voltages: the worst
 cell pin sits at 676.9 mV, a drop of 3.29% (23.1 mV) at 620.5, 384.8 um, in the middle of the band by its north
-edge over the scheduler and the free-list macros, against the top's 1.6% share. Its VSS analysis had not ended
-when this was written. No whole sign-off run of the top has been made.
+edge over the scheduler and the free-list macros, against the top's 1.6% share. The run then reported ``FAIL ir``:
+drop/VDD 3.2939 % and drop/VSS 3.562 % (at most 1.6), 24.9 mV at ``clock_files_east_0_drive_1`` (1,148.9, 385.0 um).
+No whole sign-off run of the top has been made.

@@ -29,8 +29,8 @@ run, and misses setup by about 134 ps and hold by about 101 ps in the flow's own
 - Hold misses by 101 ps at the top's east pointer-return registers and by 32 ps from the south ports into
   `u_part2` and `u_part3`.
 - Static drop in the partition is 1.25% VDD and 1.32% VSS against its 0.8% share, spread over the bank middle
-  and the gather column. On the routed top, VDD drops 3.29% in the middle of the band by its north edge, over the
-  scheduler and free-list cluster, against the top's 1.6% share (VSS not yet reported).
+  and the gather column. On the routed top, the drop is 3.29% VDD and 3.56% VSS in the band by its north edge, over
+  the scheduler and free-list cluster, against the top's 1.6% share.
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1), and the
   rates at three and two banks are not proven with the built pick-to-commit span (E-3).
 - The partition is 92,083 cells against the planned 76,000 and the top 79,113 against 33,000 (above the 66,000
@@ -67,7 +67,7 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | clock insertion, slow corner | 650 ps (590 to 710) | 737 to 842 ps, median 800 ps (partition tree 308 ps) | `make check-clock` |
 | clock skew | 120 ps | 104.7 ps slow, 149.1 ps typical, 210.2 ps fast | `make check-clock` |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 1.25% VDD, 1.32% VSS partition (routed, sign-off); top VDD 3.29% at the middle of the band (routed, sign-off's voltage file; VSS not reported) | part_closure, pending |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 1.25% VDD, 1.32% VSS partition (routed, sign-off); top 3.29% VDD, 3.56% VSS in the band (routed, sign-off's ir item) | part_closure, pending |
 | routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass | part_closure, top_route |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
