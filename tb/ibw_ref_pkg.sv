@@ -634,8 +634,17 @@ package ibw_ref_pkg;
       int want_bytes;
       int base;
       if (request == null || request.kind == REQUEST_IN_RESET) begin
-        if (valid)
+        if (valid) begin
           fail($sformatf("egr%0d: response with no request five cycles earlier", p));
+        end else if (!quiet(c) && {status, next, end_flag, bytes, data} !== '0) begin
+          // A bus that reads no bank stays at zero, so a select or link field
+          // left over from a read before a reset shows here.
+          logic [7:0] lanes;
+          for (int lane = 0; lane < 8; lane++)
+            lanes[lane] = data[64*lane +: 64] !== '0;
+          fail($sformatf("egr%0d: fields not zero without a response (status %b next %0d end %b bytes %0d data lanes %b)",
+                         p, status, next, end_flag, bytes, lanes));
+        end
         return;
       end
       if (!valid) begin

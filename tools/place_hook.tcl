@@ -2,6 +2,10 @@
 # equivalence check still finds the reset at every register.
 set_opt_config -keep_reset_gates 1
 
+# Setup repair goes on past ends that cannot close (the ports' budgets), so
+# that every end within reach is closed too, with more rounds a repair.
+set_opt_config -close_reachable 1 -effort high
+
 # Nets to the block pins and ports that the level's settings name run on
 # the upper layers, so that routing, repair and the estimates before them
 # agree.

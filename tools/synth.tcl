@@ -64,7 +64,8 @@ read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SYNTH_SDC)
 
 # BUILD
 # The stages give the equivalence check its hints.
-synthesize -stages $out/stages
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 
 # RESULTS
 write_netlist $out/$top.v

@@ -40,6 +40,10 @@ define run_stage
 	@test -f $(1)
 endef
 
+# Synthesis at its highest effort, for each level: the flow's repairs then
+# start from logic that meets the clock by the estimate at both levels.
+PART_SYNTH_EFFORT ?= max
+TOP_SYNTH_EFFORT ?= max
 SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER)
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PLACE_HOOK=tools/place_hook.tcl
 FLOW_TCL := flow/libraries.tcl flow/checks.tcl flow/pins.tcl flow/scan_swap.tcl
@@ -52,7 +56,7 @@ PLACE_TCL := flow/libraries.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.
 synth-part:
 	$(call run_stage,$(PART_BUILD)/synth.stamp,tools/synth.tcl constraints/ibw_part.sdc $(PART_RTL),\
 	  mkdir -p $(PART_BUILD)/synth && $(SYNTH_ENV) SYNTH_TOP=ibw_part SYNTH_OUT=$(PART_BUILD)/synth \
-	  SYNTH_SDC=constraints/ibw_part.sdc SYNTH_FILES="$(PART_RTL)" \
+	  SYNTH_SDC=constraints/ibw_part.sdc SYNTH_FILES="$(PART_RTL)" SYNTH_EFFORT=$(PART_SYNTH_EFFORT) \
 	  $(SYNTH) tools/synth.tcl > $(PART_BUILD)/synth/log.txt 2>&1 && \
 	  $(PYTHON) scripts/count_cells.py $(PART_NETLIST) > $(PART_BUILD)/synth/count.txt && \
 	  $(PYTHON) tools/paths_by_unit.py $(PART_BUILD)/synth/paths.txt > $(FLOW_BUILD)/paths_part.txt)
@@ -118,7 +122,7 @@ abstract-part: finish-part
 synth-top:
 	$(call run_stage,$(TOP_BUILD)/synth.stamp,tools/synth.tcl constraints/ibw_top.sdc $(TOP_RTL),\
 	  mkdir -p $(TOP_BUILD)/synth && $(SYNTH_ENV) SYNTH_TOP=ibw_top SYNTH_OUT=$(TOP_BUILD)/synth \
-	  SYNTH_SDC=constraints/ibw_top.sdc SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX=ibw_part \
+	  SYNTH_SDC=constraints/ibw_top.sdc SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX=ibw_part SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
 	  $(SYNTH) tools/synth.tcl > $(TOP_BUILD)/synth/log.txt 2>&1 && \
 	  $(PYTHON) scripts/count_cells.py $(TOP_NETLIST) > $(TOP_BUILD)/synth/count.txt && \
 	  $(PYTHON) tools/paths_by_unit.py $(TOP_BUILD)/synth/paths.txt > $(FLOW_BUILD)/paths_top.txt)
