@@ -378,7 +378,8 @@ not. Responses leave in request order, at most one per cycle.
 
 A request is performed when a reservation for the same bank was on the pins in cycle t-2, the bank is below
 ``BANKS`` and the block is enabled. Otherwise it is refused. The bank is not read, data and link fields are zero,
-and the status carries bit 2 only.
+and the status carries bit 2 only. In a cycle without a response every ``egr{p}_rsp_`` field is zero, except from
+the fifth ``clk`` edge after ``rst_n`` falls until the ports accept transfers again.
 
 Response status
 ---------------
