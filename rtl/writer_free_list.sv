@@ -43,60 +43,107 @@ module writer_free_list
 
   localparam int BANKS = 4;
 
+  // Counts from 0 to 7 - w, which leave room for w + 1 more words.
+  function automatic logic [15:0] room_mask(input int w);
+    return 16'((1 << (BUFFER_WORDS - w)) - 1);
+  endfunction
+
+  // A one-hot count of 16 moved up by steps, modulo 16.
+  function automatic logic [15:0] rotated(input logic [15:0] count, input int steps);
+    for (int i = 0; i < 16; i++)
+      rotated[(i + steps) % 16] = count[i];
+  endfunction
+
   // BANK STATE
-  logic [BANKS-1:0][6:0] fresh;            // next slot never handed out, 64 when none is left
-  logic [BANKS-1:0][5:0] first;            // prefetched list entries
-  logic [BANKS-1:0][5:0] second;
-  logic [BANKS-1:0][1:0] prefetched;
-  logic [BANKS-1:0]      arriving;         // list read of the previous cycle lands now
-  logic [BANKS-1:0][6:0] stored;           // entries in the macro, not yet read
-  logic [BANKS-1:0][5:0] read_pointer;
-  logic [BANKS-1:0][5:0] write_pointer;
-  logic [BANKS-1:0][3:0] pending;          // picked words not yet committed, less the commit of this cycle
-  logic [BANKS-1:0]      popped;
-  logic [15:0]           eligible_flag;
-  logic [1:0]            read_turn;
-  logic [1:0]            tie_turn;
+  logic [BANKS-1:0][6:0]  fresh;           // next slot never handed out, 64 when none is left
+  logic [BANKS-1:0][5:0]  first;           // prefetched list entries
+  logic [BANKS-1:0][5:0]  second;
+  logic [BANKS-1:0][1:0]  prefetched;
+  logic [BANKS-1:0]       arriving;        // list read of the previous cycle lands now
+  logic [BANKS-1:0]       slot_held;       // a fresh, prefetched or arriving slot
+  logic [BANKS-1:0][6:0]  stored;          // entries in the macro, not yet read
+  logic [BANKS-1:0]       stored_empty;    // no entry in the macro
+  logic [BANKS-1:0][5:0]  read_pointer;
+  logic [BANKS-1:0][5:0]  write_pointer;
+  logic [BANKS-1:0][15:0] pending_hot;     // picked words not yet committed, less the commit of this cycle, one-hot
+  logic [BANKS-1:0][3:0]  pending;         // the same count in binary
+  logic [BANKS-1:0][3:0]  room;            // [b][w] the buffer of bank b has room for w+1 more words
+  logic [BANKS-1:0]       popped;
+  logic [15:0]            eligible_flag;
+  logic [1:0]             read_turn;
+  logic [1:0]             tie_turn;
 
   // RETURN PIPELINE
   // Returns are held three cycles before they clear the map, so that a read
   // request issued no later than its return still finds the cell allocated.
-  logic       return1_valid;
-  logic [7:0] return1_cell;
-  logic       return2_valid;
-  logic [7:0] return2_cell;
-  logic       return3_valid;
-  logic [7:0] return3_cell;
-  logic       return3_allocated;
-  logic [255:0] allocated;
+  logic             return1_valid;
+  logic [7:0]       return1_cell;
+  logic             return2_valid;
+  logic [7:0]       return2_cell;
+  logic             return3_valid;
+  logic [7:0]       return3_cell;
+  logic [15:0]      return1_group_hot;  // return1_cell[7:4] one-hot
+  logic [7:0]       return1_pair_hot;   // return1_cell[3:1] one-hot
+  logic [15:0]      return2_group_hot;
+  logic [7:0]       return2_pair_hot;
+  logic [1:0]       return3_pair;       // map bits of return3_cell with either last bit
+  logic             return3_allocated;
+  logic [BANKS-1:0] return3_bank;       // return3_valid in the bit of return3_cell's bank
+  logic [255:0]     allocated;
 
-  logic       accept;
-  logic [1:0] return_bank;
-  logic [5:0] return_slot;
+  logic             set_valid;
+  logic [7:0]       set_cell;
+  logic             accept;
+  logic [BANKS-1:0] accept_bank;
+  logic [1:0]       return_bank;
+  logic [5:0]       return_slot;
 
-  assign accept      = return3_valid && return3_allocated;
-  assign return_bank = return3_cell[7:6];
-  assign return_slot = return3_cell[5:0];
+  assign return3_allocated = return3_pair[return3_cell[0]];
+  assign accept            = return3_valid && return3_allocated;
+  assign accept_bank       = return3_bank & {BANKS{return3_allocated}};
+  assign return_bank       = return3_cell[7:6];
+  assign return_slot       = return3_cell[5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return1_valid <= 1'b0;
       return2_valid <= 1'b0;
       return3_valid <= 1'b0;
+      return3_bank  <= '0;
       stray         <= 1'b0;
     end else begin
       return1_valid <= return_valid && enable;
       return2_valid <= return1_valid;
       return3_valid <= return2_valid;
+      for (int b = 0; b < BANKS; b++)
+        return3_bank[b] <= return2_valid && return2_cell[7:6] == 2'(b);
       stray         <= return3_valid && !return3_allocated;
     end
   end
 
+  // The map read for a return can't start before return2, because
+  // return1_cell reaches the map only through a cycle of wire. Its selects
+  // are therefore decoded one-hot into return1, whose input has slack, and
+  // the map is read down to a pair of bits, of which the last cell bit picks
+  // one in the next cycle.
   always_ff @(posedge clk) begin
     return1_cell      <= return_cell;
+    return1_group_hot <= 16'd1 << return_cell[7:4];
+    return1_pair_hot  <= 8'd1 << return_cell[3:1];
     return2_cell      <= return1_cell;
+    return2_group_hot <= return1_group_hot;
+    return2_pair_hot  <= return1_pair_hot;
     return3_cell      <= return2_cell;
-    return3_allocated <= allocated[return2_cell] && !(accept && return3_cell == return2_cell);
+    for (int j = 0; j < 2; j++) begin
+      logic [15:0] group_bit;
+      for (int g = 0; g < 16; g++) begin
+        group_bit[g] = 1'b0;
+        for (int i = 0; i < 8; i++)
+          group_bit[g] = group_bit[g] || (return2_pair_hot[i] && allocated[16*g + 2*i + j]);
+      end
+      return3_pair[j] <= |(group_bit & return2_group_hot)
+                         && !(accept && return3_cell == {return2_cell[7:1], 1'(j)});
+    end
   end
 
   // LIST WRITES AND READS
@@ -108,12 +155,14 @@ module writer_free_list
   logic [5:0]       read_address;
   logic [63:0]      list_data;
 
+  logic [BANKS-1:0] low;                   // at most one entry prefetched or arriving
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      direct[b]     = accept && return_bank == 2'(b) && stored[b] == '0
-                      && (3'(prefetched[b]) + 3'(arriving[b]) <= 3'd1);
-      list_write[b] = accept && return_bank == 2'(b) && !direct[b];
-      need[b]       = stored[b] != '0 && (3'(prefetched[b]) + 3'(arriving[b]) <= 3'd1);
+      low[b]        = prefetched[b] == 2'd0 || (prefetched[b] == 2'd1 && !arriving[b]);
+      direct[b]     = accept_bank[b] && stored_empty[b] && low[b];
+      list_write[b] = accept_bank[b] && !direct[b];
+      need[b]       = !stored_empty[b] && low[b];
     end
   end
 
@@ -151,39 +200,99 @@ module writer_free_list
   // BANK UPDATE
   // Every next value is built twice, with and without a pop of the bank, so the
   // pick's bank select is the last gate before the registers.
-  logic [BANKS-1:0]           from_fresh;
-  logic [BANKS-1:0]           take;
-  logic [BANKS-1:0][3:0]      pending_released;
-  logic [BANKS-1:0][3:0][3:0] pending_added;     // [b][w] after a pick of w+1 words
-  logic [BANKS-1:0]           slot_kept;
-  logic [15:0]                eligible_next;
+  logic [BANKS-1:0]            from_fresh;
+  logic [BANKS-1:0]            take;
+  logic [BANKS-1:0]            releasing;
+  logic [BANKS-1:0][15:0]      pending_released;
+  logic [BANKS-1:0][3:0][15:0] pending_added;    // [b][v] after a pick of v+1 words
+  logic [BANKS-1:0][3:0]       room_released;
+  logic [BANKS-1:0][3:0][3:0]  room_added;       // [b][v][w] room after a pick of v+1 words
+  logic [BANKS-1:0][1:0]       prefetch_kept;
+  logic [BANKS-1:0][1:0]       prefetch_taken;   // after a pop of the bank
+  logic [BANKS-1:0]            held_kept;
+  logic [BANKS-1:0]            held_taken;
+  logic [BANKS-1:0]            slot_filled;      // the return keeps a slot if it is accepted
+  logic [1:0][15:0]            eligible_case;    // [a] eligible_next when return3_allocated is a
+  logic [15:0]                 eligible_next;
+  logic [BANKS-1:0][6:0]       stored_next;
+  logic [BANKS-1:0][6:0]       free_kept;
+  logic [BANKS-1:0][6:0]       free_taken;
+  logic [BANKS-1:0][6:0]       free_more;
+  logic [BANKS-1:0][6:0]       free_less;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       from_fresh[b] = !fresh[b][6];
       take[b]       = pick && pick_bank[b];
       head_slot[b]  = from_fresh[b] ? fresh[b][5:0] : first[b];
-      pending_released[b] = pending[b];
-      if (commit_valid && commit_bank == 2'(b))
-        pending_released[b] = pending[b] - 4'(commit_words) - 4'd1;
-      for (int w = 0; w < 4; w++)
-        pending_added[b][w] = pending_released[b] + 4'(w) + 4'd1;
-      slot_kept[b] = from_fresh[b] || prefetched[b] != '0 || arriving[b] || direct[b];
-      for (int w = 0; w < 4; w++)
-        eligible_next[4*b + w] = slot_kept[b] && (5'(pending[b]) + 5'(w) + 5'd1 <= 5'(BUFFER_WORDS));
+      // The count is held one-hot, so adding and taking off words only
+      // rotates it, and the commit and the pick select among the rotations.
+      pending[b] = '0;
+      for (int i = 0; i < 16; i++)
+        if (pending_hot[b][i])
+          pending[b] = 4'(i);
+      releasing[b] = commit_valid && commit_bank == 2'(b);
+      case (commit_words)
+        2'd0:    pending_released[b] = rotated(pending_hot[b], 15);
+        2'd1:    pending_released[b] = rotated(pending_hot[b], 14);
+        2'd2:    pending_released[b] = rotated(pending_hot[b], 13);
+        default: pending_released[b] = rotated(pending_hot[b], 12);
+      endcase
+      if (!releasing[b])
+        pending_released[b] = pending_hot[b];
+      for (int v = 0; v < 4; v++)
+        pending_added[b][v] = rotated(pending_released[b], v + 1);
+      for (int w = 0; w < 4; w++) begin
+        room_released[b][w] = |(pending_released[b] & room_mask(w));
+        for (int v = 0; v < 4; v++)
+          room_added[b][v][w] = |(pending_added[b][v] & room_mask(w));
+      end
+
+      prefetch_kept[b]  = prefetched[b] + 2'(arriving[b]) + 2'(direct[b]);
+      prefetch_taken[b] = prefetch_kept[b] - 2'(!from_fresh[b]);
+      held_kept[b]      = from_fresh[b] || prefetch_kept[b] != '0 || read_bank[b];
+      held_taken[b]     = (from_fresh[b] && fresh[b] != 7'd63) || prefetch_taken[b] != '0 || read_bank[b];
+
+      // The return's term leaves out low, since the prefetch terms hold whenever low is false.
+      slot_filled[b] = return3_bank[b] && stored_empty[b];
+      for (int w = 0; w < 4; w++) begin
+        eligible_case[0][4*b + w] = slot_held[b] && room[b][w];
+        eligible_case[1][4*b + w] = (slot_held[b] || slot_filled[b]) && room[b][w];
+      end
+      case ({list_write[b], read_bank[b]})
+        2'b10:   stored_next[b] = stored[b] + 7'd1;
+        2'b01:   stored_next[b] = stored[b] - 7'd1;
+        default: stored_next[b] = stored[b];
+      endcase
+      free_more[b]  = free_count[b] + 7'd1;
+      free_less[b]  = free_count[b] - 7'd1;
+      free_kept[b]  = accept_bank[b] ? free_more[b] : free_count[b];
+      free_taken[b] = accept_bank[b] ? free_count[b] : free_less[b];
     end
   end
 
+  // The return's map bit comes last, so the bank counts are formed for both
+  // of its values and it only selects.
+  logic [1:0][3:0] one_case;
+  logic [1:0][3:0] two_case;
+
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      logic [2:0] banks;
-      banks = '0;
-      for (int b = 0; b < BANKS; b++)
-        banks = banks + 3'(eligible_next[4*b + w]);
-      next_one[w] = banks >= 3'd1;
-      next_two[w] = banks >= 3'd2;
+    for (int a = 0; a < 2; a++) begin
+      for (int w = 0; w < 4; w++) begin
+        one_case[a][w] = 1'b0;
+        two_case[a][w] = 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          one_case[a][w] = one_case[a][w] || eligible_case[a][4*b + w];
+          for (int c = b + 1; c < BANKS; c++)
+            two_case[a][w] = two_case[a][w] || (eligible_case[a][4*b + w] && eligible_case[a][4*c + w]);
+        end
+      end
     end
   end
+
+  assign eligible_next = return3_allocated ? eligible_case[1] : eligible_case[0];
+  assign next_one      = return3_allocated ? one_case[1] : one_case[0];
+  assign next_two      = return3_allocated ? two_case[1] : two_case[0];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
@@ -217,9 +326,12 @@ module writer_free_list
       prefetched    <= '0;
       arriving      <= '0;
       stored        <= '0;
+      stored_empty  <= '1;
       read_pointer  <= '0;
       write_pointer <= '0;
-      pending       <= '0;
+      pending_hot   <= {BANKS{16'd1}};
+      slot_held     <= '1;
+      room          <= '1;
       popped        <= '0;
       eligible_flag <= '0;
       free_count    <= {BANKS{7'd64}};
@@ -227,17 +339,24 @@ module writer_free_list
       tie_turn      <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        prefetched[b] <= prefetched[b] - 2'(take[b] && !from_fresh[b]) + 2'(arriving[b]) + 2'(direct[b]);
+        prefetched[b] <= take[b] ? prefetch_taken[b] : prefetch_kept[b];
+        slot_held[b]  <= take[b] ? held_taken[b] : held_kept[b];
+        room[b]       <= take[b] ? room_added[b][pick_words] : room_released[b];
         if (take[b] && from_fresh[b])
           fresh[b] <= fresh[b] + 7'd1;
         arriving[b] <= read_bank[b];
-        stored[b] <= stored[b] + 7'(list_write[b]) - 7'(read_bank[b]);
+        stored[b]   <= stored_next[b];
+        case ({list_write[b], read_bank[b]})
+          2'b10:   stored_empty[b] <= stored[b] == 7'h7f;
+          2'b01:   stored_empty[b] <= stored[b] == 7'd1;
+          default: stored_empty[b] <= stored_empty[b];
+        endcase
         if (read_bank[b])
           read_pointer[b] <= read_pointer[b] + 6'd1;
         if (list_write[b])
           write_pointer[b] <= write_pointer[b] + 6'd1;
-        pending[b] <= take[b] ? pending_added[b][pick_words] : pending_released[b];
-        free_count[b] <= free_count[b] - 7'(take[b]) + 7'(accept && return_bank == 2'(b));
+        pending_hot[b] <= take[b] ? pending_added[b][pick_words] : pending_released[b];
+        free_count[b] <= take[b] ? free_taken[b] : free_kept[b];
       end
       popped        <= take;
       eligible_flag <= eligible_next;
@@ -265,9 +384,6 @@ module writer_free_list
   end
 
   // ALLOCATION MAP
-  logic       set_valid;
-  logic [7:0] set_cell;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       set_valid <= 1'b0;
@@ -318,17 +434,30 @@ module writer_free_list
         else $error("writer_free_list: cell %0d allocated twice", set_cell);
       assert (!(accept && !allocated[return3_cell]))
         else $error("writer_free_list: return of cell %0d passed the map check", return3_cell);
+      assert (return2_group_hot == 16'd1 << return2_cell[7:4] && return2_pair_hot == 8'd1 << return2_cell[3:1])
+        else $error("writer_free_list: one-hot selects of the return disagree with cell %0d", return2_cell);
       assert (!(pick && !$onehot(pick_bank)))
         else $error("writer_free_list: pick without a single bank");
       for (int b = 0; b < BANKS; b++) begin
         assert (!(take[b] && !eligible[4*b + int'(pick_words)]))
           else $error("writer_free_list: pick of bank %0d, which is not eligible", b);
+        assert (slot_held[b] == (from_fresh[b] || prefetched[b] != '0 || arriving[b]))
+          else $error("writer_free_list: held flag of bank %0d disagrees with its slots", b);
+        for (int w = 0; w < 4; w++)
+          assert (room[b][w] == |(pending_hot[b] & room_mask(w)))
+            else $error("writer_free_list: room flag %0d of bank %0d disagrees with its count", w, b);
+        assert ($onehot(pending_hot[b]))
+          else $error("writer_free_list: picked-word count of bank %0d is not one-hot", b);
         assert (pending[b] <= 4'(BUFFER_WORDS))
           else $error("writer_free_list: bank %0d holds %0d picked words", b, pending[b]);
         assert (!(commit_valid && commit_bank == 2'(b) && 5'(pending[b]) < 5'(commit_words) + 5'd1))
           else $error("writer_free_list: commit of bank %0d without picked words", b);
         assert (8'(free_count[b]) == 8'd64 - 8'(fresh[b]) + 8'(prefetched[b]) + 8'(arriving[b]) + 8'(stored[b]))
           else $error("writer_free_list: free count of bank %0d disagrees with the list", b);
+        assert (return3_bank[b] == (return3_valid && return3_cell[7:6] == 2'(b)))
+          else $error("writer_free_list: bank flag %0d of the return disagrees with its cell", b);
+        assert (stored_empty[b] == (stored[b] == '0))
+          else $error("writer_free_list: empty flag of bank %0d disagrees with the stored count", b);
         assert (prefetched[b] <= 2'd2)
           else $error("writer_free_list: prefetch of bank %0d overfilled", b);
       end

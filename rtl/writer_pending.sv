@@ -43,61 +43,93 @@ module writer_pending
   assign event_eop  = event_record[REC_EOP];
 
   // PACKET TABLE
+  // A slot's outstanding cells are uncommitted[q][k] less committed[q][k].
+  // The commits of a cycle are counted into committed and taken off
+  // uncommitted one cycle later, so that the match and the subtraction fall
+  // in different cycles.
   logic [GROUP_PORTS-1:0][DEPTH-1:0][CELL_BITS-1:0]   head_cell;
   logic [GROUP_PORTS-1:0][DEPTH-1:0][TAG_BITS-1:0]    tag;
   logic [GROUP_PORTS-1:0][DEPTH-1:0][LENGTH_BITS-1:0] length;
   logic [GROUP_PORTS-1:0][DEPTH-1:0][2:0]             flags;
+  logic [GROUP_PORTS-1:0][DEPTH-1:0][5:0]             uncommitted;   // picked cells, less commits before the last cycle
+  logic [GROUP_PORTS-1:0][DEPTH-1:0][2:0]             committed;     // commits of the last cycle
   logic [GROUP_PORTS-1:0][DEPTH-1:0][5:0]             outstanding;   // picked cells not yet committed
   logic [GROUP_PORTS-1:0][1:0]                        oldest;
   logic [GROUP_PORTS-1:0][2:0]                        count;
   logic [GROUP_PORTS-1:0][2:0]                        linked;        // packets with every link entry written
 
+  always_comb begin
+    for (int q = 0; q < GROUP_PORTS; q++)
+      for (int k = 0; k < DEPTH; k++)
+        outstanding[q][k] = uncommitted[q][k] - 6'(committed[q][k]);
+  end
+
   // RELEASE CHOICE
   // A packet's last link entry is queued at its eop, so a linked oldest packet
   // is also closed and needs no flag of its own. Such a packet stays ready
-  // until it is released, so readiness is registered and the choice starts
-  // from flops. A port can then release every second cycle, four times the
-  // rate at which its packets can arrive.
+  // until it is released, so readiness is registered. The release of the
+  // next cycle is chosen from the next readiness and turn and registered, so
+  // the descriptor gather starts at flops. A port can then release every
+  // second cycle, four times the rate at which its packets can arrive.
   logic [GROUP_PORTS-1:0] ready_now;
   logic [GROUP_PORTS-1:0] ready;
+  logic [GROUP_PORTS-1:0] ready_next;
   logic [GROUP_PORTS-1:0] release_port;
+  logic [GROUP_PORTS-1:0] release_next;
   logic [GROUP_PORTS-1:0] turn_mask;       // ports at or above the turn
+  logic [GROUP_PORTS-1:0] turn_advanced;   // turn_mask after a release
   logic [GROUP_PORTS-1:0] turn_shifted;
 
   always_comb begin
     for (int q = 0; q < GROUP_PORTS; q++) begin
-      ready_now[q] = linked[q] != '0 && outstanding[q][oldest[q]] == '0;
+      ready_now[q] = linked[q] != '0 && uncommitted[q][oldest[q]] == 6'(committed[q][oldest[q]]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ready <= '0;
-    else
-      ready <= ready_now & ~release_port;
-  end
+  assign ready_next    = ready_now & ~release_port;
+  assign turn_shifted  = {turn_mask[GROUP_PORTS-2:0], 1'b0};
+  assign turn_advanced = (turn_shifted == '0) ? '1 : turn_shifted;
 
   // The turn is held as a mask of the ports from the turn upwards, so the
   // round robin is two parallel first-one searches and no rotation.
-  logic [GROUP_PORTS-1:0] masked;
-  logic [GROUP_PORTS-1:0] masked_first;
-  logic [GROUP_PORTS-1:0] ready_first;
-
-  assign masked = ready & turn_mask;
-
-  always_comb begin
+  function automatic logic [GROUP_PORTS-1:0] first_ready(input logic [GROUP_PORTS-1:0] candidates,
+                                                         input logic [GROUP_PORTS-1:0] mask);
+    logic [GROUP_PORTS-1:0] masked;
+    logic [GROUP_PORTS-1:0] masked_first;
+    logic [GROUP_PORTS-1:0] any_first;
+    masked = candidates & mask;
     for (int q = 0; q < GROUP_PORTS; q++) begin
       masked_first[q] = masked[q];
-      ready_first[q]  = ready[q];
+      any_first[q]    = candidates[q];
       for (int lower = 0; lower < q; lower++) begin
         masked_first[q] = masked_first[q] && !masked[lower];
-        ready_first[q]  = ready_first[q] && !ready[lower];
+        any_first[q]    = any_first[q] && !candidates[lower];
       end
     end
-  end
+    return (masked != '0) ? masked_first : any_first;
+  endfunction
 
-  assign release_port = (masked != '0) ? masked_first : ready_first;
-  assign turn_shifted = {turn_mask[GROUP_PORTS-2:0], 1'b0};
+  // Both turns are tried, so the release only selects between the results.
+  assign release_next = (release_port == '0) ? first_ready(ready_next, turn_mask)
+                                             : first_ready(ready_next, turn_advanced);
+
+  // The released slot is also registered one-hot, so that the descriptor
+  // fields are gathered without a slot multiplexer.
+  logic [GROUP_PORTS-1:0][DEPTH-1:0] release_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready        <= '0;
+      release_port <= '0;
+      release_slot <= '0;
+    end else begin
+      ready        <= ready_next;
+      release_port <= release_next;
+      for (int q = 0; q < GROUP_PORTS; q++)
+        for (int k = 0; k < DEPTH; k++)
+          release_slot[q][k] <= release_next[q] && oldest[q] + 2'(release_port[q]) == 2'(k);
+    end
+  end
 
   // TABLE UPDATE
   always_ff @(posedge clk) begin
@@ -119,7 +151,8 @@ module writer_pending
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
+      uncommitted <= '0;
+      committed   <= '0;
       oldest      <= '0;
       count       <= '0;
       linked      <= '0;
@@ -130,21 +163,26 @@ module writer_pending
         opening = event_valid && event_sop && event_port == 3'(q);
         for (int k = 0; k < DEPTH; k++) begin
           logic       here;
-          logic [2:0] committed;
+          logic [2:0] commits;
           here = event_valid && event_port == 3'(q) && event_slot == 2'(k);
-          committed = '0;
+          commits = '0;
           for (int j = 0; j < GROUPS; j++)
-            committed = committed + 3'(done_valid[j] && done_owner[j] == {GROUP, 3'(q), 2'(k)});
-          outstanding[q][k] <= ((here && event_sop) ? 6'd0 : outstanding[q][k])
-                               + 6'(here && event_cell) - 6'(committed);
+            commits = commits + 3'(done_valid[j] && done_owner[j] == {GROUP, 3'(q), 2'(k)});
+          committed[q][k] <= commits;
+          if (here && event_sop)
+            uncommitted[q][k] <= 6'(event_cell);
+          else if (here && event_cell)
+            uncommitted[q][k] <= outstanding[q][k] + 6'd1;
+          else
+            uncommitted[q][k] <= outstanding[q][k];
         end
         count[q]  <= count[q] + 3'(opening) - 3'(release_port[q]);
         linked[q] <= linked[q] + 3'(links_valid && links_port == 3'(q)) - 3'(release_port[q]);
         if (release_port[q])
           oldest[q] <= oldest[q] + 2'd1;
       end
-      if (|release_port)
-        turn_mask <= (turn_shifted == '0) ? '1 : turn_shifted;
+      if (release_port != '0)
+        turn_mask <= turn_advanced;
     end
   end
 
@@ -170,11 +208,13 @@ module writer_pending
     next_tag    = '0;
     next_flags  = '0;
     for (int q = 0; q < GROUP_PORTS; q++) begin
-      next_port   = next_port | (3'(q) & {3{release_port[q]}});
-      next_head   = next_head | (head_cell[q][oldest[q]] & {CELL_BITS{release_port[q]}});
-      next_length = next_length | (length[q][oldest[q]] & {LENGTH_BITS{release_port[q]}});
-      next_tag    = next_tag | (tag[q][oldest[q]] & {TAG_BITS{release_port[q]}});
-      next_flags  = next_flags | (flags[q][oldest[q]] & {3{release_port[q]}});
+      next_port = next_port | (3'(q) & {3{release_port[q]}});
+      for (int k = 0; k < DEPTH; k++) begin
+        next_head   = next_head | (head_cell[q][k] & {CELL_BITS{release_slot[q][k]}});
+        next_length = next_length | (length[q][k] & {LENGTH_BITS{release_slot[q][k]}});
+        next_tag    = next_tag | (tag[q][k] & {TAG_BITS{release_slot[q][k]}});
+        next_flags  = next_flags | (flags[q][k] & {3{release_slot[q][k]}});
+      end
     end
   end
 
@@ -191,11 +231,16 @@ module writer_pending
     if (rst_n) begin
       assert ($onehot0(release_port))
         else $error("writer_pending: more than one port released");
+      assert (release_port == first_ready(ready, turn_mask))
+        else $error("writer_pending: registered release %b differs from the choice of the ready ports", release_port);
       assert (!(event_valid && event_sop && count[event_port] >= 3'(DEPTH)))
         else $error("writer_pending: packet opened on port %0d with a full table", event_port);
       for (int q = 0; q < GROUP_PORTS; q++) begin
         assert (!ready[q] || ready_now[q])
           else $error("writer_pending: port %0d registered ready for a packet that is not", q);
+        for (int k = 0; k < DEPTH; k++)
+          assert (release_slot[q][k] == (release_port[q] && oldest[q] == 2'(k)))
+            else $error("writer_pending: registered slot select of port %0d slot %0d disagrees with the release", q, k);
         assert (linked[q] <= count[q])
           else $error("writer_pending: port %0d has more linked packets than pending", q);
         for (int k = 0; k < DEPTH; k++) begin
