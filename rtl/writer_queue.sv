@@ -21,103 +21,134 @@ module writer_queue #(
   output logic                  pop_valid
 );
 
-  // The head sits in its own register and the rest in a circular store, so a
-  // pop moves only the head and the pointers.
-  localparam int STORE = DEPTH - 1;
-  localparam int POINTER_BITS = $clog2(STORE);
+  // The first two entries sit in the head and second registers, and the rest
+  // in a tail shift register. A pop moves the head and the second register at
+  // once, but the tail shifts one cycle later, so the pop, which arrives late
+  // from the scheduler's match, reaches only the first two entries. While the
+  // tail lags it still holds, in its first entry, the entry that moved up to
+  // the second register, so the tail has room for one entry more.
+  localparam int TAIL = DEPTH - 1;
 
-  logic [COUNT_BITS-1:0]   count;
-  logic [WIDTH-1:0]        head_entry;
-  logic [WIDTH-1:0]        store [STORE];
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] write_pointer;
+  logic [WIDTH-1:0]           head_entry;
+  logic [WIDTH-1:0]           second_entry;
+  logic [TAIL-1:0][WIDTH-1:0] tail;
+  logic                       lagging;         // the last cycle had a pop
+  logic [DEPTH-1:0]           occupied;        // thermometer, more than i entries
 
-  function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer, int steps);
-    int next;
-    next = int'(pointer) + steps;
-    if (next >= STORE)
-      next = next - STORE;
-    return POINTER_BITS'(next);
-  endfunction
-
-  // NEXT HEAD
-  logic [WIDTH-1:0] stored_next;
-  logic             stored_any;
-  logic             head_free;
-  logic             into_head;
-  logic             advance_read;
+  // COUNT DECODE
+  // filled[n] means exactly n entries before this cycle's pop and pushes.
+  logic [DEPTH:0] filled;
 
   always_comb begin
-    stored_next = store[0];
-    for (int i = 1; i < STORE; i++) begin
-      if (read_pointer == POINTER_BITS'(i))
-        stored_next = store[i];
+    for (int n = 0; n <= DEPTH; n++) begin
+      filled[n] = (n == 0 || occupied[(n + DEPTH - 1) % DEPTH]) && (n == DEPTH || !occupied[n % DEPTH]);
     end
   end
 
-  assign stored_any   = (count > COUNT_BITS'(1));
-  assign head_free    = (count == '0) || (count == COUNT_BITS'(1) && pop);
-  assign into_head    = head_free && push_first;
-  assign advance_read = pop && stored_any;
+  // HEAD AND SECOND
+  // Both outcomes of the pop are built from registers and the pushes, and the
+  // pop picks one as the last step. The second register may take data that is
+  // not pushed, which no output shows while it is empty.
+  logic [WIDTH-1:0] third;
+  logic [WIDTH-1:0] head_kept;
+  logic [WIDTH-1:0] head_popped;
+  logic [WIDTH-1:0] second_kept;
+  logic [WIDTH-1:0] second_popped;
 
-  always_ff @(posedge clk) begin
-    if (into_head)
-      head_entry <= data_first;
-    else if (advance_read)
-      head_entry <= stored_next;
+  assign third = lagging ? tail[1] : tail[0];
+
+  always_comb begin
+    head_kept = head_entry;
+    if (filled[0] && push_first)
+      head_kept = data_first;
+
+    head_popped = head_entry;
+    if (!filled[1])
+      head_popped = second_entry;
+    else if (push_first)
+      head_popped = data_first;
+
+    second_kept = second_entry;
+    if (filled[0])
+      second_kept = data_second;
+    else if (filled[1])
+      second_kept = data_first;
+
+    second_popped = third;
+    if (filled[1])
+      second_popped = data_second;
+    else if (filled[2])
+      second_popped = data_first;
   end
 
-  // STORE WRITES
-  logic [WIDTH-1:0] write_data;
-  logic             write_first;
-  logic             write_second;
-
-  assign write_data   = into_head ? data_second : data_first;
-  assign write_first  = into_head ? push_second : push_first;
-  assign write_second = !into_head && push_second;
-
   always_ff @(posedge clk) begin
-    for (int i = 0; i < STORE; i++) begin
-      if (write_first && write_pointer == POINTER_BITS'(i))
-        store[i] <= write_data;
-      else if (write_second && advance(write_pointer, 1) == POINTER_BITS'(i))
-        store[i] <= data_second;
+    head_entry   <= pop ? head_popped : head_kept;
+    second_entry <= pop ? second_popped : second_kept;
+  end
+
+  // TAIL
+  // With n entries before this cycle, the first push lands in tail entry n-2
+  // and the second in n-1 after the lagging shift, whether or not this cycle
+  // pops, so the tail never waits for the pop. Writes beyond the entries
+  // that stay are harmless.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAIL; i++) begin
+      if (filled[i + 2])
+        tail[i] <= data_first;
+      else if (filled[i + 1])
+        tail[i] <= data_second;
+      else if (lagging && i + 1 < TAIL)
+        tail[i] <= tail[(i + 1) % TAIL];
     end
   end
 
-  // POINTERS AND COUNT
+  // OCCUPANCY
+  // One bit wider than the queue, because two pushes into a queue with one
+  // free entry are legal in a cycle with a pop.
+  logic [DEPTH:0] grown;
+
+  always_comb begin
+    grown = {1'b0, occupied};
+    if (push_second)
+      grown = {occupied[DEPTH-2:0], 2'b11};
+    else if (push_first)
+      grown = {occupied, 1'b1};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= '0;
+      occupied <= '0;
+      lagging  <= 1'b0;
     end else begin
-      if (advance_read)
-        read_pointer <= advance(read_pointer, 1);
-      if (write_second)
-        write_pointer <= advance(write_pointer, 2);
-      else if (write_first)
-        write_pointer <= advance(write_pointer, 1);
-      count <= count - COUNT_BITS'(pop) + COUNT_BITS'(push_first) + COUNT_BITS'(push_second);
+      occupied <= pop ? grown[DEPTH:1] : grown[DEPTH-1:0];
+      lagging  <= pop;
     end
   end
 
   assign head       = head_entry;
-  assign head_valid = (count != '0);
-  assign hold_head  = (count == '0) ? data_first : head_entry;
-  assign hold_valid = (count != '0) || push_first;
-  assign pop_head   = stored_any ? stored_next : data_first;
-  assign pop_valid  = stored_any || push_first;
+  assign head_valid = occupied[0];
+  assign hold_head  = occupied[0] ? head_entry : data_first;
+  assign hold_valid = occupied[0] || push_first;
+  assign pop_head   = occupied[1] ? second_entry : data_first;
+  assign pop_valid  = occupied[1] || push_first;
 
   // CHECKS
+  logic [COUNT_BITS-1:0] count;
+
+  assign count = COUNT_BITS'($countones(occupied));
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pop && count == '0))
+      assert (!(pop && !occupied[0]))
         else $error("writer_queue: pop of an empty queue");
       assert (int'(count) - int'(pop) + int'(push_first) + int'(push_second) <= DEPTH)
         else $error("writer_queue: overflow");
       assert (!(push_second && !push_first))
         else $error("writer_queue: second push without the first");
+      assert (occupied == DEPTH'((1 << count) - 1))
+        else $error("writer_queue: occupancy %b is not a thermometer code", occupied);
+      assert (!(lagging && occupied[1]) || tail[0] == second_entry)
+        else $error("writer_queue: lagging tail entry differs from the second register");
     end
   end
 

@@ -54,26 +54,42 @@ module writer_scheduler
   localparam int PENDING_DEPTH = 4;
   localparam int PORTS         = GROUPS * GROUP_PORTS;
 
-  // HEAD FIELDS
+  // HEAD COPY
+  // The head fields are copied into registers here from the queue's next-head
+  // outputs, so that the bank choice and the closing test start beside the
+  // match. The copy equals the queue's head while the head is valid, and the
+  // event slot, which is registered in every cycle, is taken from the head.
+  logic [GROUPS-1:0]      head_live;             // copy of head_valid
   logic [GROUPS-1:0]      head_cell;
   logic [GROUPS-1:0]      head_sop;
   logic [GROUPS-1:0]      head_eop;
   logic [GROUPS-1:0][1:0] head_words;
+  logic [GROUPS-1:0][3:0] head_size;             // one-hot head_words
   logic [GROUPS-1:0][2:0] head_port;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_live <= '0;
+    else
+      head_live <= (pop & pop_valid) | (~pop & hold_valid);
+  end
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < GROUPS; s++) begin
-      head_cell[s]  = head[s][REC_CELL];
-      head_sop[s]   = head[s][REC_SOP];
-      head_eop[s]   = head[s][REC_EOP];
-      head_words[s] = head[s][REC_WORDS_LSB +: 2];
-      head_port[s]  = head[s][REC_PORT_LSB +: PORT_BITS];
+      logic [REC_BITS-1:0] next_head;
+      next_head = pop[s] ? pop_head[s] : hold_head[s];
+      head_cell[s]  <= next_head[REC_CELL];
+      head_sop[s]   <= next_head[REC_SOP];
+      head_eop[s]   <= next_head[REC_EOP];
+      head_words[s] <= next_head[REC_WORDS_LSB +: 2];
+      head_size[s]  <= 4'(1) << next_head[REC_WORDS_LSB +: 2];
+      head_port[s]  <= next_head[REC_PORT_LSB +: PORT_BITS];
     end
   end
 
   // STATE
   logic [GROUPS-1:0][GROUPS-1:0] request;       // [s][d], valid for this cycle
-  logic [1:0]                    rotate;
+  logic [3:0]                    rotate;        // one-hot first diagonal
   logic [GROUPS-1:0][1:0]        source_busy;   // further cycles of the current burst
   logic [GROUPS-1:0][1:0]        dest_busy;
   logic [GROUPS-1:0][3:0]        link_used;
@@ -81,47 +97,59 @@ module writer_scheduler
   logic [PORTS-1:0]              pending_room;    // a packet can open
   logic [PORTS-1:0]              pending_spare;   // two packets can open
   logic [PORTS-1:0][1:0]         tail_slot;
+  logic [GROUPS-1:0]             head_room;       // pending_room of the head's port
 
   // CLOSING RECORDS
   logic [GROUPS-1:0] close;
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
-      close[s] = head_valid[s] && !head_cell[s]
+      close[s] = head_live[s] && !head_cell[s]
                  && (link_used[s] < 4'(LINK_DEPTH))
-                 && (!head_sop[s] || pending_room[{2'(s), head_port[s]}]);
+                 && (!head_sop[s] || head_room[s]);
     end
   end
 
   // MATCHING
   // A wrapped wavefront over the four diagonals; the diagonal that goes first
   // rotates after every cycle with a pick. With every request present the first
-  // diagonal alone is a full permutation.
+  // diagonal alone is a full permutation. Each step's grants are written out
+  // from the requests alone, so that no step waits for the grants of the step
+  // before it.
   logic [3:0][GROUPS-1:0][GROUPS-1:0] option;
   logic [GROUPS-1:0][GROUPS-1:0]      matched;
 
   always_comb begin
-    logic [GROUPS-1:0] row_used;
-    logic [GROUPS-1:0] column_used;
     for (int first = 0; first < 4; first++) begin
-      row_used    = '0;
-      column_used = '0;
-      option[first] = '0;
+      logic [3:0][GROUPS-1:0] diagonal;       // [step][s] request of row s in that step
       for (int step = 0; step < 4; step++) begin
-        for (int s = 0; s < GROUPS; s++) begin
-          option[first][s][(s + first + step) % 4] = request[s][(s + first + step) % 4]
-                                                     && !row_used[s]
-                                                     && !column_used[(s + first + step) % 4];
-        end
-        for (int s = 0; s < GROUPS; s++) begin
-          if (option[first][s][(s + first + step) % 4]) begin
-            row_used[s] = 1'b1;
-            column_used[(s + first + step) % 4] = 1'b1;
-          end
-        end
+        for (int s = 0; s < GROUPS; s++)
+          diagonal[step][s] = request[s][(s + first + step) % 4];
+      end
+      for (int s = 0; s < GROUPS; s++) begin
+        logic own_first;
+        logic own_second;
+        logic own_third;
+        logic row_free;
+        logic column_free;
+        own_first  = diagonal[0][s];
+        own_second = diagonal[1][s] && !diagonal[0][s] && !diagonal[0][(s + 1) % 4];
+        own_third  = diagonal[2][s] && !diagonal[0][s] && !diagonal[0][(s + 2) % 4]
+                     && (diagonal[0][(s + 1) % 4] || (!diagonal[1][s] && !diagonal[1][(s + 1) % 4]));
+        row_free    = !own_first && !own_second && !own_third;
+        column_free = !diagonal[0][(s + 3) % 4]
+                      && (!diagonal[1][(s + 2) % 4] || diagonal[0][(s + 2) % 4])
+                      && !(diagonal[2][(s + 1) % 4] && !diagonal[0][(s + 1) % 4]
+                           && (!diagonal[1][(s + 1) % 4] || diagonal[0][(s + 2) % 4]));
+        option[first][s][(s + first) % 4]     = own_first;
+        option[first][s][(s + first + 1) % 4] = own_second;
+        option[first][s][(s + first + 2) % 4] = own_third;
+        option[first][s][(s + first + 3) % 4] = diagonal[3][s] && row_free && column_free;
       end
     end
-    matched = option[rotate];
+    matched = '0;
+    for (int first = 0; first < 4; first++)
+      matched |= option[first] & {GROUPS*GROUPS{rotate[first]}};
   end
 
   logic [GROUPS-1:0] source_picked;
@@ -136,7 +164,7 @@ module writer_scheduler
       for (int d = 0; d < GROUPS; d++) begin
         source_picked[s] |= matched[s][d];
         dest_picked[d]   |= matched[s][d];
-        dest_single[d]   |= matched[s][d] && (head_words[s] == 2'd0);
+        dest_single[d]   |= matched[s][d] && head_size[s][0];
       end
     end
   end
@@ -144,11 +172,13 @@ module writer_scheduler
   assign pop = source_picked | close;
 
   // BANK CHOICE
-  // Each destination's choice is made for all four cell sizes in parallel with
-  // the matching, so the match only selects among finished candidates.
-  logic [GROUPS-1:0][3:0][3:0]         choice;      // [d][w] one-hot bank
-  logic [GROUPS-1:0][GROUPS-1:0][3:0]  candidate;   // [s][d] one-hot bank
-  logic [GROUPS-1:0][GROUPS-1:0][5:0]  candidate_slot;
+  // Each destination's choice and the cell index it gives are made for all
+  // four cell sizes in parallel with the match, and the head's one-hot size
+  // then selects among finished values.
+  logic [GROUPS-1:0][3:0][3:0]         choice;         // [d][w] one-hot bank
+  logic [GROUPS-1:0][3:0][7:0]         choice_cell;    // [d][w] {bank, slot}
+  logic [GROUPS-1:0][GROUPS-1:0][3:0]  candidate;      // [s][d] one-hot bank
+  logic [GROUPS-1:0][GROUPS-1:0][7:0]  candidate_cell; // [s][d] {bank, slot}
 
   always_comb begin
     for (int d = 0; d < GROUPS; d++) begin
@@ -160,15 +190,22 @@ module writer_scheduler
               choice[d][w][b] &= !eligible[d][4*c + w] || better[d][4*b + c];
           end
         end
+        choice_cell[d][w] = '0;
+        for (int b = 0; b < 4; b++) begin
+          if (choice[d][w][b])
+            choice_cell[d][w] |= {2'(b), head_slot[d][b]};
+        end
       end
     end
     for (int s = 0; s < GROUPS; s++) begin
       for (int d = 0; d < GROUPS; d++) begin
-        candidate[s][d]      = choice[d][head_words[s]];
-        candidate_slot[s][d] = '0;
-        for (int b = 0; b < 4; b++) begin
-          if (candidate[s][d][b])
-            candidate_slot[s][d] |= head_slot[d][b];
+        candidate[s][d]      = '0;
+        candidate_cell[s][d] = '0;
+        for (int w = 0; w < 4; w++) begin
+          if (head_size[s][w]) begin
+            candidate[s][d]      |= choice[d][w];
+            candidate_cell[s][d] |= choice_cell[d][w];
+          end
         end
       end
     end
@@ -178,12 +215,12 @@ module writer_scheduler
   logic [GROUPS-1:0][CELL_BITS-1:0] picked_cell;   // [s]
   logic [GROUPS-1:0][6:0]           picked_owner;  // [d]
   logic [GROUPS-1:0][1:0]           packet_slot;   // [s]
+  logic [GROUPS-1:0][1:0]           record_slot;   // [s] from the queue's head, for the event
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
-      packet_slot[s] = tail_slot[{2'(s), head_port[s]}];
-      if (!head_sop[s])
-        packet_slot[s] = packet_slot[s] - 2'd1;
+      packet_slot[s] = tail_slot[{2'(s), head_port[s]}] - 2'(!head_sop[s]);
+      record_slot[s] = tail_slot[{2'(s), head[s][REC_PORT_LSB +: PORT_BITS]}] - 2'(!head[s][REC_SOP]);
     end
   end
 
@@ -199,10 +236,7 @@ module writer_scheduler
           pick_bank[d]    |= candidate[s][d];
           pick_words[d]   |= head_words[s];
           picked_owner[d] |= {2'(s), head_port[s], packet_slot[s]};
-          picked_cell[s]  |= {2'(d),
-                              candidate[s][d][2] | candidate[s][d][3],
-                              candidate[s][d][1] | candidate[s][d][3],
-                              candidate_slot[s][d]};
+          picked_cell[s]  |= {2'(d), candidate_cell[s][d]};
         end
       end
     end
@@ -215,14 +249,28 @@ module writer_scheduler
   // that is not picked is also built both with and without a closing record
   // popped, so that close selects a finished result.
   logic [1:0][GROUPS-1:0]      source_ok;        // [picked][s]
-  logic [1:0][GROUPS-1:0][1:0] source_words;
+  logic [1:0][GROUPS-1:0][3:0] source_size;      // one-hot words
   logic [1:0][GROUPS-1:0]      source_link_wait;
   logic [1:0][GROUPS-1:0]      source_pending_wait;
   logic [2:0][GROUPS-1:0]      outcome_ok;       // [held, closed, picked][s]
-  logic [2:0][GROUPS-1:0][1:0] outcome_words;
+  logic [2:0][GROUPS-1:0][3:0] outcome_size;
   logic [2:0][GROUPS-1:0]      outcome_link_wait;
   logic [2:0][GROUPS-1:0]      outcome_pending_wait;
   logic [GROUPS-1:0][2:0]      link_add;
+  logic [GROUPS-1:0][7:0]      room_after_pop;   // [s][port] a packet can open after the head pops
+
+  // The room after a pop is found for every port from registers, so that the
+  // next record's port, which comes late from the queue, only selects it.
+  always_comb begin
+    for (int s = 0; s < GROUPS; s++) begin
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        if (head_sop[s] && head_port[s] == 3'(port))
+          room_after_pop[s][port] = pending_spare[GROUP_PORTS*s + port];
+        else
+          room_after_pop[s][port] = pending_room[GROUP_PORTS*s + port];
+      end
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
@@ -242,7 +290,7 @@ module writer_scheduler
           next_valid  = pop_valid[s];
           allocating  = head_sop[s];
           adding      = link_add[s];
-          free        = (head_words[s] == 2'd0);
+          free        = head_size[s][0];
         end else if (v == 1) begin
           next_record = pop_head[s];
           next_valid  = pop_valid[s];
@@ -257,8 +305,8 @@ module writer_scheduler
           free        = (source_busy[s] <= 2'd1);
         end
         next_port  = next_record[REC_PORT_LSB +: PORT_BITS];
-        if (allocating && next_port == head_port[s])
-          pending_ok = pending_spare[{2'(s), next_port}];
+        if (allocating)
+          pending_ok = room_after_pop[s][next_port];
         else
           pending_ok = pending_room[{2'(s), next_port}];
         pending_ok = pending_ok || !next_record[REC_SOP];
@@ -267,68 +315,71 @@ module writer_scheduler
         outcome_ok[v][s]           = cell_ready && pending_ok && link_ok;
         outcome_link_wait[v][s]    = cell_ready && pending_ok && !link_ok;
         outcome_pending_wait[v][s] = cell_ready && !pending_ok;
-        outcome_words[v][s]        = next_record[REC_WORDS_LSB +: 2];
+        outcome_size[v][s]         = 4'(1) << next_record[REC_WORDS_LSB +: 2];
       end
       source_ok[1][s]           = outcome_ok[2][s];
-      source_words[1][s]        = outcome_words[2][s];
+      source_size[1][s]         = outcome_size[2][s];
       source_link_wait[1][s]    = outcome_link_wait[2][s];
       source_pending_wait[1][s] = outcome_pending_wait[2][s];
       source_ok[0][s]           = close[s] ? outcome_ok[1][s] : outcome_ok[0][s];
-      source_words[0][s]        = close[s] ? outcome_words[1][s] : outcome_words[0][s];
+      source_size[0][s]         = close[s] ? outcome_size[1][s] : outcome_size[0][s];
       source_link_wait[0][s]    = close[s] ? outcome_link_wait[1][s] : outcome_link_wait[0][s];
       source_pending_wait[0][s] = close[s] ? outcome_pending_wait[1][s] : outcome_pending_wait[0][s];
     end
   end
 
-  // Each request is finished for every outcome of the match before the match
-  // is known, so the match only steers a short mux at the end.
+  // Each request is finished for both outcomes of the match as a one-hot
+  // cell size, and the match selects one. The free lists' next_one and
+  // next_two come late, so they meet the size only in the last and-or.
   logic [GROUPS-1:0][GROUPS-1:0] next_request;
-  logic [1:0][GROUPS-1:0][GROUPS-1:0] fits_two;    // [picked][s][d] two banks take the cell
-  logic [1:0][GROUPS-1:0][GROUPS-1:0] fits_one;    // [picked][s][d] one bank takes it, destination not picked
 
   always_comb begin
-    for (int o = 0; o < 2; o++) begin
-      for (int s = 0; s < GROUPS; s++) begin
-        for (int d = 0; d < GROUPS; d++) begin
-          fits_two[o][s][d] = source_ok[o][s] && next_two[d][source_words[o][s]];
-          fits_one[o][s][d] = source_ok[o][s] && (dest_busy[d] <= 2'd1) && next_one[d][source_words[o][s]];
-        end
-      end
-    end
     for (int s = 0; s < GROUPS; s++) begin
+      logic [3:0] size_next;
+      if (source_picked[s])
+        size_next = source_size[1][s] & {4{source_ok[1][s]}};
+      else
+        size_next = source_size[0][s] & {4{source_ok[0][s]}};
       for (int d = 0; d < GROUPS; d++) begin
-        logic [1:0] when_picked;
-        logic [1:0] when_free;
-        when_picked = {fits_two[1][s][d], fits_two[0][s][d]} & {2{dest_single[d]}};
-        when_free   = {fits_one[1][s][d], fits_one[0][s][d]};
-        if (dest_picked[d])
-          next_request[s][d] = source_picked[s] ? when_picked[1] : when_picked[0];
-        else
-          next_request[s][d] = source_picked[s] ? when_free[1] : when_free[0];
+        logic [3:0] needs_two;          // destination picked now loses a bank
+        logic [3:0] needs_one;
+        needs_two = size_next & {4{dest_picked[d] && dest_single[d]}};
+        needs_one = size_next & {4{!dest_picked[d] && dest_busy[d] <= 2'd1}};
+        next_request[s][d] = |(needs_two & next_two[d]) || |(needs_one & next_one[d]);
       end
     end
   end
 
   // SCHEDULER STATE
+  // The link count is built for both outcomes of the match, which then
+  // selects one.
+  logic [GROUPS-1:0][3:0] used_if_picked;
+  logic [GROUPS-1:0][3:0] used_if_held;
+
+  always_comb begin
+    for (int s = 0; s < GROUPS; s++) begin
+      used_if_picked[s] = link_used[s] + 4'(link_add[s]) - 4'(link_dequeue[s]);
+      used_if_held[s]   = link_used[s] + 4'(close[s]) - 4'(link_dequeue[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request     <= '0;
-      rotate      <= '0;
+      rotate      <= 4'b0001;
       source_busy <= '0;
       dest_busy   <= '0;
       link_used   <= '0;
     end else begin
       request <= next_request;
       if (|dest_picked)
-        rotate <= rotate + 2'd1;
+        rotate <= {rotate[2:0], rotate[3]};
       for (int s = 0; s < GROUPS; s++) begin
         if (source_picked[s])
           source_busy[s] <= head_words[s];
         else if (source_busy[s] != 2'd0)
           source_busy[s] <= source_busy[s] - 2'd1;
-        link_used[s] <= link_used[s]
-                        + (source_picked[s] ? 4'(link_add[s]) : 4'(close[s]))
-                        - 4'(link_dequeue[s]);
+        link_used[s] <= source_picked[s] ? used_if_picked[s] : used_if_held[s];
       end
       for (int d = 0; d < GROUPS; d++) begin
         if (dest_picked[d])
@@ -340,6 +391,28 @@ module writer_scheduler
   end
 
   // PER-PORT PACKET COUNTS
+  logic [PORTS-1:0] room_if_held;
+  logic [PORTS-1:0] room_if_popped;
+  logic [PORTS-1:0] opening;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      logic       leaving;
+      logic [2:0] kept;
+      logic [2:0] opened;
+      opening[q] = pop[q / GROUP_PORTS] && head_sop[q / GROUP_PORTS]
+                   && (head_port[q / GROUP_PORTS] == 3'(q % GROUP_PORTS));
+      leaving = release_valid[q / GROUP_PORTS]
+                && (release_port[q / GROUP_PORTS] == 3'(q % GROUP_PORTS));
+      kept   = pending_count[q] - 3'(leaving);
+      opened = kept + 3'd1;
+      room_if_held[q] = kept < 3'(PENDING_DEPTH);
+      room_if_popped[q] = room_if_held[q];
+      if (head_sop[q / GROUP_PORTS] && head_port[q / GROUP_PORTS] == 3'(q % GROUP_PORTS))
+        room_if_popped[q] = opened < 3'(PENDING_DEPTH);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_count <= '0;
@@ -348,21 +421,53 @@ module writer_scheduler
       tail_slot     <= '0;
     end else begin
       for (int q = 0; q < PORTS; q++) begin
-        logic       opening;
         logic       leaving;
         logic [2:0] kept;
-        logic [2:0] opened;
-        opening = pop[q / GROUP_PORTS] && head_sop[q / GROUP_PORTS]
-                  && (head_port[q / GROUP_PORTS] == 3'(q % GROUP_PORTS));
         leaving = release_valid[q / GROUP_PORTS]
                   && (release_port[q / GROUP_PORTS] == 3'(q % GROUP_PORTS));
-        kept   = pending_count[q] - 3'(leaving);
-        opened = kept + 3'd1;
-        pending_count[q] <= opening ? opened : kept;
-        pending_room[q]  <= opening ? (opened < 3'(PENDING_DEPTH)) : (kept < 3'(PENDING_DEPTH));
-        pending_spare[q] <= opening ? (opened < 3'(PENDING_DEPTH - 1)) : (kept < 3'(PENDING_DEPTH - 1));
-        if (opening)
+        kept    = pending_count[q] - 3'(leaving);
+        pending_count[q] <= kept + 3'(opening[q]);
+        pending_room[q]  <= pop[q / GROUP_PORTS] ? room_if_popped[q] : room_if_held[q];
+        pending_spare[q] <= opening[q] ? (kept + 3'd1 < 3'(PENDING_DEPTH - 1)) : (kept < 3'(PENDING_DEPTH - 1));
+        if (opening[q])
           tail_slot[q] <= tail_slot[q] + 2'd1;
+      end
+    end
+  end
+
+  // HEAD ROOM
+  // The count is looked up by the next head's port first, and the release and
+  // the opening, which come late, select among four finished results.
+  function automatic logic [3:0] room_after(logic [2:0] count);   // [{opening, leaving}]
+    room_after[0] = count < 3'(PENDING_DEPTH);
+    room_after[1] = 3'(count - 3'd1) < 3'(PENDING_DEPTH);
+    room_after[2] = 3'(count + 3'd1) < 3'(PENDING_DEPTH);
+    room_after[3] = count < 3'(PENDING_DEPTH);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_room <= '1;
+    end else begin
+      for (int s = 0; s < GROUPS; s++) begin
+        logic [2:0] port_if_popped;
+        logic [2:0] port_if_held;
+        logic [3:0] rooms_if_popped;
+        logic [3:0] rooms_if_held;
+        logic       leaves_if_popped;
+        logic       leaves_if_held;
+        logic       opens;
+        port_if_popped   = pop_head[s][REC_PORT_LSB +: PORT_BITS];
+        port_if_held     = hold_head[s][REC_PORT_LSB +: PORT_BITS];
+        rooms_if_popped  = room_after(pending_count[{2'(s), port_if_popped}]);
+        rooms_if_held    = room_after(pending_count[{2'(s), port_if_held}]);
+        leaves_if_popped = release_valid[s] && release_port[s] == port_if_popped;
+        leaves_if_held   = release_valid[s] && release_port[s] == port_if_held;
+        opens            = head_sop[s] && head_port[s] == port_if_popped;
+        if (pop[s])
+          head_room[s] <= rooms_if_popped[{opens, leaves_if_popped}];
+        else
+          head_room[s] <= rooms_if_held[{1'b0, leaves_if_held}];
       end
     end
   end
@@ -390,7 +495,7 @@ module writer_scheduler
     grant_cell    <= picked_cell;
     event_cell_id <= picked_cell;
     event_record  <= head;
-    event_slot    <= packet_slot;
+    event_slot    <= record_slot;
     for (int d = 0; d < GROUPS; d++) begin
       commit_bank[d]  <= {pick_bank[d][2] | pick_bank[d][3], pick_bank[d][1] | pick_bank[d][3]};
       commit_words[d] <= pick_words[d];
@@ -417,7 +522,19 @@ module writer_scheduler
           else $error("writer_scheduler: source %0d matched without a cell", s);
         assert (link_used[s] <= 4'(LINK_DEPTH))
           else $error("writer_scheduler: link queue %0d over its depth", s);
+        assert (head_live[s] == head_valid[s])
+          else $error("writer_scheduler: head copy of source %0d disagrees on valid", s);
+        assert (!head_valid[s]
+                || ({head_cell[s], head_sop[s], head_eop[s], head_words[s], head_port[s]}
+                    == {head[s][REC_CELL], head[s][REC_SOP], head[s][REC_EOP],
+                        head[s][REC_WORDS_LSB +: 2], head[s][REC_PORT_LSB +: PORT_BITS]}
+                    && head_size[s] == 4'(1) << head[s][REC_WORDS_LSB +: 2]))
+          else $error("writer_scheduler: head copy of source %0d differs from the queue head", s);
+        assert (!head_live[s] || head_room[s] == pending_room[{2'(s), head_port[s]}])
+          else $error("writer_scheduler: head room of source %0d differs from its port's count", s);
       end
+      assert ($onehot(rotate))
+        else $error("writer_scheduler: rotate %b is not one-hot", rotate);
       for (int q = 0; q < PORTS; q++) begin
         assert (pending_count[q] <= 3'(PENDING_DEPTH))
           else $error("writer_scheduler: pending packets of port %0d over the depth", q);
