@@ -221,3 +221,25 @@ views, and are estimates.
      - 117,617
      - 1,271.808 x 401.760
      - top_route.rst
+   * - highest synthesis effort, stronger repair (39ac9cf)
+     - ``ibw_part``
+     - GDS, sign-off slack
+     - +1.9
+     - 0
+     - -4.3
+     - 0
+     - 0
+     - 124,666
+     - 305.856 x 254.880
+     - rtl_freeze.rst
+   * - retimed writer, RTL freeze (39ac9cf)
+     - ``ibw_top``
+     - GDS
+     - -116.3
+     - -139,578
+     - -125.4
+     - 0
+     - 0
+     - 120,719
+     - 1,271.808 x 401.760
+     - rtl_freeze.rst
