@@ -12,63 +12,68 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**, and RTL is not frozen. Both levels now run from synthesis to GDS through the
-committed scripts with no router violation, and every one of the eleven bench runs passes at both levels. The
-partition has had a whole sign-off run on its closure layout: it misses setup by 31 ps and static drop by half a
-point, and every other check that reported passes. The top has been routed but has had only parts of a sign-off
-run, and misses setup by about 134 ps and hold by about 101 ps in the flow's own timing. Open items stand in
-[signoff/pending](signoff/pending), the run records in [runs/](runs/runs.rst) and the review table
-([doc/design_review.rst](doc/design_review.rst)):
+The design is **not signed off**. RTL is frozen at commit 39ac9cf: the last RTL change retimed five writer modules
+inside, with every port cycle-identical, after the routed top had shown the scheduler's own paths 75 ps short
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). What the top still misses lies between the levels and in the clock
+tree, which layout and budgets must close. Later RTL changes need a reason from a report, a review or a failing
+test. Both levels run from synthesis to GDS through the committed scripts with no router violation, and every
+bench run passes at both levels. The partition has had a whole sign-off run on this layout, SIGNOFF FAIL with 24 checks passing: setup is met at
+every corner, and hold (by 4 ps in func mode, 21 ps in shift mode), the scan enable tree's slew and static drop
+fail. The pending list of that run still named the old setup miss and no electrical miss; it now names both.
+The top has had no whole sign-off run on this layout. Open items stand in [signoff/pending](signoff/pending), the
+run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.rst](doc/design_review.rst)):
 
-- The partition's clock tree is 308 ps (median, slow corner) against the 250 ps that the top's trunk leaves, so
-  every register sits at 737 to 842 ps against the 590 to 710 ps window. At the fast corner `ctl_clk` runs
-  about 150 ps ahead of the partitions, which widens the skew band to 210 ps.
-- Setup between levels misses by up to 101 ps (south ports into the partitions, partitions to the `egr` outputs)
-  and inside the top by up to 134 ps (the scheduler's request and commit logic, up to 19 levels). It is not yet
-  known whether the scheduler paths need an RTL change, so RTL freeze is not declared.
-- Hold misses by 101 ps at the top's east pointer-return registers and by 32 ps from the south ports into
-  `u_part2` and `u_part3`.
-- Static drop in the partition is 1.25% VDD and 1.32% VSS against its 0.8% share, spread over the bank middle
-  and the gather column. On the routed top, the drop is 3.29% VDD and 3.56% VSS in the band by its north edge, over
-  the scheduler and free-list cluster, against the top's 1.6% share.
+- Setup into and out of the partitions misses by up to 116 ps at the top (the `mac` words into `u_part0` and
+  `u_part1`, whose port budget leaves -62 ps before any top delay, and the crossbar legs to `u_part3` at -65 ps).
+  Across the hierarchy the worst setup is -92 ps, from `u_part2` to its outputs.
+- The partitions' registers sit about 100 ps ahead of the band at the slow corner and up to 115 ps behind it at the
+  fast one, because the band's clock delay is buffers and the partitions' is trunk wire. That sets the skew bands
+  at 132, 163 and 216 ps against 120 ps, and costs hold from the south ports and `egr` inputs into `u_part2` and
+  `u_part3` (-125 ps at the top, -73 ps across the hierarchy). Every register sits at 715 to 847 ps against the
+  590 to 710 ps window; the partition's own tree is 303 ps against the 250 ps the trunk leaves.
+- In the partition, hold misses by 4.3 ps at eight `mac_data` inputs (func, fast corner) and by 21.1 ps at one
+  `scan_in` path (shift, slow corner), and 135 scan enable pins exceed the 320 ps slew limit by up to 43 ps.
+- Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
+  routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
+  free-list cluster; it has not been run on this layout.
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1), and the
   rates at three and two banks are not proven with the built pick-to-commit span (E-3).
-- The partition is 92,083 cells against the planned 76,000 and the top 79,113 against 33,000 (above the 66,000
+- The partition is 91,109 cells against the planned 76,000 and the top 80,488 against 33,000 (above the 66,000
   of its limits).
 
-The layout figures come from `make finish-top THREADS=4` at commit 5c1ad96, which builds the partition of the
-closure record ([runs/part_closure.rst](runs/part_closure.rst), same final DEF) and the top of the routing
-record ([runs/top_route.rst](runs/top_route.rst)). The partition's sign-off figures come from one whole
-`signoff run signoff/ibw_part.toml --record` on that partition. The clock, flat-timing, SLVT and floorplan
-figures come from `make check-clock flat-timing check-slvt check-utilization check-pins` on the routed levels of
-that build. The picture above is drawn by `make pictures` (`flow/picture.py`) from the final top DEF of that run
+The layout figures come from `make finish-top THREADS=4` at commit 39ac9cf, which a clean clone of that commit
+reproduced in CI to the same final figures. The partition's sign-off figures come from one whole
+`signoff run signoff/ibw_part.toml --record` on that partition. The clock, flat-timing, SLVT and floorplan figures
+come from `make check-clock flat-timing check-slvt check-utilization check-pins` on the routed levels of that
+build, and the gate-level figures from `make scan-shift-top four-state-top eqcheck-part eqcheck-top` on its final
+netlists. The picture above is drawn by `make pictures` (`flow/picture.py`) from the final top DEF of that run
 (cells coloured by unit, partitions and macros grey, wires not drawn) and is committed as generated, with the
 routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock `clk`, slow corner, 5% OCV, setup | 640 ps | -30.7 ps partition (sign-off, 370 endpoints, TNS -1,641 ps); -133.7 ps top (flow); -101.5 ps between levels | part_closure, top_route |
-| setup, fast corner | 0 | +65.3 ps partition (sign-off) | part_closure |
-| hold, fast corner | 0 | +2.1 ps partition func and shift (sign-off); -100.6 ps top (flow); -32.4 ps between levels | part_closure, top_route |
-| hold, shift mode, slow corner | 0 | -4.6 ps partition, one `scan_in` path (sign-off) | part_closure |
+| clock `clk`, slow corner, 5% OCV, setup | 640 ps | +1.9 ps partition (sign-off); -116.3 ps top (flow, TNS -139,578 ps); -92.2 ps between levels | rtl_freeze |
+| setup, fast corner | 0 | +75.8 ps partition (sign-off) | rtl_freeze |
+| hold, fast corner | 0 | -4.3 ps partition func, 8 endpoints (sign-off); -125.4 ps top (flow); -73.0 ps between levels | rtl_freeze |
+| hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -27.2 ps between levels, fast corner | rtl_freeze |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
 | read latency | 5 cycles | 5 in every run | bench, `scripts/check_latency.py` |
 | header latency | at most 6 cycles | 3 | bench, `scripts/check_latency.py` |
 | zero drops at the crossbar's envelope | 0 drops | 0 (`sizes`) | bench |
 | coverage, lines and branches | 90% | 99.9% / 99.7% top, 99.8% / 99.4% partition | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 control | 26/30, 17/20 top; 26/30, 15/20 partition | sign-off mutants |
-| partition cells | 76,000 planned | 92,083 synthesized, 129,237 routed | part_closure |
-| top cells | 33,000 planned, 66,000 ceiling | 79,113 synthesized (over), 117,601 routed | top_route |
-| SLVT share | at most 35% | 12.5% partition, 20.9% top (routed) | `scripts/check_slvt.py` |
-| starting utilization | 62% | 61.1% partition; band 8.8% (its height comes from routing) | `scripts/check_floorplan.py` |
+| mutants caught | 26 of 30, 14 of 20 control | 27/30, 18/20 top; 27/30, 16/20 partition | sign-off mutants |
+| partition cells | 76,000 planned | 91,109 synthesized, 124,666 routed | rtl_freeze |
+| top cells | 33,000 planned, 66,000 ceiling | 80,488 synthesized (over), 120,719 routed | rtl_freeze |
+| SLVT share | at most 35% | 15.1% partition, 24.6% top (routed) | `scripts/check_slvt.py` |
+| starting utilization | 62% | 61.0% partition; band 9.2% (its height comes from routing) | `scripts/check_floorplan.py` |
 | partition die | from 62% | 305.856 x 254.880 um, 77,956 um2 (core 301.536 x 250.560 um) | part_closure |
 | top die | from the partitions and band | 1,271.808 x 401.760 um, 510,962 um2 (core 1,267.488 x 397.440 um) | top_route |
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
-| clock insertion, slow corner | 650 ps (590 to 710) | 737 to 842 ps, median 800 ps (partition tree 308 ps) | `make check-clock` |
-| clock skew | 120 ps | 104.7 ps slow, 149.1 ps typical, 210.2 ps fast | `make check-clock` |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 1.25% VDD, 1.32% VSS partition (routed, sign-off); top 3.29% VDD, 3.56% VSS in the band (routed, sign-off's ir item) | part_closure, pending |
-| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass | part_closure, top_route |
+| clock insertion, slow corner | 650 ps (590 to 710) | 714.6 to 846.9 ps, median 806.0 ps (partition tree 303 ps) | `make check-clock` |
+| clock skew | 120 ps | 132.3 ps slow, 162.9 ps typical, 215.8 ps fast | `make check-clock` |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off); top 3.29% VDD, 3.56% VSS on the first pass's layout | rtl_freeze, top_route |
+| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass | rtl_freeze |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
 
