@@ -267,10 +267,29 @@ came out worse than on the closure layout, and stand in the pending list:
 Routing, DRC, LVS, equivalence, gate-level simulation with MBIST, coverage and mutants (27 of 30, 16 of 20
 control) pass.
 
+Sign-off of the top
+-------------------
+
+A run of the top's checks on the layout of commit 39ac9cf, leaving out drc (most of a top run), bench, coverage and
+mutants (which CI runs on this RTL), was stopped after 75 minutes for memory. Before that, lock, size, structure,
+design, equiv, rtl, grid and gatesim (22 items, with MBIST) had passed. Crossings failed on 254 crossings that the
+top's configuration did not list:
+
+- The AXI slave's transfers between ``ctl_clk`` and ``clk``. ``ctl_clk`` is ``clk`` divided by two outside the
+  block, so the two clocks are now declared related and those paths are left to timing, as the SDC times them.
+- The two resets into their synchronizers, now listed with the reset scheme.
+- ``rst_n`` into the first stage of the core reset pipeline. Synthesis merged the synchronizer's test bypass into
+  the gate in front of that stage, so a structural path remains, which ``test_mode`` at 0 blocks. It is listed as
+  scheme ``other`` with that reason, which the command prints as not verified. The equivalence check of the final
+  netlist holds ``test_mode`` at 0.
+
+A crossings-only run then passed (5 of 5 items). Slack, electrical, ir, clocks and the other timing checks of the
+top did not run on this layout.
+
 Not checked
 -----------
 
 - The cycle identity of the retimed modules rests on the benches, the assertions and the two comparisons above,
   not on a proof of the new RTL against the old. eqcheck proves each routed netlist equal to its RTL.
-- The top has had no whole sign-off run on this layout. The figures of the top are the flow's and the project's
-  own checks'.
+- The top has had no whole sign-off run on this layout, and no sign-off timing, electrical or drop check on it. The
+  figures of the top are the flow's and the project's own checks'.

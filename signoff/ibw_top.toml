@@ -1,6 +1,10 @@
 include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.power.toml"]
 design = "designs/ibw_top.json"
 
+# ctl_clk is clk divided by two outside the block, rising on every second
+# rising edge of clk, so the AXI slave's transfers are timed, not synchronized.
+related_clocks = [["clk", "ctl_clk"]]
+
 [files]
 synth = "build/flow/ibw_top/synth/ibw_top.v"
 def = "build/flow/ibw_top/final/ibw_top.def"
@@ -64,3 +68,27 @@ lib = { slow = "build/flow/ibw_part/abstract/ibw_part_slow.lib", typical = "buil
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]", "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]"]
 reason = "word addresses use bits 15:2, and awprot and arprot are ignored by the register interface"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.first"]
+reason = "core reset, asserted at any time, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_reset.u_ctl_sync.first"]
+reason = "control reset, asserted at any time, released through its two-stage synchronizer"
+
+# Synthesis merges the synchronizer's test bypass into the AND-OR gate in
+# front of the first pipeline stage, so the pin still has a structural path
+# to that stage. With test_mode held at 0 the gate passes only the
+# synchronizer's last stage, which the equivalence check proves on the final
+# netlist with test_mode at 0.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.core_stage_1"]
+reason = "test_mode bypass of the core reset synchronizer, merged into the gate at core_stage_1; blocked with test_mode at 0 (equivalence of the final netlist)"

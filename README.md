@@ -20,7 +20,9 @@ test. Both levels run from synthesis to GDS through the committed scripts with n
 bench run passes at both levels. The partition has had a whole sign-off run on this layout, SIGNOFF FAIL with 24 checks passing: setup is met at
 every corner, and hold (by 4 ps in func mode, 21 ps in shift mode), the scan enable tree's slew and static drop
 fail. The pending list of that run still named the old setup miss and no electrical miss; it now names both.
-The top has had no whole sign-off run on this layout. Open items stand in [signoff/pending](signoff/pending), the
+The top has had no whole sign-off run on this layout: a partial run passed lock, size, structure, design,
+equiv, rtl, grid and gate-level simulation, and its crossings pass now that the related clocks and the resets are
+listed (one entry, the reset synchronizer's test bypass, is taken on its reason). Open items stand in [signoff/pending](signoff/pending), the
 run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.rst](doc/design_review.rst)):
 
 - Setup into and out of the partitions misses by up to 116 ps at the top (the `mac` words into `u_part0` and
