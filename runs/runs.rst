@@ -243,3 +243,14 @@ views, and are estimates.
      - 120,719
      - 1,271.808 x 401.760
      - rtl_freeze.rst
+   * - top sign-off, partial runs (39ac9cf)
+     - ``ibw_top``
+     - GDS, sign-off slack
+     - -86.0
+     - -64,280
+     - -158.8
+     - 0
+     - 0 (router); sign-off drc not run
+     - 120,719
+     - 1,271.808 x 401.760
+     - top_signoff.rst

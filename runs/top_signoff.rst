@@ -1,0 +1,176 @@
+Sign-off of the top on the RTL freeze layout
+============================================
+
+The sign-off command (``signoff`` 1.6d) ran on the routed top of commit 39ac9cf, the layout of the last RTL change
+and RTL freeze record, with the top's sign-off configuration of commit 0edd02e. The build is the one that
+``make finish-top THREADS=4`` made at 39ac9cf. All runs were started from the project's root on one machine of
+15 cores and 47 GB.
+
+What ran
+--------
+
+No whole run of the top completed. The checks came out of several runs, each stopped or finished as below; a run
+with ``--only`` is no sign-off (SIGNOFF PARTIAL), and none of them wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Ended
+     - Checks that reported
+   * - whole, ``-j 2 --record``
+     - stopped by the project's memory guard after 61 minutes, with under 0.6 GB free: the grid check, two
+       timing sessions and the DRC windows ran together
+     - lock, size, structure, design, equiv, rtl, bench (15 of 15), coverage, gatesim (22 of 22), placement
+       (4 of 4): all pass
+   * - ``--only mutants``
+     - finished in 28 minutes
+     - mutants pass: 27 of 30, 18 of 20 control
+   * - ``--only parasitics,power,ir,electrical,slack,corners,clocks,sdc,constrained,exceptions,levels,goals -j 2``
+     - stopped by the memory guard after 96 minutes, when a second run (routing, macros and lvs) started beside it
+       while the drop analysis held 16 GB
+     - parasitics (3 of 3), power (4 of 4) and corners (11 of 11) pass; electrical is open (6 of 13) and slack
+       is open (32 of 42), both on their pending rows
+   * - ``--only drc -j 12``, twice
+     - each stopped by the memory guard beside another run, at 684 and 240 of 1,050 windows (the whole run had
+       reached 28)
+     - none
+   * - ``--only routing,macros,lvs -j 1``, twice
+     - each stopped by the memory guard beside another run
+     - none
+
+Crossings passed (5 of 5) in a run of its own on this layout, after the configuration listed them (RTL freeze
+record). The grid check passed (7 of 7) in the partial run of that record.
+
+Two memory figures decide how the top's sign-off must be run here: the grid check holds the layout's shapes in the
+command's own process (39 GB), and the DRC's window cutting holds 16 to 17 GB in it, beside 0.45 GB a window. Each
+timing session and the drop analysis take 11 to 16 GB. The top's DRC is sampled on 1,050 windows of 10 um (a fifth
+of the die, as the command's notes on ASAP7 state), about 12 windows a minute at 12 cores, so about 100 minutes on
+its own. A whole run at ``-j 1`` with nothing else running, or ``drc`` first on its own, is what fits this machine.
+
+Slack
+-----
+
+Sign-off times the top on the partition's Liberty views (``ibw_part``, one session a corner), not flat. Worst slack
+and failing endpoints, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (register and input paths)
+     - Output setup
+     - Hold
+   * - func SS
+     - -86.0, 1,823 endpoints, TNS -64,280
+     - -21.7, 28 endpoints
+     - -49.5, 32 endpoints
+   * - func TT
+     - met
+     - -7.6, 6 endpoints
+     - -116.0, 2,172 endpoints, TNS -80,090
+   * - func FF
+     - met
+     - -8.5, 4 endpoints
+     - -158.8, 3,041 endpoints, TNS -239,310
+   * - shift SS / TT / FF
+     - +937.5 / +1,451.4 / +1,726.4
+     - -
+     - -81.1 / -116.0 / -158.8
+
+The slack check's own summary lines (excerpt)::
+
+    OPEN  slack        32 of 42 items passed
+      fail setup/func/SS: -0.085999 ns (at least 0), u_part3/xbo_data[120] to u_crossbar.band_data[1656]$_DFF_P_/D;
+           1823 of 48057 endpoints miss, by 64.28 ns in all
+      fail output_setup/func/SS: -0.021699 ns (at least 0), u_part2/egr_rsp_bytes[3] to egr2_rsp_bytes[3];
+           28 of 6529 endpoints miss
+      fail hold/func/FF: -0.15875 ns (at least 0), egr2_req_cell[1] to u_part2/egr_req_cell[1];
+           3041 of 48055 endpoints miss, by 239.3 ns in all
+      fail hold/shift/SS: -0.081123 ns (at least 0), scan_in[3] to u_reset.u_ctl_sync.second$_DFF_P_/SI;
+           33 of 48059 endpoints miss
+      note: timed by the project's Liberty views as given, not flat: ibw_part
+
+Grouped by start and end (from the slack table of each corner's report, worst per group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - From
+     - To
+     - Worst (ps)
+     - Endpoints
+   * - SS setup
+     - ``u_part3`` ``xbo_data``
+     - crossbar band registers
+     - -86.0
+     - 86
+   * - SS setup
+     - ``mac0_data`` / ``mac1_data``
+     - ``u_part0`` / ``u_part1``
+     - -83.8 / -80.8
+     - 512 / 512
+   * - SS setup
+     - ``mac0``/``mac1`` start, end, eop, ``egr0``/``egr1`` requests
+     - ``u_part0`` / ``u_part1``
+     - -74.2 to -60.2
+     - 44
+   * - SS setup
+     - crossbar slices
+     - ``u_part3``
+     - -54.7
+     - 42
+   * - SS setup
+     - ``u_part3`` ``reg_rdata``
+     - ``u_regs``
+     - -53.3
+     - 18
+   * - SS setup
+     - ``mac3_data``
+     - ``u_part3``
+     - -39.7
+     - 411
+   * - FF hold
+     - ``egr2`` and ``egr3`` request and reservation inputs
+     - ``u_part2`` / ``u_part3``
+     - -158.8 / -144.2
+     - 13 / 13
+   * - FF hold
+     - ``mac2`` and ``mac3`` inputs
+     - ``u_part2`` / ``u_part3``
+     - -138.4 / -123.8
+     - 528 / 528
+
+The worst setup path shows the clock side of the miss: the clock reaches ``u_part3``'s pin at 608 ps and the
+partition's output leaves at 1,070 ps (its own tree and clock-to-output), while the band register's clock arrives at
+755 ps through ten padding buffers, the band's two roots and six tree levels; five repeaters carry the 370 ps of data. The misses are of the
+kinds that the RTL freeze record and the project's clock and flat-timing checks named: the corner balance of the
+band's buffer tree against the partitions' trunk wire (hold into ``u_part2`` and ``u_part3`` at the fast corner,
+setup into ``u_part0`` and ``u_part1`` at the slow one), the ``mac`` port budgets, and the crossbar legs to
+``u_part3``. The flow's final report of the same layout read -116.3 ps setup and -125.4 ps hold: sign-off's setup is
+30 ps better and its hold 33 ps worse.
+
+Electrical
+----------
+
+Excerpt::
+
+    OPEN  electrical   6 of 13 items passed
+      fail slew/func/SS: 16 pins over; worst u_part1/scan_out[0] 0.3964 ns (at most 0.32),
+           wire155997/A 0.3964 ns (at most 0.32)
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+
+Sixteen pins exceed the 320 ps slew limit at every corner (worst 396.4 ps slow, 363.5 typical, 347.4 fast), all on
+the partitions' ``scan_out[0]`` nets and their wire repeaters. ``scan_in[3]`` has no port buffer: it feeds the
+synchronizer's scan input directly, the same net that misses shift hold by 81.1 ps at the slow corner. The 20 ports
+without placement buffers and the crossbar scan enables of the first pass no longer fail.
+
+Not checked
+-----------
+
+- DRC, LVS, routing and macros did not report on this layout at the top: every attempt was stopped for memory.
+  Grid passed in the RTL freeze record's partial run; the flow's router reported no violation.
+- Drop (ir), clocks, sdc, constrained, exceptions, levels and goals did not report in the runs above. A run of
+  these alone was started afterwards; its result, where it finished, is in the table of runs.
+- No whole top run and no recorded figures: ``runs/signoff.csv`` still holds only the partition's row.

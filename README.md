@@ -20,21 +20,28 @@ test. Both levels run from synthesis to GDS through the committed scripts with n
 bench run passes at both levels. The partition has had a whole sign-off run on this layout, SIGNOFF FAIL with 24 checks passing: setup is met at
 every corner, and hold (by 4 ps in func mode, 21 ps in shift mode), the scan enable tree's slew and static drop
 fail. The pending list of that run still named the old setup miss and no electrical miss; it now names both.
-The top has had no whole sign-off run on this layout: a partial run passed lock, size, structure, design,
-equiv, rtl, grid and gate-level simulation, and its crossings pass now that the related clocks and the resets are
-listed (one entry, the reset synchronizer's test bypass, is taken on its reason). Open items stand in [signoff/pending](signoff/pending), the
+The top has had no whole sign-off run on this layout: each attempt on this machine (47 GB) was stopped for memory
+when checks ran side by side, so its checks come from partial runs ([Sign-off of the top on the RTL freeze
+layout](runs/top_signoff.rst)). Lock, size, structure, design, equivalence, rtl, bench, coverage, mutants, gate-level
+simulation, placement, grid, crossings, parasitics, power and corners pass; slack and electrical fail on their
+pending rows; drc, lvs, routing, macros, drop, clocks, sdc, constrained, exceptions, levels and goals have not
+reported at the top on this layout. Open items stand in [signoff/pending](signoff/pending), the
 run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.rst](doc/design_review.rst)):
 
-- Setup into and out of the partitions misses by up to 116 ps at the top (the `mac` words into `u_part0` and
-  `u_part1`, whose port budget leaves -62 ps before any top delay, and the crossbar legs to `u_part3` at -65 ps).
+- At the top, sign-off misses setup by 86 ps at the slow corner (`u_part3`'s crossbar outputs into the band
+  registers, and the `mac` words into `u_part0` and `u_part1` at -84 ps, whose port budget leaves -62 ps before any
+  top delay) and hold by 159 ps at the fast corner (`egr` and `mac` inputs into `u_part2` and `u_part3`); the
+  flow's own final report read -116 and -125 ps.
   Across the hierarchy the worst setup is -92 ps, from `u_part2` to its outputs.
 - The partitions' registers sit about 100 ps ahead of the band at the slow corner and up to 115 ps behind it at the
   fast one, because the band's clock delay is buffers and the partitions' is trunk wire. That sets the skew bands
   at 132, 163 and 216 ps against 120 ps, and costs hold from the south ports and `egr` inputs into `u_part2` and
-  `u_part3` (-125 ps at the top, -73 ps across the hierarchy). Every register sits at 715 to 847 ps against the
+  `u_part3` (-159 ps at the top in sign-off, -73 ps across the hierarchy). Every register sits at 715 to 847 ps against the
   590 to 710 ps window; the partition's own tree is 303 ps against the 250 ps the trunk leaves.
 - In the partition, hold misses by 4.3 ps at eight `mac_data` inputs (func, fast corner) and by 21.1 ps at one
   `scan_in` path (shift, slow corner), and 135 scan enable pins exceed the 320 ps slew limit by up to 43 ps.
+- At the top, 16 pins on the partitions' `scan_out[0]` nets exceed the 320 ps slew limit (worst 396 ps), `scan_in[3]`
+  has no port buffer, and shift hold misses by 81 ps at the slow corner on that input.
 - Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
   routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
   free-list cluster; it has not been run on this layout.
@@ -45,7 +52,8 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
 
 The layout figures come from `make finish-top THREADS=4` at commit 39ac9cf, which a clean clone of that commit
 reproduced in CI to the same final figures. The partition's sign-off figures come from one whole
-`signoff run signoff/ibw_part.toml --record` on that partition. The clock, flat-timing, SLVT and floorplan figures
+`signoff run signoff/ibw_part.toml --record` on that partition, and the top's from partial
+`signoff run signoff/ibw_top.toml --only ...` runs on that top with the configuration of commit 0edd02e. The clock, flat-timing, SLVT and floorplan figures
 come from `make check-clock flat-timing check-slvt check-utilization check-pins` on the routed levels of that
 build, and the gate-level figures from `make scan-shift-top four-state-top eqcheck-part eqcheck-top` on its final
 netlists. The picture above is drawn by `make pictures` (`flow/picture.py`) from the final top DEF of that run
@@ -54,10 +62,10 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock `clk`, slow corner, 5% OCV, setup | 640 ps | +1.9 ps partition (sign-off); -116.3 ps top (flow, TNS -139,578 ps); -92.2 ps between levels | rtl_freeze |
-| setup, fast corner | 0 | +75.8 ps partition (sign-off) | rtl_freeze |
-| hold, fast corner | 0 | -4.3 ps partition func, 8 endpoints (sign-off); -125.4 ps top (flow); -73.0 ps between levels | rtl_freeze |
-| hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -27.2 ps between levels, fast corner | rtl_freeze |
+| clock `clk`, slow corner, 5% OCV, setup | 640 ps | +1.9 ps partition (sign-off); -86.0 ps top (sign-off, TNS -64,280 ps; flow -116.3 ps); -92.2 ps between levels | rtl_freeze, top_signoff |
+| setup, fast corner | 0 | +75.8 ps partition (sign-off); top registers met, outputs -8.5 ps (sign-off) | rtl_freeze, top_signoff |
+| hold, fast corner | 0 | -4.3 ps partition func, 8 endpoints (sign-off); -158.8 ps top func, 3,041 endpoints (sign-off; flow -125.4 ps); -73.0 ps between levels | rtl_freeze, top_signoff |
+| hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -81.1 ps top, slow corner, `scan_in[3]` (sign-off); -27.2 ps between levels, fast corner | rtl_freeze, top_signoff |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
 | read latency | 5 cycles | 5 in every run | bench, `scripts/check_latency.py` |
