@@ -171,6 +171,9 @@ Not checked
 
 - DRC, LVS, routing and macros did not report on this layout at the top: every attempt was stopped for memory.
   Grid passed in the RTL freeze record's partial run; the flow's router reported no violation.
-- Drop (ir), clocks, sdc, constrained, exceptions, levels and goals did not report in the runs above. A run of
-  these alone was started afterwards; its result, where it finished, is in the table of runs.
+- Drop (ir), clocks, sdc, constrained, exceptions, levels and goals did not report. A run of these alone
+  (``--only ir,clocks,sdc,constrained,exceptions,levels,goals -j 2``) was started afterwards and stopped by hand
+  after 101 minutes, at the end of the working session, while the drop analysis of VSS ran. Its drop analysis of VDD
+  had logged a worst drop of 25.1 mV, 3.59% of 0.7 V, against the top's 1.6% share; the ir check itself gave no
+  verdict, and VSS was not analysed. The first pass's layout had dropped 3.29% VDD and 3.56% VSS.
 - No whole top run and no recorded figures: ``runs/signoff.csv`` still holds only the partition's row.

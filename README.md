@@ -44,7 +44,8 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
   has no port buffer, and shift hold misses by 81 ps at the slow corner on that input.
 - Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
   routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
-  free-list cluster; it has not been run on this layout.
+  free-list cluster. On this layout only the drop analysis of VDD finished, at 3.59%, inside a sign-off run that
+  was stopped before the ir check gave its verdict.
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1), and the
   rates at three and two banks are not proven with the built pick-to-commit span (E-3).
 - The partition is 91,109 cells against the planned 76,000 and the top 80,488 against 33,000 (above the 66,000
