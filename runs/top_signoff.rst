@@ -38,6 +38,33 @@ with ``--only`` is no sign-off (SIGNOFF PARTIAL), and none of them wrote ``runs/
    * - ``--only routing,macros,lvs -j 1``, twice
      - each stopped by the memory guard beside another run
      - none
+   * - ``--only drc -j 12``, alone for its window cutting (a second working session)
+     - finished in 98 minutes (5,883 s)
+     - drc passes (3 of 3)
+   * - ``--only parasitics,power,ir,electrical,slack,corners,clocks,sdc,constrained,exceptions,levels,goals -j 1``,
+       beside the DRC run
+     - stopped by the memory guard after 59 minutes, when its first timing session (15 GB) met the DRC's window
+       cutting (15 GB) and its own 9 GB
+     - power passes (4 of 4)
+   * - ``--only routing,antenna,macros -j 1``, beside the DRC windows
+     - stopped by the memory guard after 29 minutes, in the grid connectivity check (12 GB) that macros calls for
+     - antenna: not applicable, the kit has no antenna rules
+   * - ``--only lvs -j 1``, beside the timing run below
+     - stopped by the memory guard after 27 minutes, when its trace of the GDS's wires had reached 33 GB
+     - none
+   * - ``--only parasitics,power,ir,electrical,slack,corners,clocks,sdc,constrained,exceptions,levels,goals -j 1``,
+       started when the DRC run ended
+     - the audit of the func session's path exceptions, which sdc, constrained, exceptions and clocks read, ran
+       into the command's 60-minute limit for one tool run and ended in an error ("openroad had not finished after
+       60 minutes"); the shift session's audit then ran for 62 minutes. The run was stopped by hand after 3 hours
+       56 minutes at the end of the working session, while the drop analysis of VSS ran
+     - parasitics (3 of 3), power (4 of 4) and corners (11 of 11) pass; electrical (6 of 13) and slack (32 of 42)
+       are open with the same figures as the first run of this group; the drop analysis of VDD logged 3.59%
+       (25.1 mV) again; no verdict for ir, clocks, sdc, constrained, exceptions, levels and goals
+   * - ``--only routing -j 1``, twice, beside the timing run
+     - both stopped by the memory guard (after 19 and 58 minutes) when the timing run's grid check of VSS (12 GB)
+       and then its drop analysis of VSS (16 GB) started; the second had checked 15 of its 16 strips
+     - none (see Routing below)
 
 Crossings passed (5 of 5) in a run of its own on this layout, after the configuration listed them (RTL freeze
 record). The grid check passed (7 of 7) in the partial run of that record.
@@ -166,14 +193,48 @@ the partitions' ``scan_out[0]`` nets and their wire repeaters. ``scan_in[3]`` ha
 synchronizer's scan input directly, the same net that misses shift hold by 81.1 ps at the slow corner. The 20 ports
 without placement buffers and the crossbar scan enables of the first pass no longer fail.
 
+DRC
+---
+
+Run ``--only drc -j 12`` (``build/signoff/ibw_top_drc``), excerpt of its report::
+
+    PASS  drc          3 of 3 items passed, 5883 s
+      gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+      gds/cells: 0 cells differ between the GDS and the database
+      deck: ran 258 rules
+      note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+      note: the deck ran on 1050 of the die's 5248 windows; --seed draws others
+      note: 1245019 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The deck ran on a sample of 1,050 of the die's 5,248 windows, so four fifths of the die were not checked by it;
+another ``--seed`` draws other windows. The register-file macros are black boxes with their LEF pins only, so
+nothing inside them is checked. The window cutting held 15 GB in the command's own process for the whole run,
+beside 0.45 GB for each of the twelve windows at work.
+
+Routing
+-------
+
+The routing check reads the routed nets back into the database and runs the router's own rule checker over the
+die in strips of about 85 um, with tiles of 17 um, and then checks each marker again at other tile sizes, since a
+tile's edge can part a via from its wire and give a false marker. The second ``--only routing`` run
+(``build/signoff/ibw_top_route``) checked 15 of the 16 strips at 17 um before it was stopped, so the check gave no
+verdict. Those strips logged 372 markers: 199 end-of-line keep-out, 66 minimum width, 42 metal spacing, 34
+end-of-line spacing and 31 corner spacing, most on M2, M3 and M5, and most along three rows at y = 269.9, 290.9 and
+320.9 um, across the band just north of the partitions. Whether they show at other tile sizes was not checked.
+The flow's router reported no violation on this layout, and the DRC deck found none in the 1,050 sampled windows;
+the markers are listed here as a weakness to follow, not as a verdict.
+
 Not checked
 -----------
 
-- DRC, LVS, routing and macros did not report on this layout at the top: every attempt was stopped for memory.
-  Grid passed in the RTL freeze record's partial run; the flow's router reported no violation.
-- Drop (ir), clocks, sdc, constrained, exceptions, levels and goals did not report. A run of these alone
-  (``--only ir,clocks,sdc,constrained,exceptions,levels,goals -j 2``) was started afterwards and stopped by hand
-  after 101 minutes, at the end of the working session, while the drop analysis of VSS ran. Its drop analysis of VDD
-  had logged a worst drop of 25.1 mV, 3.59% of 0.7 V, against the top's 1.6% share; the ir check itself gave no
-  verdict, and VSS was not analysed. The first pass's layout had dropped 3.29% VDD and 3.56% VSS.
+- LVS, routing and macros gave no verdict at the top on this layout: every run of them was stopped for memory
+  beside another run. LVS traces the GDS's wires in the command's own process (33 GB when it was stopped), and
+  the routing check's strips take 12 GB in the router's checker beside 8 to 11 GB in the command, so each needs
+  the machine alone. The grid check passed in the RTL freeze record's partial run.
+- Drop (ir), clocks, sdc, constrained, exceptions, levels and goals gave no verdict. In both runs of this group the
+  drop analysis of VDD logged a worst drop of 25.1 mV, 3.59% of 0.7 V, against the top's 1.6% share, and VSS
+  was not finished; the first pass's layout had dropped 3.29% VDD and 3.56% VSS. The audit of the func session's
+  path exceptions does not finish within the command's 60-minute limit for one tool run at the top, so sdc,
+  constrained, exceptions and clocks cannot pass until the configuration gives the command more patience
+  (``patience``) or the audit gets quicker; that is not yet done.
 - No whole top run and no recorded figures: ``runs/signoff.csv`` still holds only the partition's row.

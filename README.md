@@ -23,9 +23,13 @@ fail. The pending list of that run still named the old setup miss and no electri
 The top has had no whole sign-off run on this layout: each attempt on this machine (47 GB) was stopped for memory
 when checks ran side by side, so its checks come from partial runs ([Sign-off of the top on the RTL freeze
 layout](runs/top_signoff.rst)). Lock, size, structure, design, equivalence, rtl, bench, coverage, mutants, gate-level
-simulation, placement, grid, crossings, parasitics, power and corners pass; slack and electrical fail on their
-pending rows; drc, lvs, routing, macros, drop, clocks, sdc, constrained, exceptions, levels and goals have not
-reported at the top on this layout. Open items stand in [signoff/pending](signoff/pending), the
+simulation, placement, grid, crossings, parasitics, power, corners and drc (on 1,050 sampled windows) pass; slack
+and electrical fail on their pending rows; lvs, routing, macros, drop, clocks, sdc, constrained, exceptions, levels
+and goals have not reported at the top on this layout. LVS and the routing check each need the machine alone, and
+the audit of path exceptions that clocks, sdc, constrained and exceptions read runs past the command's 60-minute
+limit for one tool run at the top. The routing check's first 15 of 16 strips logged 372 markers along three rows
+of the band that it had not yet checked again at other tile sizes (a tile's edge can make false ones); the router
+itself reported none. Open items stand in [signoff/pending](signoff/pending), the
 run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.rst](doc/design_review.rst)):
 
 - At the top, sign-off misses setup by 86 ps at the slow corner (`u_part3`'s crossbar outputs into the band
@@ -84,7 +88,7 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | clock insertion, slow corner | 650 ps (590 to 710) | 714.6 to 846.9 ps, median 806.0 ps (partition tree 303 ps) | `make check-clock` |
 | clock skew | 120 ps | 132.3 ps slow, 162.9 ps typical, 215.8 ps fast | `make check-clock` |
 | static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off); top 3.29% VDD, 3.56% VSS on the first pass's layout | rtl_freeze, top_route |
-| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass | rtl_freeze |
+| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top DRC passes on 1,050 sampled windows, top routing check and LVS not finished | rtl_freeze, top_signoff |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
 
