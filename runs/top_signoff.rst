@@ -56,11 +56,14 @@ with ``--only`` is no sign-off (SIGNOFF PARTIAL), and none of them wrote ``runs/
        started when the DRC run ended
      - the audit of the func session's path exceptions, which sdc, constrained, exceptions and clocks read, ran
        into the command's 60-minute limit for one tool run and ended in an error ("openroad had not finished after
-       60 minutes"); the shift session's audit then ran for 62 minutes. The run was stopped by hand after 3 hours
-       56 minutes at the end of the working session, while the drop analysis of VSS ran
+       60 minutes"); the shift session's audit then ran for 62 minutes. The run ended after 4 hours 16
+       minutes with SIGNOFF FAIL (no sign-off: a run with ``--only``)
      - parasitics (3 of 3), power (4 of 4) and corners (11 of 11) pass; electrical (6 of 13) and slack (32 of 42)
        are open with the same figures as the first run of this group; the drop analysis of VDD logged 3.59%
-       (25.1 mV) again; no verdict for ir, clocks, sdc, constrained, exceptions, levels and goals
+       (25.1 mV) again; ir is open on its pending row: VDD 3.59% (25.1 mV at a free-list register, 622.6, 384.8 um) and VSS 3.58%
+       (25.1 mV at ``clock_files_east_0_drive_1``, 1,148.9, 385.0 um) against 1.6%; clocks, sdc, constrained and
+       exceptions end in ERROR on the audit's time-out; levels is not applicable (the partitions are given with
+       their netlists); goals ends in ERROR because a run with ``--only`` measures no bench figures
    * - ``--only routing -j 1``, twice, beside the timing run
      - both stopped by the memory guard (after 19 and 58 minutes) when the timing run's grid check of VSS (12 GB)
        and then its drop analysis of VSS (16 GB) started; the second had checked 15 of its 16 strips
@@ -231,10 +234,8 @@ Not checked
   beside another run. LVS traces the GDS's wires in the command's own process (33 GB when it was stopped), and
   the routing check's strips take 12 GB in the router's checker beside 8 to 11 GB in the command, so each needs
   the machine alone. The grid check passed in the RTL freeze record's partial run.
-- Drop (ir), clocks, sdc, constrained, exceptions, levels and goals gave no verdict. In both runs of this group the
-  drop analysis of VDD logged a worst drop of 25.1 mV, 3.59% of 0.7 V, against the top's 1.6% share, and VSS
-  was not finished; the first pass's layout had dropped 3.29% VDD and 3.56% VSS. The audit of the func session's
-  path exceptions does not finish within the command's 60-minute limit for one tool run at the top, so sdc,
-  constrained, exceptions and clocks cannot pass until the configuration gives the command more patience
-  (``patience``) or the audit gets quicker; that is not yet done.
+- Clocks, sdc, constrained and exceptions gave no verdict but ERROR: the audit of the func session's path
+  exceptions, which all four read, does not finish within the command's 60-minute limit for one tool run at the
+  top. The configuration does not yet give the command more patience (``patience``); that is the next run's
+  change. Goals gave ERROR in the partial run, which measures no bench figure.
 - No whole top run and no recorded figures: ``runs/signoff.csv`` still holds only the partition's row.

@@ -24,8 +24,8 @@ The top has had no whole sign-off run on this layout: each attempt on this machi
 when checks ran side by side, so its checks come from partial runs ([Sign-off of the top on the RTL freeze
 layout](runs/top_signoff.rst)). Lock, size, structure, design, equivalence, rtl, bench, coverage, mutants, gate-level
 simulation, placement, grid, crossings, parasitics, power, corners and drc (on 1,050 sampled windows) pass; slack
-and electrical fail on their pending rows; lvs, routing, macros, drop, clocks, sdc, constrained, exceptions, levels
-and goals have not reported at the top on this layout. LVS and the routing check each need the machine alone, and
+and electrical and drop (3.59% VDD, 3.58% VSS against 1.6%) fail on their pending rows; lvs, routing and macros
+have not reported, clocks, sdc, constrained, exceptions and goals ended in ERROR, and levels is not applicable. LVS and the routing check each need the machine alone, and
 the audit of path exceptions that clocks, sdc, constrained and exceptions read runs past the command's 60-minute
 limit for one tool run at the top. The routing check's first 15 of 16 strips logged 372 markers along three rows
 of the band that it had not yet checked again at other tile sizes (a tile's edge can make false ones); the router
@@ -48,8 +48,7 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
   has no port buffer, and shift hold misses by 81 ps at the slow corner on that input.
 - Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
   routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
-  free-list cluster. On this layout only the drop analysis of VDD finished, at 3.59%, inside a sign-off run that
-  was stopped before the ir check gave its verdict.
+  free-list cluster. On this layout sign-off's ir check gives 3.59% VDD and 3.58% VSS.
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1), and the
   rates at three and two banks are not proven with the built pick-to-commit span (E-3).
 - The partition is 91,109 cells against the planned 76,000 and the top 80,488 against 33,000 (above the 66,000
@@ -87,7 +86,7 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | clock insertion, slow corner | 650 ps (590 to 710) | 714.6 to 846.9 ps, median 806.0 ps (partition tree 303 ps) | `make check-clock` |
 | clock skew | 120 ps | 132.3 ps slow, 162.9 ps typical, 215.8 ps fast | `make check-clock` |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off); top 3.29% VDD, 3.56% VSS on the first pass's layout | rtl_freeze, top_route |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off); top 3.59% VDD, 3.58% VSS (sign-off) | rtl_freeze, top_signoff |
 | routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top DRC passes on 1,050 sampled windows, top routing check and LVS not finished | rtl_freeze, top_signoff |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
