@@ -1,6 +1,11 @@
 include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.power.toml"]
 design = "designs/ibw_top.json"
 
+# The path-exception audit traces the paths of every port of the top before
+# and after the exceptions; here it runs longer than the command's
+# 60-minute limit for one tool run, so every time-out is four times as long.
+patience = 4
+
 # ctl_clk is clk divided by two outside the block, rising on every second
 # rising edge of clk, so the AXI slave's transfers are timed, not synchronized.
 related_clocks = [["clk", "ctl_clk"]]
