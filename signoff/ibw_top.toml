@@ -60,9 +60,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The partition is a hardened block, whose layout the top's GDS merges. Its
+# GDS is named here so that lvs and levels hold it to the partition's own
+# whole sign-off run (build/signoff/ibw_part) on that same file.
 [[macro]]
 name = "ibw_part"
 lef = "build/flow/ibw_part/abstract/ibw_part.lef"
+gds = "build/flow/ibw_part/final/ibw_part.gds"
 lib = { slow = "build/flow/ibw_part/abstract/ibw_part_slow.lib", typical = "build/flow/ibw_part/abstract/ibw_part_typical.lib", fast = "build/flow/ibw_part/abstract/ibw_part_fast.lib" }
 
 # STRUCTURE
