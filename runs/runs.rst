@@ -250,7 +250,7 @@ views, and are estimates.
      - -64,280
      - -158.8
      - 0
-     - 0 (router); sign-off drc passes on 1,050 sampled windows; routing check not finished
+     - 0 (router); sign-off routing passes (0 violations) and drc passes on 1,050 sampled windows
      - 120,719
      - 1,271.808 x 401.760
      - top_signoff.rst

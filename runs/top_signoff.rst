@@ -2,7 +2,10 @@ Sign-off of the top on the RTL freeze layout
 ============================================
 
 The sign-off command (``signoff`` 1.6d) ran on the routed top of commit 39ac9cf, the layout of the last RTL change
-and RTL freeze record, with the top's sign-off configuration of commit 0edd02e. The build is the one that
+and RTL freeze record, with the top's sign-off configuration of commit 0edd02e; the runs of the third working
+session below used that configuration with ``patience = 4`` added (commit 9271e06), which changes only the time-out of
+each tool run, and the last two of them also with the partition's GDS named in its ``[[macro]]`` entry (commit 1b2bb64),
+which makes the partition a hardened block to lvs and levels. The build is the one that
 ``make finish-top THREADS=4`` made at 39ac9cf. All runs were started from the project's root on one machine of
 15 cores and 47 GB.
 
@@ -62,12 +65,45 @@ with ``--only`` is no sign-off (SIGNOFF PARTIAL), and none of them wrote ``runs/
        are open with the same figures as the first run of this group; the drop analysis of VDD logged 3.59%
        (25.1 mV) again; ir is open on its pending row: VDD 3.59% (25.1 mV at a free-list register, 622.6, 384.8 um) and VSS 3.58%
        (25.1 mV at ``clock_files_east_0_drive_1``, 1,148.9, 385.0 um) against 1.6%; clocks, sdc, constrained and
-       exceptions end in ERROR on the audit's time-out; levels is not applicable (the partitions are given with
-       their netlists); goals ends in ERROR because a run with ``--only`` measures no bench figures
+       exceptions end in ERROR on the audit's time-out; levels is not applicable (the configuration did not yet
+       name the partition's GDS, so no macro was a hardened block); goals ends in ERROR because a run with ``--only`` measures no bench figures
    * - ``--only routing -j 1``, twice, beside the timing run
      - both stopped by the memory guard (after 19 and 58 minutes) when the timing run's grid check of VSS (12 GB)
        and then its drop analysis of VSS (16 GB) started; the second had checked 15 of its 16 strips
      - none (see Routing below)
+   * - ``--only clocks,sdc,constrained,exceptions -j 2`` with ``patience = 4`` (a third working session), alone at
+       first
+     - finished in 3 hours 40 minutes (13,180 s): extraction and the six timing sessions took 56 minutes, then the
+       path-exception audit of the func session 80 minutes and that of the shift session 80 minutes, one after the
+       other; SIGNOFF FAIL (no sign-off: a run with ``--only``)
+     - sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) pass; clocks fails (14 of 16) on the port
+       skew of clk at the typical and fast corners in func mode, now on a pending row (see Clocks below)
+   * - ``--only bench,goals -j 2``, beside the run above
+     - finished in under 5 minutes (bench 162 s)
+     - bench passes (15 of 15); goals passes (2 of 2): 1,000 cell writes and 4,000 read words a thousand cycles
+       against at least 1,000 and 4,000
+   * - ``--only routing -j 1``, beside the path-exception audits
+     - finished in 98 minutes (5,898 s)
+     - routing passes (6 of 6; see Routing below)
+   * - ``--only macros -j 1``, beside the shift session's audit
+     - finished in 19 minutes (1,138 s)
+     - macros passes (15 of 15): placement, grid, supply connection and the LEF, Liberty and model of the partition
+       and both register files agree
+   * - ``--only lvs -j 1``, beside the shift session's audit
+     - stopped by the memory guard after 22 minutes, when the command's trace of the GDS rose from 22 to over 38 GB
+       within a minute beside the audit (6 GB)
+     - none
+   * - ``--only macros,lvs,levels -j 1``, alone, with the partition's GDS named in its ``[[macro]]`` entry
+       (hardened block)
+     - stopped by hand after 10 minutes, when the grid check (12 GB) ran beside the command's 20 GB and LVS's rise
+       was still to come
+     - none
+   * - ``--only lvs,levels -j 1``, alone, same configuration
+     - finished in 39 minutes (2,340 s); the command's process peaked near 42 GB (5 GB left on the machine)
+     - lvs passes (7 of 7); levels fails (0 of 1): the partition's last whole run says FAIL
+   * - ``--only frozen,rebuilt,faults -j 1``
+     - finished in seconds
+     - all three not applicable: the configuration freezes nothing and lists no rebuilt view and no planted fault
 
 Crossings passed (5 of 5) in a run of its own on this layout, after the configuration listed them (RTL freeze
 record). The grid check passed (7 of 7) in the partial run of that record.
@@ -181,6 +217,32 @@ setup into ``u_part0`` and ``u_part1`` at the slow one), the ``mac`` port budget
 ``u_part3``. The flow's final report of the same layout read -116.3 ps setup and -125.4 ps hold: sign-off's setup is
 30 ps better and its hold 33 ps worse.
 
+Clocks, constraints and exceptions
+----------------------------------
+
+Run ``--only clocks,sdc,constrained,exceptions -j 2`` (``build/signoff/ibw_top_tim4``), excerpt of its report::
+
+    PASS  exceptions   3 of 3 items passed, 13171 s
+    FAIL  clocks       14 of 16 items passed, 13173 s
+      fail port_skew/func/TT/clk: 0.05752 ns (at most 0.032), east_fptr_cell[22]$_DFF_P_/CLK at 0.6789,
+           mean 0.6214; 192 of 192 port registers over
+      fail port_skew/func/FF/clk: 0.083933 ns (at most 0.032), east_desc_head[11]$_DFF_P_/CLK at 0.6019,
+           mean 0.518; 192 of 192 port registers over
+    PASS  constrained  19 of 19 items passed, 13174 s
+      note: timed by set_max_delay alone, with no port budget: ctl_rst_n, rst_n
+    PASS  sdc          21 of 21 items passed, 13180 s
+    figures: timed_endpoints=1.0921e+05 exceptions=8 excepted_endpoints=82 max_delays_ns=6.92
+
+The clock tree reaches 21,216 clock pins in each mode, with a worst clock slew of 31.1 ps against 60 ps. The port
+skew of clk, among the 192 registers that the top's own ports reach, is 12.6 ps at the slow corner and passes; at
+the typical and fast corners the worst register lies 57.5 and 83.9 ps from the group's mean arrival, against 32 ps
+(5% of the period). ctl_clk's 108 port registers stay within 4.6 ps at every corner. In shift mode the limit is
+250 ps and both clocks pass. The clock check's own figures: clock latency 808.1 ps (mean port-register arrival of
+clk at the slow corner), clock skew 95.8 ps, both over the top's own registers only, not the partitions'. The skew that grows from the slow to the fast corner is the corner
+balance of the band's buffer tree against the trunk wire that the slack section names for hold; the port registers
+join the clock closure list, and the item stands on a pending row with these figures. The run was not recorded
+(``--record`` belongs to a whole run).
+
 Electrical
 ----------
 
@@ -218,24 +280,64 @@ Routing
 -------
 
 The routing check reads the routed nets back into the database and runs the router's own rule checker over the
-die in strips of about 85 um, with tiles of 17 um, and then checks each marker again at other tile sizes, since a
-tile's edge can part a via from its wire and give a false marker. The second ``--only routing`` run
-(``build/signoff/ibw_top_route``) checked 15 of the 16 strips at 17 um before it was stopped, so the check gave no
-verdict. Those strips logged 372 markers: 199 end-of-line keep-out, 66 minimum width, 42 metal spacing, 34
-end-of-line spacing and 31 corner spacing, most on M2, M3 and M5, and most along three rows at y = 269.9, 290.9 and
-320.9 um, across the band just north of the partitions. Whether they show at other tile sizes was not checked.
-The flow's router reported no violation on this layout, and the DRC deck found none in the 1,050 sampled windows;
-the markers are listed here as a weakness to follow, not as a verdict.
+die in strips of about 85 um, with tiles of 17 um, and then checks the strips again with tiles of 21 um, since a
+tile's edge can part a via from its wire and give a false marker.
+Run ``--only routing -j 1`` (``build/signoff/ibw_top_route2``), excerpt of its report::
+
+    PASS  routing      6 of 6 items passed, 5898 s
+      inside: 0 signal nets have a wire or pin wholly outside the die
+      opens: 0 of 133293 signal nets open
+      rules: 0 violations
+      shorts: 0 shorts
+      top_layer: 0 nets above M7
+      top_supply_layer: 0 nets above M9
+      note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+At 17 um tiles the 16 strips logged 378 markers (204 end-of-line keep-out, 66 minimum width, 43 metal spacing, 34
+end-of-line spacing, 31 corner spacing), most of them slivers about 12 nm high on the rows y = 290.9, 320.9 and 269.9 um across
+the band just north of the partitions; at 21 um tiles the same strips logged 78, none of them within 0.5 um of a
+17 um marker on the same layer (compared from the two sets of reports), and the check's list of confirmed
+violations is empty. The earlier run's 372 markers lay
+on the same rows. By the note above, the wider spacing of the non-default rule on the clock trunk and the tree's root
+nets was not itself checked. Wire length 2,705,231 um, 1,569,291 vias, with M4 and
+M6 the busiest layers (919,491 and 863,871 um).
+
+LVS and levels
+--------------
+
+Run ``--only lvs,levels -j 1`` (``build/signoff/ibw_top_lvs3``), excerpt of its report::
+
+    PASS  lvs          7 of 7 items passed, 2340 s
+      gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+      gds/cells: 0 cells differ between the GDS and the database
+      wells: 0 n-wells reach no tap (fill every row)
+      devices: 0 shapes on device layers are drawn over the cells
+      ports: 0 of 8892 ports lack their label on their pin
+      shorts: 0 shorts
+      opens: 0 of 133295 nets open
+      note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+      note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+      note: traced to their pins, and not checked inside: ibw_part
+    FAIL  levels       0 of 1 items passed, 0 s
+      fail ibw_part: build/signoff/ibw_part/report.json says FAIL
+
+LVS traced the top's metal and vias to the pins of its cells, of the four partitions and of the register files;
+inside the partitions it relies on the partition's own LVS, which passed in its whole run on the same GDS file.
+Levels asks that whole run to say PASS (or OPEN, which leaves the top open). It said FAIL: its pending list then
+still named the old setup miss and no electrical miss, so slack and electrical failed off the list. The list now
+names both, and a new whole run of the partition is what levels needs; until then the item stands on a pending
+row.
 
 Not checked
 -----------
 
-- LVS, routing and macros gave no verdict at the top on this layout: every run of them was stopped for memory
-  beside another run. LVS traces the GDS's wires in the command's own process (33 GB when it was stopped), and
-  the routing check's strips take 12 GB in the router's checker beside 8 to 11 GB in the command, so each needs
-  the machine alone. The grid check passed in the RTL freeze record's partial run.
-- Clocks, sdc, constrained and exceptions gave no verdict but ERROR: the audit of the func session's path
-  exceptions, which all four read, does not finish within the command's 60-minute limit for one tool run at the
-  top. The configuration does not yet give the command more patience (``patience``); that is the next run's
-  change. Goals gave ERROR in the partial run, which measures no bench figure.
-- No whole top run and no recorded figures: ``runs/signoff.csv`` still holds only the partition's row.
+- No whole run of the top: its checks come from the partial runs above, and none wrote ``runs/signoff.csv``, which
+  holds only the partition's row. Every check of the top but record has now given a verdict on this layout (frozen,
+  rebuilt and faults are not applicable in a run of their own: nothing is frozen, rebuilt or planted), with the
+  configurations that the introduction names: drc, parasitics, power, ir, electrical, slack and corners ran before the
+  longer time-out, which changes no figure, and every check but lvs and levels ran before the partition's GDS was
+  named. Macros therefore did not compare the partition's GDS with its LEF.
+- DRC is sampled (1,050 of 5,248 windows), the register files are black boxes to drc and lvs, and LVS extracts no
+  devices on this kit.
+- The routing check held the clock nets to the LEF's spacing, not to their non-default rule's.
+- Levels fails until the partition has a new whole run that says OPEN or PASS.

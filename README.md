@@ -22,14 +22,15 @@ every corner, and hold (by 4 ps in func mode, 21 ps in shift mode), the scan ena
 fail. The pending list of that run still named the old setup miss and no electrical miss; it now names both.
 The top has had no whole sign-off run on this layout: each attempt on this machine (47 GB) was stopped for memory
 when checks ran side by side, so its checks come from partial runs ([Sign-off of the top on the RTL freeze
-layout](runs/top_signoff.rst)). Lock, size, structure, design, equivalence, rtl, bench, coverage, mutants, gate-level
-simulation, placement, grid, crossings, parasitics, power, corners and drc (on 1,050 sampled windows) pass; slack
-and electrical and drop (3.59% VDD, 3.58% VSS against 1.6%) fail on their pending rows; lvs, routing and macros
-have not reported, clocks, sdc, constrained, exceptions and goals ended in ERROR, and levels is not applicable. LVS and the routing check each need the machine alone, and
-the audit of path exceptions that clocks, sdc, constrained and exceptions read runs past the command's 60-minute
-limit for one tool run at the top. The routing check's first 15 of 16 strips logged 372 markers along three rows
-of the band that it had not yet checked again at other tile sizes (a tile's edge can make false ones); the router
-itself reported none. Open items stand in [signoff/pending](signoff/pending), the
+layout](runs/top_signoff.rst)). Lock, size, structure, design, equivalence, rtl, bench, goals, coverage, mutants,
+gate-level simulation, placement, grid, crossings, parasitics, power, corners, drc (on 1,050 sampled windows),
+routing, macros, sdc, constrained and exceptions pass; slack, electrical, drop (3.59% VDD, 3.58% VSS against 1.6%)
+and clocks (port skew of clk at the typical and fast corners) fail on their pending rows; lvs passes with the partitions as hardened blocks, whose insides the partition's own
+run checked, and levels fails on its pending row because that run said FAIL (its pending list then lacked the slack
+and electrical rows that it now has); antenna, frozen, rebuilt and faults are not applicable (no antenna rules in the kit; nothing frozen, rebuilt or
+planted is listed), and record has not run, since it needs a whole run.
+The routing check's markers at 17 um tiles were none of them confirmed at 21 um, so it counts no violation.
+Open items stand in [signoff/pending](signoff/pending), the
 run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.rst](doc/design_review.rst)):
 
 - At the top, sign-off misses setup by 86 ps at the slow corner (`u_part3`'s crossbar outputs into the band
@@ -41,7 +42,9 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
   fast one, because the band's clock delay is buffers and the partitions' is trunk wire. That sets the skew bands
   at 132, 163 and 216 ps against 120 ps, and costs hold from the south ports and `egr` inputs into `u_part2` and
   `u_part3` (-159 ps at the top in sign-off, -73 ps across the hierarchy). Every register sits at 715 to 847 ps against the
-  590 to 710 ps window; the partition's own tree is 303 ps against the 250 ps the trunk leaves.
+  590 to 710 ps window; the partition's own tree is 303 ps against the 250 ps the trunk leaves. The same balance
+  puts the top's 192 port registers of clk up to 57.5 ps (typical) and 83.9 ps (fast) from their mean arrival,
+  against 32 ps, in sign-off's clocks check.
 - In the partition, hold misses by 4.3 ps at eight `mac_data` inputs (func, fast corner) and by 21.1 ps at one
   `scan_in` path (shift, slow corner), and 135 scan enable pins exceed the 320 ps slew limit by up to 43 ps.
 - At the top, 16 pins on the partitions' `scan_out[0]` nets exceed the 320 ps slew limit (worst 396 ps), `scan_in[3]`
@@ -57,7 +60,9 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
 The layout figures come from `make finish-top THREADS=4` at commit 39ac9cf, which a clean clone of that commit
 reproduced in CI to the same final figures. The partition's sign-off figures come from one whole
 `signoff run signoff/ibw_part.toml --record` on that partition, and the top's from partial
-`signoff run signoff/ibw_top.toml --only ...` runs on that top with the configuration of commit 0edd02e. The clock, flat-timing, SLVT and floorplan figures
+`signoff run signoff/ibw_top.toml --only ...` runs on that top with the configuration of commit 0edd02e, with a
+longer time-out for each tool run (commit 9271e06) for clocks, sdc, constrained, exceptions, routing, macros, bench
+and goals, and with the partition's GDS named as a hardened block (commit 1b2bb64) for lvs and levels. The clock, flat-timing, SLVT and floorplan figures
 come from `make check-clock flat-timing check-slvt check-utilization check-pins` on the routed levels of that
 build, and the gate-level figures from `make scan-shift-top four-state-top eqcheck-part eqcheck-top` on its final
 netlists. The picture above is drawn by `make pictures` (`flow/picture.py`) from the final top DEF of that run
@@ -87,7 +92,7 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | clock insertion, slow corner | 650 ps (590 to 710) | 714.6 to 846.9 ps, median 806.0 ps (partition tree 303 ps) | `make check-clock` |
 | clock skew | 120 ps | 132.3 ps slow, 162.9 ps typical, 215.8 ps fast | `make check-clock` |
 | static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off); top 3.59% VDD, 3.58% VSS (sign-off) | rtl_freeze, top_signoff |
-| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top DRC passes on 1,050 sampled windows, top routing check and LVS not finished | rtl_freeze, top_signoff |
+| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top routing check passes, top DRC passes on 1,050 sampled windows, top LVS passes (partitions as hardened blocks) | rtl_freeze, top_signoff |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
 
