@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 8.0, fakeram_256x64 = 5.0, fakeregfile_64x64 = 4.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 78000                        # outline at RTL freeze: 305.856 x 254.880 um, 62% starting utilization

@@ -75,3 +75,7 @@ min = 1000
 [[goal]]
 figure = "bench_read_words_per_kcycle"
 min = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 511000                       # outline at RTL freeze: four partitions, 8.64 um channels and the band, 1,271.808 x 401.760 um
