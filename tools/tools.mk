@@ -27,14 +27,20 @@ TOP_RTL = $(PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib_*.sv rtl/t
 # changes. The thread count is left out of the hash, so a stage built with
 # other threads is kept; CI and the release build use the default of 4, so
 # that their results repeat. Its stamp holds a hash of both, written once the stage succeeds.
+# The command is hashed with FLOW_BUILD written as build/flow, so a flow
+# that is read from another folder keeps its stamps.
+# With FLOW_READ_ONLY=1 a stage in FLOW_BUILD whose stamp is not current
+# fails rather than runs, so later steps can read a flow without touching it.
 # $(call run_stage,stamp,input files,command)
 define run_stage
-	@mkdir -p $(dir $(1))
-	@hash=$$( { cat $(2); printf '%s' '$(subst ','"'"',$(subst -threads $(THREADS),-threads,$(3)))'; } | sha256sum | cut -c1-16 ); \
+	@hash=$$( { cat $(2); printf '%s' '$(subst ','"'"',$(subst $(FLOW_BUILD)/,build/flow/,$(subst -threads $(THREADS),-threads,$(3))))'; } | sha256sum | cut -c1-16 ); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
 	  echo "$(notdir $(basename $(1))): inputs unchanged, kept"; \
+	elif [ -n "$(FLOW_READ_ONLY)" ] && [ -n "$(filter $(FLOW_BUILD)/%,$(1))" ]; then \
+	  echo "$(1) is not current, and FLOW_READ_ONLY keeps $(FLOW_BUILD) as it is" >&2; \
+	  exit 1; \
 	else \
-	  rm -f $(1); \
+	  mkdir -p $(dir $(1)) && rm -f $(1) && \
 	  ( $(3) ) && echo $$hash > $(1); \
 	fi
 	@test -f $(1)
