@@ -188,3 +188,85 @@ check-place-selftest: place-part
 	mkdir -p $(FLOW_BUILD)/selftest
 	$(LAYOUT_ENV) PLACED_DB=$(PART_BUILD)/place/placed.odb SDC=constraints/ibw_part.sdc STAGE_OUT=$(FLOW_BUILD)/selftest \
 	  $(LAYOUT) -threads $(THREADS) -exit flow/checks_selftest.tcl > $(FLOW_BUILD)/selftest/place.log 2>&1
+
+# HAND-OFF VIEWS
+# Each level's views go to HANDOFF_OUT/LEVEL. GDS, netlist and parasitics
+# are the flow's own, as are the partition's LEF and Liberty. The top's LEF
+# and Liberty come from flow/abstract.tcl, one corner a session beside the
+# partition's view of the same corner, and each level's SDC is written once
+# for each mode.
+HANDOFF_OUT ?= build/handoff
+# The synthesis stamps hold THREADS, so a hand-off from a finished flow
+# sets HANDOFF_THREADS and leaves THREADS as the flow had it.
+HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_LOG := $(HANDOFF_OUT)/log
+HANDOFF_CORNERS := slow typical fast
+PART_VIEWS := $(PART_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(PART_BUILD)/abstract/ibw_part_$(corner).lib)
+HANDOFF_TCL := flow/libraries.tcl flow/checks.tcl flow/handoff_sdc.tcl
+
+.PHONY: handoff handoff-part handoff-top handoff-check handoff-check-selftest
+
+handoff-part: abstract-part
+	$(call run_stage,$(HANDOFF_OUT)/ibw_part.stamp,$(addprefix $(PART_BUILD)/final/ibw_part.,odb gds v spef) $(PART_VIEWS) constraints/ibw_part.sdc $(HANDOFF_TCL),\
+	  rm -rf $(HANDOFF_OUT)/ibw_part && mkdir -p $(HANDOFF_OUT)/ibw_part $(HANDOFF_LOG) && \
+	  cp $(addprefix $(PART_BUILD)/final/ibw_part.,gds v spef) $(PART_VIEWS) $(HANDOFF_OUT)/ibw_part/ && \
+	  for mode in func shift; do \
+	    $(LAYOUT_ENV) MODE=$$mode STAGE_OUT=$(HANDOFF_OUT)/ibw_part FINAL_DB=$(PART_BUILD)/final/ibw_part.odb \
+	    DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
+	    $(LAYOUT) -threads $(HANDOFF_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_LOG)/ibw_part_$$mode.txt 2>&1 || exit 1; \
+	  done)
+
+handoff-top: finish-top
+	$(call run_stage,$(HANDOFF_OUT)/ibw_top.stamp,$(addprefix $(TOP_BUILD)/final/ibw_top.,odb gds v spef) $(PART_VIEWS) constraints/ibw_top.sdc $(HANDOFF_TCL) flow/abstract.tcl,\
+	  rm -rf $(HANDOFF_OUT)/ibw_top && mkdir -p $(HANDOFF_OUT)/ibw_top $(HANDOFF_LOG) && \
+	  cp $(addprefix $(TOP_BUILD)/final/ibw_top.,gds v spef) $(HANDOFF_OUT)/ibw_top/ && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(LAYOUT_ENV) LIBRARY_CORNER=$$corner BLOCK_LEF=$(PART_LEF) BLOCK_LIB=$(PART_BUILD)/abstract/ibw_part_$$corner.lib \
+	    STAGE_OUT=$(HANDOFF_LOG) FINAL_DB=$(TOP_BUILD)/final/ibw_top.odb SPEF=$(TOP_BUILD)/final/ibw_top.spef \
+	    DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
+	    $(LAYOUT) -threads $(HANDOFF_THREADS) -exit flow/abstract.tcl > $(HANDOFF_LOG)/ibw_top_$$corner.txt 2>&1 || exit 1; \
+	    mv $(HANDOFF_LOG)/ibw_top_$$corner.lib $(HANDOFF_OUT)/ibw_top/ || exit 1; \
+	  done && \
+	  mv $(HANDOFF_LOG)/ibw_top.lef $(HANDOFF_OUT)/ibw_top/ && \
+	  for mode in func shift; do \
+	    $(LAYOUT_ENV) MODE=$$mode BLOCK_LEF=$(PART_LEF) BLOCK_LIB=$(PART_LIB) \
+	    STAGE_OUT=$(HANDOFF_OUT)/ibw_top FINAL_DB=$(TOP_BUILD)/final/ibw_top.odb DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
+	    $(LAYOUT) -threads $(HANDOFF_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_LOG)/ibw_top_$$mode.txt 2>&1 || exit 1; \
+	  done)
+
+# The top is checked beside the partition's hand-off views, not the flow's.
+HANDOFF_CHECK = $(LAYOUT_ENV) VIEWS=$(HANDOFF_OUT)/$(1) DESIGN=$(1) REPORT=$(HANDOFF_LOG)/$(1)_check.txt $(2) \
+  $(LAYOUT) -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_LOG)/$(1)_check.log 2>&1 || \
+  { tail -n 20 $(HANDOFF_LOG)/$(1)_check.log; exit 1; }
+
+handoff-check: handoff-part handoff-top
+	$(call HANDOFF_CHECK,ibw_part)
+	$(call HANDOFF_CHECK,ibw_top,BLOCK_LEF=$(HANDOFF_OUT)/ibw_part/ibw_part.lef BLOCK_LIB=$(HANDOFF_OUT)/ibw_part/ibw_part_slow.lib)
+	@tail -n 1 $(HANDOFF_LOG)/ibw_part_check.log $(HANDOFF_LOG)/ibw_top_check.log
+
+# Copies of the partition's views with faults: a Liberty pin and a LEF pin
+# renamed, the typical view at the slow temperature, the slow view's delays
+# as the fast view, one net's parasitics cut and a port in the shift SDC
+# that does not exist. The check must fail and name all six.
+HANDOFF_FAULTS := $(HANDOFF_OUT)/selftest/ibw_part
+
+handoff-check-selftest: handoff-part
+	rm -rf $(HANDOFF_OUT)/selftest && mkdir -p $(HANDOFF_FAULTS)
+	ln -s $(abspath $(addprefix $(HANDOFF_OUT)/ibw_part/ibw_part,.gds .v _func.sdc)) $(HANDOFF_FAULTS)/
+	sed 's/pin("bist_done")/pin("bist_gone")/' $(HANDOFF_OUT)/ibw_part/ibw_part_slow.lib > $(HANDOFF_FAULTS)/ibw_part_slow.lib
+	sed 's/nom_temperature : 25.0;/nom_temperature : 100.0;/' $(HANDOFF_OUT)/ibw_part/ibw_part_typical.lib > $(HANDOFF_FAULTS)/ibw_part_typical.lib
+	sed -e 's/^library (ibw_part_slow)/library (ibw_part_fast)/' -e 's/nom_temperature : 100.0;/nom_temperature : 0.0;/' \
+	  -e 's/nom_voltage : 0.63;/nom_voltage : 0.77;/' $(HANDOFF_OUT)/ibw_part/ibw_part_slow.lib > $(HANDOFF_FAULTS)/ibw_part_fast.lib
+	sed 's/^\(  *\)\(PIN\|END\) bist_done$$/\1\2 bist_gone/' $(HANDOFF_OUT)/ibw_part/ibw_part.lef > $(HANDOFF_FAULTS)/ibw_part.lef
+	awk '/^\*D_NET/ && !cut { skip = 1; cut = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(HANDOFF_OUT)/ibw_part/ibw_part.spef > $(HANDOFF_FAULTS)/ibw_part.spef
+	{ cat $(HANDOFF_OUT)/ibw_part/ibw_part_shift.sdc; echo 'set_false_path -to [get_ports no_such_port]'; } > $(HANDOFF_FAULTS)/ibw_part_shift.sdc
+	! $(LAYOUT_ENV) VIEWS=$(HANDOFF_FAULTS) DESIGN=ibw_part REPORT=$(HANDOFF_OUT)/selftest/check.txt \
+	  $(LAYOUT) -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_OUT)/selftest/check.log 2>&1
+	for fault in 'liberty slow: 1 ports missing' 'liberty typical: nominal' 'liberty: median clock' 'lef: 1 ports missing' \
+	  'spef: 1 unannotated' 'sdc shift:'; do \
+	  grep -q "^$$fault" $(HANDOFF_OUT)/selftest/check.txt || { echo "the check missed the fault '$$fault'"; exit 1; }; \
+	done
+	@echo "handoff-check-selftest: all six faults found"
+
+handoff: handoff-check handoff-check-selftest
