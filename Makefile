@@ -16,6 +16,7 @@ help:
 	@echo "make flow      synthesis, floorplan and placement of the partition, then the top"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command (outside CI)"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff, read back"
 
 # FUNCTION CHECKS
 bench:

@@ -82,33 +82,89 @@ resume after it is enabled again is stored with a gap and not flagged.
 Hand-off views
 ==============
 
-The Makefile builds the views below from a checkout with the installed tools. None has been built yet, so every row
-is planned.
+``make handoff`` puts the views of each level in ``build/handoff/ibw_part`` and ``build/handoff/ibw_top``, once the
+flow has finished the top. Most views are the flow's own files, copied. The top's LEF and Liberty and the SDC of both
+levels are written from the final databases for the hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-     - Status
+     - File
+     - Corner or mode
+     - How it is made
+     - Estimate
    * - GDS
-     - merged layout of the top with the four partitions
-     - planned
+     - ``LEVEL.gds``
+     - none
+     - the flow's merged GDS after fill; the top's holds the partitions' GDS
+     - no
    * - LEF
-     - abstract of the block with pins and obstructions
-     - planned
+     - ``LEVEL.lef``
+     - none
+     - abstract of the final database with pins, supply pins and every used layer blocked
+     - no
    * - Liberty
-     - timing views at the slow and fast corners
-     - planned
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - slow, typical, fast, in ``func`` mode
+     - timing model of the final database with its extracted parasitics, one corner a session
+     - yes
    * - Netlist
-     - routed Verilog netlist of each level
-     - planned
+     - ``LEVEL.v``
+     - none
+     - the flow's final netlist
+     - no
    * - SPEF
-     - extracted parasitics of each level and corner
-     - planned
+     - ``LEVEL.spef``
+     - every corner
+     - the flow's extraction of the final database
+     - no
    * - SDC
-     - constraints by mode (``func``, ``shift``)
-     - planned
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``func``, ``shift``
+     - the level's constraints as the timer writes them after reading them in that mode, clocks propagated
+     - no
 
-The timing views rest on the macros' typical-only models, so their figures are estimates. The block is not signed
+Each Liberty view is written in a session of its own, because a fast view written with the slow corner loaded gets
+the slow clock-to-output. The views are written from a copy of the constraints without ``set_driving_cell``, because
+the timing model would otherwise count the driving cell into every arc and hide hold at the next level. The top's
+view of each corner is written next to the partition's view of the same corner. Both levels' Liberty views rest on the
+SRAM macros' typical-only timing at every corner, so their figures are estimates. The model leaves out path exceptions
+given with ``-through`` or ``-to``. In ``func`` mode the views therefore keep arcs to ``scan_out``, which the SDC
+excludes.
+
+The kit's extraction rules for ASAP7 describe a single corner. The flow therefore extracts once, and the one SPEF of
+each level serves the slow, typical and fast corners alike. We write no copy per corner. The SDC files name internal
+register clock pins as the ``-reference_pin`` of the port delays, so they apply to the level's own netlist. The SRAM
+macros have no layout in the kit, so they stand in the GDS as empty cells, and the GDS of either level is incomplete
+until real memories replace them.
+
+``make handoff`` also reads every view back. Both Liberty views and the LEF must name exactly the netlist's ports,
+each in its direction, and the LEF must have ``VDD`` and ``VSS``. Each Liberty view must carry its corner's nominal
+voltage and temperature, and the median clock-to-output must fall from slow to typical to fast. The SPEF must
+annotate every driver whose net has a load, and both SDC files must read without a warning. A self-test plants six
+faults in copies of the partition's views and must see the check name each.
+
+We built and checked the views from the routed databases of the RTL freeze (commit 39ac9cf), without running the flow
+again, with ``make handoff FLOW_BUILD=... FLOW_READ_ONLY=1 HANDOFF_THREADS=2``. The check passed at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Median clock-to-output, slow / typical / fast
+     - Drivers without parasitics
+   * - ``ibw_part``
+     - 3,402
+     - 409.8 / 314.0 / 264.8 ps
+     - 272, none with a load
+   * - ``ibw_top``
+     - 8,890
+     - 935.0 / 760.1 / 666.2 ps
+     - 53, none with a load
+
+The drivers without parasitics are unused outputs, such as the carry outputs of full adders. A whole ``make handoff``
+from a clean checkout, which reruns the flow, has not been run. The GDS is not read back, the LEF is not compared with
+the layout, and the Liberty views have not been compared with flat timing of the netlists. The block is not signed
 off until the README says so.

@@ -120,6 +120,7 @@ their fault self-test. Its last line counts the checks that passed and failed. O
 | `make model` | the protocol models of cell ownership and of the pick pipeline (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, then the target and gate-level checks on the routed levels (outside CI) |
 | `make pictures` | the layout pictures in `doc/images` from the final DEFs |
+| `make handoff` | each level's GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC (`func`, `shift`) in `build/handoff`, read back (see *Integration notes*, Hand-off views) |
 
 The project needs the installed sign-off command `signoff`, which is its sign-off: only SIGNOFF PASS at
 every level is signed off. It also needs the synthesis, layout, simulation and equivalence tools listed with
