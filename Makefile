@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/gate.mk
 include tools/checks.mk
 
-.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate pictures
+.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate pictures cells
 
 help:
 	@echo "make test      checks that CI runs: bench and lock at both levels, flow of both levels to GDS, early sign-off, floorplan and target checks, gate-level checks"
@@ -68,6 +68,19 @@ pictures:
 	python3 flow/picture.py --def $(TOP_BUILD)/final/ibw_top.def $(PLATFORM_LEFS) --lef $(PART_LEF) --split u_writer \
 	  --png doc/images/ibw_top_routed.png
 
+# CELLS BY UNIT
+# Reads the synthesized and final netlists of both levels and writes only
+# to build/cells, so it can be pointed at another build with FLOW_BUILD.
+CELLS_OUT := build/cells
+
+cells:
+	@mkdir -p $(CELLS_OUT)
+	$(PYTHON) scripts/count_cells.py --units $(PART_NETLIST) > $(CELLS_OUT)/ibw_part_units.txt
+	$(PYTHON) scripts/count_cells.py --units $(TOP_NETLIST) > $(CELLS_OUT)/ibw_top_units.txt
+	$(PYTHON) scripts/count_cells.py --synthesized $(PART_NETLIST) $(PART_BUILD)/final/ibw_part.v > $(CELLS_OUT)/ibw_part_routed.txt
+	$(PYTHON) scripts/count_cells.py --synthesized $(TOP_NETLIST) $(TOP_BUILD)/final/ibw_top.v > $(CELLS_OUT)/ibw_top_routed.txt
+	@for file in $(CELLS_OUT)/*.txt; do echo "== $$file"; cat $$file; done
+
 # PROTOCOL MODELS
 model:
 	$(MAKE) -C model
@@ -88,6 +101,7 @@ ci-floorplan:
 	-scripts/ci_step.sh floorplan $(MAKE) check-floorplan
 	-scripts/ci_step.sh floorplan-selftest $(MAKE) check-floorplan-selftest
 	-scripts/ci_step.sh place-selftest $(MAKE) check-place-selftest
+	-scripts/ci_step.sh count-selftest $(PYTHON) scripts/count_cells.py --self-test
 	scripts/ci_step.sh checks-selftest $(MAKE) checks-selftest
 
 test:
