@@ -641,10 +641,311 @@ are held within 30 ps of the mean. ``ctl_clk`` drives only the slave at the west
 Floorplan
 =========
 
+Cell counts
+-----------
+
+Both levels are planned on their synthesized netlists at the RTL freeze (commit 39ac9cf), with ``BANKS`` = 4. The
+partition has 91,109 cells and the top 80,488, in which each partition and each macro counts as one cell. These
+figures replace the estimates of 76,000 and 33,000 that were made before synthesis. Flops are counted as synthesis
+maps them, and the floorplan swaps each one for a scan flop.
+
+Synthesis keeps the hierarchy in the names of registers, macros and clock gates, but names the rest of the logic
+only by a number (54,378 cells in the partition and 59,272 in the top). ``make cells`` gives such a cell the unit of
+the nearest named cells that it feeds, or of those that feed it where it drives only ports. Logic at a boundary
+therefore counts with the unit that it feeds, so the address select and the MBIST multiplexer in front of each bank
+macro count with the macro's wrapper. Rows marked with a count hold that many copies, and their figures are the
+sum of all copies.
+
+.. list-table:: Partition cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Flops
+     - Clock gates
+     - Macros
+     - Other logic
+     - Cells
+   * - Ingress registers
+     - ``u_ingress``
+     - 1,041
+     -
+     -
+     - 515
+     - 1,556
+   * - Port state
+     - ``u_ingress.u_port_state``
+     - 678
+     -
+     -
+     - 2,362
+     - 3,040
+   * - Gather buffer
+     - ``u_ingress.u_gather``
+     - 264
+     -
+     - 8
+     - 1,221
+     - 1,493
+   * - Header copy
+     - ``u_ingress.u_header``
+     - 5,078
+     - 8
+     -
+     - 7,953
+     - 13,039
+   * - Ready queue
+     - ``u_ingress.u_ready_queue``
+     - 1,615
+     -
+     -
+     - 4,781
+     - 6,396
+   * - Drain
+     - ``u_ingress.u_drain``
+     - 2,798
+     -
+     -
+     - 9,040
+     - 11,838
+   * - Crossbar input and encoder
+     - ``u_encode``
+     - 2,868
+     -
+     -
+     - 1,453
+     - 4,321
+   * - Write buffers (4)
+     - ``g_bank[k].u_bank.u_buffer``
+     - 19,152
+     - 48
+     -
+     - 14,184
+     - 33,384
+   * - Data macros and wrappers (16)
+     - ``g_bank[k].u_bank.g_data[k].u_data``
+     - 752
+     -
+     - 16
+     - 5,937
+     - 6,705
+   * - Check macros and wrappers (4)
+     - ``g_bank[k].u_bank.u_check``
+     - 124
+     -
+     - 4
+     - 763
+     - 891
+   * - Bank commit (4)
+     - ``g_bank[k].u_bank``
+     - 4
+     -
+     -
+     - 12
+     - 16
+   * - Read path
+     - ``u_read``
+     - 1,859
+     -
+     -
+     - 4,862
+     - 6,721
+   * - Registers
+     - ``u_regs``
+     - 337
+     -
+     -
+     - 1,115
+     - 1,452
+   * - MBIST controller
+     - ``u_mbist``
+     - 63
+     -
+     -
+     - 173
+     - 236
+   * - Unit resets, enable and MBIST status
+     - ``ibw_part``
+     - 14
+     -
+     -
+     - 7
+     - 21
+   * - All
+     -
+     - 36,647
+     - 56
+     - 28
+     - 54,378
+     - 91,109
+
+The write buffers alone are 18,432 flops (four banks of eight 576-bit words), so the flop count follows the bank
+count. With the entries' addresses and last flags and the one-hot pointers, each buffer has 4,788 flops. A bank with
+its buffer, macro wrappers and commit register has 5,008 flops and 10,249 cells, so the banks make up 20,032 flops
+and 40,996 cells of the partition. Each bank below four takes about that much away. The trials at three and two
+banks, on earlier RTL, are in the run record *First synthesis and the choice of BANKS*.
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Flops
+     - Macros and blocks
+     - Other logic
+     - Cells
+   * - Crossbar band registers
+     - ``u_crossbar``
+     - 2,104
+     -
+     - 5
+     - 2,109
+   * - Crossbar slices (4)
+     - ``u_crossbar.gen_slice[k].u_slice``
+     - 2,096
+     -
+     - 8,437
+     - 10,533
+   * - Source queues (4)
+     - ``u_writer.g_source[k].u_source``
+     - 1,808
+     -
+     - 3,855
+     - 5,663
+   * - Scheduler
+     - ``u_writer.u_scheduler``
+     - 630
+     -
+     - 3,476
+     - 4,106
+   * - Pending packets (4)
+     - ``u_writer.g_group[k].u_pending``
+     - 6,140
+     -
+     - 17,920
+     - 24,060
+   * - Commit (4)
+     - ``u_writer.g_destination[k].u_commit``
+     - 1,528
+     -
+     - 4,106
+     - 5,634
+   * - Free lists (4)
+     - ``u_writer.g_destination[k].u_free_list``
+     - 2,864
+     - 4 macros
+     - 12,234
+     - 15,102
+   * - Link table
+     - ``u_writer.u_link``
+     - 2,462
+     - 8 macros
+     - 6,719
+     - 9,189
+   * - Writer enable
+     - ``u_writer``
+     - 4
+     -
+     - 5
+     - 9
+   * - Registers and their four counters
+     - ``u_regs``
+     - 1,150
+     -
+     - 1,658
+     - 2,808
+   * - AXI4-Lite slave
+     - ``u_axi``
+     - 162
+     -
+     - 395
+     - 557
+   * - MBIST controller
+     - ``u_mbist``
+     - 46
+     -
+     - 134
+     - 180
+   * - Reset synchronizers and pipeline
+     - ``u_reset``
+     - 13
+     -
+     - 11
+     - 24
+   * - East port registers and partitions
+     - ``ibw_top``
+     - 193
+     - 4 partitions
+     - 317
+     - 514
+   * - All
+     -
+     - 21,200
+     - 16
+     - 59,272
+     - 80,488
+
+The top has no clock gates. The four pending-packet units, with their per-port descriptor tables, hold 29% of its
+flops and 30% of its cells.
+
+The specification's limit for the top is 66,000 cells, set at twice the estimate made before synthesis. The
+synthesized top has 80,488 cells, 14,488 above that limit, and the limit stands as it is. The partition's limit is
+152,000 cells, which its 91,109 meet. Sign-off's size check allows 1.5 times each limit, and passed at the top on
+the layout of commit 39ac9cf (see the run record *Sign-off of the top on the RTL freeze layout*).
+
+Between synthesis and the final netlist the flow swaps in the scan flops, rewrites some logic during placement, and
+adds buffers, the clock tree, hold buffers and tie cells. ``make cells`` counts the added cells by the names that
+the flow gives them. On the final netlists of the build of commit 39ac9cf (``make finish-top``), without taps and
+fillers:
+
+.. list-table:: Cells from synthesis to the final netlist
+   :header-rows: 1
+
+   * - Cells
+     - Partition
+     - Top
+   * - Synthesized
+     - 91,109
+     - 80,488
+   * - Synthesized cells removed
+     - -11,109
+     - -8,765
+   * - Logic written anew in placement
+     - 11,058
+     - 11,450
+   * - Repair buffers
+     - 10,519
+     - 24,124
+   * - Hold buffers
+     - 13,959
+     - 3,032
+   * - Port buffers
+     - 3,361
+     - 8,834
+   * - Scan enable tree
+     - 2,735
+     -
+   * - Clock buffers
+     - 978
+     - 1,041
+   * - Copies of clock gates
+     - 1,537
+     -
+   * - Tie cells
+     - 519
+     - 515
+   * - Final
+     - 124,666
+     - 120,719
+
+The partition grows by 37% and the top by 50%. Hold buffers are the largest addition in the partition, and repair
+buffers in the top.
+
 Partition size
 --------------
 
-The partition is sized from a starting utilization of 62%, with the cell counts estimated before synthesis.
+The partition is sized on its synthesized cells at a starting utilization of 62%. Each cell counts at the area of
+its LEF outline, and every flop as a scan flop.
 
 .. list-table::
    :header-rows: 1
@@ -655,32 +956,37 @@ The partition is sized from a starting utilization of 62%, with the cell counts 
      - Area (um2)
    * - ``fakeram_256x128``
      - 16
-     - 1,404.5
-     - 22,472
+     - 1,404.48
+     - 22,471.7
    * - ``fakeram_256x64``
      - 4
-     - 702.2
-     - 2,809
+     - 702.24
+     - 2,809.0
    * - ``fakeregfile_64x64``
      - 8
-     - 234.1
-     - 1,873
+     - 234.08
+     - 1,872.6
    * - Scan flops
-     - about 33,000
-     - 0.365
-     - 12,045
-   * - Other gates
-     - about 40,000
-     - 0.09
-     - 3,600
+     - 36,647
+     - 0.3646 mean
+     - 13,362.1
+   * - Clock gates
+     - 56
+     - 0.2624 mean
+     - 14.7
+   * - Other logic
+     - 54,378
+     - 0.1025 mean
+     - 5,576.0
    * - All
+     - 91,109
      -
-     -
-     - 42,800
+     - 46,106.1
 
-The write buffers alone are 18,432 flops (four banks of eight 576-bit words), so the flop count follows the bank
-count. At 62% the partition needs 42,800 / 0.62 = 69,000 um2, about 263 x 263 um. This outline is an estimate and
-is recomputed from the first synthesis.
+At 62% the partition needs 46,106 / 0.62 = 74,365 um2. The two bank rows with the west column need a core 300 um
+wide, more than the square root of that area, so they set the width, and the area sets the height at 247.9 um. With
+the 2.16 um core margin and the site and track steps (1.728 um across, 4.32 um up), the die is 305.856 x 254.880 um
+and the core 301.536 x 250.560 um (75,553 um2), so the starting utilization is 61.0%.
 
 Inside the partition
 --------------------
@@ -701,7 +1007,7 @@ Data flows south to north on the west side and north to south on the east side.
 Pins
 ----
 
-The partition's pins are on M5 at twice the track pitch (0.096 um), which gives about 2,740 slots per 263 um edge.
+The partition's pins are on M5 at twice the track pitch (0.096 um), which gives 3,186 slots along each 305.856 um edge.
 
 .. list-table::
    :header-rows: 1
@@ -713,12 +1019,12 @@ The partition's pins are on M5 at twice the track pitch (0.096 um), which gives 
    * - South
      - ``mac_`` 528, ``hdr_`` 1,046, ``egr_`` 551
      - 2,125
-     - 78%
+     - 67%
    * - North
      - ``xbo_`` 527, ``xbi_`` 524, ``sch_`` 98, ``lnk_`` 30, ``reg_`` 74, ``bist_`` 3, clock, reset, enable and
        scan 21
      - 1,277
-     - 47%
+     - 40%
 
 South pins run west to east ``mac_``, ``hdr_``, ``egr_``, bit 0 westmost within each bus, which is the neighbours'
 bus order. The ``mac_`` pins then sit under the realigner and the ``egr_`` pins under the read logic. The ``hdr_``
@@ -729,8 +1035,7 @@ The built floorplan packs the crossbar buses on both sides of the clock pin (``s
 ``xbi_`` to the east), so that each leg to the middle of the band is up to 150 um shorter. The ``lnk_`` pins sit at
 the east end of the north edge, above the read path that registers ``lnk_rsp`` into R4. The reset pin and the
 control inputs are at the west end, and the register, MBIST and scan ports fill the rest. Two placement regions
-keep the unit reset registers at the ``rst_n`` pin and the register block under its pins. The partition die is
-305.856 x 254.880 um (core 301.536 x 250.560 um) at 61.1% starting utilization.
+keep the unit reset registers at the ``rst_n`` pin and the register block under its pins.
 
 Band height
 -----------
@@ -745,8 +1050,9 @@ band needs H with
 
    0.65 \,(36.4\,H - 20.8 \times 33.6) \ge 2{,}200,
 
-so H is at least 112 um. With the straps along the band's edges we take 120 um. The band's own cells (about
-33,000, estimated) need about 17,000 um2 at 62%, which fits beneath the crossbar's wires.
+so H is at least 112 um. With the straps along the band's edges we take 120 um. The band's own cells and its
+twelve macros (80,484 cells without the partitions) take 16,847 um2 with scan flops, about 27,200 um2 at 62%, which
+fits beneath the crossbar's wires.
 
 The slices, the scheduler and the commit tracking sit mid-band. The four free-list macros sit beside the
 scheduler in facing pairs, because they talk only to the scheduler and the pointer returns, and the link macros sit
@@ -757,8 +1063,7 @@ The routed top carries about 3,200 wires across the middle cuts, not 2,200, beca
 its buses there, and the link and free-list macros close M2 to M4 over 28 to 34 um of the band's height. Judged
 at global route, a band of 138.24 um routed with the least crowding, and taller bands did not shrink the crowded
 area at the macros' pin edges. A strip of 4.32 um south of the partitions holds a port buffer for each south port
-that runs straight to a partition pin. The built top die is 1,271.808 x 401.760 um with a 138.24 um band and
-8.64 um channels.
+that runs straight to a partition pin.
 
 Block outline
 -------------
@@ -769,15 +1074,17 @@ Block outline
    * - Item
      - Size (um)
    * - Partition
-     - 263 x 263
+     - 305.856 x 254.880
    * - Channels between partitions
-     - 3 x 12 (at most 12)
-   * - Width
-     - 4 x 263 + 36 = 1,088
-   * - Height
-     - 263 + 120 = 383
-   * - Block
-     - 1,088 x 383, 0.42 mm2
+     - 3 x 8.64 (at most 12)
+   * - Gaps west and east of the partitions
+     - 2 x 8.64
+   * - Core width
+     - 4 x 305.856 + 5 x 8.64 = 1,266.624
+   * - Core height, from the south strip of port buffers, the partitions and the band
+     - 4.32 + 254.880 + 138.24 = 397.440
+   * - Block, with the 2.16 um core margin and the width rounded up to 1.728 um
+     - 1,271.808 x 401.760, 0.511 mm2
 
 The block fills a die corner against the SerDes. The top's south ports sit directly below the matching partition
 pins. Descriptors and pointer returns leave on the east edge (192 pins), control, clocks, resets and test on the
