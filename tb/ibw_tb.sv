@@ -1483,6 +1483,16 @@ module ibw_tb;
     check_idle_block();
   endtask
 
+  // Each MBIST result register is printed as read, so that a gate-level run
+  // can name the macro behind every set bit.
+  task automatic bist_expect(input logic [15:0] address, input logic [31:0] want, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    $display("MBIST %s %h", name, value);
+    if (value !== want)
+      model.fail($sformatf("%s (register %h) is %h, expected %h", name, address, value, want));
+  endtask
+
   // DR-14: MBIST at both levels, then a core reset and traffic
   task automatic run_mbist();
     logic [31:0] value;
@@ -1504,16 +1514,17 @@ module ibw_tb;
       reg_read(REG_STATUS, value);
     end while ((value & STATUS_MBIST_DONE) != STATUS_MBIST_DONE && waited < MBIST_CYCLES);
     $display("FIGURE mbist_cycles %0d", waited);
+    $display("MBIST STATUS %h", value);
     if ((value & STATUS_MBIST_DONE) != STATUS_MBIST_DONE)
       model.fail($sformatf("MBIST not done after %0d cycles, STATUS %h", waited, value));
     if ((value & (STATUS_MBIST_FAIL | STATUS_MBIST_BUSY)) != 0)
       model.fail($sformatf("MBIST STATUS %h shows busy or fail", value));
     if ((value & STATUS_MBIST_LOCK) == 0)
       model.fail("STATUS.mbist_lock not set after MBIST");
-    reg_expect(REG_TOP_BIST_RESULT, 0, "TOP_BIST_RESULT");
+    bist_expect(REG_TOP_BIST_RESULT, 0, "TOP_BIST_RESULT");
     for (int p = 0; p < GROUPS; p++) begin
-      reg_expect(part_reg(p, PART_BIST_STATUS), 2, $sformatf("partition %0d BIST_STATUS", p));
-      reg_expect(part_reg(p, PART_BIST_FAIL), 0, $sformatf("partition %0d BIST_FAIL", p));
+      bist_expect(part_reg(p, PART_BIST_STATUS), 2, $sformatf("BIST_STATUS[%0d]", p));
+      bist_expect(part_reg(p, PART_BIST_FAIL), 0, $sformatf("BIST_FAIL[%0d]", p));
     end
     slverr_expect(1, REG_CTRL, CTRL_ENABLE, "enable after MBIST without a core reset");
     core_reset(CORE_RESET_CYCLES, 0);
