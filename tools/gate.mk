@@ -29,7 +29,7 @@ FOUR_STATE = $(GATE_PYTHON) tb/gate/four_state.py --models $(GATE_MODELS) --simu
 FAULT = $(GATE_PYTHON) tb/gate/faults.py --models $(GATE_MODELS)
 
 .PHONY: scan-shift-part scan-shift-top four-state-part four-state-top eqcheck-part eqcheck-top gate-selftest \
-  eqcheck-selftest
+  eqcheck-selftest mbist-part mbist-top mbist-selftest
 
 $(GATE_CELLS): tb/gate/cell_models.sh
 	mkdir -p $(GATE_BUILD)
@@ -49,6 +49,34 @@ four-state-part: $(GATE_CELLS)
 
 four-state-top: $(GATE_CELLS)
 	$(FOUR_STATE) --netlist $(GATE_TOP_NETLIST) --partition $(GATE_PART_NETLIST) --build $(GATE_BUILD)/four-top
+
+# MEMORY BIST
+# The bench's mbist run, with the partition netlist in every partition under
+# the top's RTL, then with the top netlist around four partition netlists.
+# poppy runs one thread of its own beside those that --threads asks for, so
+# one simulation thread keeps each run to two.
+MBIST_THREADS ?= 1
+MBIST_SIM = poppy sim -nospecify --threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) --top {top} -f {files}
+MBIST_BENCH = tb/ibw_ref_pkg.sv tb/ibw_agent_pkg.sv tb/ibw_tb.sv
+MBIST = $(GATE_PYTHON) tb/gate/mbist.py --models $(GATE_MODELS) --bench $(MBIST_BENCH) --simulator '$(MBIST_SIM)'
+MBIST_PART = $(MBIST) --netlist $(GATE_PART_NETLIST) --rtl $(filter-out rtl/ibw_part.sv,$(GATE_TOP_RTL))
+MBIST_TOP = $(MBIST) --netlist $(GATE_TOP_NETLIST) --partition $(GATE_PART_NETLIST)
+
+mbist-part: $(GATE_CELLS)
+	$(MBIST_PART) --build $(GATE_BUILD)/mbist-part
+
+mbist-top: $(GATE_CELLS)
+	$(MBIST_TOP) --build $(GATE_BUILD)/mbist-top
+
+# A stuck bit in a copy of one macro's model, made in the run's folder, must
+# fail the run on the same netlists and name that macro alone.
+mbist-selftest: $(GATE_CELLS)
+	$(call expect_fail,stuck-bank-bit,1 of 124 macros failing: u_part2.g_bank\[1\].u_bank.g_data\[3\].u_data.u_macro,\
+	  $(MBIST_PART) --stuck 'u_part2.g_bank[1].u_bank.g_data[3].u_data.u_macro:90:100:0' \
+	  --build $(SELFTEST)/stuck-bank-bit/run)
+	$(call expect_fail,stuck-link-bit,1 of 124 macros failing: u_writer.u_link.g_macro\[5\].u_table.u_macro,\
+	  $(MBIST_TOP) --stuck 'u_writer.u_link.g_macro[5].u_table.u_macro:77:41:1' --build $(SELFTEST)/stuck-link-bit/run)
+	@echo "MBIST SELFTEST PASS"
 
 # EQUIVALENCE
 # A netlist after the clock stage is proved against the placed netlist of
