@@ -47,16 +47,19 @@ signoff:
 	-signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_part
 	-signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ibw_top
 	-$(MAKE) -k check-slvt check-utilization check-pins check-clock flat-timing $(ROUTED_CHECKS)
-	-$(MAKE) -k scan-shift-part scan-shift-top four-state-part four-state-top eqcheck-part eqcheck-top
+	-$(MAKE) -k scan-shift-part scan-shift-top four-state-part four-state-top mbist-part mbist-top mbist-selftest \
+	  eqcheck-part eqcheck-top
 
 # GATE-LEVEL CHECKS
-# Scan shift, four-state reset and equivalence on the last netlist that CI
-# builds, and the self-test of all three.
+# Scan shift, four-state reset, memory BIST and equivalence on the last
+# netlist that CI builds, and the self-tests of all four.
 GATE_CI_NETLISTS = GATE_PART_NETLIST=$(PART_BUILD)/final/ibw_part.v GATE_TOP_NETLIST=$(TOP_BUILD)/final/ibw_top.v
 
 gate:
 	-scripts/ci_step.sh scan-shift $(MAKE) scan-shift-part scan-shift-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh four-state $(MAKE) four-state-part four-state-top $(GATE_CI_NETLISTS)
+	-scripts/ci_step.sh mbist $(MAKE) mbist-part mbist-top $(GATE_CI_NETLISTS)
+	-scripts/ci_step.sh mbist-selftest $(MAKE) mbist-selftest $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh eqcheck $(MAKE) eqcheck-part eqcheck-top $(GATE_CI_NETLISTS)
 	-scripts/ci_step.sh gate-selftest $(MAKE) gate-selftest
 
