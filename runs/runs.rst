@@ -254,3 +254,25 @@ views, and are estimates.
      - 120,719
      - 1,271.808 x 401.760
      - top_signoff.rst
+   * - MBIST on the final netlists (39ac9cf)
+     - ``ibw_part``
+     - GDS, gate-level MBIST
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 124,666
+     - 305.856 x 254.880
+     - mbist_gate.rst
+   * - MBIST on the final netlists (39ac9cf)
+     - ``ibw_top``
+     - GDS, gate-level MBIST
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 120,719
+     - 1,271.808 x 401.760
+     - mbist_gate.rst
