@@ -8,13 +8,16 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include tools/gate.mk
 include tools/checks.mk
+include tools/rates.mk
 
-.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate pictures
+.PHONY: help test unit bench early flow model docs signoff clean ci-flow ci-floorplan gate pictures rates \
+  rates-selftest
 
 help:
 	@echo "make test      checks that CI runs: bench and lock at both levels, flow of both levels to GDS, early sign-off, floorplan and target checks, gate-level checks"
 	@echo "make flow      synthesis, floorplan and placement of the partition, then the top"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make rates     workload at four, three and two banks against line rate, 3/4 and 1/2 of it (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command (outside CI)"
 
 # FUNCTION CHECKS
@@ -22,7 +25,17 @@ bench:
 	-scripts/ci_step.sh bench-part signoff run signoff/ibw_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ibw_part.bench
 	-scripts/ci_step.sh bench-top signoff run signoff/ibw_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ibw_top.bench
 	-scripts/ci_step.sh latency python3 scripts/check_latency.py build/signoff/ibw_part.bench build/signoff/ibw_top.bench
+	-scripts/ci_step.sh rates-selftest python3 scripts/check_rates.py --self-test
 	scripts/ci_step.sh latency-selftest python3 scripts/check_latency.py --self-test
+
+# RATES AT THREE AND TWO BANKS
+# The workload at four, three and two banks per partition, held to line rate,
+# 3/4 and 1/2 of it (outside CI).
+rates: rates-runs
+	python3 scripts/check_rates.py $(foreach banks,$(RATES_BANKS),$(banks)=$(RATES_BUILD)/banks$(banks))
+
+rates-selftest:
+	python3 scripts/check_rates.py --self-test
 
 # UNIT BENCHES
 unit:
