@@ -186,8 +186,13 @@ are runs of the flow at the level named, and the README gives which of them pass
    * - E-3
      - With the RTL's span of 13 + W cycles, at most 16 words are counted against a destination. A full-cell pick
        then finds no bank when three banks hold 5 words each and the fourth was popped in the previous cycle, and
-       the rates at three and two banks rest on a span of 16.
+       the rates at three and two banks rest on a span of 16. The top also can't run with three or two banks.
+       ``BANKS`` reaches only the partitions, and the writer keeps four banks per destination, so it picks banks
+       whose words the partitions drop. The workload then stops, with 0 cell writes and 0 read words per kcycle
+       against 750 and 3000 at three banks and 500 and 2000 at two.
      - minor
-     - Open. The pick waits one cycle. Whether the corner recurs enough to lower the rate is not shown.
-     - ``make model`` (pick pipeline, reduced size), ``+test=held_bank``, ``+test=workload``
+     - Open. The pick waits one cycle. Whether the corner recurs enough to lower the rate is not shown. The
+       workload holds line rate at four banks (1000 and 4000). Three and two banks need a top-level ``BANKS`` that
+       the writer, the testbench and the reference model follow, which is an RTL change after the freeze.
+     - ``make model`` (pick pipeline, reduced size), ``+test=held_bank``, ``+test=workload``, ``make rates``
      - open

@@ -254,3 +254,14 @@ views, and are estimates.
      - 120,719
      - 1,271.808 x 401.760
      - top_signoff.rst
+   * - workload at four, three and two banks (39ac9cf)
+     - ``ibw_top``
+     - RTL simulation (1000, 0 and 0 cell writes per kcycle)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bank_rates.rst

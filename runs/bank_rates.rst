@@ -1,0 +1,141 @@
+Rates at three and two banks
+============================
+
+With the reader working against it, a destination must sustain line rate at four banks per partition, 3/4 of it at
+three banks and 1/2 at two (*Mundesley-IBW specification*, section Throughput). The workload run of the top-level
+testbench measures this over a 1,024-cycle window and asks for at least 1000 cell writes and 4000 read words per
+kcycle at four banks. The specification states the fraction for the write rate. In steady state every cell is read
+back as four words, so we hold the read figure to the same fraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANKS``
+     - Cell writes per kcycle
+     - Read words per kcycle
+   * - 4
+     - 1000
+     - 4000
+   * - 3
+     - 750
+     - 3000
+   * - 2
+     - 500
+     - 2000
+
+The design review left these rates open under E-3. We ran the workload on the RTL of commit 39ac9cf at each count,
+seed 1.
+
+Setting the bank count
+----------------------
+
+``BANKS`` is a parameter of ``ibw_part`` alone. ``ibw_top`` instantiates its four partitions without it, and the
+sign-off command's bench takes defines but overrides no parameter, so a run through ``signoff run --only bench``
+can't change it. Verilator's ``-G`` reaches only the bench's top module, and a ``defparam`` from a second top stops
+its build::
+
+   %Error-UNSUPPORTED: tb/ibw_banks.sv:10:22: Unsupported: defparam with more than one dot
+      10 |   defparam ibw_tb.dut.u_part0.BANKS = BANKS;
+
+``make rates`` therefore runs the workload in the simulator, with ``tb/ibw_banks.sv`` as a second top that sets
+``BANKS`` of ``u_part0`` to ``u_part3`` by ``defparam`` and prints the elaborated count of each. The RTL and its
+default of 4 are unchanged. ``scripts/check_rates.py`` then holds each run to the table above. As a cross-check we
+built the bench in Verilator with a copy of ``ibw_top.sv`` in the build folder that passes the count to its
+partitions::
+
+   sed "s/^  ibw_part u_part\([0-3]\) (/  ibw_part #(.BANKS(3)) u_part\1 (/" rtl/ibw_top.sv > build/rates/verilator3/ibw_top.sv
+   TB_BUILD=build/rates/verilator3/obj TB_JOBS=2 tb/run_verilator.sh build/rates/verilator3/ibw_tb.f "+test=workload"
+
+Here ``ibw_tb.f`` is the bench's file list with that copy in place of ``rtl/ibw_top.sv``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANKS``
+     - Cell writes per kcycle
+     - Read words per kcycle
+     - Packets described
+     - Refused
+     - Verdict
+     - Run time
+   * - 4
+     - 1000 (target 1000)
+     - 4000 (target 4000)
+     - 1,792
+     - 0
+     - pass
+     - 1.2 to 1.8 s; Verilator 127 s build, 0.54 s run
+   * - 3
+     - 0 (target 750)
+     - 0 (target 3000)
+     - 100
+     - 1,564
+     - fail
+     - 0.7 to 2.2 s; Verilator 131 s build, 0.87 s run
+   * - 2
+     - 0 (target 500)
+     - 0 (target 2000)
+     - 64
+     - 1,568
+     - fail
+     - 0.8 to 2.8 s; Verilator 113 s build, 0.86 s run
+
+Both simulators gave the same figures, the same packet counts and the same 1,903 and 2,191 bench failures. The
+simulator's times include elaboration. At four banks the sign-off command's own bench agrees
+(``signoff run signoff/ibw_top.toml -j 2 --only design,bench``, 15 of 15 runs pass in 67 s,
+``bench_cell_writes_per_kcycle=1000 bench_read_words_per_kcycle=4000``). ``make rates`` prints::
+
+   banks   writes  target   words  target
+       4     1000    1000    4000    4000
+       3        0     750       0    3000
+       2        0     500       0    2000
+   fault: 3 banks: cell_writes_per_kcycle 0, below 750
+   fault: 3 banks: read_words_per_kcycle 0, below 3000
+   fault: 3 banks: 1903 bench failures besides the four-bank rate bars, first: BENCH FAIL cycle 273: hdr0: packet 228 (group 0 port 6 tag -1, 64 bytes, lane 0) refused in a run without overload
+   ...
+   RATES FAIL
+
+Cause
+-----
+
+The RTL does not take three or two banks at the top. Elaboration passes and no assertion fires, but the top's
+writer keeps four banks for every destination. ``writer_free_list`` and ``writer_commit`` each declare
+``localparam int BANKS = 4``, and the cell index keeps its two-bit bank field. With ``BANKS`` = 3 the writer hands
+out cells in bank 3 like any other bank. ``part_write_encode`` decodes pushes for banks 0 to ``BANKS`` - 1 only, so
+the partition drops those words, as the specification states for a bank at or above ``BANKS``. The cell never
+commits, and the writer's count for bank 3 stays at its limit of eight words.
+
+A probe module in the build folder counted the partitions' ``xbi_`` words and commits during the run at three banks.
+Every partition took 8 words for bank 3 from cycle 88 and committed none (11, 10 and 10 cells in banks 0 to 2). At
+two banks every partition took 16 words for banks 2 and 3 from cycle 84. The packets that hold those cells never get
+a descriptor, and the later packets of their ports wait behind them. The last descriptor leaves in cycle 226 (228 at
+two banks), the partitions refuse new packets from cycle 273 (272), and the window that opens at 520 ns sees no write and
+no read. The log at three banks ends::
+
+   FIGURE cell_writes_per_kcycle 0
+   FIGURE read_words_per_kcycle 0
+     group 0 port 2: 7 descriptors due, first packet 20 (group 0 port 2 tag 0, 256 bytes, lane 0), its last word in cycle 74
+   run workload: 100 packets described (100 cells), 0 truncated, 0 empty, 1564 refused, 0 closed by a start, 0 cut, 456 header beats
+   BENCH FAIL 1903 errors
+
+The partition alone does take both counts. Its unit bench passes at ``BANKS`` = 3 and 2 in Verilator (``-GBANKS=3``
+and ``-GBANKS=2`` on ``unit_part``, seed 1), including the ``CONFIG`` read, as the first synthesis did at those
+counts.
+
+Measuring the rates at three and two banks needs a ``BANKS`` at ``ibw_top`` that reaches the partitions and the
+writer's free lists, commit owners and pick. The testbench and its reference model would need the count too, for
+their cell count, the sweep of free cells and the rate bars. That is an RTL change after the freeze, so none is
+made here.
+
+Open and not run
+----------------
+
+- The rates at three and two banks stay unmeasured, and E-3 stays open. Line rate at four banks is shown again.
+- The pick-pipeline model was not run for this record.
+- ``scripts/check_rates.py`` lets through only the bench's own four-bank rate bars. The bench also counts 1,024 used
+  cells and sweeps four banks of free cells, so a top that took three banks would still fail the check until the
+  bench takes the count.
+- Only seed 1 was run. The sign-off command's bench ran at four banks only, since it takes no bank override.

@@ -52,8 +52,10 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
 - Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
   routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
   free-list cluster. On this layout sign-off's ir check gives 3.59% VDD and 3.58% VSS.
-- Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1), and the
-  rates at three and two banks are not proven with the built pick-to-commit span (E-3).
+- Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1).
+- The rates at three and two banks are not shown (E-3). `BANKS` reaches only the partitions, and the top's writer
+  keeps four banks per destination, so at three or two banks it picks banks that the partitions drop and the
+  workload stops at 0 cell writes per kcycle ([runs/bank_rates.rst](runs/bank_rates.rst)).
 - The partition is 91,109 cells against the planned 76,000 and the top 80,488 against 33,000 (above the 66,000
   of its limits).
 
@@ -77,6 +79,10 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -81.1 ps top, slow corner, `scan_in[3]` (sign-off); -27.2 ps between levels, fast corner | rtl_freeze, top_signoff |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
+| cell writes per kcycle, three banks | at least 750 | 0, the top keeps four banks | `make rates`, bank_rates |
+| read words per kcycle, three banks | at least 3000 | 0 | `make rates`, bank_rates |
+| cell writes per kcycle, two banks | at least 500 | 0, the top keeps four banks | `make rates`, bank_rates |
+| read words per kcycle, two banks | at least 2000 | 0 | `make rates`, bank_rates |
 | read latency | 5 cycles | 5 in every run | bench, `scripts/check_latency.py` |
 | header latency | at most 6 cycles | 3 | bench, `scripts/check_latency.py` |
 | zero drops at the crossbar's envelope | 0 drops | 0 (`sizes`) | bench |
@@ -105,11 +111,11 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It renders the documents, runs the unit benches and the sign-off command's lock, design, bench, coverage and
-mutant checks at both levels with the latency check, takes both levels at full size through clock tree, routing
-and GDS (the partition with its timing views), fails on flow slack that the pending list does not name, runs the
-early sign-off on each placed layout, holds the placed layouts to the floorplan and scan targets with the target
-checks' self-tests, and runs the scan shift, four-state reset and equivalence checks on the routed netlists with
-their fault self-test. Its last line counts the checks that passed and failed. Other targets:
+mutant checks at both levels with the latency check and the self-tests of the latency and rate checks, takes both
+levels at full size through clock tree, routing and GDS (the partition with its timing views), fails on flow slack
+that the pending list does not name, runs the early sign-off on each placed layout, holds the placed layouts to the
+floorplan and scan targets with the target checks' self-tests, and runs the scan shift, four-state reset and
+equivalence checks on the routed netlists with their fault self-test. Its last line counts the checks that passed and failed. Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -118,6 +124,7 @@ their fault self-test. Its last line counts the checks that passed and failed. O
 | `make check-slvt check-utilization check-pins check-clock flat-timing checks-selftest` | the project's own target checks |
 | `make gate-selftest`, `make eqcheck-part` and the like | the gate-level checks of `tools/gate.mk` |
 | `make model` | the protocol models of cell ownership and of the pick pipeline (outside CI) |
+| `make rates`, `make rates-selftest` | the workload at four, three and two banks against line rate, 3/4 and 1/2 of it (outside CI), and the check's self-test on doctored logs |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, then the target and gate-level checks on the routed levels (outside CI) |
 | `make pictures` | the layout pictures in `doc/images` from the final DEFs |
 
