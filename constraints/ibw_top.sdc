@@ -91,11 +91,24 @@ set_false_path -hold -from [get_ports ctl_rst_n]
 # West edge, scan
 # The 36 chains pass the band from the partitions to the west edge, so each
 # side of the pin gets 40% of the period.
+# Chain 3 holds the slave's ctl_clk registers and is timed on that clock.
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  if {$chain != 3} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay {*}$outside -max $scan_budget $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max $scan_budget $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$control_outside -max $scan_budget [get_ports {scan_in[3]}]
+set_input_delay {*}$control_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$control_outside -max $scan_budget [get_ports {scan_out[3]}]
+set_output_delay {*}$control_outside -min 0 [get_ports {scan_out[3]}]
 if {$::MODE eq "func"} {
   # Scan inputs reach only the scan muxes, which func mode holds on their data input, so they are held as well.
   set_case_analysis 0 [get_ports scan_in*]
