@@ -32,6 +32,28 @@ read_constraints $view_sdc func
 source $platform/setRC.tcl
 read_spef $::env(SPEF)
 
+# REGISTER CLOCK
+# The view gives only the earliest and latest clock tree paths. The top
+# matches its own registers to the mean arrival at the partition's
+# registers, so that mean is written beside each view.
+set times {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match fake* $cell] || [string match ICG* $cell]} continue
+  lappend times [get_property $pin arrival_max_rise]
+}
+if {![llength $times]} {
+  error "no register clock pin has an arrival"
+}
+set sum 0.0
+foreach time $times {
+  set sum [expr {$sum + $time}]
+}
+set stream [open $out/${design}_${corner}.clock w]
+puts $stream [format "register_mean_ps %.1f" [expr {$sum / [llength $times]}]]
+puts $stream "registers [llength $times]"
+close $stream
+
 # VIEWS
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -61,6 +61,15 @@ proc arrivals {pins} {
   return [list [expr {$sum / [llength $values]}] [lindex $sorted 0] [lindex $sorted end]]
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc pin_names {iterms} {
   set names {}
   foreach iterm $iterms {
@@ -70,11 +79,15 @@ proc pin_names {iterms} {
 }
 
 # PARTITION TREE
-# A view of a placed partition gives no tree of its own, and the
-# partition's budget stands in.
-set view_latency [block_tree_latency]
-set partition_latency [expr {$view_latency > 0 ? $view_latency : $partition_tree_budget}]
-puts [format "clock: partition tree %.1f ps (view %.1f ps)" $partition_latency $view_latency]
+# The band's registers meet the mean arrival at the partition's registers,
+# which its abstract stage writes for each corner.
+if {![info exists ::env(BLOCK_LIB)] || $::env(BLOCK_LIB) eq ""} {
+  error "the top's tree needs the partition's view"
+}
+set partition_latency [block_register_latency slow]
+set partition_latency_fast [block_register_latency fast]
+puts [format "clock: partition registers %.1f ps slow, %.1f ps fast from the pin (latest %.1f ps slow)" \
+  $partition_latency $partition_latency_fast [block_tree_latency]]
 
 # SINKS
 set clock_net [[$block findBTerm clk] getNet]
@@ -100,12 +113,12 @@ foreach iterm [$clock_net getITerms] {
 puts "clock: [llength $partition_pins] partition pins, [llength $sram_pins] register file pins, [llength $register_pins] registers"
 
 # TRUNK
-# A balanced binary tree from the west port: to the middle of the band, to
-# the middle of each half, then to a node above each partition's clock pin.
-# Every node lies as far from the port as the eastern one, so the western
-# partitions are padded by wire on the shared trunk instead of by buffers
-# of their own. M7 runs north to south in this kit, so the trunk runs east
-# on M6 and takes M7 for the short vertical pieces.
+# An H-tree from the west port: to the middle of the band, to the middle of
+# each half, then to a node above each partition's clock pin. Each level's
+# lines have the same length and repeater count, and every group of sinks,
+# partition or band, starts at one of the four nodes, so every clock path
+# crosses the same cells and wire up to its drop. M7 runs north to south in this kit, so the trunk runs
+# east on M6 and takes M7 for the vertical pieces.
 set clock_buffers {}
 set trunk_nets {}
 lassign [pin_center [$block findBTerm clk]] port_x trunk_y
@@ -117,99 +130,135 @@ set half_x [list [expr {([lindex $node_x 0] + [lindex $node_x 1]) / 2}] [expr {(
 set middle_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
 set root_x [expr {$port_x + 2.0}]
 
+proc repeaters {length} {
+  return [expr {max(1, int(ceil($length / $::clock_repeater_distance)))}]
+}
+set middle_length [expr {abs($middle_x - $root_x)}]
+set half_length [expr {max(abs([lindex $half_x 0] - $middle_x), abs([lindex $half_x 1] - $middle_x))}]
+set node_length 0.0
+for {set index 0} {$index < 4} {incr index} {
+  set node_length [expr {max($node_length, abs([lindex $node_x $index] - [lindex $half_x [expr {$index / 2}]]))}]
+}
+set stage_counts [list [repeaters $middle_length] [repeaters $half_length] [repeaters $node_length]]
+set trunk_length [expr {$middle_length + $half_length + $node_length}]
+puts [format "clock: trunk %.1f um, %s repeaters on its three levels" $trunk_length $stage_counts]
+
 set root_net [add_buffer clock_root $clock_trunk_cell $clock_net $root_x $trunk_y]
 lappend trunk_nets [$root_net getName]
-set middle_net [add_line clock_middle $clock_trunk_cell $root_net $root_x $trunk_y $middle_x $trunk_y]
+set middle_net [add_line clock_middle $clock_trunk_cell $root_net $root_x $trunk_y $middle_x $trunk_y [lindex $stage_counts 0]]
 set node_nets {}
 foreach half {0 1} {
   set x [lindex $half_x $half]
-  set half_net [add_line clock_half$half $clock_trunk_cell $middle_net $middle_x $trunk_y $x $trunk_y]
+  set half_net [add_line clock_half$half $clock_trunk_cell $middle_net $middle_x $trunk_y $x $trunk_y [lindex $stage_counts 1]]
   foreach side {0 1} {
     set index [expr {2 * $half + $side}]
-    lappend node_nets [add_line clock_node$index $clock_trunk_cell $half_net $x $trunk_y [lindex $node_x $index] $trunk_y]
+    lappend node_nets [add_line clock_node$index $clock_trunk_cell $half_net $x $trunk_y [lindex $node_x $index] $trunk_y \
+      [lindex $stage_counts 2]]
   }
 }
 
-# PARTITION TAPS
-# Each tap also keeps the length of trunk between the port and itself.
+# DROPS
+# Each node drives a drop beside its partition's clock pin. The band's port
+# registers at the east edge hang on the east node through a drop of their
+# own beside the partition's. Every other band register hangs on the
+# middle node through a copy of a partition's branch, with the same lines,
+# repeaters and drop, so that paths inside the band share the whole tree
+# above their own. The copy's first repeater stands beside the last one of
+# the middle line and takes the same input, so that the middle node keeps
+# its two equal half lines. The copy runs out east, north and back to the
+# middle, two lines of half a half line and one of a node line.
 set taps {}
 set trunk_lengths {}
-set middle_length [expr {abs($middle_x - $root_x)}]
 for {set index 0} {$index < 4} {incr index} {
   set pin [lindex $partition_pins $index]
   lassign [pin_center $pin] pin_x pin_y
   set net [add_buffer clock_partition$index $clock_drop_cell [lindex $node_nets $index] $pin_x [expr {$pin_y + 1.0}]]
   $pin connect $net
-  dict set taps clock_partition$index [list partition [pin_names [list $pin]] [expr {$clock_insertion_target - $partition_latency}]]
-  set half [lindex $half_x [expr {$index / 2}]]
-  dict set trunk_lengths clock_partition$index [expr {$middle_length + abs($half - $middle_x) + abs([lindex $node_x $index] - $half)}]
+  dict set taps clock_partition$index [list partition [pin_names [list $pin]] 0.0]
+  dict set trunk_lengths clock_partition$index $trunk_length
 }
+set drop_y [expr {[lindex [pin_center [lindex $partition_pins 0]] 1] + 3.0}]
 
-# BAND TAPS
-# Every band register hangs on one band root at the middle node, so that
-# the band's padding is shared and its derate cancels on paths within the
-# band. The sparse ends of the band get lines of their own from the root.
-set regions [dict create \
-  west [list -1e9 [lindex $half_x 0]] \
-  middle [list [lindex $half_x 0] [lindex $half_x 1]] \
-  east [list [lindex $half_x 1] 1e9]]
-
-proc inside {x region} {
-  lassign [dict get $::regions $region] low high
-  return [expr {$x >= $low && $x < $high}]
+if {[lindex $stage_counts 1] != 2 || [lindex $stage_counts 2] != 1} {
+  error "the band's copy of a branch is drawn for two half-line and one node-line repeaters, not $stage_counts"
 }
+set step [expr {$half_length / 2}]
+set branch_y [expr {$trunk_y - $branch_offset}]
+set last_middle [$block findInst clock_middle_[lindex $stage_counts 0]]
+set branch_root [add_buffer clock_branch_root $clock_trunk_cell [[$last_middle findITerm A] getNet] $middle_x $branch_y]
+lappend trunk_nets [$branch_root getName]
+set net [add_line clock_branch_out $clock_trunk_cell $branch_root $middle_x $branch_y [expr {$middle_x + $step}] $branch_y 1]
+set net [add_line clock_branch_turn $clock_trunk_cell $net [expr {$middle_x + $step}] $branch_y \
+  [expr {$middle_x + $step / 2}] [expr {$branch_y + $step / 2}] 1]
+set middle_branch_net [add_line clock_branch_back $clock_trunk_cell $net [expr {$middle_x + $step / 2}] \
+  [expr {$branch_y + $step / 2}] $middle_x [expr {$branch_y + $step / 2 - $node_length / 2}] 1]
 
-set band_root_net [add_buffer clock_band_root $clock_tap_cell $middle_net $middle_x $trunk_y]
-set band_nets {}
-set band_sources {}
-foreach region [dict keys $regions] {
-  set members {}
-  set sum_x 0.0
-  foreach iterm $register_pins {
-    set x [lindex [pin_center $iterm] 0]
-    if {[inside $x $region]} {
-      lappend members $iterm
-      set sum_x [expr {$sum_x + $x}]
+set groups [dict create middle [list $middle_branch_net $middle_x] east [list [lindex $node_nets 3] [lindex $node_x 3]]]
+set members [dict create middle {} east {}]
+foreach iterm $register_pins {
+  set group middle
+  foreach pattern $band_port_registers {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      set group east
     }
   }
-  if {![llength $members]} continue
-  if {$region eq "middle"} {
-    set source $band_root_net
-    set x $middle_x
-  } else {
-    set x [expr {$sum_x / [llength $members]}]
-    set source [add_line clock_band_${region}_line $clock_trunk_cell $band_root_net $middle_x $trunk_y $x $trunk_y]
+  dict lappend members $group $iterm
+}
+
+set band_nets {}
+set band_sources {}
+dict for {group source} $groups {
+  lassign $source source_net x
+  if {![llength [dict get $members $group]]} {
+    error "no band register belongs to the $group group"
   }
-  dict set band_sources $region $source
-  set net [add_buffer clock_band_$region $clock_tap_cell $source $x $trunk_y]
-  foreach iterm $members {
+  set net [add_buffer clock_band_$group $clock_drop_cell $source_net [expr {$x + 3.0}] $drop_y]
+  foreach iterm [dict get $members $group] {
     $iterm connect $net
   }
+  dict set band_sources $group $net
   lappend band_nets [$net getName]
-  dict set taps clock_band_$region [list band [pin_names $members] $clock_insertion_target]
-  dict set trunk_lengths clock_band_$region [expr {$middle_length + abs($x - $middle_x)}]
+  dict set taps clock_band_$group [list band [pin_names [dict get $members $group]] 0.0]
+  dict set trunk_lengths clock_band_$group $trunk_length
 }
 
 # CONTROL CLOCK
-# Padded below to meet clk at the registers that exchange data
+# ctl_clk is clk divided outside the block, and its registers exchange data
+# with clk's registers in the band. It takes a copy of clk's path to the
+# west node: the same lines and repeaters, run east beside the
+# trunk and back, so that the two clocks keep their offset at every corner.
 set control_net [[$block findBTerm ctl_clk] getNet]
 set control_pins [$control_net getITerms]
 foreach iterm $control_pins {
   $iterm disconnect
 }
 lassign [pin_center [$block findBTerm ctl_clk]] control_x control_y
-set net [add_buffer clock_control_root $clock_trunk_cell $control_net [expr {$control_x + 2.0}] $control_y]
-set net [add_buffer clock_control $clock_tap_cell $net [expr {$control_x + 4.0}] $control_y]
+set control_root_x [expr {$control_x + 2.0}]
+set control_out_y [expr {$trunk_y + $control_trunk_offset}]
+set control_back_y [expr {$trunk_y + 2 * $control_trunk_offset}]
+set control_turn_x [expr {$control_root_x + $middle_length}]
+set half_end_x [expr {$control_turn_x - $half_length}]
+set node_end_x [expr {$half_end_x - $node_length}]
+set net [add_buffer clock_control_root $clock_trunk_cell $control_net $control_root_x $control_y]
+lappend trunk_nets [$net getName]
+set net [add_line clock_control_middle $clock_trunk_cell $net $control_root_x $control_out_y $control_turn_x $control_out_y [lindex $stage_counts 0]]
+set net [add_line clock_control_half $clock_trunk_cell $net $control_turn_x $control_back_y $half_end_x $control_back_y [lindex $stage_counts 1]]
+set net [add_line clock_control_node $clock_trunk_cell $net $half_end_x $control_back_y $node_end_x $control_back_y [lindex $stage_counts 2]]
+lassign [pin_center [lindex $partition_pins 0]] pin_x pin_y
+set net [add_buffer clock_control $clock_drop_cell $net $node_end_x [expr {$pin_y + 3.0}]]
 foreach iterm $control_pins {
   $iterm connect $net
 }
 lappend band_nets [$net getName]
-dict set taps clock_control [list control [pin_names $control_pins] $clock_insertion_target]
-dict set trunk_lengths clock_control 0.0
+dict set taps clock_control [list control [pin_names $control_pins] 0.0]
+dict set trunk_lengths clock_control $trunk_length
 
 # TRUNK RULE
+# The router writes wide wires on M6 and M7 at the least width and drops
+# the whole rule, so the trunk keeps the default width and only doubles its
+# spacing, which holds its coupling the same along the band.
 set ndr_layers [join $clock_trunk_layers :]
-create_ndr -name clock_trunk -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
+create_ndr -name clock_trunk -spacing [list $ndr_layers *2]
 set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_trunk_layers -]
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
@@ -224,11 +273,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ROUTED ARRIVALS
-# The placement estimate misses part of the trunk's delay: on the first
-# routed tops, a tap arrived about 0.15 ps later for each micron of trunk
-# ahead of it (the partitions 154 to 181 ps, the middle of the band 114 ps),
-# while the control clock, which has no trunk, kept its time. Every tap is
-# padded to its target as it will arrive once routed.
+# The placement estimate misses part of a trunk's delay: on the first routed
+# tops a tap arrived about 0.15 ps later for each micron of trunk ahead of
+# it. Every group crosses the same trunk, so the term moves every target
+# alike, and it counts again on the wire pads, whose lines grow the same way.
 proc expected {name pins} {
   return [expr {[lindex [arrivals $pins] 0] + $::clock_trunk_growth * [dict get $::trunk_lengths $name]}]
 }
@@ -284,47 +332,78 @@ proc pad_taps {names} {
 }
 
 # TARGETS
-# Where the trunk reaches a partition pin later than the partition's own
-# tree allows, every other register follows the partitions' registers, so
-# that the skew across the levels stays small, and the miss is reported.
+# Every register aims at the partitions' registers, or at the target where
+# they come earlier, so that the skew across the levels stays small. The
+# partitions reach the target by pads ahead of their drops.
 set partition_arrival 0.0
 dict for {name tap} $taps {
   lassign $tap kind pins target
   if {$kind eq "partition"} {
-    set partition_arrival [expr {max($partition_arrival, [expected $name $pins], $target)}]
+    set partition_arrival [expr {max($partition_arrival, [expected $name $pins])}]
   }
 }
 set register_target [expr {max($clock_insertion_target, $partition_arrival + $partition_latency)}]
-puts [format "clock: partition registers at %.1f ps, band registers aimed at %.1f ps" \
+puts [format "clock: partition registers at %.1f ps, every register aimed at %.1f ps" \
   [expr {$partition_arrival + $partition_latency}] $register_target]
 if {$register_target > $clock_insertion_limit} {
   puts [format "clock: registers aimed %.1f ps past the ceiling of %.1f ps" [expr {$register_target - $clock_insertion_limit}] $clock_insertion_limit]
 }
 dict for {name tap} $taps {
   lassign $tap kind pins target
-  dict set taps $name [list $kind $pins [dict get [list partition $partition_arrival band $register_target \
-    control $register_target files [expr {$register_target - $sram_clock_lead}]] $kind]]
+  dict set taps $name [list $kind $pins [dict get [list partition [expr {$register_target - $partition_latency}] \
+    band $register_target control $register_target files [expr {$register_target - $sram_clock_lead}]] $kind]]
+}
+
+# WIRE PADS
+# A band group's leaf tree and buffer pads slow down more from the fast
+# corner to the slow one than the partition's tree, whose long wires do
+# not. Each group therefore takes part of its padding as out-and-back lines
+# of trunk repeaters, in the share that keeps its mean arrival with the
+# partitions' at the fast corner as well as at the slow one.
+proc add_wire_pads {name stage} {
+  set first [$::block findInst $name]
+  set input [$first findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  if {$stage == 1} {
+    lassign [[driver_of $net] getLocation] x y
+    set ::pad_origin($name) [microns $x]
+  }
+  set x $::pad_origin($name)
+  set stage_x [expr {$stage % 2 ? $x + $::clock_pad_length : $x}]
+  $input connect [add_buffer ${name}_wire_$stage $::clock_trunk_cell $net $stage_x [expr {$::trunk_y + $::clock_pad_row}]]
+}
+
+# Lines go in one at a time, each measured, while the wire's share of the
+# padding still has room for a whole line.
+set partition_ratio [expr {$partition_latency_fast / $partition_latency}]
+dict for {name tap} $taps {
+  lassign $tap kind pins target
+  if {$kind ni {band control}} continue
+  set mean [lindex [arrivals $pins] 0]
+  set tree [expr {$mean - [get_property [get_pins $name/A] arrival_max_rise]}]
+  set pad [expr {$target - [expected $name $pins]}]
+  if {$pad <= 0} continue
+  set fast [expr {$partition_ratio * ($tree + $pad)}]
+  set wire [expr {min(max(($fast - $clock_tree_ratio * $tree - $clock_pad_ratio * $pad) / ($clock_wire_ratio - $clock_pad_ratio), 0.0), $pad)}]
+  set line_delay $clock_wire_pad_estimate
+  set lines 0
+  while {$wire >= $line_delay} {
+    set before [expected $name $pins]
+    incr lines
+    add_wire_pads $name $lines
+    dict set trunk_lengths $name [expr {[dict get $trunk_lengths $name] + $clock_pad_length}]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set line_delay [expr {[expected $name $pins] - $before}]
+    set wire [expr {$wire - $line_delay}]
+  }
+  puts [format "clock: %-18s tree %6.1f pad %6.1f, %d wire lines of %.1f ps" $name $tree $pad $lines $line_delay]
 }
 
 set pad_delay $clock_pad_estimate
 set trim_delay $clock_trim_estimate
-
-# Shared band padding
-set room 1e9
-foreach name [dict keys $taps] {
-  lassign [dict get $taps $name] kind pins target
-  if {$kind eq "band"} {
-    set room [expr {min($room, $target - [expected $name $pins])}]
-  }
-}
-set count [expr {int(floor($room / $pad_delay - 0.5))}]
-puts [format "clock: band root padding %d" $count]
-if {$count > 0} {
-  add_pads clock_band_root $clock_pad_cell $count shared
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
 pad_taps [dict keys $taps]
 
 # REGISTER FILES
@@ -336,14 +415,6 @@ pad_taps [dict keys $taps]
 # makes up the rest. The branch sees one short wire and one small input,
 # so its registers keep their arrival.
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
 
 # Nets of a region's tree, and of the band's padding and lines above it
 proc tree_branches {region} {
@@ -390,20 +461,23 @@ proc pick_branch {branches x y latest} {
       }
     }
     if {[llength $best]} {
+      if {$reach > 2 * $::sram_branch_reach} {
+        puts [format "clock: no branch within %.0f um of (%.1f, %.1f) is early enough, so a line runs from %s" \
+          [expr {2 * $::sram_branch_reach}] $x $y [lindex $best 0]]
+      }
       return $best
     }
   }
   error "no branch of the band's tree arrives before $latest ps"
 }
 
+# Every register file belongs to the writer, so all hang on the middle tree.
 set file_groups {}
-dict for {region source} $regions {
+foreach region {middle} {
   set members {}
   foreach iterm $sram_pins {
     lassign [pin_center $iterm] pin_x pin_y
-    if {[inside $pin_x $region]} {
-      lappend members [list $pin_x $pin_y $iterm]
-    }
+    lappend members [list $pin_x $pin_y $iterm]
   }
   set groups {}
   set group {}
@@ -417,7 +491,14 @@ dict for {region source} $regions {
   if {[llength $group]} {
     lappend groups $group
   }
+  # The link-table macros by the end partitions lie far from any early net of
+  # the middle tree, so the trunk's nodes are branches too.
   set branches [tree_branches $region]
+  foreach node_net $node_nets {
+    set driver [driver_of $node_net]
+    lassign [$driver getLocation] x y
+    lappend branches [list [$node_net getName] [$driver getName] [microns $x] [microns $y]]
+  }
   set count 0
   foreach group $groups {
     set sum_x 0.0
@@ -458,8 +539,12 @@ foreach attempt {1 2 3} {
     lassign $group name branches x y target pins
     set mean [expected $name [pin_names $pins]]
     if {$mean <= $target} continue
-    set delay [expr {$mean - [get_property [get_pins $name/A] arrival_max_rise]}]
-    set branch [pick_branch $branches $x $y [expr {$target - $delay}]]
+    set delay [expr {[lindex [arrivals [pin_names $pins]] 0] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set growth [expr {$clock_trunk_growth * [dict get $trunk_lengths $name]}]
+    if {[catch {pick_branch $branches $x $y [expr {$target - $growth - $delay}]} branch]} {
+      puts [format "clock: %s stays %.1f ps late: %s" $name [expr {$mean - $target}] $branch]
+      continue
+    }
     set input [[$block findInst $name] findITerm A]
     $input disconnect
     $input connect [$block findNet [lindex $branch 0]]

@@ -66,21 +66,31 @@ set max_layer M7
 # CLOCK TREE
 set clock_insertion_target 650    ;# every register, slow corner
 set clock_insertion_limit 710
-set partition_tree_budget 250     ;# stands in while the partition's view has no tree
 set sram_clock_lead 50
 set sram_group_span 20            ;# facing macros share one clock driver
 set sram_branch_estimate 100      ;# the two buffers from a branch of the tree to a group
 set sram_branch_reach 80
 set clock_trunk_layers {M6 M7}
 set clock_repeater_distance 220
+set control_trunk_offset 6.0      ;# ctl_clk's copy of the trunk runs this far north of it, out and back
+set branch_offset 6.0             ;# the band's copy of a partition branch runs this far south of the trunk
+set band_port_registers {east_*}  ;# the east port registers hang on the east node
+set clock_pad_length 120          ;# wire pads, one trunk repeater a line
+set clock_pad_row 20.0            ;# north of the trunk
+set clock_wire_pad_estimate 42    ;# ps a wire pad, routed, slow corner
+# Fast over slow corner delay on the routed top of 39ac9cf: leaf tree,
+# BUFx2 SLVT pad and a 129 um trunk stage.
+set clock_tree_ratio 0.645
+set clock_pad_ratio 0.58
+set clock_wire_ratio 0.76
 set clock_trunk_growth 0.15       ;# ps a micron of trunk that routing adds to the placement estimate
 set clock_trunk_cell BUFx24_ASAP7_75t_SL
 set clock_tap_cell BUFx12f_ASAP7_75t_SL
 set clock_drop_cell BUFx24_ASAP7_75t_SL
 set clock_file_cell BUFx16f_ASAP7_75t_SL
 set clock_branch_cell BUFx4f_ASAP7_75t_SL
-set clock_pad_cell BUFx2_ASAP7_75t_R
-set clock_pad_estimate 26
+set clock_pad_cell BUFx4f_ASAP7_75t_SL    ;# the tree's own flavour, so pads follow the corner as its cells do
+set clock_pad_estimate 18
 set clock_trim_cell BUFx2_ASAP7_75t_SL
 set clock_trim_estimate 24
 set clock_tree_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
@@ -98,7 +108,12 @@ set global_route_adjustment 0.0
 # 7,000 buffers.
 set global_route_repairs {design setup}
 
-# The scan inputs are held by case analysis in func mode, the only mode that
-# the flow times, yet they run up to 1,100 um along the band to the
+# The top's chains pass between the band's trees, so hold is repaired in
+# shift mode as well.
+set hold_modes {func shift}
+
+# The scan inputs are held by case analysis in func mode, the mode that
+# the flow repairs for setup, yet they run up to 1,100 um along the band to the
 # partitions' chains. Their nets are repaired as well.
 set repair_case_ports 1
+set case_port_buffers {scan_in*}

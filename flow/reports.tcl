@@ -22,6 +22,19 @@ proc block_tree_latency {} {
   return [expr {$sum / [llength [split $values ,]]}]
 }
 
+# Mean clock arrival at a block's registers at one corner, written beside
+# its view by the abstract stage.
+proc block_register_latency {corner} {
+  set path [file join [file dirname $::env(BLOCK_LIB)] [string map {_slow.lib ""} [file tail $::env(BLOCK_LIB)]]_$corner.clock]
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {register_mean_ps ([-0-9.]+)} $text -> value]} {
+    error "$path gives no register_mean_ps"
+  }
+  return $value
+}
+
 # The clock pin of a hardened block stands for the block's registers, so
 # its arrival counts with the block's own tree added.
 proc clock_figures {} {
