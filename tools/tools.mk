@@ -15,6 +15,7 @@ PART_PLACED_DEF := $(PART_BUILD)/place/placed.def
 TOP_PLACED_DEF := $(TOP_BUILD)/place/placed.def
 PART_LEF := $(PART_BUILD)/abstract/ibw_part.lef
 PART_LIB := $(PART_BUILD)/abstract/ibw_part_slow.lib
+PART_CLOCK := $(PART_BUILD)/abstract/ibw_part_slow.clock $(PART_BUILD)/abstract/ibw_part_fast.clock
 PLATFORM_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 
@@ -151,7 +152,7 @@ place-top: floorplan-top
 TOP_BLOCK_ENV = BLOCK_LEF=$(PART_LEF) BLOCK_LIB=$(PART_LIB) BLOCK_LIB_FAST=$(PART_BUILD)/abstract/ibw_part_fast.lib
 
 cts-top: place-top
-	$(call run_stage,$(TOP_BUILD)/cts.stamp,$(TOP_BUILD)/place/placed.def $(PART_LEF) $(PART_LIB) constraints/ibw_top.sdc flow/ibw_top.settings.tcl flow/ibw_top.clock.tcl flow/cts.tcl $(STAGE_TCL),\
+	$(call run_stage,$(TOP_BUILD)/cts.stamp,$(TOP_BUILD)/place/placed.def $(PART_LEF) $(PART_LIB) $(PART_CLOCK) constraints/ibw_top.sdc flow/ibw_top.settings.tcl flow/ibw_top.clock.tcl flow/cts.tcl $(STAGE_TCL),\
 	  mkdir -p $(TOP_BUILD)/cts && $(STAGE_ENV) $(TOP_BLOCK_ENV) STAGE_OUT=$(TOP_BUILD)/cts PLACED_DB=$(TOP_BUILD)/place/placed.odb \
 	  DESIGN=ibw_top SDC=constraints/ibw_top.sdc \
 	  $(STAGE_TIME) $(TOP_BUILD)/cts/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/cts.tcl > $(TOP_BUILD)/cts/log.txt 2>&1)
