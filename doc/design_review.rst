@@ -5,7 +5,9 @@ Design review
 The plan went through two reviews that read only the requirements and the plan, worked concrete cases through it and
 recomputed its budgets. DR-1 to DR-16 come from the first review, and S-1 to S-5 from the second, made on the revised
 plan. E-1 to E-3 are limits found while the specification was written against the RTL. E-1 and E-3 stay open, and E-2
-is fixed. Every fix below is in the specification.
+is fixed. C-1 to C-9 come from a review of the second clock plan (specification, section Clock tree), made from
+the specification, the plan, its script and the clock arrivals of the routed top of commit 39ac9cf before the plan
+was built. Every fix below is in the specification.
 
 Bench runs are ``+test=`` runs of the top-level testbench, and every one of them passes at both levels. Layout checks
 are runs of the flow at the level named, and the README gives which of them pass.
@@ -196,3 +198,101 @@ are runs of the flow at the level named, and the README gives which of them pass
        the writer, the testbench and the reference model follow, which is an RTL change after the freeze.
      - ``make model`` (pick pipeline, reduced size), ``+test=held_bank``, ``+test=workload``, ``make rates``
      - open
+
+Clock plan review
+=================
+
+The figures are from the routed top of commit 39ac9cf (flat timing of both levels, extracted wires, no derate)
+unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - C-1
+     - From the west port, 1,030 um of trunk at the west half's 0.39 ps a micron, a 28 ps drop and a 250 ps
+       partition tree come to about 708 ps at the slow corner, so the 710 ps ceiling has no margin. The pins of
+       ``u_part2`` and ``u_part3`` arrived 52 to 63 ps after those of ``u_part0`` and ``u_part1``.
+     - blocker
+     - The trunk's rule keeps double spacing only, which the router now keeps (32 um written as taper against
+       2,405 um), and the copy of a branch for the band takes its own repeater beside the middle line's last, so the
+       middle node drives two equal half lines. The ``clk`` port stays at the west end, as the plan fixes it. The
+       insertion target stays open until the partition tree reaches 250 ps.
+     - ``make check-clock``
+     - open
+   * - C-2
+     - The band was aimed at the latest partition register (312 ps from the pin in the view) instead of their mean
+       (292 ps). A band tree of cells (fast over slow 0.645) and buffer pads (0.58) against the partition's tree
+       (0.71) still lead the partitions by 20 to 40 ps at the fast corner once the slow corner is matched.
+     - major
+     - The partition's abstract stage writes the mean register arrival at each corner, and the top aims at it. A
+       band group takes part of its padding as lines of trunk repeaters (0.76), in the share that matches the fast
+       corner too.
+     - ``make check-clock``, sign-off ``clocks``
+     - fixed in the flow
+   * - C-3
+     - Between a partition and the band the unshared clock paths are about 554 ps on each side at the slow corner,
+       so the 5% derate costs about 55 ps, against the 25 ps that the budget carried. Paths from the middle of the
+       band to the east port registers lose their common path from 398 to 270 ps (55 against 41 ps of derate).
+       ``ctl_clk`` and ``clk`` share no clock path at all (82 ps at the slow corner).
+     - major
+     - The budget between levels carries 55 ps of derate (section Timing budgets). Only the east port registers
+       hang on the east node. The two clock ports share no path by their nature.
+     - sign-off ``slack``
+     - budget corrected
+   * - C-4
+     - Regions cut by x put the link-table registers and macros near ``u_part0`` and ``u_part3`` on the west and
+       east trees, while the plan puts the link table on the middle tree.
+     - major
+     - Groups are chosen by name. The east port registers form one group, and every other band register is on the
+       middle tree.
+     - the tree script's report
+     - fixed in the flow
+   * - C-5
+     - The register files' clock lead is set at the slow corner. On the old top it was 43.7 to 84.7 ps there and
+       -31.5 to 43.0 ps at the fast corner, where the macros' 50 ps input hold (a typical view only) matters most.
+       Link-table macros far from any early branch get long lines, whose delay scales unlike the tree's.
+     - major
+     - None yet. Hold repair covers the macro inputs, and its buffers at macro inputs are counted in every run.
+     - ``make check-clock`` (SRAM clock lead), hold buffer count
+     - open
+   * - C-6
+     - The band's copy of a branch ended 157 um east of the middle, 3 um from ``u_part2``'s drop, and its first
+       repeater loaded the middle node's east half line.
+     - major
+     - The copy runs out east, north and back to the middle on legs of its own, and its first repeater takes the
+       middle line's last input beside it.
+     - the tree script's report
+     - fixed in the flow
+   * - C-7
+     - Chain 3 (the slave's ``ctl_clk`` registers) was timed on ``clk`` at the scan ports, which gave the shift hold
+       miss at ``scan_in[3]``. The specification called transfers between the clocks single-cycle paths of
+       ``ctl_clk``, while the constraints time them at 640 ps.
+     - major
+     - Chain 3's ports are timed on ``ctl_clk``. The specification now says that transfers are timed between the
+       nearest edges, 640 ps. The copy of the trunk for ``ctl_clk`` keeps its offset to ``clk`` across corners,
+       and the integration notes state that both clock ports must rise together.
+     - sign-off ``slack`` (shift)
+     - fixed
+   * - C-8
+     - Chains run across the band's groups, whose clock paths share only the trunk, and the top repaired hold in
+       ``func`` mode only. No lockup latch is placed, although the specification said so.
+     - major
+     - The top repairs hold in ``shift`` mode too. A chain never mixes clocks, so no lockup latch is needed, and the
+       specification now says so.
+     - sign-off ``slack`` (shift)
+     - fixed in the flow
+   * - C-9
+     - The routed-arrival term moves every group alike, padding piled up at the drops above the partition pins,
+       the partition's tree fell back to its budget without a view, and nothing checks the trunk's spacing rule.
+     - minor
+     - Wire pads stand on a row north of the trunk, a missing view stops the tree step, and the term's comment
+       says what it does. The spacing rule is the router's alone, which sign-off holds to ordinary spacing.
+     - the tree script's report
+     - fixed, except the spacing check

@@ -35,8 +35,12 @@ Clocks and resets
 =================
 
 ``clk`` and ``ctl_clk`` enter at the west edge. ``ctl_clk`` must be ``clk`` divided by two, rising with every second
-rising edge of ``clk``, and the two must be delivered with matched insertion at the block's pins. The block's own
-insertion delay is 650 ps within 590 to 710 ps at the slow corner, to match the parser.
+rising edge of ``clk``, and the two must be delivered with matched insertion at the block's pins. The constraints
+take the two rising edges as coincident at the pins, within the clock uncertainty of 20 ps for setup and 10 ps for
+hold, so any offset between them at the pins comes out of the paths between the AXI4-Lite slave and the core. In
+``shift`` mode both clocks run at 5 ns and in phase, so the tester drives ``ctl_clk`` directly or the divider is
+bypassed. Inside the block ``ctl_clk`` runs through a copy of ``clk``'s trunk, so the two keep their offset at every
+corner. The block's own insertion delay is 650 ps within 590 to 710 ps at the slow corner, to match the parser.
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside. Both clocks must run
 while a reset is held. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``ctl_clk`` cycles for

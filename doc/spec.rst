@@ -452,7 +452,7 @@ Clocks and modes
 
 ``clk`` is the core clock at 640 ps. ``ctl_clk`` is an input at 1,280 ps, synchronous to ``clk`` and rising on
 every second rising edge of ``clk``. Only the AXI4-Lite slave runs on ``ctl_clk``, at the west end of the band. Its
-transfers to the core registers are synchronous, timed as single-cycle paths of ``ctl_clk``. The port registers of
+transfers to the core registers are synchronous and are timed between the nearest edges of the two clocks, 640 ps. The port registers of
 the slave use ``ctl_clk`` at the boundary.
 
 .. list-table::
@@ -546,8 +546,9 @@ Test
 
 Every register is a mux-D scan flop except the first stage of each synchronizer. The partition has 8 chains and the
 top 4, so the block has 36. A chain never mixes clocks. The top's chains hold the band's ``clk`` registers and the
-slave's ``ctl_clk`` registers separately, and a lockup latch is placed wherever a chain passes from one clock tree to
-another. Chains are stitched by placement. The partition chains pass through the top unchanged, with top chain
+slave's ``ctl_clk`` registers separately, so no lockup latch is needed. Within ``clk`` a chain passes between the
+band's clock groups, which share only the trunk, and the flow repairs hold in ``shift`` mode as well. Chains are
+stitched by placement. The partition chains pass through the top unchanged, with top chain
 ``4 + 8p + k`` being chain k of partition p.
 
 Clock gates take ``test_mode | scan_en`` on their test input. Under ``test_mode`` both resets come straight from their
@@ -588,7 +589,7 @@ All figures are at the slow corner with 5% OCV.
      - -22
    * - Derate on unshared clock path
      - -20 (about 400 ps in all)
-     - -25 (the partition tree and the band's leaf tree)
+     - -55 (about 554 ps on each side below the middle node)
    * - Skew between the two registers
      - -30
      - -60 (port registers each within 30 ps of the mean)
@@ -597,7 +598,7 @@ All figures are at the slow corner with 5% OCV.
      - -25 (driver counted at the partition's clock port)
    * - Logic and wire
      - about 400
-     - about 340
+     - about 310
 
 At 20 to 35 ps per gate this is about 10 levels of logic per stage. Every output of ``ibw_part`` is driven by a flop
 and every input enters a flop behind at most two levels of gating, and the same holds for the band registers that
@@ -627,16 +628,78 @@ The input and output delays are given in *Mundesley-IBW interface*, section Timi
 Clock tree
 ==========
 
-``clk`` enters at the west end of the band. A trunk on wide M7 with a non-default rule runs east along the band to
-the four partition clock pins (north edge, centre) and the band's clusters. Every register, top and partitions
-alike, has a target insertion delay of 650 ps within a skew band of 120 ps, which is 590 to 710 ps at the slow
-corner. The insertion delay matches the parser's.
+``clk`` enters at the west end of the band. Every register, top and partitions alike, has a target insertion delay
+of 650 ps within a skew band of 120 ps, which is 590 to 710 ps at the slow corner, and the band must hold at the
+typical and fast corners too. The insertion delay matches the parser's.
 
-The trunk to p3 is about 1,000 um, which we estimate at 360 to 430 ps. The partition tree must then stay near
-250 ps to land under 710 ps. The taps for p0 to p2 and for the band clusters are padded on the same trunk, so that
-registers talking across levels share most of their clock path and the derate on it cancels. Registers on port paths
-are held within 30 ps of the mean. ``ctl_clk`` drives only the slave at the west end, and its tree is matched to
-``clk`` at the registers that exchange data.
+Structure
+---------
+
+Every group of sinks is reached through the same structure, so that the offset between groups holds at every
+corner. Wire and cells scale differently with the corner: on the routed top of the RTL freeze, the partitions were
+padded with trunk wire and the band with buffers, and the partitions' registers led the band's by up to 47 ps at the
+slow corner and trailed them by up to 115 ps at the fast one.
+
+* An H-tree of ``BUFx24`` repeaters at most 220 um apart runs on M6 from the port to the middle of the band (three
+  repeaters), to the middle of each half (two) and to four nodes, one above each partition's clock pin (one). Every
+  line of a level has the same length and repeater count. Vertical pieces take M7. The trunk's nets have double
+  spacing and the default width, since the router cannot widen wires on M6 and M7 here.
+* At each node a ``BUFx24`` drop beside the partition's clock pin drives the partition's own tree.
+* The band's registers hang on the middle node through a copy of a partition's branch: a repeater beside the middle
+  line's last one, on the same input, then two lines of half a half line and one of a node line, run out east, north
+  and back to the middle on legs of their own, and a drop. Paths inside the band then share the whole tree above
+  their own leaf tree.
+* The top's 192 port registers at the east edge (``east_``) hang on the east node through a drop of their own
+  beside ``u_part3``'s.
+* Below each band drop the tree builder makes a leaf tree of SLVT buffers. The partition's abstract stage writes the
+  mean clock arrival at its registers for each corner, and each band group is padded to that mean at the slow
+  corner. A leaf tree of cells slows more from the fast to the slow corner than the partition's tree (0.645 against
+  0.71 fast over slow), so a group takes part of its padding as lines of trunk repeaters 120 um long (0.76), in the
+  share that matches the fast corner as well, and the rest as SLVT buffers.
+* Where the partitions' registers arrive before 650 ps at the slow corner, every group is padded to 650 ps, the
+  partitions by the same buffers in front of their drops.
+
+``ctl_clk`` enters beside ``clk``. Only the AXI4-Lite slave at the west end runs on it, and it exchanges data with the
+band's ``clk`` registers. It takes a copy of ``clk``'s path to the west node: the same three, two and one repeaters
+with the same wire lengths, run east 6 um north of the trunk and back 12 um north of it, then a drop, pads and its own
+leaf tree. The two clocks then keep their offset at every corner, although they share no clock path.
+
+SRAM clocks
+-----------
+
+The macro clock pins are clocked about 50 ps ahead of the registers around them (section SRAM paths). In the band, each
+facing pair of register files takes a branch buffer and a driver from a net of its region's tree that arrives early
+enough, and pads make up the rest. Inside the partition each macro takes a chain of buffers from a net of the
+register tree.
+
+Budget
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (slow corner)
+     - Delay (ps)
+   * - Port to a partition pin, 1,105 um of trunk with seven repeaters and a drop
+     - about 440 to 480 routed
+   * - Partition tree, mean register
+     - 250 planned, 292 built
+   * - All registers
+     - about 730 to 770 built, over the 710 ps ceiling
+
+The trunk reads about 0.4 ps a micron routed, against the 0.36 to 0.43 ps that the plan first assumed. Repeaters at
+half the spacing gave a slower trunk at placement, since a ``BUFx24`` stage costs about 25 ps before any wire. The
+insertion target stays open until the partition tree is near 250 ps.
+
+Timing across the corners
+-------------------------
+
+Between a partition and the band the common clock path ends at the middle line, and each side's unshared path is a
+branch, a drop and a tree of about 550 ps at the slow corner, which the between-levels budget carries as 55 ps of
+derate. Inside the band the unshared path is the leaf tree only. Paths between the middle of the band and the east
+port registers share the trunk up to the middle node.
+
+In ``shift`` mode the clocks run at 5 ns through the same trees. The clock gates pass the clock under ``test_mode``.
 
 Floorplan
 =========
