@@ -51,7 +51,7 @@ if {[info exists case_port_buffers]} {
     set net [$bterm getNet]
     if {$net eq "NULL" || ![matches_any [$bterm getName] $case_port_buffers] || [$net getName] in $direct} continue
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer
   }
 }
