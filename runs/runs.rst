@@ -254,6 +254,28 @@ views, and are estimates.
      - 120,719
      - 1,271.808 x 401.760
      - top_signoff.rst
+   * - clock structure, first build (exp2)
+     - ``ibw_top``
+     - GDS, flow figures
+     - -146.4
+     - -221,354
+     - -47.4
+     - 12
+     - 0 (router)
+     - 117,774
+     - 1,271.808 x 401.760
+     - top_clock.rst
+   * - clock structure, reviewed plan (exp5)
+     - ``ibw_top``
+     - GDS, flow figures
+     - -76.1
+     - -100,334
+     - -26.8
+     - 5
+     - 0 (router)
+     - 118,567
+     - 1,271.808 x 401.760
+     - top_clock.rst
    * - MBIST on the final netlists (39ac9cf)
      - ``ibw_part``
      - GDS, gate-level MBIST

@@ -1,0 +1,105 @@
+Clock structure of the top
+==========================
+
+The routed top of the RTL freeze (commit 39ac9cf) missed the 120 ps skew band at every corner, and most of its hold
+misses came from the clock. We rebuilt the top's distribution so that every group of sinks passes the same
+structure, had the plan reviewed before building it (design review, section Clock plan review), and judged each
+version on the routed top with ``make check-clock`` (flat timing of both levels on extracted wires, no derate). The
+partition is the one of commit 39ac9cf in every run below.
+
+Cause
+-----
+
+The probe of the routed top (``flow/clock_latency.tcl`` and expanded clock paths at each corner) showed where the
+offset came from. From the middle of the trunk, a partition register was reached through three ``BUFx24`` stages
+of about 160 um each, a drop and the partition's own tree, while a band register was reached through ten ``BUFx2``
+pads (nine of them RVT), the band's two roots and six levels of the leaf tree::
+
+    stage                          slow (ps)   fast (ps)   fast / slow
+    middle node to partition pin      204.0       157.7       0.77
+    partition pin to register         266.2       185.8       0.70
+    middle node to band register      516.1       293.1       0.57
+
+So the band trailed ``u_part0`` by 46 ps at the slow corner and led it by 50 ps at the fast one. Two more causes
+showed up on the way:
+
+* The trunk's wide rule was dropped by the router on 2,405 um of wire (written as taper), so the trunk ran at
+  the least width and spacing beside the crossbar's M6 wires.
+* The east half line took 28 ps longer than the west one from the middle node, which drove the east line, the
+  west line and the band's root.
+
+Changes
+-------
+
+* The trunk's rule keeps only double spacing, which the router kept on all but 32 um.
+* Every group hangs on the trunk's nodes through the same cells: the partitions through their drops, the band's
+  registers through a copy of a partition branch with its own first repeater beside the middle line's last one,
+  the 192 east port registers through a drop at the east node, and ``ctl_clk`` through a copy of ``clk``'s path to
+  the west node.
+* Each band group aims at the partitions' mean register arrival (292.3 ps slow, 206.9 ps fast from the pin, now
+  written by the partition's abstract stage) instead of the view's latest (312.2 ps).
+* Pads are trunk-repeater lines and SLVT buffers, in the share that keeps the fast corner matched as well.
+* Repeaters at half the spacing (110 um) were tried at the clock tree stage first. The placement estimate put the
+  partition registers 36 ps later than at 220 um, so the spacing stayed.
+
+Results
+-------
+
+``exp2`` is the first build (band copy of a branch ending 157 um east of the middle, groups cut by x, aimed at the
+view's latest register). ``exp5`` is the reviewed plan without the register-file branch change of the committed
+script. Both were run from the placement of commit 39ac9cf through routing, with the stage scripts run by hand in
+their own build folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 39ac9cf
+     - exp2
+     - exp5
+   * - Skew band, slow / typical / fast (ps)
+     - 132.3 / 162.9 / 215.8
+     - 131.4 / 111.3 / 103.7
+     - 97.0 / 79.6 / 74.1
+   * - Registers at the slow corner (ps)
+     - 714.6 to 846.9
+     - 673.7 to 805.1
+     - 674.7 to 771.7
+   * - Band median against ``u_part0`` median, slow / fast (ps)
+     - +47.2 / -58.4
+     - +73.1 / +54.0
+     - +7.7 / +2.8
+   * - Partition pins, slow (ps)
+     - 478.6 to 542.0
+     - 438.7 to 480.5
+     - (not probed)
+   * - ``ctl_clk`` median against ``clk`` band median, slow / fast (ps)
+     - -13.1 / -63.4
+     - -26.1 / -23.2
+     - -45.2 / -24.5
+   * - Flow setup WNS / TNS, slow (ps)
+     - -116.3 / -139,578
+     - -146.4 / -221,354
+     - -76.1 / -100,334
+   * - Flow hold WNS / TNS, fast (ps)
+     - -125.4 / -148,432
+     - -47.4 / -75,160
+     - -26.8 / -1,141
+   * - Hold buffers (at macro inputs)
+     - 3,032 (86)
+     - 2,846 (4)
+     - 3,511 (140)
+   * - Register-file clock lead, slow (ps)
+     - 45.9 to 88.9
+     - 63.9 to 116.3
+     - -97.8 to 60.3
+
+The band now follows the partitions at every corner, and the skew band is met at all three. Three things stay open:
+
+* Insertion is 674.7 to 771.7 ps at the slow corner, over the 710 ps ceiling, with the partition tree at 292 ps
+  against 250 (design review C-1).
+* The far link-table macros lost their early clock in ``exp5`` (lead down to -97.8 ps, 140 hold buffers at macro
+  inputs), since no net of the middle tree near them is early enough. The committed script also offers the trunk's
+  nodes as branches to them.
+* ``ctl_clk`` arrives 45 ps before the band at the slow corner: its wire pad came in at 107.6 ps on the placement
+  estimate and less once routed, and no buffer pad was added after it.
