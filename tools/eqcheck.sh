@@ -101,7 +101,7 @@ import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"\n\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\);", "", text)
 header_end = text.index(");")
-header = re.sub(r"\n\s*scan_out,", "", text[:header_end])
+header = re.sub(r"\bscan_out,\s*", "", text[:header_end])
 header = re.sub(r",\s*scan_out\s*$", "", header)
 body, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text[header_end:])
 if count != 1 or "scan_out" in header:
