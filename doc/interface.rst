@@ -364,6 +364,7 @@ earlier packet of the same port. Packets of different ports may leave in any ord
 group per cycle, and its latency is not fixed.
 
 * ``desc_head`` is the first cell of the packet. The cells follow through the link fields of each read response.
+  Every cell lies in a bank below ``BANKS``.
 * ``desc_length`` counts the bytes stored, which is less than the packet length when the packet was truncated.
 * ``flags[1]`` is set when any word of the packet was dropped. A packet is then cut at its first drop, and later
   words of it are dropped too.
@@ -616,8 +617,8 @@ to one cycle before the read.
      - ``FREE_COUNT[i]``
      - [6:0]
      - RO
-     - 64
-     - free slots of bank i = 4p + b, 0 to 64
+     - 64, or 0 for b at or above ``BANKS``
+     - free slots of bank i = 4p + b, 0 to 64. A bank at or above ``BANKS`` has none.
 
 A write to ``CTRL`` is refused whole when it sets ``enable`` while ``mbist_lock`` is set, or when it sets
 ``mbist_start`` while ``enable`` is set, while the same write sets ``enable``, or while MBIST is busy at either

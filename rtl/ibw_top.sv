@@ -1,5 +1,7 @@
 // Top level of the ingress writer, four partitions under a band of shared logic.
-module ibw_top (
+module ibw_top #(
+  parameter int BANKS = 4                // banks per partition, as the partitions are built
+) (
   // Clocks, resets and test (west)
   input  logic          clk,
   input  logic          rst_n,
@@ -230,6 +232,8 @@ module ibw_top (
   logic [3:0]    part_bist_fail;
 
   // PARTITIONS
+  // BANKS is not passed down. The partitions take their bank count from their
+  // own build, and a hardened partition's netlist has no parameter to set.
   ibw_part u_part0 (
     .clk            (clk),
     .rst_n          (part_reset_n[0]),
@@ -538,7 +542,9 @@ module ibw_top (
   logic          bist_data;
   logic [11:0]   bist_match;
 
-  top_writer u_writer (
+  top_writer #(
+    .BANKS (BANKS)
+  ) u_writer (
     .clk            (clk),
     .rst_n          (writer_reset_n),
     .enable         (writer_enable),

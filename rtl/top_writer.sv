@@ -1,7 +1,9 @@
 // Write scheduler, free lists, link table and descriptor release of the top band.
 module top_writer
   import ibw_pkg::*;
-(
+#(
+  parameter int BANKS = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
@@ -92,7 +94,9 @@ module top_writer
   logic [GROUPS-1:0][6:0]           commit_owner;
   logic [GROUPS-1:0][2:0]           release_port;
 
-  writer_scheduler u_scheduler (
+  writer_scheduler #(
+    .BANKS (BANKS)
+  ) u_scheduler (
     .clk           (clk),
     .rst_n         (rst_n),
     .head          (head),
@@ -143,7 +147,9 @@ module top_writer
   logic [GROUPS-1:0][3:0][6:0]  bank_free;
 
   for (genvar p = 0; p < GROUPS; p++) begin : g_destination
-    writer_commit u_commit (
+    writer_commit #(
+      .BANKS (BANKS)
+    ) u_commit (
       .clk           (clk),
       .rst_n         (rst_n),
       .commit        (sch_commit[4*p +: 4]),
@@ -158,7 +164,9 @@ module top_writer
       .done_owner    (done_owner[p])
     );
 
-    writer_free_list u_free_list (
+    writer_free_list #(
+      .BANKS (BANKS)
+    ) u_free_list (
       .clk          (clk),
       .rst_n        (rst_n),
       .enable       (enable),

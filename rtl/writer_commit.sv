@@ -1,5 +1,7 @@
 // Owners of the picked cells of one destination partition, per bank in pick order.
-module writer_commit (
+module writer_commit #(
+  parameter int BANKS = 4
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -17,41 +19,44 @@ module writer_commit (
   output logic [6:0] done_owner
 );
 
-  localparam int BANKS = 4;
+  // One owner queue per value of the bank field. Queues of banks at or
+  // above BANKS take no push and no commit.
+  localparam int QUEUES = 4;
+  localparam logic [QUEUES-1:0] PRESENT = QUEUES'((1 << BANKS) - 1);
   localparam int DEPTH = 8;
 
   // INPUT REGISTER
-  logic [BANKS-1:0] commit_in;
+  logic [QUEUES-1:0] commit_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       commit_in <= '0;
     else
-      commit_in <= commit;
+      commit_in <= commit & PRESENT;
   end
 
   // OWNER QUEUES
-  logic [BANKS-1:0][DEPTH-1:0][8:0] owner;
-  logic [BANKS-1:0][8:0]            head;          // copy of owner[b][read_pointer[b]]
-  logic [BANKS-1:0][2:0]            read_pointer;
-  logic [BANKS-1:0][2:0]            write_pointer;
-  logic [BANKS-1:0][3:0]            count;
-  logic [BANKS-1:0][3:0]            waiting;       // commits received, not yet processed
+  logic [QUEUES-1:0][DEPTH-1:0][8:0] owner;
+  logic [QUEUES-1:0][8:0]            head;          // copy of owner[b][read_pointer[b]]
+  logic [QUEUES-1:0][2:0]            read_pointer;
+  logic [QUEUES-1:0][2:0]            write_pointer;
+  logic [QUEUES-1:0][3:0]            count;
+  logic [QUEUES-1:0][3:0]            waiting;       // commits received, not yet processed
 
   // One commit per cycle is processed, in turn over the banks. Commits of a
   // partition average at most one per cycle, and a burst waits in the counts.
   // The bank served next cycle is chosen from the next counts and registered,
   // so that the release outputs and the owner read start at flops.
-  logic [BANKS-1:0]      serve;
-  logic [BANKS-1:0]      serve_next;
-  logic [BANKS-1:0][3:0] waiting_next;
-  logic [BANKS-1:0]      waits_next;       // waiting_next is not zero
-  logic [1:0]            turn;
-  logic [1:0]            turn_next;
+  logic [QUEUES-1:0]      serve;
+  logic [QUEUES-1:0]      serve_next;
+  logic [QUEUES-1:0][3:0] waiting_next;
+  logic [QUEUES-1:0]      waits_next;       // waiting_next is not zero
+  logic [1:0]             turn;
+  logic [1:0]             turn_next;
 
   always_comb begin
     turn_next = turn + 2'(|serve);
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < QUEUES; b++) begin
       waiting_next[b] = waiting[b] + 4'(commit_in[b]) - 4'(serve[b]);
       case ({commit_in[b], serve[b]})
         2'b10:   waits_next[b] = waiting[b] != 4'd15;
@@ -60,7 +65,7 @@ module writer_commit (
       endcase
     end
     serve_next = '0;
-    for (int i = BANKS - 1; i >= 0; i--) begin
+    for (int i = QUEUES - 1; i >= 0; i--) begin
       if (waits_next[2'(turn_next + 2'(i))]) begin
         serve_next = '0;
         serve_next[2'(turn_next + 2'(i))] = 1'b1;
@@ -69,8 +74,8 @@ module writer_commit (
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (push_valid && push_bank == 2'(b))
+    for (int b = 0; b < QUEUES; b++) begin
+      if (PRESENT[b] && push_valid && push_bank == 2'(b))
         owner[b][write_pointer[b]] <= {push_words, push_owner};
     end
   end
@@ -79,7 +84,7 @@ module writer_commit (
   // always equals the queue entry at the read pointer. Reset selects last,
   // to keep the reset net off the pointer compare.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < QUEUES; b++) begin
       logic       pushing;
       logic [2:0] next_read;
       logic [8:0] next_head;
@@ -101,7 +106,7 @@ module writer_commit (
       turn          <= '0;
       serve         <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < QUEUES; b++) begin
         logic pushing;
         pushing = push_valid && push_bank == 2'(b);
         if (pushing)
@@ -121,7 +126,7 @@ module writer_commit (
     release_valid = |serve;
     release_bank  = {serve[2] | serve[3], serve[1] | serve[3]};
     release_words = '0;
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < QUEUES; b++)
       release_words = release_words | (head[b][8:7] & {2{serve[b]}});
   end
 
@@ -135,18 +140,18 @@ module writer_commit (
 
   always_ff @(posedge clk) begin
     done_owner <= '0;
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < QUEUES; b++) begin
       if (serve[b])
         done_owner <= head[b][6:0];
     end
   end
 
   // CHECKS
-  logic [BANKS-1:0] serve_expected;
+  logic [QUEUES-1:0] serve_expected;
 
   always_comb begin
     serve_expected = '0;
-    for (int i = BANKS - 1; i >= 0; i--) begin
+    for (int i = QUEUES - 1; i >= 0; i--) begin
       if (waiting[2'(turn + 2'(i))] != '0) begin
         serve_expected = '0;
         serve_expected[2'(turn + 2'(i))] = 1'b1;
@@ -158,7 +163,7 @@ module writer_commit (
     if (rst_n) begin
       assert (serve == serve_expected)
         else $error("writer_commit: registered choice %b differs from the counts' choice %b", serve, serve_expected);
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < QUEUES; b++) begin
         assert (!(count[b] != '0 && head[b] != owner[b][read_pointer[b]]))
           else $error("writer_commit: head copy of bank %0d differs from its queue entry", b);
         assert (!(serve[b] && count[b] == '0))

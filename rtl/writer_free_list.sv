@@ -1,7 +1,9 @@
 // Free lists, allocation map and picked-word counts of one destination partition.
 module writer_free_list
   import ibw_pkg::*;
-(
+#(
+  parameter int BANKS = 4
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            enable,
@@ -41,7 +43,10 @@ module writer_free_list
   output logic            bist_match
 );
 
-  localparam int BANKS = 4;
+  // One list per value of the bank field. Lists of banks at or above BANKS
+  // start empty and never receive a slot, so those banks are never eligible.
+  localparam int LISTS = 4;
+  localparam logic [LISTS-1:0] PRESENT = LISTS'((1 << BANKS) - 1);
 
   // Counts from 0 to 7 - w, which leave room for w + 1 more words.
   function automatic logic [15:0] room_mask(input int w);
@@ -55,20 +60,20 @@ module writer_free_list
   endfunction
 
   // BANK STATE
-  logic [BANKS-1:0][6:0]  fresh;           // next slot never handed out, 64 when none is left
-  logic [BANKS-1:0][5:0]  first;           // prefetched list entries
-  logic [BANKS-1:0][5:0]  second;
-  logic [BANKS-1:0][1:0]  prefetched;
-  logic [BANKS-1:0]       arriving;        // list read of the previous cycle lands now
-  logic [BANKS-1:0]       slot_held;       // a fresh, prefetched or arriving slot
-  logic [BANKS-1:0][6:0]  stored;          // entries in the macro, not yet read
-  logic [BANKS-1:0]       stored_empty;    // no entry in the macro
-  logic [BANKS-1:0][5:0]  read_pointer;
-  logic [BANKS-1:0][5:0]  write_pointer;
-  logic [BANKS-1:0][15:0] pending_hot;     // picked words not yet committed, less the commit of this cycle, one-hot
-  logic [BANKS-1:0][3:0]  pending;         // the same count in binary
-  logic [BANKS-1:0][3:0]  room;            // [b][w] the buffer of bank b has room for w+1 more words
-  logic [BANKS-1:0]       popped;
+  logic [LISTS-1:0][6:0]  fresh;           // next slot never handed out, 64 when none is left
+  logic [LISTS-1:0][5:0]  first;           // prefetched list entries
+  logic [LISTS-1:0][5:0]  second;
+  logic [LISTS-1:0][1:0]  prefetched;
+  logic [LISTS-1:0]       arriving;        // list read of the previous cycle lands now
+  logic [LISTS-1:0]       slot_held;       // a fresh, prefetched or arriving slot
+  logic [LISTS-1:0][6:0]  stored;          // entries in the macro, not yet read
+  logic [LISTS-1:0]       stored_empty;    // no entry in the macro
+  logic [LISTS-1:0][5:0]  read_pointer;
+  logic [LISTS-1:0][5:0]  write_pointer;
+  logic [LISTS-1:0][15:0] pending_hot;     // picked words not yet committed, less the commit of this cycle, one-hot
+  logic [LISTS-1:0][3:0]  pending;         // the same count in binary
+  logic [LISTS-1:0][3:0]  room;            // [b][w] the buffer of bank b has room for w+1 more words
+  logic [LISTS-1:0]       popped;
   logic [15:0]            eligible_flag;
   logic [1:0]             read_turn;
   logic [1:0]             tie_turn;
@@ -88,19 +93,19 @@ module writer_free_list
   logic [7:0]       return2_pair_hot;
   logic [1:0]       return3_pair;       // map bits of return3_cell with either last bit
   logic             return3_allocated;
-  logic [BANKS-1:0] return3_bank;       // return3_valid in the bit of return3_cell's bank
+  logic [LISTS-1:0] return3_bank;       // return3_valid in the bit of return3_cell's bank
   logic [255:0]     allocated;
 
   logic             set_valid;
   logic [7:0]       set_cell;
   logic             accept;
-  logic [BANKS-1:0] accept_bank;
+  logic [LISTS-1:0] accept_bank;
   logic [1:0]       return_bank;
   logic [5:0]       return_slot;
 
   assign return3_allocated = return3_pair[return3_cell[0]];
   assign accept            = return3_valid && return3_allocated;
-  assign accept_bank       = return3_bank & {BANKS{return3_allocated}};
+  assign accept_bank       = return3_bank & {LISTS{return3_allocated}};
   assign return_bank       = return3_cell[7:6];
   assign return_slot       = return3_cell[5:0];
 
@@ -115,7 +120,7 @@ module writer_free_list
       return1_valid <= return_valid && enable;
       return2_valid <= return1_valid;
       return3_valid <= return2_valid;
-      for (int b = 0; b < BANKS; b++)
+      for (int b = 0; b < LISTS; b++)
         return3_bank[b] <= return2_valid && return2_cell[7:6] == 2'(b);
       stray         <= return3_valid && !return3_allocated;
     end
@@ -147,18 +152,18 @@ module writer_free_list
   end
 
   // LIST WRITES AND READS
-  logic [BANKS-1:0] direct;
-  logic [BANKS-1:0] list_write;
-  logic [BANKS-1:0] need;
-  logic [BANKS-1:0] read_bank;
+  logic [LISTS-1:0] direct;
+  logic [LISTS-1:0] list_write;
+  logic [LISTS-1:0] need;
+  logic [LISTS-1:0] read_bank;
   logic             read_issue;
   logic [5:0]       read_address;
   logic [63:0]      list_data;
 
-  logic [BANKS-1:0] low;                   // at most one entry prefetched or arriving
+  logic [LISTS-1:0] low;                   // at most one entry prefetched or arriving
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < LISTS; b++) begin
       low[b]        = prefetched[b] == 2'd0 || (prefetched[b] == 2'd1 && !arriving[b]);
       direct[b]     = accept_bank[b] && stored_empty[b] && low[b];
       list_write[b] = accept_bank[b] && !direct[b];
@@ -169,7 +174,7 @@ module writer_free_list
   always_comb begin
     read_bank    = '0;
     read_address = '0;
-    for (int i = BANKS - 1; i >= 0; i--) begin
+    for (int i = LISTS - 1; i >= 0; i--) begin
       if (need[2'(read_turn + 2'(i))]) begin
         read_bank    = '0;
         read_bank[2'(read_turn + 2'(i))] = 1'b1;
@@ -200,28 +205,28 @@ module writer_free_list
   // BANK UPDATE
   // Every next value is built twice, with and without a pop of the bank, so the
   // pick's bank select is the last gate before the registers.
-  logic [BANKS-1:0]            from_fresh;
-  logic [BANKS-1:0]            take;
-  logic [BANKS-1:0]            releasing;
-  logic [BANKS-1:0][15:0]      pending_released;
-  logic [BANKS-1:0][3:0][15:0] pending_added;    // [b][v] after a pick of v+1 words
-  logic [BANKS-1:0][3:0]       room_released;
-  logic [BANKS-1:0][3:0][3:0]  room_added;       // [b][v][w] room after a pick of v+1 words
-  logic [BANKS-1:0][1:0]       prefetch_kept;
-  logic [BANKS-1:0][1:0]       prefetch_taken;   // after a pop of the bank
-  logic [BANKS-1:0]            held_kept;
-  logic [BANKS-1:0]            held_taken;
-  logic [BANKS-1:0]            slot_filled;      // the return keeps a slot if it is accepted
+  logic [LISTS-1:0]            from_fresh;
+  logic [LISTS-1:0]            take;
+  logic [LISTS-1:0]            releasing;
+  logic [LISTS-1:0][15:0]      pending_released;
+  logic [LISTS-1:0][3:0][15:0] pending_added;    // [b][v] after a pick of v+1 words
+  logic [LISTS-1:0][3:0]       room_released;
+  logic [LISTS-1:0][3:0][3:0]  room_added;       // [b][v][w] room after a pick of v+1 words
+  logic [LISTS-1:0][1:0]       prefetch_kept;
+  logic [LISTS-1:0][1:0]       prefetch_taken;   // after a pop of the bank
+  logic [LISTS-1:0]            held_kept;
+  logic [LISTS-1:0]            held_taken;
+  logic [LISTS-1:0]            slot_filled;      // the return keeps a slot if it is accepted
   logic [1:0][15:0]            eligible_case;    // [a] eligible_next when return3_allocated is a
   logic [15:0]                 eligible_next;
-  logic [BANKS-1:0][6:0]       stored_next;
-  logic [BANKS-1:0][6:0]       free_kept;
-  logic [BANKS-1:0][6:0]       free_taken;
-  logic [BANKS-1:0][6:0]       free_more;
-  logic [BANKS-1:0][6:0]       free_less;
+  logic [LISTS-1:0][6:0]       stored_next;
+  logic [LISTS-1:0][6:0]       free_kept;
+  logic [LISTS-1:0][6:0]       free_taken;
+  logic [LISTS-1:0][6:0]       free_more;
+  logic [LISTS-1:0][6:0]       free_less;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < LISTS; b++) begin
       from_fresh[b] = !fresh[b][6];
       take[b]       = pick && pick_bank[b];
       head_slot[b]  = from_fresh[b] ? fresh[b][5:0] : first[b];
@@ -281,9 +286,9 @@ module writer_free_list
       for (int w = 0; w < 4; w++) begin
         one_case[a][w] = 1'b0;
         two_case[a][w] = 1'b0;
-        for (int b = 0; b < BANKS; b++) begin
+        for (int b = 0; b < LISTS; b++) begin
           one_case[a][w] = one_case[a][w] || eligible_case[a][4*b + w];
-          for (int c = b + 1; c < BANKS; c++)
+          for (int c = b + 1; c < LISTS; c++)
             two_case[a][w] = two_case[a][w] || (eligible_case[a][4*b + w] && eligible_case[a][4*c + w]);
         end
       end
@@ -295,13 +300,13 @@ module writer_free_list
   assign next_two      = return3_allocated ? two_case[1] : two_case[0];
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < LISTS; b++)
       for (int w = 0; w < 4; w++)
         eligible[4*b + w] = eligible_flag[4*b + w] && !popped[b];
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < LISTS; b++) begin
       logic [5:0] incoming_first;
       logic [5:0] incoming_second;
       incoming_first  = arriving[b] ? list_data[16*b +: 6] : return_slot;
@@ -322,23 +327,25 @@ module writer_free_list
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fresh         <= '0;
+      for (int b = 0; b < LISTS; b++) begin
+        fresh[b]      <= PRESENT[b] ? 7'd0 : 7'd64;
+        free_count[b] <= PRESENT[b] ? 7'd64 : 7'd0;
+      end
       prefetched    <= '0;
       arriving      <= '0;
       stored        <= '0;
       stored_empty  <= '1;
       read_pointer  <= '0;
       write_pointer <= '0;
-      pending_hot   <= {BANKS{16'd1}};
-      slot_held     <= '1;
+      pending_hot   <= {LISTS{16'd1}};
+      slot_held     <= PRESENT;
       room          <= '1;
       popped        <= '0;
       eligible_flag <= '0;
-      free_count    <= {BANKS{7'd64}};
       read_turn     <= '0;
       tie_turn      <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < LISTS; b++) begin
         prefetched[b] <= take[b] ? prefetch_taken[b] : prefetch_kept[b];
         slot_held[b]  <= take[b] ? held_taken[b] : held_kept[b];
         room[b]       <= take[b] ? room_added[b][pick_words] : room_released[b];
@@ -371,8 +378,8 @@ module writer_free_list
   // Built from this cycle's counts for the next cycle. The bank popped now is
   // excluded next cycle, so the stale count never decides.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int c = 0; c < BANKS; c++) begin
+    for (int b = 0; b < LISTS; b++) begin
+      for (int c = 0; c < LISTS; c++) begin
         if (b == c)
           better[4*b + c] <= 1'b0;
         else if (free_count[b] != free_count[c])
@@ -394,7 +401,7 @@ module writer_free_list
   always_ff @(posedge clk) begin
     set_cell[7:6] <= {pick_bank[2] | pick_bank[3], pick_bank[1] | pick_bank[3]};
     set_cell[5:0] <= '0;
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < LISTS; b++) begin
       if (pick_bank[b])
         set_cell[5:0] <= head_slot[b];
     end
@@ -438,7 +445,7 @@ module writer_free_list
         else $error("writer_free_list: one-hot selects of the return disagree with cell %0d", return2_cell);
       assert (!(pick && !$onehot(pick_bank)))
         else $error("writer_free_list: pick without a single bank");
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < LISTS; b++) begin
         assert (!(take[b] && !eligible[4*b + int'(pick_words)]))
           else $error("writer_free_list: pick of bank %0d, which is not eligible", b);
         assert (slot_held[b] == (from_fresh[b] || prefetched[b] != '0 || arriving[b]))

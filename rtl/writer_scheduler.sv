@@ -1,7 +1,9 @@
 // Write scheduler: matches ready cells to destination partitions and picks their banks.
 module writer_scheduler
   import ibw_pkg::*;
-(
+#(
+  parameter int BANKS = 4
+) (
   input  logic                             clk,
   input  logic                             rst_n,
 
@@ -174,7 +176,7 @@ module writer_scheduler
   // BANK CHOICE
   // Each destination's choice and the cell index it gives are made for all
   // four cell sizes in parallel with the match, and the head's one-hot size
-  // then selects among finished values.
+  // then selects among finished values. Only banks below BANKS are chosen.
   logic [GROUPS-1:0][3:0][3:0]         choice;         // [d][w] one-hot bank
   logic [GROUPS-1:0][3:0][7:0]         choice_cell;    // [d][w] {bank, slot}
   logic [GROUPS-1:0][GROUPS-1:0][3:0]  candidate;      // [s][d] one-hot bank
@@ -183,15 +185,16 @@ module writer_scheduler
   always_comb begin
     for (int d = 0; d < GROUPS; d++) begin
       for (int w = 0; w < 4; w++) begin
-        for (int b = 0; b < 4; b++) begin
+        choice[d][w] = '0;
+        for (int b = 0; b < BANKS; b++) begin
           choice[d][w][b] = eligible[d][4*b + w];
-          for (int c = 0; c < 4; c++) begin
+          for (int c = 0; c < BANKS; c++) begin
             if (c != b)
               choice[d][w][b] &= !eligible[d][4*c + w] || better[d][4*b + c];
           end
         end
         choice_cell[d][w] = '0;
-        for (int b = 0; b < 4; b++) begin
+        for (int b = 0; b < BANKS; b++) begin
           if (choice[d][w][b])
             choice_cell[d][w] |= {2'(b), head_slot[d][b]};
         end
