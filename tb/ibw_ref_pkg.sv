@@ -5,9 +5,7 @@ package ibw_ref_pkg;
   // BLOCK SIZES
   localparam int GROUPS      = 4;
   localparam int GROUP_PORTS = 8;
-  localparam int BANKS       = 4;
   localparam int SLOTS       = 64;
-  localparam int CELLS       = GROUPS * BANKS * SLOTS;
   localparam int CELL_BYTES  = 256;
   localparam int WORD_BYTES  = 64;
   localparam int PORT_SPACING = 8;      // cycles between two words of one port
@@ -177,6 +175,7 @@ package ibw_ref_pkg;
 
   // REFERENCE MODEL AND SCOREBOARD
   class ibw_ref;
+    int        banks;           // banks per partition
     longint    cycle = 0;       // cycle whose outputs are being checked
     int        errors = 0;
     int        error_prints = 0;
@@ -235,7 +234,8 @@ package ibw_ref_pkg;
     bit        logging = 0;
     ibw_packet described_log[$];
 
-    function new();
+    function new(int banks);
+      this.banks = banks;
       for (int g = 0; g < GROUPS; g++) begin
         for (int q = 0; q < GROUP_PORTS; q++) begin
           last_word_cycle[g][q] = -100;
@@ -611,6 +611,9 @@ package ibw_ref_pkg;
                        cell_number, packet.name(), owner[cell_number].name()));
         return;
       end
+      if (((cell_number >> 6) & 3) >= banks)
+        fail($sformatf("cell %0d given to %s lies in bank %0d of a partition with %0d banks",
+                       cell_number, packet.name(), (cell_number >> 6) & 3, banks));
       owner[cell_number] = packet;
       used[cell_number] = 1;
       job = new();
@@ -618,7 +621,7 @@ package ibw_ref_pkg;
       job.index = index;
       job.cell_number = cell_number;
       job.words = (packet.cell_bytes(index) + WORD_BYTES - 1) / WORD_BYTES;
-      jobs[cell_number / (BANKS * SLOTS)].push_back(job);
+      jobs[cell_number >> 8].push_back(job);
     endfunction
 
     function void release_cell(int cell_number);

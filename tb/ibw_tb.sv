@@ -1,8 +1,12 @@
 `timescale 1ns/1ps
 
-module ibw_tb;
+module ibw_tb #(
+  parameter int BANKS = 4   // banks per partition of the design under test
+);
   import ibw_ref_pkg::*;
   import ibw_agent_pkg::*;
+
+  localparam int CELLS = GROUPS * BANKS * SLOTS;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -587,7 +591,7 @@ module ibw_tb;
     wait_cycles(CORE_ACCEPT_DELAY + 2);
     if (with_stale)
       foreach (stale[i])
-        readers[stale[i] / (BANKS * SLOTS)].stray.push_back(stale[i] & 8'hff);
+        readers[stale[i] >> 8].stray.push_back(stale[i] & 8'hff);
   endtask
 
   task automatic wait_accepting();
@@ -628,9 +632,15 @@ module ibw_tb;
   endtask
 
   // COUNTERS AND FREE LISTS
+  // FREE_COUNT[i] belongs to bank i % 4 of partition i / 4, and a bank at or
+  // above BANKS has no free slot.
+  function automatic int free_expected(int index, int want);
+    return index % 4 < BANKS ? want : 0;
+  endfunction
+
   task automatic check_free_counts(int want);
-    for (int b = 0; b < GROUPS * BANKS; b++)
-      reg_expect(REG_FREE_COUNT + 4 * b, want, $sformatf("free count of bank %0d", b));
+    for (int i = 0; i < GROUPS * 4; i++)
+      reg_expect(REG_FREE_COUNT + 4 * i, free_expected(i, want), $sformatf("free count of bank %0d", i));
   endtask
 
   task automatic check_read_counters();
@@ -697,6 +707,19 @@ module ibw_tb;
                              p, model.unallocated_seen[p]));
   endtask
 
+  // The bank count of every partition as its CONFIG register gives it, on one
+  // line for the rate check.
+  task automatic check_bank_count();
+    logic [31:0] config_value[GROUPS];
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_CONFIG), config_value[p]);
+      if (config_value[p] !== BANKS)
+        model.fail($sformatf("partition %0d CONFIG gives %0d banks, the bench was built for %0d",
+                             p, config_value[p], BANKS));
+    end
+    $display("banks %0d %0d %0d %0d", config_value[0], config_value[1], config_value[2], config_value[3]);
+  endtask
+
   // Worst request-to-response and word-to-beat delays over the run. The
   // checks above already ask for exactly five and three cycles.
   function automatic void report_latency();
@@ -743,6 +766,9 @@ module ibw_tb;
     int words_per_kcycle;
     watchdog_cycles = 8000;
     window = 1024;
+    // Below four banks only a share of line rate is due, so the line-rate
+    // load overloads the block and the excess may be dropped, though counted.
+    model.allow_drops = BANKS < 4;
     set_readers(0);
     for (int g = 0; g < GROUPS; g++)
       drivers[g].data_mode = DATA_VIRUS;
@@ -762,16 +788,19 @@ module ibw_tb;
     words_per_kcycle = int'((window_words * 1000 + window / 2) / window);
     $display("FIGURE cell_writes_per_kcycle %0d", cells_per_kcycle);
     $display("FIGURE read_words_per_kcycle %0d", words_per_kcycle);
-    if (cells_per_kcycle < 1000)
-      model.fail($sformatf("%0d cell writes per kcycle, the specification asks for 1000", cells_per_kcycle));
-    if (words_per_kcycle < 4000)
-      model.fail($sformatf("%0d read words per kcycle, the specification asks for 4000", words_per_kcycle));
+    if (cells_per_kcycle < 1000 * BANKS / 4)
+      model.fail($sformatf("%0d cell writes per kcycle, the specification asks for %0d at %0d banks",
+                           cells_per_kcycle, 1000 * BANKS / 4, BANKS));
+    if (words_per_kcycle < 4000 * BANKS / 4)
+      model.fail($sformatf("%0d read words per kcycle, the specification asks for %0d at %0d banks",
+                           words_per_kcycle, 4000 * BANKS / 4, BANKS));
     stop_drivers();
     wait_drained(4000);
     if (model.cells_used() != CELLS)
       model.fail($sformatf("only %0d of %0d cells were used", model.cells_used(), CELLS));
     check_idle_block();
     sweep_free_cells();
+    check_bank_count();
   endtask
 
   // DR-1 sizes on every start lane at the crossbar envelope, then DR-9
@@ -1067,7 +1096,7 @@ module ibw_tb;
     reg_write(REG_TOP_BIST_RESULT, 32'hffff_ffff);
     reg_expect(REG_TOP_BIST_RESULT, 0, "TOP_BIST_RESULT after a write");
     reg_write(REG_FREE_COUNT + 4 * 6, 32'h0);
-    reg_expect(REG_FREE_COUNT + 4 * 6, SLOTS, "FREE_COUNT[6] after a write");
+    reg_expect(REG_FREE_COUNT + 4 * 6, free_expected(6, SLOTS), "FREE_COUNT[6] after a write");
     reg_write(REG_LINK_STALLS, 32'h55);
     reg_expect(REG_LINK_STALLS, 0, "LINK_STALLS after a write");
     reg_write(REG_SCRATCH, 32'h1234_5678);
@@ -1304,7 +1333,7 @@ module ibw_tb;
         if (model.next_tag[g][q] == 0)
           model.fail($sformatf("group %0d port %0d took no tag before the core reset", g, q));
     foreach (model.owner[cell_number])
-      stale[cell_number / (BANKS * SLOTS)].push_back(cell_number & 8'hff);
+      stale[cell_number >> 8].push_back(cell_number & 8'hff);
 
     fork
       core_reset(32, 0);
@@ -1544,7 +1573,7 @@ module ibw_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
-    model = new();
+    model = new(BANKS);
     void'($value$plusargs("max_errors=%d", model.print_limit));
     for (int g = 0; g < GROUPS; g++) begin
       drivers[g] = new(g, seed);
