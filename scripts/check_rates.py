@@ -17,11 +17,6 @@ FIGURE = re.compile(r"^FIGURE (\S+) (\S+)\s*$")
 BANKS_LINE = re.compile(r"^banks((?: \S+)+)\s*$")
 SUMMARY = re.compile(r"^BENCH FAIL (\d+) errors\s*$")
 
-# The workload holds itself to the four-bank rates. These failures are the
-# ones this check replaces at fewer banks, so they alone are let through.
-FOUR_BANK_BAR = re.compile(r"^BENCH FAIL cycle \d+: \d+ (cell writes|read words) per kcycle, "
-                           r"the specification asks for (1000|4000)\s*$")
-
 
 def target(name, banks):
     return LINE_RATE[name] * banks // FULL_BANKS
@@ -43,21 +38,23 @@ def check(banks, folder):
         faults.append(f"{banks} banks: the simulator exited with {code or 'nothing'}")
 
     # FIGURES AND BANK COUNT
+    # The bench prints the bank count that each partition's CONFIG register
+    # gives.
     lines = log.read_text(errors="replace").splitlines()
     figures = {}
-    elaborated = None
+    reported = None
     for line in lines:
         match = FIGURE.match(line)
         if match and match.group(1) in LINE_RATE:
             figures[match.group(1)] = match.group(2)
         match = BANKS_LINE.match(line)
         if match:
-            elaborated = match.group(1).split()
+            reported = match.group(1).split()
 
-    if elaborated is None:
-        faults.append(f"{banks} banks: the log gives no elaborated bank count")
-    elif elaborated != [str(banks)] * 4:
-        faults.append(f"{banks} banks: the partitions were elaborated with {' '.join(elaborated)}")
+    if reported is None:
+        faults.append(f"{banks} banks: the log gives no bank count")
+    elif reported != [str(banks)] * 4:
+        faults.append(f"{banks} banks: the partitions report {' '.join(reported)} banks")
 
     measured = {}
     for name in LINE_RATE:
@@ -72,19 +69,16 @@ def check(banks, folder):
             faults.append(f"{banks} banks: {name} {measured[name]}, below {target(name, banks)}")
 
     # VERDICT OF THE RUN
+    # The bench holds the rates to the same share of line rate, so any
+    # failure it reports fails the check.
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if not verdicts or not (verdicts[-1] == "BENCH PASS" or SUMMARY.match(verdicts[-1])):
         faults.append(f"{banks} banks: the run ended without a verdict")
         return faults, measured
     summary = SUMMARY.match(verdicts[-1])
     if summary:
-        allowed = sum(1 for line in lines if FOUR_BANK_BAR.match(line))
-        others = int(summary.group(1)) - allowed
-        if others > 0:
-            first = next((line for line in lines if line.startswith("BENCH FAIL cycle ")
-                          and not FOUR_BANK_BAR.match(line)), "none printed")
-            faults.append(f"{banks} banks: {others} bench failures besides the four-bank rate bars, "
-                          f"first: {first}")
+        first = next((line for line in lines if line.startswith("BENCH FAIL cycle ")), "none printed")
+        faults.append(f"{banks} banks: {summary.group(1)} bench failures, first: {first}")
     return faults, measured
 
 
@@ -102,16 +96,14 @@ def report(runs):
 
 
 # SELF-TEST
-GOOD = """banks 3 3 3 3
-run workload seed 1 period 0.640 ns
+GOOD = """run workload seed 1 period 0.640 ns
 FIGURE steady_start_ns 520
 FIGURE steady_end_ns 1175
 FIGURE cell_writes_per_kcycle 750
 FIGURE read_words_per_kcycle 3000
-BENCH FAIL cycle 1836: 750 cell writes per kcycle, the specification asks for 1000
-BENCH FAIL cycle 1836: 3000 read words per kcycle, the specification asks for 4000
+banks 3 3 3 3
 FIGURE cycles 4800
-BENCH FAIL 2 errors
+BENCH PASS
 """
 
 
@@ -122,12 +114,13 @@ def self_test():
         "words below": (GOOD.replace("words_per_kcycle 3000", "words_per_kcycle 2999"), "0", False),
         "writes missing": (GOOD.replace("FIGURE cell_writes_per_kcycle 750\n", ""), "0", False),
         "words garbled": (GOOD.replace("words_per_kcycle 3000", "words_per_kcycle 3e3"), "0", False),
-        "four banks elaborated": (GOOD.replace("banks 3 3 3 3", "banks 4 4 4 4"), "0", False),
+        "four banks reported": (GOOD.replace("banks 3 3 3 3", "banks 4 4 4 4"), "0", False),
         "no bank count": (GOOD.replace("banks 3 3 3 3\n", ""), "0", False),
-        "data error": (GOOD.replace("BENCH FAIL 2 errors", "BENCH FAIL cycle 2000: egr1: word 2 of cell 77 "
-                                    "differs\nBENCH FAIL 3 errors"), "0", False),
-        "unprinted failure": (GOOD.replace("BENCH FAIL 2 errors", "BENCH FAIL 3 errors"), "0", False),
-        "no verdict": (GOOD.replace("BENCH FAIL 2 errors\n", ""), "0", False),
+        "one partition short": (GOOD.replace("banks 3 3 3 3", "banks 3 3 4 3"), "0", False),
+        "data error": (GOOD.replace("BENCH PASS", "BENCH FAIL cycle 2000: egr1: word 2 of cell 77 "
+                                    "differs\nBENCH FAIL 1 errors"), "0", False),
+        "unprinted failure": (GOOD.replace("BENCH PASS", "BENCH FAIL 1 errors"), "0", False),
+        "no verdict": (GOOD.replace("BENCH PASS\n", ""), "0", False),
         "crash": (GOOD, "139", False),
         "time-out": (GOOD, "124", False),
     }
