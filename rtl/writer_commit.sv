@@ -19,8 +19,8 @@ module writer_commit #(
   output logic [6:0] done_owner
 );
 
-  // One owner queue per value of the bank field. Queues of banks at or
-  // above BANKS take no push and no commit.
+  // One owner queue per value of the bank field. Commits of banks at or
+  // above BANKS are not taken, and the pick never pushes to them.
   localparam int QUEUES = 4;
   localparam logic [QUEUES-1:0] PRESENT = QUEUES'((1 << BANKS) - 1);
   localparam int DEPTH = 8;
@@ -75,7 +75,7 @@ module writer_commit #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < QUEUES; b++) begin
-      if (PRESENT[b] && push_valid && push_bank == 2'(b))
+      if (push_valid && push_bank == 2'(b))
         owner[b][write_pointer[b]] <= {push_words, push_owner};
     end
   end
