@@ -4,8 +4,8 @@ Design review
 
 The plan went through two reviews that read only the requirements and the plan, worked concrete cases through it and
 recomputed its budgets. DR-1 to DR-16 come from the first review, and S-1 to S-5 from the second, made on the revised
-plan. E-1 to E-3 are limits found while the specification was written against the RTL. E-1 and E-3 stay open, and E-2
-is fixed. Every fix below is in the specification.
+plan. E-1 to E-3 are limits found while the specification was written against the RTL. E-1 stays open, and E-2 and
+E-3 are fixed. Every fix below is in the specification.
 
 Bench runs are ``+test=`` runs of the top-level testbench, and every one of them passes at both levels. Layout checks
 are runs of the flow at the level named, and the README gives which of them pass.
@@ -191,8 +191,10 @@ are runs of the flow at the level named, and the README gives which of them pass
        whose words the partitions drop. The workload then stops, with 0 cell writes and 0 read words per kcycle
        against 750 and 3000 at three banks and 500 and 2000 at two.
      - minor
-     - Open. The pick waits one cycle. Whether the corner recurs enough to lower the rate is not shown. The
-       workload holds line rate at four banks (1000 and 4000). Three and two banks need a top-level ``BANKS`` that
-       the writer, the testbench and the reference model follow, which is an RTL change after the freeze.
+     - The pick waits one cycle. ``ibw_top`` has its own ``BANKS``, from which the free lists leave the missing banks
+       empty and the scheduler chooses only banks below it, with the cell index and the ports unchanged. The
+       testbench and its model follow the count. The workload gives 1000 and 4000 at four banks, 996 and 4000 at
+       three and 785 and 3051 at two, the last with the excess over half of line rate dropped. At four banks the
+       synthesized top is unchanged. No run measures a mix of full and one-word cells at three or two banks.
      - ``make model`` (pick pipeline, reduced size), ``+test=held_bank``, ``+test=workload``, ``make rates``
-     - open
+     - closed

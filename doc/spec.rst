@@ -17,7 +17,11 @@ The block is built in ASAP7 for 1.5625 GHz (640 ps) at the slow corner (SS, 0.63
   one read port. Its sizing parameter ``BANKS`` is 4 and may go to 3 or 2 after trial synthesis.
 * ``ibw_top`` is the band above the partitions. It holds the crossbar, the write scheduler, the free lists, the
   allocation map, the link table, the descriptor queues, the AXI4-Lite slave with the registers, and the top's
-  memory BIST.
+  memory BIST. Its own ``BANKS`` sets the banks that the writer uses in each partition.
+
+The two ``BANKS`` must be equal. ``ibw_top`` does not pass its value down, because the partition is built on its
+own and its netlist has no parameter, so a top that named one on its partitions could not run with their netlist.
+A cell index keeps its two-bit bank field at any count.
 
 The ports and registers are specified in *Mundesley-IBW interface*. This document is the plan of record for the
 function, the floorplan and the clocking, and derives the sizes and margins that the implementation uses.
@@ -162,7 +166,9 @@ words. Reservations play no part in the pick, because the write buffers absorb t
 Each destination has one two-port 64x64 free-list macro, lane b of each word holding bank b's circular list. Head,
 tail and count per bank are flops, and the head entry is prefetched into a register, so a pop needs no macro read.
 A fresh-slot counter per bank hands out slots 0 to 63 first, so no initialization pass is needed after reset. A
-1,024-bit allocation map is set at each pop and cleared when a returned cell takes effect.
+bank at or above ``BANKS`` starts with no free slot and never gets one, so it is never eligible, and the pick
+considers only banks below ``BANKS``. A 1,024-bit allocation map is set at each pop and cleared when a returned cell
+takes effect.
 
 The link table is eight two-port 128x64 macros, with macro ``cell[9:7]`` and address ``cell[6:0]``. Partition p's
 lookups touch only macros 2p and 2p+1, so lookups never collide. An entry (next cell, end flag, byte count) is
@@ -351,8 +357,8 @@ least 8 words in each of the three banks that were not popped in P-1, 24 in all,
 full-cell pick finds none only when three banks hold 5 words each and the fourth was popped in P-1, which takes all
 16 words (for example a full cell and a one-word cell in each of three banks, then a one-word cell into the
 fourth). That pick waits one cycle, after which the fourth bank is eligible. We have not shown that this corner
-cannot recur often enough to lower the rate for a mix of full and one-word cells, so it stays open in the design
-review.
+cannot recur often enough to lower the rate for a mix of full and one-word cells, and no run measures such a mix at
+three or two banks (design review E-3).
 
 Reads can only hold back the bank being read. That bank keeps its own cells counted longer, and its second buffer
 cell takes the cell that arrives while it waits. It becomes ineligible once it holds two cells, and the pick goes to
@@ -360,8 +366,10 @@ one of the three banks that are not read. When the reader moves on, the bank it 
 drains within eight cycles. So each bank carries one cell in flight while its second cell absorbs the reads. With
 a span of 16 cycles a destination would sustain B cells per span: one cell per
 four cycles at four banks, which is line rate, 3/4 of line rate at three banks and 1/2 at two. With the span of 17
-cycles that the RTL has, B cells per span falls short of these rates by 1 in 17, so the rates at four, three and two
-banks are open until the pick-pipeline model or the bench shows them.
+cycles that the RTL has, B cells per span falls short of these rates by 1 in 17. The workload run, which has full
+cells only, measures 1000, 996 and 785 cell writes per kcycle at four, three and two banks, with 4000, 4000 and 3051
+read words, so each count holds its rate (run record *Rates at three and two banks*). No run measures the rate for a
+mix of full and one-word cells.
 
 The pick-pipeline model checks this claim cycle by cycle, with every read pattern and every bank choice, at a reduced
 size (see `Protocol models`_).

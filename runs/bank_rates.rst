@@ -139,3 +139,146 @@ Open and not run
   cells and sweeps four banks of free cells, so a top that took three banks would still fail the check until the
   bench takes the count.
 - Only seed 1 was run. The sign-off command's bench ran at four banks only, since it takes no bank override.
+
+BANKS at the top
+================
+
+The failing ``make rates`` above and design review E-3 gave the reason for an RTL change after the freeze. ``ibw_top``
+now has a parameter ``BANKS`` (default 4) that reaches the writer:
+
+- Each free list starts the banks at or above ``BANKS`` empty, with no fresh slot and a free count of 0. Such a bank
+  never holds a slot, so it is never eligible, and a return to it finds no allocated cell and counts as stray.
+- The scheduler chooses only among banks below ``BANKS``.
+- The commit owners take commits of those banks alone.
+
+The cell index keeps its two-bit bank field, and no port changed. ``FREE_COUNT`` of a missing bank reads 0
+(*Mundesley-IBW interface*, Registers).
+
+The top does not pass its ``BANKS`` down to the partitions. We tried it: with ``#(.BANKS (BANKS))`` on the four
+instances, synthesis of the top at four banks wrote the same cells but carried the parameter onto each hardened
+block::
+
+   ibw_part #(.BANKS(32'sh00000004)) u_part0 (
+
+The partition's netlist has no parameter, so the simulator refused to elaborate it under that top netlist, at each
+of the four instances. Verilator refuses the same override in the top's RTL (``Parameter not found``), and that is
+how sign-off's gate-level simulation of the partition runs its netlist. The partitions therefore take their count from
+their own build, the two values must agree (*Mundesley-IBW specification*, Design), and ``tb/ibw_banks.sv`` sets the
+bench, the top and the four partitions for the rate runs.
+
+Equivalence at four banks
+-------------------------
+
+Synthesis of the new top RTL (``make synth-top FLOW_BUILD=build/flow THREADS=4``, 1 min 31 s) gave a netlist that is
+byte for byte the synthesized top of commit 39ac9cf, with 80,488 cells and 21,200 flops. The frozen RTL synthesized
+again on this machine gave the same bytes as well, so the comparison is not an accident of one run. The
+equivalence check then proved the new RTL against the netlist of 39ac9cf, with registers matched by function, the
+16 macros and partitions compared at their pins, and ``scan_en`` and ``test_mode`` held at 0 (20 s, 1.7 GB)::
+
+   make eqcheck-top GATE_TOP_NETLIST=/var/cache/ibw/build/flow/ibw_top/synth/ibw_top.v \
+     GATE_TOP_PLACED=/var/cache/ibw/build/flow/ibw_top/synth/ibw_top.v GATE_TOP_STAGES=build/flow/ibw_top/synth/stages
+   EQUIVALENCE PASS ibw_top
+
+The equivalence script first refused the synthesized netlist (``no single scan_out port in the netlist``), because
+it only took ``scan_out`` out of a port list with one port a line, as layout writes it. With that fixed, a copy of the
+same netlist with ``bist_done`` and ``bist_fail`` of ``u_part0`` swapped fails, with a difference at
+``axi_rdata[12]`` (``EQUIVALENCE FAIL ibw_top: RTL against the netlist: not equivalent``).
+
+Bench and model
+---------------
+
+The bench has its own ``BANKS`` (default 4). The cell count, the expected free counts, the sweep of free cells and
+the workload's bars follow it, and the reference model fails any cell handed out in a bank at or above ``BANKS``.
+The workload also prints the count that each partition's ``CONFIG`` gives, which ``scripts/check_rates.py`` now reads,
+and the check no longer lets through the bench's four-bank bars.
+
+At three and two banks the workload's line-rate load is more than the specification asks the block to carry, so the
+bench allows drops there and checks them against the counters. At four banks nothing changed. The new checks were
+each seen to fail once:
+
+- The bench at three banks against the design at four (only the bench's ``BANKS`` set) fails on the first cells in
+  bank 3 (``cell ... lies in bank 3 of a partition with 3 banks``) and prints ``banks 4 4 4 4``.
+- The bench at three banks against the RTL of 39ac9cf with its partitions at three reports 0 writes and 0 words per
+  kcycle, ``only 100 of 768 cells were used`` and the free count of bank 3 of every partition at 62 against 0.
+
+Results
+-------
+
+``make rates`` on this branch, seed 1::
+
+   banks   writes  target   words  target
+       4     1000    1000    4000    4000
+       3      996     750    4000    3000
+       2      785     500    3051    2000
+   RATES PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANKS``
+     - Cell writes per kcycle, 39ac9cf
+     - Cell writes per kcycle, now
+     - Read words per kcycle, 39ac9cf
+     - Read words per kcycle, now
+     - Packets described / refused, now
+   * - 4
+     - 1000
+     - 1000 (target 1000)
+     - 4000
+     - 4000 (target 4000)
+     - 1,792 / 0
+   * - 3
+     - 0
+     - 996 (target 750)
+     - 0
+     - 4000 (target 3000)
+     - 1,792 / 0
+   * - 2
+     - 0
+     - 785 (target 500)
+     - 0
+     - 3051 (target 2000)
+     - 1,620 / 172
+
+Every run passes its bench, and seeds 2 and 3 give the same figures. At two banks the block carries 78.5% of line
+rate. The rest is dropped at the gather buffers and counted (252 packets truncated, 124 emptied and 172 refused), so
+785 is the rate under overload. Three banks hold almost the whole line rate with no drop.
+
+Sign-off's design and bench checks pass at four banks on this branch at both levels (15 of 15 runs at the top in
+76 s, 14 of 14 at the partition in 66 s, 1000 and 4000 per kcycle), and so do the unit benches and their four
+faults.
+
+The top also synthesizes at three banks (``BANKS=3`` as a parameter of the top), with 79,185 cells and 21,084 flops
+against 80,488 and 21,200 at four. A first version gated the writes of the missing bank's owner queue as well, and
+synthesis then warned that the queue is read without a driver. The writes are no longer gated, since the pick never
+pushes to a missing bank, and the check at four banks (same netlist, proof in 22 s) and both sign-off benches were
+repeated on the final RTL.
+
+We also ran the other bench runs at three and two banks in the simulator. They were written for four banks, and
+several offer more than a smaller block must carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANKS``
+     - Passing runs
+     - Failing runs and why
+   * - 3
+     - 10 of 11
+     - ``sizes``: 15 packets cut at 257 bytes, 97.6% of the crossbar
+   * - 2
+     - 7 of 11
+     - ``sizes``, ``held_bank``, ``core_reset``, ``ctl_reset``: packets dropped under full load, and in
+       ``held_bank`` ``LINK_STALLS`` no longer rises when 32 two-cell packets end together
+
+No run printed a failure other than these drops and the stall count.
+
+Open and not run
+----------------
+
+- The rates are met, so E-3 is closed and the pending row is gone. The workload has full cells only, and no run
+  measures the rate at three or two banks for a mix of full and one-word cells.
+- At two banks we have the rate under overload, not a run at half of line rate without drops.
+- The rate runs were not repeated in Verilator, which can't set the partitions from the bench. The pick-pipeline
+  model, coverage, mutants and the gate-level checks were not run. The layout was not rebuilt, since the top's
+  netlist at four banks is unchanged.

@@ -287,3 +287,25 @@ views, and are estimates.
      - -
      - -
      - bank_rates.rst
+   * - ``BANKS`` at the top, four banks
+     - ``ibw_top``
+     - synthesis, the netlist of 39ac9cf byte for byte, proved equal to the new RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 80,488
+     - -
+     - bank_rates.rst
+   * - workload at four, three and two banks (``BANKS`` at the top)
+     - ``ibw_top``
+     - RTL simulation (1000, 996 and 785 cell writes per kcycle)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bank_rates.rst

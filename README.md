@@ -12,11 +12,13 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. RTL is frozen at commit 39ac9cf: the last RTL change retimed five writer modules
+The design is **not signed off**. RTL is frozen at commit 39ac9cf: the last change before the freeze retimed five writer modules
 inside, with every port cycle-identical, after the routed top had shown the scheduler's own paths 75 ps short
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). What the top still misses lies between the levels and in the clock
 tree, which layout and budgets must close. Later RTL changes need a reason from a report, a review or a failing
-test. Both levels run from synthesis to GDS through the committed scripts with no router violation, and every
+test. One has had it since: the failing rates at three and two banks (E-3) gave `ibw_top` a `BANKS` parameter for
+its writer, and at four banks the synthesized top is still the netlist of 39ac9cf byte for byte
+([runs/bank_rates.rst](runs/bank_rates.rst)). Both levels run from synthesis to GDS through the committed scripts with no router violation, and every
 bench run passes at both levels. The partition has had a whole sign-off run on this layout, SIGNOFF FAIL with 24 checks passing: setup is met at
 every corner, and hold (by 4 ps in func mode, 21 ps in shift mode), the scan enable tree's slew and static drop
 fail. The pending list of that run still named the old setup miss and no electrical miss; it now names both.
@@ -53,9 +55,6 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
   routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
   free-list cluster. On this layout sign-off's ir check gives 3.59% VDD and 3.58% VSS.
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1).
-- The rates at three and two banks are not shown (E-3). `BANKS` reaches only the partitions, and the top's writer
-  keeps four banks per destination, so at three or two banks it picks banks that the partitions drop and the
-  workload stops at 0 cell writes per kcycle ([runs/bank_rates.rst](runs/bank_rates.rst)).
 - The top's 80,488 synthesized cells are above the specification's limit of 66,000, which stands. The
   specification now plans both levels by unit on their synthesized cells, 91,109 in the partition.
 
@@ -79,10 +78,10 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -81.1 ps top, slow corner, `scan_in[3]` (sign-off); -27.2 ps between levels, fast corner | rtl_freeze, top_signoff |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
-| cell writes per kcycle, three banks | at least 750 | 0, the top keeps four banks | `make rates`, bank_rates |
-| read words per kcycle, three banks | at least 3000 | 0 | `make rates`, bank_rates |
-| cell writes per kcycle, two banks | at least 500 | 0, the top keeps four banks | `make rates`, bank_rates |
-| read words per kcycle, two banks | at least 2000 | 0 | `make rates`, bank_rates |
+| cell writes per kcycle, three banks | at least 750 | 996 | `make rates`, bank_rates |
+| read words per kcycle, three banks | at least 3000 | 4000 | `make rates`, bank_rates |
+| cell writes per kcycle, two banks | at least 500 | 785, with the line-rate excess dropped | `make rates`, bank_rates |
+| read words per kcycle, two banks | at least 2000 | 3051 | `make rates`, bank_rates |
 | read latency | 5 cycles | 5 in every run | bench, `scripts/check_latency.py` |
 | header latency | at most 6 cycles | 3 | bench, `scripts/check_latency.py` |
 | zero drops at the crossbar's envelope | 0 drops | 0 (`sizes`) | bench |
