@@ -246,7 +246,29 @@ rate. The rest is dropped at the gather buffers and counted (252 packets truncat
 
 Sign-off's design and bench checks pass at four banks on this branch at both levels (15 of 15 runs at the top in
 76 s, 14 of 14 at the partition in 66 s, 1000 and 4000 per kcycle), and so do the unit benches and their four
-faults.
+faults. Its coverage and mutant checks give the figures that the README already states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Time
+   * - ``ibw_top``
+     - 99.9% (1,911 of 1,913)
+     - 99.7% (657 of 659)
+     - 27 of 30
+     - 18 of 20
+     - 15 min
+   * - ``ibw_part``
+     - 99.8% (844 of 846)
+     - 99.4% (319 of 321)
+     - 27 of 30
+     - 16 of 20
+     - 13 min
 
 The top also synthesizes at three banks (``BANKS=3`` as a parameter of the top), with 79,185 cells and 21,084 flops
 against 80,488 and 21,200 at four. A first version gated the writes of the missing bank's owner queue as well, and
@@ -280,5 +302,5 @@ Open and not run
   measures the rate at three or two banks for a mix of full and one-word cells.
 - At two banks we have the rate under overload, not a run at half of line rate without drops.
 - The rate runs were not repeated in Verilator, which can't set the partitions from the bench. The pick-pipeline
-  model, coverage, mutants and the gate-level checks were not run. The layout was not rebuilt, since the top's
-  netlist at four banks is unchanged.
+  model and the gate-level checks were not run, nor the equivalence script's own self-test, which needs placed
+  netlists. The layout was not rebuilt, since the top's netlist at four banks is unchanged.
