@@ -3,33 +3,137 @@ Integration notes
 =================
 
 Mundesley-IBW is placed eight times on the chip, once per ingress pipeline. Each copy fills a die corner against the
-SerDes, with its wide buses on the south edge. The ports, registers and timing are specified in *Mundesley-IBW
+SerDes. Its MAC, header and egress buses leave the south edge, descriptors and pointer returns the east edge, and
+control, clocks and test the west edge. The ports, registers and their timing are specified in *Mundesley-IBW
 interface*, and the sizes below are derived in *Mundesley-IBW specification*, section Floorplan.
 
-Outline and edges
-=================
+Outline
+=======
 
-The planned outline is 1,088 x 383 um, four partitions of 263 x 263 um in a row under a band of 120 um. It is an
-estimate and is recomputed from the first synthesis.
+The block is 1,271.808 x 401.760 um (0.511 mm2), as the die area of the routed layout gives it, with the core inset
+by 2.16 um on every side. Four partitions of 305.856 x 254.880 um stand in a row, ``u_part0`` westmost, on a strip
+of port buffers 4.32 um high. They are 8.64 um apart and 8.64 um from the core's west and east edges. The band
+above them, 138.24 um high, holds the rest of the top and every side pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left corner (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 1,271.808 x 401.760
+   * - Core
+     - 2.160, 2.160
+     - 1,267.488 x 397.440
+   * - Strip of south port buffers
+     - 2.160, 2.160
+     - 1,267.488 x 4.320
+   * - ``u_part0``
+     - 10.800, 6.480
+     - 305.856 x 254.880
+   * - ``u_part1``
+     - 325.296, 6.480
+     - 305.856 x 254.880
+   * - ``u_part2``
+     - 639.792, 6.480
+     - 305.856 x 254.880
+   * - ``u_part3``
+     - 954.288, 6.480
+     - 305.856 x 254.880
+   * - Band
+     - 2.160, 261.360
+     - 1,267.488 x 138.240
+
+Pins
+====
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Contents
+     - Layer
+     - Pins
+     - Contents, west to east or south to north
    * - South
-     - ``mac{p}_``, ``hdr{p}_``, ``egr{p}_`` for p = 0 to 3, group 0 westmost
+     - M5
+     - 8,500
+     - ``mac{p}_``, ``hdr{p}_``, ``egr{p}_`` for p = 0 to 3
    * - East
-     - ``desc{p}_``, ``fptr{p}_``
+     - M4
+     - 192
+     - ``desc{p}_``, ``fptr{p}_`` for p = 0 to 3
    * - West
-     - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``, ``axi_``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M4
+     - 198
+     - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, ``ctl_clk``, ``ctl_rst_n``,
+       ``axi_``
    * - North
-     - no pins
+     -
+     - none
+     -
 
-Within each group, the south pins run west to east ``mac_``, ``hdr_``, ``egr_``, bit 0 westmost in each bus, which
-is the neighbours' bus order. Each group's pins sit directly below its partition, so a group spans about 204 um of
-its partition's 263 um. Pins are on M5. The block uses metal up to M7 for signals and M8 and M9 for power, with bumps
-on a 50 um array alternating VDD and VSS over the block.
+Each pin is 0.5 um deep. The south pins of group p sit straight below the matching pins of its partition, from
+x = 14.940 + 314.496p to 312.492 + 314.496p um at about 0.14 um apart, so a group spans 297.6 um of its
+partition's 305.856 um. Within a group the buses run west to east in the order of their names:
+
+* ``mac{p}_data``, ``_end``, ``_eop``, ``_error``, ``_port``, ``_sop``, ``_start``, ``_valid``
+* ``hdr{p}_count``, ``_data``, ``_last``, ``_port``, ``_tag``, ``_valid``
+* ``egr{p}_req_cell``, ``_req_valid``, ``_req_word``, ``_rsp_bytes``, ``_rsp_data``, ``_rsp_end``, ``_rsp_next``,
+  ``_rsp_status``, ``_rsp_valid``, ``_rsv_bank``, ``_rsv_valid``
+
+Bit 0 is westmost in every bus (``mac0_data[0]`` at x = 14.940 um), which is the neighbours' bus order.
+
+The side pins are spread over the band's height, from y = 265.356 to 395.580 um at about 0.66 um apart, with bit 0
+southmost in each bus. On the east edge each group holds ``desc{p}_flags``, ``_head``, ``_length``, ``_port``,
+``_tag``, ``_valid``, ``fptr{p}_cell`` and ``_valid``, group 0 southmost. On the west edge ``scan_in[0]`` to
+``scan_in[35]`` come first, then ``scan_out[0]`` to ``scan_out[35]``, the test, reset and clock pins in the order of
+the table (``clk`` at y = 314.940 um, ``ctl_clk`` at 315.612 um), and the AXI4-Lite ports in the order of their
+names, from ``axi_araddr`` to ``axi_wvalid``.
+
+Layers
+======
+
+Signals route on M2 to M6 in the partitions and on M2 to M7 in the top. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1
+     - cell pins, supply rails
+     - cell pins, supply rails
+   * - M2
+     - signals, supply rails
+     - signals, supply rails
+   * - M3
+     - signals
+     - signals
+   * - M4
+     - signals, macro supply bars
+     - signals, register-file supply bars, east and west pins
+   * - M5
+     - signals, pins, straps every 5.4 um
+     - signals, south pins, straps every 5.4 um
+   * - M6
+     - signals, clock tree, straps every 5.4 um (the supply pins)
+     - signals, clock trunk, straps every 5.4 um
+   * - M7
+     - not used
+     - signals, vertical pieces of the clock trunk, straps every 10.8 um (5.4 um over the partitions)
+   * - M8
+     - not used
+     - horizontal straps 2.0 um wide, a pair every 6.0 um
+   * - M9
+     - not used
+     - vertical straps 3.0 um wide, a pair every 8.0 um (the supply pins)
+
+M8 covers two thirds of the block and M9 three quarters, and every lower layer is used across the whole area. The
+block therefore leaves no layer free for chip wires, which reach it only at its pins. The bumps land on the M9
+straps.
 
 Clocks and resets
 =================
