@@ -135,22 +135,84 @@ M8 covers two thirds of the block and M9 three quarters, and every lower layer i
 block therefore leaves no layer free for chip wires, which reach it only at its pins. The bumps land on the M9
 straps.
 
-Clocks and resets
-=================
+Clocks
+======
 
-``clk`` and ``ctl_clk`` enter at the west edge. ``ctl_clk`` must be ``clk`` divided by two, rising with every second
-rising edge of ``clk``, and the two must be delivered with matched insertion at the block's pins. The constraints
-take the two rising edges as coincident at the pins, within the clock uncertainty of 20 ps for setup and 10 ps for
-hold, so any offset between them at the pins comes out of the paths between the AXI4-Lite slave and the core. In
-``shift`` mode both clocks run at 5 ns and in phase, so the tester drives ``ctl_clk`` directly or the divider is
-bypassed. Inside the block ``ctl_clk`` runs through a copy of ``clk``'s trunk, so the two keep their offset at every
-corner. The block's own insertion delay is 650 ps within 590 to 710 ps at the slow corner, to match the parser.
+``clk`` (640 ps) and ``ctl_clk`` (1,280 ps) enter side by side on the west edge. ``ctl_clk`` must be ``clk``
+divided by two, with a 50% duty cycle, rising with every second rising edge of ``clk``. The constraints take the two
+rising edges as coincident at the pins, within the clock uncertainty of 20 ps for setup and 10 ps for hold, so any
+offset between them at the pins comes out of the transfers between the AXI4-Lite slave and the core. Those are timed
+at 640 ps, between the nearest edges. Inside the block ``ctl_clk`` runs through a copy of ``clk``'s trunk, so the two
+keep their offset at every corner. In ``shift`` mode both clocks run at 5 ns and in phase, so the tester drives
+``ctl_clk`` directly or the divider is bypassed.
 
-``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside. Both clocks must run
-while a reset is held. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``ctl_clk`` cycles for
-``ctl_rst_n``, both 5.12 ns. A shorter pulse still resets its domain for at least one cycle. A core reset empties
-the buffer and leaves traffic disabled. Counting rising edges of ``clk``, the ports stop accepting on the fifth edge
-after ``rst_n`` falls and accept again on the sixth edge after the first edge that samples it high.
+The clock delays below come from the routed layout of this release candidate (``make check-clock``, flat timing of
+both levels on extracted wires, without derate). They run from the clock pin to the clock pins of the 167,788
+registers, 164 of them on ``ctl_clk``. The skew band is the spread over all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - All registers, min / median / max (ps)
+     - Skew band (ps)
+     - ``ctl_clk`` registers, min / median / max (ps)
+   * - slow
+     - 681.7 / 737.9 / 766.3
+     - 84.6
+     - 700.2 / 722.1 / 723.0
+   * - typical
+     - 563.0 / 607.7 / 636.6
+     - 73.6
+     - 583.2 / 601.0 / 602.3
+   * - fast
+     - 500.4 / 542.5 / 571.2
+     - 70.8
+     - 521.3 / 537.6 / 539.0
+
+The skew band is within the 120 ps target at every corner. The insertion target is 650 ps within 590 to 710 ps at the
+slow corner, to match the parser, and it is missed: the latest register is 56.3 ps over the ceiling and the median
+87.9 ps over the target. At the slow corner the band's ``clk`` registers lie at 708.8 to 757.5 ps (median 742.5) and
+the partitions' at 681.7 to 766.3 ps, with ``u_part2`` and ``u_part3`` about 14 ps later than ``u_part0`` and
+``u_part1``. The median of the ``ctl_clk`` registers is 20.4 ps ahead of the band's ``clk`` median at the slow
+corner, 5.1 ps ahead at the typical corner and 3.3 ps behind at the fast corner.
+
+The chip's clock tree must take each clock pin as a sink with these delays, because the port budgets count from the
+registers' clock arrival (section Port budgets). In ``shift`` mode the clocks take the same trees, so the same
+delays apply.
+
+Resets
+======
+
+``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Both
+clocks must run while a reset is held. A shorter pulse still resets its domain for at least one cycle, but the
+lengths below are the ones that the testbench uses and that the chip must give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Ports stop accepting
+     - Ports accept again
+   * - ``rst_n``
+     - core (``clk``)
+     - 8 ``clk`` cycles, 5.12 ns
+     - on the fifth ``clk`` edge after the fall
+     - on the sixth ``clk`` edge after the first edge that samples it high
+   * - ``ctl_rst_n``
+     - AXI4-Lite slave (``ctl_clk``)
+     - 4 ``ctl_clk`` cycles, 5.12 ns
+     - ready and valid outputs at 0 from the second ``ctl_clk`` edge after the fall
+     - ready outputs rise on the third ``ctl_clk`` edge that samples it high
+
+The two resets need no order between them. Either can be asserted alone, with the effects that *Mundesley-IBW
+specification*, section Resets, describes, and the same lengths hold when both are asserted together. A core reset
+empties the buffer and leaves traffic disabled until software sets ``CTRL.enable`` (section Software sequence). An
+asynchronous release of ``rst_n`` can add one cycle before the first transfer is taken. The constraints bound each
+reset from its pin to its synchronizer by one period of its clock in ``func`` mode (640 and 1,280 ps), with no
+hold check.
 
 Obligations of the egress reader
 ================================
