@@ -214,6 +214,97 @@ asynchronous release of ``rst_n`` can add one cycle before the first transfer is
 reset from its pin to its synchronizer by one period of its clock in ``func`` mode (640 and 1,280 ps), with no
 hold check.
 
+Port budgets
+============
+
+The budgets are those of *Mundesley-IBW interface*, section Timing at the ports, as the constraints apply them. They
+count from the mean clock arrival at the level's registers at each corner, which is sign-off's convention, not from
+the clock pin. For the top that mean is taken over the band's registers, whose median is 742.5, 606.1 and 534.3 ps
+at the slow, typical and fast corners (section Clocks), within 9 ps of the whole block's median. An input window gives the
+earliest and latest change of the input after that clock arrival. An output window gives the chip's hold and setup
+time before the next edge at that arrival. Inputs are timed with a ``BUFx4`` driver and outputs with 4 fF of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min to max (ps)
+     - Output delay, min to max (ps)
+   * - ``mac{p}_``
+     - ``clk``
+     - 0 to 290
+     -
+   * - ``hdr{p}_``
+     - ``clk``
+     -
+     - 0 to 260
+   * - ``egr{p}_``
+     - ``clk``
+     - 0 to 320
+     - 0 to 320
+   * - ``desc{p}_``
+     - ``clk``
+     -
+     - 0 to 290
+   * - ``fptr{p}_``
+     - ``clk``
+     - 0 to 290
+     -
+   * - ``axi_``
+     - ``ctl_clk``
+     - 0 to 640
+     - 0 to 640
+   * - ``scan_in``, ``scan_out``, chains other than 3, ``shift`` mode
+     - ``clk``
+     - 0 to 2,000
+     - 0 to 2,000
+   * - ``scan_in[3]``, ``scan_out[3]``, ``shift`` mode
+     - ``ctl_clk``
+     - 0 to 2,000
+     - 0 to 2,000
+
+The scan ports have no budget in ``func`` mode, where ``scan_in`` is held at 0 and ``scan_out`` is not read.
+``test_mode`` and ``scan_en`` are static in each mode, and the resets are bounded as section Resets gives. Sign-off
+also holds the registers behind the ports of each clock within 32 ps (5% of the period) of their mean arrival at
+every corner.
+
+Supply and IR drop
+==================
+
+The block has one supply, ``VDD`` and ``VSS``. The top's supply pins are its M9 straps, each 3.0 um wide and running
+from y = 2.151 to 399.609 um: 158 of ``VDD`` at x = 8.160 + 8k um and 159 of ``VSS`` at x = 4.160 + 8k um.
+
+The grid was designed, and its drop analysed, for bumps on a 50 um array over the die, alternating ``VDD`` and
+``VSS`` along both rows and columns. The array has 26 columns and 8 rows, centred on the die, with the first column
+at x = 10.904 um and the first row at y = 25.880 um. The south-west bump is ``VDD``, so there are 104 bumps of each
+rail. Each bump is modelled as a 16 x 16 um pad, fed at the two M9 straps of its rail that run under it. A bump array
+placed otherwise needs the drop analysis again.
+
+The specification's limit is 3% static drop per rail at 1.25 times the power-virus power, which is 2.4% at the virus
+power itself (every port at line rate, each word the complement of the last, every bank slot used). The drops of the
+two levels add, so the limit is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.70 V
+   * - Partition
+     - 0.8%
+     - 5.6 mV
+   * - Top
+     - 1.6%
+     - 11.2 mV
+   * - Block
+     - 2.4%
+     - 16.8 mV
+
+The top's share is the larger because its grid carries the whole block's current from the bumps to the partitions'
+M6 supply pins. The bumps are ideal sources in the analysis, so the drop in the package and the bumps is outside
+these shares.
+
 Obligations of the egress reader
 ================================
 
