@@ -340,6 +340,57 @@ Software sequence
 ``CTRL.enable`` is cleared only while the MAC is idle. A packet whose words stop while the block is disabled and
 resume after it is enabled again is stored with a gap and not flagged.
 
+Test
+====
+
+``test_mode`` is 1 in scan test and 0 in function and MBIST, and ``scan_en`` is 1 while the chains shift. The
+constraints time two modes: ``func``, with both at 0, and ``shift``, with both at 1 and both clocks at 5 ns in phase.
+A capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not timed by them. Under ``test_mode`` both resets come
+straight from their pins, so the tester controls them and shift data never reaches a reset, and every clock gate
+passes its clock. MBIST runs at speed in ``func`` mode and is started through ``CTRL`` (*Mundesley-IBW interface*,
+section MBIST).
+
+Every register is a scan flop except the first stage of the two reset synchronizers. Placement stitches the flops of
+each clock domain by location into chains of equal length, so a chain never mixes clocks and needs no lockup latch.
+Top chains 0 to 2 hold the band's ``clk`` registers and chain 3 the AXI4-Lite slave's ``ctl_clk`` registers. Top
+chain 4 + 8p + k is chain k of partition p, which passes through the top on its own ports. ``scan_in[n]`` and
+``scan_out[n]`` belong to chain n and stand on the west edge in that order (section Pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock and registers
+     - Flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1
+     - ``clk``, band
+     - 7,012
+     - same
+   * - 2
+     - ``clk``, band
+     - 7,011
+     - inverted
+   * - 3
+     - ``ctl_clk``, AXI4-Lite slave
+     - 163
+     - inverted
+   * - 4 + 8p + k for k = 0 to 6
+     - ``clk``, partition p
+     - 4,581
+     - inverted
+   * - 11, 19, 27, 35 (k = 7)
+     - ``clk``, partition p
+     - 4,580
+     - same
+
+The scan flops have an inverting output only, so each stage inverts. A bit shifted into a chain of L flops appears
+at ``scan_out`` L cycles later, inverted when L is odd. Counted from 1 at ``scan_in``, the flop at an odd position
+holds the bit as it was shifted in and the flop at an even position its complement, and the patterns must be written
+for that. A full load takes 7,012 shift cycles, 35.1 us at 200 MHz. The scan shift check (``make scan-shift-top``)
+shifts a pattern through each chain of the routed netlists and compares its length and inversion with the chain's
+structure. It passed for all 36 chains on the routed netlists of commit 39ac9cf.
+
 Hand-off views
 ==============
 
