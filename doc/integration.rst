@@ -220,9 +220,10 @@ Port budgets
 The budgets are those of *Mundesley-IBW interface*, section Timing at the ports, as the constraints apply them. They
 count from the mean clock arrival at the level's registers at each corner, which is sign-off's convention, not from
 the clock pin. For the top that mean is taken over the band's registers, whose median is 742.5, 606.1 and 534.3 ps
-at the slow, typical and fast corners (section Clocks), within 9 ps of the whole block's median. An input window gives the
-earliest and latest change of the input after that clock arrival. An output window gives the chip's hold and setup
-time before the next edge at that arrival. Inputs are timed with a ``BUFx4`` driver and outputs with 4 fF of load.
+at the slow, typical and fast corners (section Clocks), within 9 ps of the whole block's median. An input window
+gives the earliest and latest change of the input after that clock arrival. An output window gives the chip's hold
+and setup time before the next edge at that arrival. Inputs are timed with a ``BUFx4`` driver and outputs with 4 fF
+of load.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +391,61 @@ holds the bit as it was shifted in and the flop at an even position its compleme
 for that. A full load takes 7,012 shift cycles, 35.1 us at 200 MHz. The scan shift check (``make scan-shift-top``)
 shifts a pattern through each chain of the routed netlists and compares its length and inversion with the chain's
 structure. It passed for all 36 chains on the routed netlists of commit 39ac9cf.
+
+Known misses
+============
+
+The block is not signed off, and the README keeps the current list of misses with the run behind each. The misses
+below matter to integration. The clock figures come from the routed layout of this release candidate, and the
+sign-off figures from the routed layout of commit 39ac9cf, whose clock tree has since been rebuilt. Timing figures
+that cross the partition boundary rest on the partition's timing view, which carries the SRAMs' typical-only timing,
+and the drop figures rest on the SRAMs' estimated power, so both are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+     - Target
+     - Source
+   * - Clock insertion, slow corner
+     - registers at 681.7 to 766.3 ps, median 737.9 ps
+     - 650 ps, within 590 to 710 ps
+     - ``make check-clock``, this release candidate
+   * - Setup of the top, ``func``, slow corner
+     - -86.0 ps, 1,823 endpoints, ``mac0`` and ``mac1`` inputs at -83.8 ps, ``egr2`` outputs at -21.7 ps
+       (estimate)
+     - 0
+     - sign-off, commit 39ac9cf
+   * - Hold of the top, ``func``, fast corner
+     - -158.8 ps, 3,041 endpoints, at the ``egr`` and ``mac`` inputs of groups 2 and 3 (estimate)
+     - 0
+     - sign-off, commit 39ac9cf
+   * - Skew of the top's 192 port registers of ``clk``
+     - 57.5 ps typical, 83.9 ps fast
+     - 32 ps
+     - sign-off, commit 39ac9cf
+   * - Hold of the partition
+     - -4.3 ps at eight ``mac_data`` inputs (``func``, fast corner), -21.1 ps at one ``scan_in`` path (``shift``,
+       slow corner)
+     - 0
+     - sign-off, commit 39ac9cf
+   * - Slew
+     - 135 scan enable pins in the partition (worst 362.7 ps), 16 pins on the partitions' ``scan_out[0]`` nets in
+       the top (worst 396.4 ps)
+     - 320 ps
+     - sign-off, commit 39ac9cf
+   * - Static drop at virus power
+     - partition 2.01% ``VDD``, 1.93% ``VSS``, top 3.59% ``VDD``, 3.58% ``VSS`` (estimates)
+     - 0.8% partition, 1.6% top
+     - sign-off, commit 39ac9cf
+   * - Line rate of 65, 257 and 1,500-byte packets
+     - 51%, 15% and 1% more crossbar words than one a cycle
+     - one a cycle
+     - *Design review*, row E-1
+
+Most of the top's timing misses lie at the south ports, so those budgets are not met on that layout. On this release
+candidate the flow's own final report of the top reads -95.2 ps for setup and -24.9 ps for hold (estimates).
 
 Hand-off views
 ==============
