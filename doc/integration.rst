@@ -170,8 +170,8 @@ registers, 164 of them on ``ctl_clk``. The skew band is the spread over all of t
      - 70.8
      - 521.3 / 537.6 / 539.0
 
-The skew band is within the 120 ps target at every corner. The insertion target is 650 ps within 590 to 710 ps at the
-slow corner, to match the parser, and it is missed: the latest register is 56.3 ps over the ceiling and the median
+The skew band is within the 120 ps target at every corner. The insertion target of 650 ps within 590 to 710 ps at
+the slow corner, set to match the parser, is missed. The latest register is 56.3 ps over the ceiling and the median
 87.9 ps over the target. At the slow corner the band's ``clk`` registers lie at 708.8 to 757.5 ps (median 742.5) and
 the partitions' at 681.7 to 766.3 ps, with ``u_part2`` and ``u_part3`` about 14 ps later than ``u_part0`` and
 ``u_part1``. The median of the ``ctl_clk`` registers is 20.4 ps ahead of the band's ``clk`` median at the slow
@@ -218,12 +218,12 @@ Port budgets
 ============
 
 The budgets are those of *Mundesley-IBW interface*, section Timing at the ports, as the constraints apply them. They
-count from the mean clock arrival at the level's registers at each corner, which is sign-off's convention, not from
-the clock pin. For the top that mean is taken over the band's registers, whose median is 742.5, 606.1 and 534.3 ps
-at the slow, typical and fast corners (section Clocks), within 9 ps of the whole block's median. An input window
-gives the earliest and latest change of the input after that clock arrival. An output window gives the chip's hold
-and setup time before the next edge at that arrival. Inputs are timed with a ``BUFx4`` driver and outputs with 4 fF
-of load.
+count from the mean clock arrival at the level's registers of the port's clock at each corner, which is sign-off's
+convention, not from the clock pin. For ``clk`` in the top that mean is taken over the band's registers, whose median on
+the routed layout of this release candidate is 742.5, 606.1 and 534.3 ps at the slow, typical and fast corners, within 9
+ps of the whole block's median. An input window gives the earliest and latest change of the input after that clock
+arrival. An output window gives the chip's hold and setup time before the next edge at that arrival. Inputs are timed
+with a ``BUFx4`` driver and outputs with 4 fF of load.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Supply and IR drop
 ==================
 
 The block has one supply, ``VDD`` and ``VSS``. The top's supply pins are its M9 straps, each 3.0 um wide and running
-from y = 2.151 to 399.609 um: 158 of ``VDD`` at x = 8.160 + 8k um and 159 of ``VSS`` at x = 4.160 + 8k um.
+from y = 2.151 to 399.609 um. There are 158 of ``VDD`` at x = 8.160 + 8k um and 159 of ``VSS`` at x = 4.160 + 8k um.
 
 The grid was designed, and its drop analysed, for bumps on a 50 um array over the die, alternating ``VDD`` and
 ``VSS`` along both rows and columns. The array has 26 columns and 8 rows, centred on the die, with the first column
