@@ -10,10 +10,10 @@ interface*, and the sizes below are derived in *Mundesley-IBW specification*, se
 Outline
 =======
 
-The block is 1,271.808 x 401.760 um (0.511 mm2), as the die area of the routed layout gives it, with the core inset
-by 2.16 um on every side. Four partitions of 305.856 x 254.880 um stand in a row, ``u_part0`` westmost, on a strip
-of port buffers 4.32 um high. They are 8.64 um apart and 8.64 um from the core's west and east edges. The band
-above them, 138.24 um high, holds the rest of the top and every side pin.
+The block is 1,271.808 x 401.760 um (0.511 mm2), as the die area of the routed layout gives it, with the core inset by
+2.16 um on each side. Four partitions of 305.856 x 254.880 um stand in a row, ``u_part0`` westmost, on a strip of port
+buffers 4.32 um high. They are 8.64 um apart and 8.64 um from the core's west and east edges. The band above them,
+138.24 um high, holds the rest of the top and all side pins.
 
 .. list-table::
    :header-rows: 1
@@ -74,23 +74,23 @@ Pins
      - none
      -
 
-Each pin is 0.5 um deep. The south pins of group p sit straight below the matching pins of its partition, from
-x = 14.940 + 314.496p to 312.492 + 314.496p um at about 0.14 um apart, so a group spans 297.6 um of its
-partition's 305.856 um. Within a group the buses run west to east in the order of their names:
+Each pin is 0.5 um deep. The south pins of group p sit straight below the matching pins of its partition, from x =
+14.940 + 314.496p to 312.492 + 314.496p um at about 0.14 um apart. A group spans 297.6 um of its partition's 305.856 um.
+Within a group the buses run west to east in the order of their names:
 
 * ``mac{p}_data``, ``_end``, ``_eop``, ``_error``, ``_port``, ``_sop``, ``_start``, ``_valid``
 * ``hdr{p}_count``, ``_data``, ``_last``, ``_port``, ``_tag``, ``_valid``
 * ``egr{p}_req_cell``, ``_req_valid``, ``_req_word``, ``_rsp_bytes``, ``_rsp_data``, ``_rsp_end``, ``_rsp_next``,
   ``_rsp_status``, ``_rsp_valid``, ``_rsv_bank``, ``_rsv_valid``
 
-Bit 0 is westmost in every bus (``mac0_data[0]`` at x = 14.940 um), which is the neighbours' bus order.
+Bit 0 is westmost in each bus (``mac0_data[0]`` at x = 14.940 um), which is the neighbours' bus order.
 
 The side pins are spread over the band's height, from y = 265.356 to 395.580 um at about 0.66 um apart, with bit 0
-southmost in each bus. On the east edge each group holds ``desc{p}_flags``, ``_head``, ``_length``, ``_port``,
-``_tag``, ``_valid``, ``fptr{p}_cell`` and ``_valid``, group 0 southmost. On the west edge ``scan_in[0]`` to
-``scan_in[35]`` come first, then ``scan_out[0]`` to ``scan_out[35]``, the test, reset and clock pins in the order of
-the table (``clk`` at y = 314.940 um, ``ctl_clk`` at 315.612 um), and the AXI4-Lite ports in the order of their
-names, from ``axi_araddr`` to ``axi_wvalid``.
+southmost in each bus. On the east edge each group holds ``desc{p}_flags``, ``_head``, ``_length``, ``_port``, ``_tag``,
+``_valid``, ``fptr{p}_cell`` and ``_valid``, group 0 southmost. On the west edge ``scan_in[0]`` to ``scan_in[35]`` come
+first, then ``scan_out[0]`` to ``scan_out[35]``, the test, reset and clock pins in the order of the table (``clk`` at
+y = 314.940 um, ``ctl_clk`` at 315.612 um), and the AXI4-Lite ports in the order of their names, from ``axi_araddr`` to
+``axi_wvalid``.
 
 Layers
 ======
@@ -116,14 +116,14 @@ Signals route on M2 to M6 in the partitions and on M2 to M7 in the top. M8 and M
      - signals, macro supply bars
      - signals, register-file supply bars, east and west pins
    * - M5
-     - signals, pins, straps every 5.4 um
-     - signals, south pins, straps every 5.4 um
+     - signals, pins, straps at 5.4 um pitch
+     - signals, south pins, straps at 5.4 um pitch
    * - M6
-     - signals, clock tree, straps every 5.4 um (the supply pins)
-     - signals, clock trunk, straps every 5.4 um
+     - signals, clock tree, straps at 5.4 um pitch (the supply pins)
+     - signals, clock trunk, straps at 5.4 um pitch
    * - M7
      - not used
-     - signals, vertical pieces of the clock trunk, straps every 10.8 um (5.4 um over the partitions)
+     - signals, vertical pieces of the clock trunk, straps at 10.8 um pitch (5.4 um over the partitions)
    * - M8
      - not used
      - horizontal straps 2.0 um wide, a pair every 6.0 um
@@ -131,24 +131,23 @@ Signals route on M2 to M6 in the partitions and on M2 to M7 in the top. M8 and M
      - not used
      - vertical straps 3.0 um wide, a pair every 8.0 um (the supply pins)
 
-M8 covers two thirds of the block and M9 three quarters, and every lower layer is used across the whole area. The
-block therefore leaves no layer free for chip wires, which reach it only at its pins. The bumps land on the M9
-straps.
+M8 covers two thirds of the block and M9 three quarters, and the lower layers are used across the whole area. The block
+therefore leaves no layer free for chip wires, which reach it only at its pins. The bumps land on the M9 straps.
 
 Clocks
 ======
 
-``clk`` (640 ps) and ``ctl_clk`` (1,280 ps) enter side by side on the west edge. ``ctl_clk`` must be ``clk``
-divided by two, with a 50% duty cycle, rising with every second rising edge of ``clk``. The constraints take the two
-rising edges as coincident at the pins, within the clock uncertainty of 20 ps for setup and 10 ps for hold, so any
-offset between them at the pins comes out of the transfers between the AXI4-Lite slave and the core. Those are timed
-at 640 ps, between the nearest edges. Inside the block ``ctl_clk`` runs through a copy of ``clk``'s trunk, so the two
-keep their offset at every corner. In ``shift`` mode both clocks run at 5 ns and in phase, so the tester drives
-``ctl_clk`` directly or the divider is bypassed.
+``clk`` (640 ps) and ``ctl_clk`` (1,280 ps) enter side by side on the west edge. ``ctl_clk`` must be ``clk`` divided by
+two, with a 50% duty cycle, rising with every second rising edge of ``clk``. The constraints take the two rising edges
+as coincident at the pins, within the clock uncertainty of 20 ps for setup and 10 ps for hold, so any offset between
+them at the pins comes out of the transfers between the AXI4-Lite slave and the core. Those are timed at 640 ps, between
+the nearest edges. Inside the block ``ctl_clk`` runs through a copy of ``clk``'s trunk, and the two keep their offset at
+every corner. In ``shift`` mode both clocks run at 5 ns and in phase, so the tester drives ``ctl_clk`` directly or the
+divider is bypassed.
 
-The clock delays below come from the routed layout of this release candidate (``make check-clock``, flat timing of
-both levels on extracted wires, without derate). They run from the clock pin to the clock pins of the 167,788
-registers, 164 of them on ``ctl_clk``. The skew band is the spread over all of them.
+The clock delays below come from the routed layout of this release candidate (``make check-clock``, flat timing of both
+levels on extracted wires, without derate). They run from the clock pin to the clock pins of the 167,788 registers, 164
+of them on ``ctl_clk``. The skew band is the spread over all of them.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +169,7 @@ registers, 164 of them on ``ctl_clk``. The skew band is the spread over all of t
      - 70.8
      - 521.3 / 537.6 / 539.0
 
-The skew band is within the 120 ps target at every corner. The insertion target of 650 ps within 590 to 710 ps at
+The skew band is within the 120 ps target at all three corners. The insertion target of 650 ps within 590 to 710 ps at
 the slow corner, set to match the parser, is missed. The latest register is 56.3 ps over the ceiling and the median
 87.9 ps over the target. At the slow corner the band's ``clk`` registers lie at 708.8 to 757.5 ps (median 742.5) and
 the partitions' at 681.7 to 766.3 ps, with ``u_part2`` and ``u_part3`` about 14 ps later than ``u_part0`` and
@@ -178,15 +177,15 @@ the partitions' at 681.7 to 766.3 ps, with ``u_part2`` and ``u_part3`` about 14 
 corner, 5.1 ps ahead at the typical corner and 3.3 ps behind at the fast corner.
 
 The chip's clock tree must take each clock pin as a sink with these delays, because the port budgets count from the
-registers' clock arrival (section Port budgets). In ``shift`` mode the clocks take the same trees, so the same
-delays apply.
+registers' clock arrival (section Port budgets). In ``shift`` mode the clocks take the same trees and the same delays
+apply.
 
 Resets
 ======
 
-``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Both
-clocks must run while a reset is held. A shorter pulse still resets its domain for at least one cycle, but the
-lengths below are the ones that the testbench uses and that the chip must give.
+``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside in its domain. Both clocks
+must run while a reset is held. A shorter pulse still resets its domain for at least one cycle, but the lengths below
+are the ones that the testbench uses and that the chip must give.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +209,8 @@ lengths below are the ones that the testbench uses and that the chip must give.
 The two resets need no order between them. Either can be asserted alone, with the effects that *Mundesley-IBW
 specification*, section Resets, describes, and the same lengths hold when both are asserted together. A core reset
 empties the buffer and leaves traffic disabled until software sets ``CTRL.enable`` (section Software sequence). An
-asynchronous release of ``rst_n`` can add one cycle before the first transfer is taken. The constraints bound each
-reset from its pin to its synchronizer by one period of its clock in ``func`` mode (640 and 1,280 ps), with no
-hold check.
+asynchronous release of ``rst_n`` can add one cycle before the first transfer is taken. The constraints bound each reset
+from its pin to its synchronizer by one period of its clock in ``func`` mode (640 and 1,280 ps), with no hold check.
 
 Port budgets
 ============
@@ -266,9 +264,8 @@ with a ``BUFx4`` driver and outputs with 4 fF of load.
      - 0 to 2,000
 
 The scan ports have no budget in ``func`` mode, where ``scan_in`` is held at 0 and ``scan_out`` is not read.
-``test_mode`` and ``scan_en`` are static in each mode, and the resets are bounded as section Resets gives. Sign-off
-also holds the registers behind the ports of each clock within 32 ps (5% of the period) of their mean arrival at
-every corner.
+``test_mode`` and ``scan_en`` are static in each mode, and the resets are bounded as section Resets gives. Sign-off also
+holds the registers behind the ports of each clock within 32 ps (5% of the period) of their mean arrival at each corner.
 
 Supply and IR drop
 ==================
@@ -276,15 +273,15 @@ Supply and IR drop
 The block has one supply, ``VDD`` and ``VSS``. The top's supply pins are its M9 straps, each 3.0 um wide and running
 from y = 2.151 to 399.609 um. There are 158 of ``VDD`` at x = 8.160 + 8k um and 159 of ``VSS`` at x = 4.160 + 8k um.
 
-The grid was designed, and its drop analysed, for bumps on a 50 um array over the die, alternating ``VDD`` and
-``VSS`` along both rows and columns. The array has 26 columns and 8 rows, centred on the die, with the first column
-at x = 10.904 um and the first row at y = 25.880 um. The south-west bump is ``VDD``, so there are 104 bumps of each
-rail. Each bump is modelled as a 16 x 16 um pad, fed at the two M9 straps of its rail that run under it. A bump array
-placed otherwise needs the drop analysis again.
+The grid was designed, and its drop analysed, for bumps on a 50 um array over the die, alternating ``VDD`` and ``VSS``
+along both rows and columns. The array has 26 columns and 8 rows, centred on the die, with the first column at x =
+10.904 um and the first row at y = 25.880 um. The south-west bump is ``VDD``, and there are 104 bumps of each rail. Each
+bump is modelled as a 16 x 16 um pad, fed at the two M9 straps of its rail that run under it. A bump array placed
+otherwise needs the drop analysis again.
 
 The specification's limit is 3% static drop per rail at 1.25 times the power-virus power, which is 2.4% at the virus
-power itself (every port at line rate, each word the complement of the last, every bank slot used). The drops of the
-two levels add, so the limit is shared:
+power itself (every port at line rate, each word the complement of the last, every bank slot used). The drops of the two
+levels add, so the limit is shared:
 
 .. list-table::
    :header-rows: 1
@@ -302,9 +299,9 @@ two levels add, so the limit is shared:
      - 2.4%
      - 16.8 mV
 
-The top's share is the larger because its grid carries the whole block's current from the bumps to the partitions'
-M6 supply pins. The bumps are ideal sources in the analysis, so the drop in the package and the bumps is outside
-these shares.
+The top's share is the larger because its grid carries the whole block's current from the bumps to the partitions' M6
+supply pins. The bumps are ideal sources in the analysis, and the drop in the package and the bumps is outside these
+shares.
 
 Obligations of the egress reader
 ================================
@@ -338,24 +335,24 @@ Software sequence
 3. Optionally run MBIST (``CTRL.mbist_start``), read the results, and make a core reset.
 4. Write ``CTRL.enable`` = 1.
 
-``CTRL.enable`` is cleared only while the MAC is idle. A packet whose words stop while the block is disabled and
-resume after it is enabled again is stored with a gap and not flagged.
+``CTRL.enable`` is cleared only while the MAC is idle. A packet whose words stop while the block is disabled and resume
+after it is enabled again is stored with a gap and not flagged.
 
 Test
 ====
 
 ``test_mode`` is 1 in scan test and 0 in function and MBIST, and ``scan_en`` is 1 while the chains shift. The
-constraints time two modes: ``func``, with both at 0, and ``shift``, with both at 1 and both clocks at 5 ns in phase.
-A capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not timed by them. Under ``test_mode`` both resets come
-straight from their pins, so the tester controls them and shift data never reaches a reset, and every clock gate
-passes its clock. MBIST runs at speed in ``func`` mode and is started through ``CTRL`` (*Mundesley-IBW interface*,
-section MBIST).
+constraints time two modes: ``func``, with both at 0, and ``shift``, with both at 1 and both clocks at 5 ns in phase. A
+capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not timed by them. Under ``test_mode`` both resets come
+straight from their pins, which the tester then controls, and shift data cannot reach a reset. The clock gates pass
+their clocks. MBIST runs at speed in ``func`` mode and is started through ``CTRL`` (*Mundesley-IBW interface*, section
+MBIST).
 
-Every register is a scan flop except the first stage of the two reset synchronizers. Placement stitches the flops of
-each clock domain by location into chains of equal length, so a chain never mixes clocks and needs no lockup latch.
-Top chains 0 to 2 hold the band's ``clk`` registers and chain 3 the AXI4-Lite slave's ``ctl_clk`` registers. Top
-chain 4 + 8p + k is chain k of partition p, which passes through the top on its own ports. ``scan_in[n]`` and
-``scan_out[n]`` belong to chain n and stand on the west edge in that order (section Pins).
+All registers are scan flops except the first stage of the two reset synchronizers. Placement stitches the flops of each
+clock domain by location into chains of equal length. No chain mixes clocks, and none needs a lockup latch. Top chains 0
+to 2 hold the band's ``clk`` registers and chain 3 the AXI4-Lite slave's ``ctl_clk`` registers. Top chain 4 + 8p + k is
+chain k of partition p, which passes through the top unchanged. ``scan_in[n]`` and ``scan_out[n]`` belong to chain n and
+stand on the west edge in that order (section Pins).
 
 .. list-table::
    :header-rows: 1
@@ -385,21 +382,21 @@ chain 4 + 8p + k is chain k of partition p, which passes through the top on its 
      - 4,580
      - same
 
-The scan flops have an inverting output only, so each stage inverts. A bit shifted into a chain of L flops appears
-at ``scan_out`` L cycles later, inverted when L is odd. Counted from 1 at ``scan_in``, the flop at an odd position
-holds the bit as it was shifted in and the flop at an even position its complement, and the patterns must be written
-for that. A full load takes 7,012 shift cycles, 35.1 us at 200 MHz. The scan shift check (``make scan-shift-top``)
-shifts a pattern through each chain of the routed netlists and compares its length and inversion with the chain's
-structure. It passed for all 36 chains on the routed netlists of commit 39ac9cf.
+The scan flops have an inverting output only, so each stage inverts. A bit shifted into a chain of L flops appears at
+``scan_out`` L cycles later, inverted when L is odd. Counted from 1 at ``scan_in``, the flop at an odd position holds
+the bit as it was shifted in and the flop at an even position its complement, and the patterns must be written for that.
+A full load takes 7,012 shift cycles, 35.1 us at 200 MHz. The scan shift check (``make scan-shift-top``) shifts a
+pattern through each chain of the routed netlists and compares its length and inversion with the chain's structure. It
+passed for all 36 chains on the routed netlists of commit 39ac9cf.
 
 Known misses
 ============
 
-The block is not signed off, and the README keeps the current list of misses with the run behind each. The misses
-below matter to integration. The clock figures come from the routed layout of this release candidate, and the
-sign-off figures from the routed layout of commit 39ac9cf, whose clock tree has since been rebuilt. Timing figures
-that cross the partition boundary rest on the partition's timing view, which carries the SRAMs' typical-only timing,
-and the drop figures rest on the SRAMs' estimated power, so both are estimates.
+The block is not signed off, and the README keeps the current list of misses with the run behind each. The misses below
+matter to integration. The clock figures come from the routed layout of this release candidate, and the sign-off figures
+from the routed layout of commit 39ac9cf, whose clock tree has since been rebuilt. Timing figures that cross the
+partition boundary rest on the partition's timing view, which carries the SRAMs' typical-only timing, and the drop
+figures rest on the SRAMs' estimated power, so both are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +441,8 @@ and the drop figures rest on the SRAMs' estimated power, so both are estimates.
      - one a cycle
      - *Design review*, row E-1
 
-Most of the top's timing misses lie at the south ports, so those budgets are not met on that layout. On this release
-candidate the flow's own final report of the top reads -95.2 ps for setup and -24.9 ps for hold (estimates).
+Most of the top's timing misses lie at the south ports, whose budgets are not met on that layout. On this release
+candidate the flow's final report of the top reads -95.2 ps for setup and -24.9 ps for hold (estimates).
 
 Hand-off views
 ==============
