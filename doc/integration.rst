@@ -116,7 +116,7 @@ Signals route on M2 to M6 in the partitions and on M2 to M7 in the top. M8 and M
      - signals, macro supply bars
      - signals, register-file supply bars, east and west pins
    * - M5
-     - signals, pins, straps at 5.4 um pitch
+     - signals, clock tree, pins, straps at 5.4 um pitch
      - signals, south pins, straps at 5.4 um pitch
    * - M6
      - signals, clock tree, straps at 5.4 um pitch (the supply pins)
@@ -344,7 +344,7 @@ Test
 ``test_mode`` is 1 in scan test and 0 in function and MBIST, and ``scan_en`` is 1 while the chains shift. The
 constraints time two modes: ``func``, with both at 0, and ``shift``, with both at 1 and both clocks at 5 ns in phase. A
 capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not timed by them. Under ``test_mode`` both resets come
-straight from their pins, which the tester then controls, and shift data cannot reach a reset. The clock gates pass
+straight from their pins, which the tester then controls, and shift data cannot reach a reset. The clock gates then pass
 their clocks. MBIST runs at speed in ``func`` mode and is started through ``CTRL`` (*Mundesley-IBW interface*, section
 MBIST).
 
