@@ -437,8 +437,8 @@ figures rest on the SRAMs' estimated power, so both are estimates.
      - 0.8% partition, 1.6% top
      - sign-off, commit 39ac9cf
    * - Line rate of 65, 257 and 1,500-byte packets
-     - 51%, 15% and 1% more crossbar words than one a cycle
-     - one a cycle
+     - needs 51%, 15% and 1% more crossbar words than the one a cycle that the crossbar carries
+     - line rate
      - *Design review*, row E-1
 
 Most of the top's timing misses lie at the south ports, whose budgets are not met on that layout. On this release
