@@ -253,7 +253,8 @@ AXI4-Lite (west, ``ctl_clk``)
 Timing at the ports
 -------------------
 
-Delays are from the clock edge at the block's port, at the slow corner.
+Delays count from the mean clock arrival at the block's own registers, as the constraints set them, at the slow
+corner. Chip integration adds the block's insertion delay where it times against the clock at the port.
 
 .. list-table::
    :header-rows: 1
