@@ -145,7 +145,7 @@ the nearest edges. Inside the block ``ctl_clk`` runs through a copy of ``clk``'s
 every corner. In ``shift`` mode both clocks run at 5 ns and in phase, so the tester drives ``ctl_clk`` directly or the
 divider is bypassed.
 
-The clock delays below come from the routed layout of this release candidate (``make check-clock``, flat timing of both
+The clock delays below come from the routed layout of commit 72ca1aa (``make check-clock``, flat timing of both
 levels on extracted wires, without derate). They run from the clock pin to the clock pins of the 167,788 registers, 164
 of them on ``ctl_clk``. The skew band is the spread over all of them.
 
@@ -218,7 +218,7 @@ Port budgets
 The budgets are those of *Mundesley-IBW interface*, section Timing at the ports, as the constraints apply them. They
 count from the mean clock arrival at the level's registers of the port's clock at each corner, which is sign-off's
 convention, not from the clock pin. For ``clk`` in the top that mean is taken over the band's registers, whose median on
-the routed layout of this release candidate is 742.5, 606.1 and 534.3 ps at the slow, typical and fast corners, within 9
+the routed layout of commit 72ca1aa is 742.5, 606.1 and 534.3 ps at the slow, typical and fast corners, within 9
 ps of the whole block's median. An input window gives the earliest and latest change of the input after that clock
 arrival. An output window gives the chip's hold and setup time before the next edge at that arrival. Inputs are timed
 with a ``BUFx4`` driver and outputs with 4 fF of load.
@@ -393,7 +393,7 @@ Known misses
 ============
 
 The block is not signed off, and the README keeps the current list of misses with the run behind each. The misses below
-matter to integration. The clock figures come from the routed layout of this release candidate, and the sign-off figures
+matter to integration. The clock figures come from the routed layout of commit 72ca1aa, and the sign-off figures
 from the routed layout of commit 39ac9cf, whose clock tree has since been rebuilt. Timing figures that cross the
 partition boundary rest on the partition's timing view, which carries the SRAMs' typical-only timing, and the drop
 figures rest on the SRAMs' estimated power, so both are estimates.
@@ -408,7 +408,7 @@ figures rest on the SRAMs' estimated power, so both are estimates.
    * - Clock insertion, slow corner
      - registers at 681.7 to 766.3 ps, median 737.9 ps
      - 650 ps, within 590 to 710 ps
-     - ``make check-clock``, this release candidate
+     - ``make check-clock``, layout of commit 72ca1aa
    * - Setup of the top, ``func``, slow corner
      - -86.0 ps, 1,823 endpoints, ``mac0`` and ``mac1`` inputs at -83.8 ps, ``egr2`` outputs at -21.7 ps
        (estimate)
