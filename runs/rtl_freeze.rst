@@ -267,6 +267,18 @@ came out worse than on the closure layout, and stand in the pending list:
 Routing, DRC, LVS, equivalence, gate-level simulation with MBIST, coverage and mutants (27 of 30, 16 of 20
 control) pass.
 
+Second whole run of the partition
+---------------------------------
+
+The partition's pending list was brought up to date after the first whole run, so the same layout ran again as one
+whole ``signoff run signoff/ibw_part.toml --record -j 3`` (2 h 12 min, beside layout runs of the top). It ended
+SIGNOFF OPEN with 25 checks passing and ir, slack and electrical open on their pending rows; goals now passes with
+the outline's area goal of the locked limits (77,957 um2 against 78,000). Every figure equals the first run's, and
+``runs/signoff.csv`` came out unchanged. The top's ``levels`` check reads this run. During the run the partition's
+clock tree, routing and finish stages were rebuilt by make, since a shared report script had changed. Their DEF,
+netlist and SPEF came out equal to the earlier ones, and the checks that read files then (LVS had already passed)
+gave the same verdicts as in the first run.
+
 Sign-off of the top
 -------------------
 
