@@ -149,19 +149,26 @@ proc tree_nets {net} {
   return $nets
 }
 
-set test_nets {}
-foreach port {test_mode scan_en} {
-  lappend test_nets {*}[tree_nets [[$block findBTerm $port] getNet]]
-}
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    foreach net [tree_nets [[$gate findITerm SE] getNet]] {
-      if {$net ni $test_nets} {
-        lappend test_nets $net
+proc test_signal_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {test_mode scan_en} {
+    lappend nets {*}[tree_nets [[$block findBTerm $port] getNet]]
+  }
+  foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      foreach net [tree_nets [[$gate findITerm SE] getNet]] {
+        if {$net ni $nets} {
+          lappend nets $net
+        }
       }
     }
   }
+  return $nets
 }
+
+set test_nets [test_signal_nets]
+
 # The repairs after placement left small inverters and buffers in these
 # trees, some of them driving a dozen enables, so those are made strong.
 set strong_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
@@ -225,6 +232,7 @@ foreach net $test_nets {
     }
   }
 }
+
 puts "test signals: [llength $test_nets] nets, $added buffers"
 
 # PORT BUFFERS
@@ -265,6 +273,23 @@ if {[llength $restored]} {
   set_dont_touch [get_cells -quiet port_buffer_*]
 }
 puts "port buffers: [llength $restored] restored ([lrange $restored 0 9])"
+
+# TEST SIGNAL TREES
+# The repairs do not time these constant nets, so setup repair took out or
+# shrank their buffers as free area, and one BUFx4f was left driving 56
+# pins, 43 ps over the slew limit. Every buffer and inverter of the trees
+# is held as built.
+set held 0
+foreach net [test_signal_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "test signal trees: $held cells held"
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own. They are
