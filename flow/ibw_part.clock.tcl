@@ -85,7 +85,10 @@ set ::split_count 0
 # Each gate is copied once for every cluster of its registers, and the copy
 # stands among them. Gated registers then sit as deep as free ones, and the
 # enable is timed against a clock that arrives late, as the registers' does.
-set gate_cluster 32
+# An ICGx4 drives 12 registers within 60 um straight away. With 32, the tree
+# builder hung a buffer under a third of the copies, and that extra level
+# set the depth of the whole balanced tree.
+set gate_cluster 12
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -326,7 +329,9 @@ estimate_parasitics -placement
 # sram_clock_lead, within 6 ps; a chain that is late at its shortest moves
 # to an earlier net.
 set sram_clock_lead 50.0
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+# BUFx8 every 60 um took about 45 ps a stage, too slow for the gather files
+# at the west edge to lead the quicker register tree.
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set units [$block getDefUnits]
 
 proc arrival {pin} {
@@ -427,8 +432,8 @@ foreach iterm $sram_pins {
 # the macro shares as much of the registers' clock path as it can; if none
 # can, the one that misses by least. Returns the tap, its arrival and the
 # chain length.
-set sram_buffer_span 60.0
-set sram_buffer_delay 30.0
+set sram_buffer_span 80.0
+set sram_buffer_delay 35.0
 proc pick_tap {x y aim} {
   global taps tap_arrivals sram_buffer_span sram_buffer_delay
   set best {}
