@@ -85,7 +85,10 @@ set ::split_count 0
 # Each gate is copied once for every cluster of its registers, and the copy
 # stands among them. Gated registers then sit as deep as free ones, and the
 # enable is timed against a clock that arrives late, as the registers' does.
-set gate_cluster 32
+# An ICGx4 drives 12 registers within 60 um straight away. With 32, the tree
+# builder hung a buffer under a third of the copies, and that extra level
+# set the depth of the whole balanced tree.
+set gate_cluster 12
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -149,19 +152,26 @@ proc tree_nets {net} {
   return $nets
 }
 
-set test_nets {}
-foreach port {test_mode scan_en} {
-  lappend test_nets {*}[tree_nets [[$block findBTerm $port] getNet]]
-}
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    foreach net [tree_nets [[$gate findITerm SE] getNet]] {
-      if {$net ni $test_nets} {
-        lappend test_nets $net
+proc test_signal_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {test_mode scan_en} {
+    lappend nets {*}[tree_nets [[$block findBTerm $port] getNet]]
+  }
+  foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      foreach net [tree_nets [[$gate findITerm SE] getNet]] {
+        if {$net ni $nets} {
+          lappend nets $net
+        }
       }
     }
   }
+  return $nets
 }
+
+set test_nets [test_signal_nets]
+
 # The repairs after placement left small inverters and buffers in these
 # trees, some of them driving a dozen enables, so those are made strong.
 set strong_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
@@ -225,6 +235,7 @@ foreach net $test_nets {
     }
   }
 }
+
 puts "test signals: [llength $test_nets] nets, $added buffers"
 
 # PORT BUFFERS
@@ -266,6 +277,23 @@ if {[llength $restored]} {
 }
 puts "port buffers: [llength $restored] restored ([lrange $restored 0 9])"
 
+# TEST SIGNAL TREES
+# The repairs do not time these constant nets, so setup repair took out or
+# shrank their buffers as free area, and one BUFx4f was left driving 56
+# pins, 43 ps over the slew limit. Every buffer and inverter of the trees
+# is held as built.
+set held 0
+foreach net [test_signal_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "test signal trees: $held cells held"
+
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own. They are
 # taken off the clock and given a branch of their own once the registers'
@@ -301,7 +329,9 @@ estimate_parasitics -placement
 # sram_clock_lead, within 6 ps; a chain that is late at its shortest moves
 # to an earlier net.
 set sram_clock_lead 50.0
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+# BUFx8 every 60 um took about 45 ps a stage, too slow for the gather files
+# at the west edge to lead the quicker register tree.
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set units [$block getDefUnits]
 
 proc arrival {pin} {
@@ -402,8 +432,8 @@ foreach iterm $sram_pins {
 # the macro shares as much of the registers' clock path as it can; if none
 # can, the one that misses by least. Returns the tap, its arrival and the
 # chain length.
-set sram_buffer_span 60.0
-set sram_buffer_delay 30.0
+set sram_buffer_span 80.0
+set sram_buffer_delay 35.0
 proc pick_tap {x y aim} {
   global taps tap_arrivals sram_buffer_span sram_buffer_delay
   set best {}
