@@ -691,9 +691,9 @@ Budget
    * - Port to a partition pin, 1,105 um of trunk with seven repeaters and a drop
      - about 440 to 480 routed
    * - Partition tree, mean register
-     - 250 planned, 292 built
+     - 250 planned, 292 on the RTL freeze layout
    * - All registers
-     - about 730 to 770 built, over the 710 ps ceiling
+     - 682 to 766 on the routed top of commit 72ca1aa, over the 710 ps ceiling
 
 The trunk reads about 0.4 ps a micron routed, against the 0.36 to 0.43 ps that the plan first assumed. Repeaters at
 half the spacing gave a slower trunk at placement, since a ``BUFx24`` stage costs about 25 ps before any wire. The
