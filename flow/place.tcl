@@ -45,14 +45,15 @@ foreach name $direct {
 }
 
 # buffer_ports passes by inputs under case analysis, so the ports that the
-# settings name (the scan inputs) get their buffer here.
+# settings name (the scan inputs) get their buffer here. The repairs after
+# placement removed such a buffer as free area, so it is held.
 if {[info exists case_port_buffers]} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || ![matches_any [$bterm getName] $case_port_buffers] || [$net getName] in $direct} continue
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer]
   }
 }
 global_connect
