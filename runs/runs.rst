@@ -276,6 +276,28 @@ views, and are estimates.
      - 118,567
      - 1,271.808 x 401.760
      - top_clock.rst
+   * - committed clock structure (72ca1aa)
+     - ``ibw_top``
+     - GDS, sign-off slack and electrical
+     - -101.9
+     - -100,500
+     - -36.7
+     - 5
+     - 0 (router)
+     - 117,275
+     - 1,271.808 x 401.760
+     - top_clock.rst
+   * - quicker partition tree with the committed top (build/flow3)
+     - ``ibw_top``
+     - GDS, flow figures
+     - -67.9
+     - -86,753
+     - -26.0
+     - 5
+     - 0 (router)
+     - 117,247
+     - 1,271.808 x 401.760
+     - top_clock.rst
    * - MBIST on the final netlists (39ac9cf)
      - ``ibw_part``
      - GDS, gate-level MBIST

@@ -103,3 +103,91 @@ The band now follows the partitions at every corner, and the skew band is met at
   nodes as branches to them.
 * ``ctl_clk`` arrives 45 ps before the band at the slow corner: its wire pad came in at 107.6 ps on the placement
   estimate and less once routed, and no buffer pad was added after it.
+
+Committed flow
+--------------
+
+The committed scripts (commit 72ca1aa, which also gives each scan input a port buffer and times chain 3 on
+``ctl_clk``) were run through make from synthesis to GDS with the partition of commit 39ac9cf (34 minutes). The
+synthesized top equals the one of 39ac9cf byte for byte. Flow figures: setup -95.2 ps (TNS -115,437 ps), hold -24.9
+ps (TNS -847 ps), 2,159 hold buffers (70 at macro inputs), 117,275 cells, 0 router violations. ``make check-clock``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers (ps)
+     - Skew band (ps)
+     - Band median, ``u_part0`` to ``u_part3`` medians, ``ctl_clk`` median (ps)
+     - Register-file lead (ps)
+   * - slow
+     - 681.7 to 766.3
+     - 84.6
+     - 742.5, 729.3 to 743.5, 722.1
+     - 50.9 to 82.0
+   * - typical
+     - 563.0 to 636.6
+     - 73.6
+     - 606.1, 602.3 to 615.5, 601.0
+     - 42.0 to 71.5
+   * - fast
+     - 500.4 to 571.2
+     - 70.8
+     - 534.3, 537.6 to 550.2, 537.6
+     - 37.7 to 66.1
+
+Flat timing of both levels (``make flat-timing``) moved from -92.2 to -95.4 ps setup (top registers into
+``u_part3``), from -73.0 to -17.7 ps hold in func mode and from -27.2 to -17.7 ps in shift mode.
+
+Sign-off, ``signoff run signoff/ibw_top.toml --only slack,electrical -j 1`` (``build/signoff/top_s8_se``, 54
+minutes; a first attempt beside the partition's whole run was stopped for memory, and a second ended when the disk
+filled)::
+
+    OPEN  slack        36 of 42 items passed
+      fail setup/func/SS: -0.10186 ns, u_crossbar.gen_slice[3].u_slice.xbi_data[117]$_DFF_P_/QN to u_part3/xbi_data[117];
+           2424 of 48057 endpoints miss, by 100.5 ns in all
+      fail hold/func/TT: -0.019371 ns, egr3_req_cell[1] to u_part3/egr_req_cell[1]; 24 of 48055 endpoints miss
+      fail hold/func/FF: -0.036694 ns, egr3_req_cell[1] to u_part3/egr_req_cell[1]; 945 of 48055 endpoints miss,
+           by 6.694 ns in all
+      fail hold/shift/SS: -0.079795 ns, scan_in[3] to u_reset.u_ctl_sync.second$_DFF_P_/SI; 1 of 48059 endpoints miss
+    OPEN  electrical   6 of 13 items passed
+      fail slew/func/SS: 16 pins over; worst u_part1/scan_out[0] 0.3964 ns (at most 0.32)
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - 39ac9cf
+     - 72ca1aa
+   * - setup, func, slow (ps)
+     - -86.0 (1,823 endpoints, TNS -64.28 ns)
+     - -101.9 (2,424, TNS -100.5 ns)
+   * - output setup, func, slow (ps)
+     - -21.7
+     - +27.2
+   * - hold, func, fast (ps)
+     - -158.8 (3,041 endpoints, TNS -239.3 ns)
+     - -36.7 (945, TNS -6.69 ns)
+   * - hold, func, typical (ps)
+     - -116.0 (2,172)
+     - -19.4 (24)
+   * - hold, shift, slow (ps)
+     - -81.1
+     - -79.8
+
+The clock's share of the hold misses is gone. What remains at the fast corner lies on the ``egr`` request inputs of
+``u_part3``, and the setup misses are the crossbar legs, whose data paths the clock cannot shorten. The shift hold at ``scan_in[3]`` did not move when chain 3 was timed on ``ctl_clk``, so the
+review's cause for it (C-7) is not confirmed. The port buffer of ``scan_in[3]`` was inserted at placement and removed
+by a later repair as free area, and the flow now holds it (after this run). The clocks check was not run on this layout.
+
+Partition tree
+--------------
+
+A first change to the partition's own tree (clock gates copied for every 12 registers within 60 um instead of 32,
+stronger register-file chains) brings its mean register arrival from 292.3 to 269.5 ps at the slow corner. With it
+the committed flow was run once more (``build/flow3``, 27 minutes, partition from its clock tree stage): partition flow
+setup -11.8 ps (from -2.6), top flow setup -67.9 ps and hold -26.0 ps, 0 router violations, and ``make check-clock``
+gave registers at 662.1 to 762.1 ps at the slow corner with skew bands of 100.0, 77.6 and 65.2 ps. The band's east
+port registers then sit 50 to 60 ps after the rest of the band at the slow corner, since their tree from the east
+node cannot be shortened to the quicker partitions. No sign-off ran on that layout.
