@@ -282,7 +282,7 @@ views, and are estimates.
      - -101.9
      - -100,500
      - -36.7
-     - 5
+     - 3
      - 0 (router)
      - 117,275
      - 1,271.808 x 401.760
