@@ -12,70 +12,64 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. RTL is frozen at commit 39ac9cf: the last change before the freeze retimed five writer modules
-inside, with every port cycle-identical, after the routed top had shown the scheduler's own paths 75 ps short
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). What the top still misses lies between the levels and in the clock
-tree, which layout and budgets must close. Later RTL changes need a reason from a report, a review or a failing
-test. One has had it since: the failing rates at three and two banks (E-3) gave `ibw_top` a `BANKS` parameter for
-its writer, and at four banks the synthesized top is still the netlist of 39ac9cf byte for byte
-([runs/bank_rates.rst](runs/bank_rates.rst)). Both levels run from synthesis to GDS through the committed scripts with no router violation, and every
-bench run passes at both levels. The partition has had a whole sign-off run on this layout, SIGNOFF FAIL with 24 checks passing: setup is met at
-every corner, and hold (by 4 ps in func mode, 21 ps in shift mode), the scan enable tree's slew and static drop
-fail. The pending list of that run still named the old setup miss and no electrical miss; it now names both.
-The top has had no whole sign-off run on this layout: each attempt on this machine (47 GB) was stopped for memory
-when checks ran side by side, so its checks come from partial runs ([Sign-off of the top on the RTL freeze
-layout](runs/top_signoff.rst)). Lock, size, structure, design, equivalence, rtl, bench, goals, coverage, mutants,
-gate-level simulation, placement, grid, crossings, parasitics, power, corners, drc (on 1,050 sampled windows),
-routing, macros, sdc, constrained and exceptions pass; slack, electrical, drop (3.59% VDD, 3.58% VSS against 1.6%)
-and clocks (port skew of clk at the typical and fast corners) fail on their pending rows; lvs passes with the partitions as hardened blocks, whose insides the partition's own
-run checked, and levels fails on its pending row because that run said FAIL (its pending list then lacked the slack
-and electrical rows that it now has); antenna, frozen, rebuilt and faults are not applicable (no antenna rules in the kit; nothing frozen, rebuilt or
-planted is listed), and record has not run, since it needs a whole run.
-The routing check's markers at 17 um tiles were none of them confirmed at 21 um, so it counts no violation.
-Open items stand in [signoff/pending](signoff/pending), the
-run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.rst](doc/design_review.rst)):
+The design is **not signed off**. RTL is frozen at commit 39ac9cf ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+Later RTL changes need a reason from a report, a review or a failing test. One has had it since: the failing rates
+at three and two banks (E-3) gave `ibw_top` a `BANKS` parameter for its writer, and at four banks the synthesized
+top is still the netlist of 39ac9cf byte for byte ([runs/bank_rates.rst](runs/bank_rates.rst)).
 
-- At the top, sign-off misses setup by 86 ps at the slow corner (`u_part3`'s crossbar outputs into the band
-  registers, and the `mac` words into `u_part0` and `u_part1` at -84 ps, whose port budget leaves -62 ps before any
-  top delay) and hold by 159 ps at the fast corner (`egr` and `mac` inputs into `u_part2` and `u_part3`); the
-  flow's own final report read -116 and -125 ps.
-  Across the hierarchy the worst setup is -92 ps, from `u_part2` to its outputs.
-- The partitions' registers sit about 100 ps ahead of the band at the slow corner and up to 115 ps behind it at the
-  fast one, because the band's clock delay is buffers and the partitions' is trunk wire. That sets the skew bands
-  at 132, 163 and 216 ps against 120 ps, and costs hold from the south ports and `egr` inputs into `u_part2` and
-  `u_part3` (-159 ps at the top in sign-off, -73 ps across the hierarchy). Every register sits at 715 to 847 ps against the
-  590 to 710 ps window; the partition's own tree is 303 ps against the 250 ps the trunk leaves. The same balance
-  puts the top's 192 port registers of clk up to 57.5 ps (typical) and 83.9 ps (fast) from their mean arrival,
-  against 32 ps, in sign-off's clocks check.
+The top's clock distribution was rebuilt so that every group of sinks passes the same structure, after a review of
+the plan (*Design review*, section Clock plan review). On the routed top of commit 72ca1aa, with the partition of the
+RTL freeze, the skew band is met at every corner (84.6, 73.6 and 70.8 ps against 120), the band follows the
+partitions within 16 ps at every corner, and sign-off's hold miss fell from -158.8 ps on 3,041 endpoints to
+-36.7 ps on 945 ([runs/top_clock.rst](runs/top_clock.rst)). Insertion is still 681.7 to 766.3 ps against the 590 to
+710 ps window. Main has since changed the partition's own tree (mean register 292 to 270 ps), which one flow run of
+both levels has taken to GDS with no router violation, and which no sign-off has judged yet.
+
+Both levels run from synthesis to GDS through the committed scripts with no router violation, and every bench run
+passes at both levels. The partition of the RTL freeze has had a second whole sign-off run, SIGNOFF OPEN with 25 checks
+passing and ir, slack and electrical open on their pending rows. The top has had no whole sign-off run, since its
+checks do not fit this machine's 47 GB side by side, and its checks come from partial runs: on the RTL freeze layout
+([runs/top_signoff.rst](runs/top_signoff.rst)) lock, size, structure, design, equivalence, rtl, bench, goals,
+coverage, mutants, gate-level simulation, placement, grid, crossings, parasitics, power, corners, drc (on 1,050
+sampled windows), routing, macros, sdc, constrained, exceptions and lvs passed, and drop and clocks failed; on the
+layout of 72ca1aa slack and electrical fail on their pending rows, and the other checks have not run again.
+Open items stand in [signoff/pending](signoff/pending), the run records in [runs/](runs/runs.rst) and the review table
+([doc/design_review.rst](doc/design_review.rst)):
+
+- At the top (72ca1aa), sign-off misses setup by 102 ps at the slow corner on the crossbar legs from the band into
+  `u_part3` (2,424 endpoints), hold by 37 ps at the fast corner on `egr3` request inputs into `u_part3`, and shift hold
+  by 80 ps at `scan_in[3]`. The `mac` inputs into `u_part0` and `u_part1` are 68 ps short in flat timing.
+- Insertion at the slow corner is over the 710 ps ceiling by 56 ps with the partition tree of the RTL freeze. The
+  trunk from the west port takes about 440 to 480 ps, so the partition tree must come near 250 ps (C-1).
 - In the partition, hold misses by 4.3 ps at eight `mac_data` inputs (func, fast corner) and by 21.1 ps at one
   `scan_in` path (shift, slow corner), and 135 scan enable pins exceed the 320 ps slew limit by up to 43 ps.
-- At the top, 16 pins on the partitions' `scan_out[0]` nets exceed the 320 ps slew limit (worst 396 ps), `scan_in[3]`
-  has no port buffer, and shift hold misses by 81 ps at the slow corner on that input.
+- At the top, 16 pins on the partitions' `scan_out[0]` nets exceed the 320 ps slew limit (worst 396 ps), and
+  `scan_in[3]` lost its port buffer to a repair (the flow now holds it).
 - Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
-  routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
-  free-list cluster. On this layout sign-off's ir check gives 3.59% VDD and 3.58% VSS.
+  top's RTL freeze layout sign-off's ir check gives 3.59% VDD and 3.58% VSS against 1.6%, in the band by its north
+  edge. No grid work has been done yet.
+- The register files' early clock at the top is 38 to 82 ps ahead of the registers over the corners (C-5 stays
+  open for the fast corner's margin).
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1).
 - The top's 80,488 synthesized cells are above the specification's limit of 66,000, which stands. The
   specification now plans both levels by unit on their synthesized cells, 91,109 in the partition.
 
-The layout figures come from `make finish-top THREADS=4` at commit 39ac9cf, which a clean clone of that commit
-reproduced in CI to the same final figures. The partition's sign-off figures come from one whole
-`signoff run signoff/ibw_part.toml --record` on that partition, and the top's from partial
-`signoff run signoff/ibw_top.toml --only ...` runs on that top with the configuration of commit 0edd02e, with a
-longer time-out for each tool run (commit 9271e06) for clocks, sdc, constrained, exceptions, routing, macros, bench
-and goals, and with the partition's GDS named as a hardened block (commit 1b2bb64) for lvs and levels. The clock, flat-timing, SLVT and floorplan figures
-come from `make check-clock flat-timing check-slvt check-utilization check-pins` on the routed levels of that
-build, and the gate-level figures from `make scan-shift-top four-state-top eqcheck-part eqcheck-top` on its final
-netlists. The picture above is drawn by `make pictures` (`flow/picture.py`) from the final top DEF of that run
-(cells coloured by unit, partitions and macros grey, wires not drawn) and is committed as generated, with the
-routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
+The top's layout figures come from `make finish-top THREADS=4` at commit 72ca1aa with the partition of commit
+39ac9cf, and its sign-off figures from `signoff run signoff/ibw_top.toml --only slack,electrical` on that build. The
+partition's sign-off figures come from `signoff run signoff/ibw_part.toml --record` on the partition of 39ac9cf. The
+clock and flat-timing figures come from `make check-clock flat-timing` on the routed levels of that build, the SLVT,
+floorplan and gate-level figures from the RTL freeze build (records named in the table). Gate-level MBIST passes on
+the final netlists of both levels, and each planted stuck bit is reported as its macro
+([runs/mbist_gate.rst](runs/mbist_gate.rst)). The picture above is drawn by `make pictures` (`flow/picture.py`) from
+the final top DEF of the 72ca1aa build (cells coloured by unit, partitions and macros grey, wires not drawn) and is
+committed as generated, with the routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock `clk`, slow corner, 5% OCV, setup | 640 ps | +1.9 ps partition (sign-off); -86.0 ps top (sign-off, TNS -64,280 ps; flow -116.3 ps); -92.2 ps between levels | rtl_freeze, top_signoff |
-| setup, fast corner | 0 | +75.8 ps partition (sign-off); top registers met, outputs -8.5 ps (sign-off) | rtl_freeze, top_signoff |
-| hold, fast corner | 0 | -4.3 ps partition func, 8 endpoints (sign-off); -158.8 ps top func, 3,041 endpoints (sign-off; flow -125.4 ps); -73.0 ps between levels | rtl_freeze, top_signoff |
-| hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -81.1 ps top, slow corner, `scan_in[3]` (sign-off); -27.2 ps between levels, fast corner | rtl_freeze, top_signoff |
+| clock `clk`, slow corner, 5% OCV, setup | 640 ps | +1.9 ps partition (sign-off, 39ac9cf); -101.9 ps top (sign-off, 72ca1aa, TNS -100.5 ns; flow -95.2 ps); -95.4 ps between levels | rtl_freeze, top_clock |
+| setup, fast corner | 0 | +75.8 ps partition (sign-off); top met, outputs met (sign-off, 72ca1aa) | rtl_freeze, top_clock |
+| hold, fast corner | 0 | -4.3 ps partition func, 8 endpoints (sign-off); -36.7 ps top func, 945 endpoints (sign-off, 72ca1aa; flow -24.9 ps); -17.7 ps between levels | rtl_freeze, top_clock |
+| hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -79.8 ps top, slow corner, `scan_in[3]` (sign-off, 72ca1aa); -17.7 ps between levels, fast corner | rtl_freeze, top_clock |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
 | cell writes per kcycle, three banks | at least 750 | 996 | `make rates`, bank_rates |
@@ -88,15 +82,15 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | coverage, lines and branches | 90% | 99.9% / 99.7% top, 99.8% / 99.4% partition | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 control | 27/30, 18/20 top; 27/30, 16/20 partition | sign-off mutants |
 | partition cells | at most 152,000 | 91,109 synthesized, 124,666 routed | rtl_freeze, `make cells` |
-| top cells | at most 66,000 | 80,488 synthesized (over the limit), 120,719 routed | rtl_freeze, `make cells` |
+| top cells | at most 66,000 | 80,488 synthesized (over the limit), 117,275 routed (72ca1aa) | top_clock, `make cells` |
 | SLVT share | at most 35% | 15.1% partition, 24.6% top (routed) | `scripts/check_slvt.py` |
 | starting utilization | 62% | 61.0% partition; band 9.2% (its height comes from routing) | `scripts/check_floorplan.py` |
 | partition die | from 62% | 305.856 x 254.880 um, 77,956 um2 (core 301.536 x 250.560 um) | part_closure |
 | top die | from the partitions and band | 1,271.808 x 401.760 um, 510,962 um2 (core 1,267.488 x 397.440 um) | top_route |
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
-| clock insertion, slow corner | 650 ps (590 to 710) | 714.6 to 846.9 ps, median 806.0 ps (partition tree 303 ps) | `make check-clock` |
-| clock skew | 120 ps | 132.3 ps slow, 162.9 ps typical, 215.8 ps fast | `make check-clock` |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off); top 3.59% VDD, 3.58% VSS (sign-off) | rtl_freeze, top_signoff |
+| clock insertion, slow corner | 650 ps (590 to 710) | 681.7 to 766.3 ps, median 737.9 ps (partition tree 292 ps mean register) | `make check-clock`, top_clock |
+| clock skew | 120 ps | 84.6 ps slow, 73.6 ps typical, 70.8 ps fast | `make check-clock`, top_clock |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off, 39ac9cf); top 3.59% VDD, 3.58% VSS (sign-off, 39ac9cf) | rtl_freeze, top_signoff |
 | routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top routing check passes, top DRC passes on 1,050 sampled windows, top LVS passes (partitions as hardened blocks) | rtl_freeze, top_signoff |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
