@@ -18,10 +18,13 @@ if {[info exists clock_sink_slew]} {
 
 # After detailed routing, timing is repaired on extracted wires and the
 # touched nets routed again, in rounds that are undone where they lose. The
-# router's report of the last round replaces the first one's.
+# router's report of the last round replaces the first one's. A level's
+# settings may give this repair a hold margin of its own
+# (routed_hold_margin).
 proc repair_routed {out} {
   global platform hold_margin
-  repair_routed_timing -rounds 3 -hold_margin $hold_margin \
+  set margin [expr {[info exists ::routed_hold_margin] ? $::routed_hold_margin : $hold_margin}]
+  repair_routed_timing -rounds 3 -hold_margin $margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -output_drc $out/drc.rpt]
 }
