@@ -3,12 +3,48 @@
 # defined again by a second read are expected.
 proc read_constraints {path mode} {
   set ::MODE $mode
+
+  # A read keeps the case analysis of the one before, such as func mode's
+  # scan_in held at 0, which left the scan inputs' paths untimed in every
+  # later read of shift mode. Every input is freed first.
+  with_output_to_variable freed {
+    foreach port [all_inputs] {
+      catch {unset_case_analysis $port}
+    }
+  }
   with_output_to_variable said { read_sdc $path }
   puts -nonewline $said
   set warnings [regexp -all -line {^\[(WARNING|ERROR) (?!.*is defined anew)} $said]
   if {$warnings} {
     error "$path in $mode mode: $warnings warnings, such as: [lindex [split [string trim $said] \n] 0]"
   }
+}
+
+# Hold repair of the paths from some inputs alone, in a read of one mode:
+# the inputs that func mode holds by case analysis, or inputs that take a
+# wider margin than the rest. A repair in another mode must not reach the
+# other paths, because it sees setup far from binding there, and when it
+# did it slowed func's setup paths by up to 40 ps.
+proc repair_input_hold {path mode inputs repair} {
+  read_constraints $path $mode
+  set others {}
+  foreach port [all_inputs] {
+    set named 0
+    foreach pattern $inputs {
+      if {[string match $pattern [get_full_name $port]]} {
+        set named 1
+      }
+    }
+    if {!$named} {
+      lappend others $port
+    }
+  }
+  set_false_path -hold -from [all_registers]
+  set_false_path -hold -from $others
+  uplevel 1 $repair
+  unset_path_exceptions -hold -from [all_registers]
+  unset_path_exceptions -hold -from $others
+  read_constraints $path func
 }
 
 # Checks that CI needs of a placed or later database. Every check runs, the

@@ -11,7 +11,7 @@ file mkdir $out
 foreach {name value} {
   clock_wire_layer M5
   hold_margin 5
-  hold_modes func
+  input_hold_margins {}
   held_port_buffers {}
   cts_options {}
   dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
@@ -55,16 +55,14 @@ global_connect
 detailed_placement
 
 # HOLD
-# Shift paths (scan_in and the chains' SI pins) are held off in func mode,
-# so a level that lists shift among its hold modes repairs them in a read
-# of its own.
+# A level may give some inputs a margin of their own, each in the mode that
+# times them.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-foreach mode $hold_modes {
-  if {$mode eq "func"} continue
-  read_constraints $::env(SDC) $mode
-  repair_timing -hold -hold_margin $hold_margin
-  read_constraints $::env(SDC) func
+foreach {mode inputs margin} $input_hold_margins {
+  repair_input_hold $::env(SDC) $mode $inputs {
+    repair_timing -hold -hold_margin $margin
+  }
 }
 global_connect
 detailed_placement

@@ -53,5 +53,18 @@ set clock_max_layer M6
 set clock_sink_slew 60           ;# ps at register clock pins, slow corner
 
 # REPAIR
-set hold_modes {func shift}
+# Hold margins of some inputs (mode, ports, ps), repaired on placement
+# estimates. Sign-off read 7 ps less wire delay than the flow on the MAC
+# words' 80 um from their pins. The repair stops where their setup binds.
+# The scan inputs are timed in shift mode only, and their first registers
+# read up to 30 ps apart between placement estimates and extraction.
+set input_hold_margins {
+  func mac_* 25
+  shift scan_in* 40
+}
+# The repair on extracted wires keeps 12 ps of hold in hand. Sign-off's
+# extraction read the late registers' clocks about 8 ps later against the
+# mean arrival than the flow's, and flat timing reads hold inside a block
+# 4 to 6 ps worse than the block alone.
+set routed_hold_margin 12
 set held_port_buffers {lnk_rsp_* egr_req_* mac_*}   ;# ports whose buffers the repairs removed
