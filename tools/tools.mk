@@ -95,7 +95,7 @@ MERGE_GDS = $(KLAYOUT_PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/a
   $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
 
 cts-part: place-part
-	$(call run_stage,$(PART_BUILD)/cts.stamp,$(PART_BUILD)/place/placed.def constraints/ibw_part.sdc flow/ibw_part.settings.tcl flow/ibw_part.clock.tcl flow/cts.tcl $(STAGE_TCL),\
+	$(call run_stage,$(PART_BUILD)/cts.stamp,$(PART_BUILD)/place/placed.def constraints/ibw_part.sdc flow/ibw_part.settings.tcl flow/ibw_part.clock.tcl flow/ibw_part.grid.tcl flow/cts.tcl $(STAGE_TCL),\
 	  mkdir -p $(PART_BUILD)/cts && $(STAGE_ENV) STAGE_OUT=$(PART_BUILD)/cts PLACED_DB=$(PART_BUILD)/place/placed.odb \
 	  DESIGN=ibw_part SDC=constraints/ibw_part.sdc \
 	  $(STAGE_TIME) $(PART_BUILD)/cts/time.txt $(LAYOUT) -threads $(THREADS) -exit flow/cts.tcl > $(PART_BUILD)/cts/log.txt 2>&1)
