@@ -12,6 +12,7 @@ foreach {name value} {
   clock_wire_layer M5
   hold_margin 5
   input_hold_margins {}
+  grid_after_placement 0
   held_port_buffers {}
   cts_options {}
   dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
@@ -33,6 +34,15 @@ foreach hook {PLACE_HOOK STAGE_HOOK} {
   if {[info exists ::env($hook)] && $::env($hook) ne ""} {
     source $::env($hook)
   }
+}
+
+# GRID
+# A level may build its grid again on the placed cells, for straps that
+# the floorplan leaves out.
+if {$grid_after_placement} {
+  pdngen -ripup
+  set grid_stage placed
+  source $flow_dir/$design.grid.tcl
 }
 
 # CLOCK TREE

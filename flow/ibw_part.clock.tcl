@@ -405,6 +405,13 @@ proc build_chain {name length tap} {
   dict set branches $name [list $x $y $pins $chain]
 }
 
+# CLOCK CELL SPACING
+# The strong buffers of the tree draw the most current of any cells, and
+# where two or three of them abutted between two strap vias, the M1 and M2
+# rail beside them dropped 6 to 7 mV. Each keeps 1.35 um clear on both
+# sides, so that at most two share the 5.4 um between straps.
+set_placement_padding -masters {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -left 25 -right 25
+
 # The median is taken once the tree's cells stand on legal sites.
 detailed_placement
 estimate_parasitics -placement

@@ -32,6 +32,11 @@ set status_region_depth 21.6     ;# register block under the register and BIST p
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
+set channel_max_rows 16.0        ;# widest row span between two macros that gets straps at both ends
+# The channel straps are drawn once the cells stand. In the floorplan they
+# changed the placement, and the tree on that placement came out 16 ps
+# slower at the tree stage.
+set grid_after_placement 1
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set register_file_m5_strap_pitch 1.08   ;# a gather register file draws about 12 mW on 234 um2
