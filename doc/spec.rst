@@ -1128,7 +1128,8 @@ partition and 48 mW in the top. We plan for about 2.5 W in all, about 6 W/mm2, u
 figures rest on the typical-only SRAM model and are estimates.
 
 * Partition grid: M1 and M2 followpin rails, M5 and M6 straps, pins on M6, and macro grids from the macros' M4 pins
-  up to M5.
+  up to M5. A row in a channel between macros is shorter than two strap pitches, so each channel has an M5 strap
+  pair at both ends of its rows.
 * Top grid: M7 straps landing on the partition M6 pins and on band straps, and M8 and M9 meshes covering most of
   those layers. In the band, M7 and M6 straps stay off the crossbar's track columns.
 * Bumps are on a 50 um array, alternating VDD and VSS, about 75 of each over the block. Each bump is modelled as a

@@ -232,6 +232,61 @@ views, and are estimates.
      - 124,666
      - 305.856 x 254.880
      - rtl_freeze.rst
+   * - second closure a
+     - ``ibw_part``
+     - GDS, flow
+     - -41.2
+     - -445
+     - 6.6
+     - 0
+     - 0
+     - 127,458
+     - 305.856 x 254.880
+     - part_closure2.rst
+   * - second closure b
+     - ``ibw_part``
+     - GDS, flow
+     - -17.3
+     - -1,462
+     - 0.9
+     - 0
+     - 0
+     - 127,373
+     - 305.856 x 254.880
+     - part_closure2.rst
+   * - second closure c
+     - ``ibw_part``
+     - GDS, sign-off slack
+     - +1.0
+     - 0
+     - -11.5
+     - 0
+     - 0
+     - 127,049
+     - 305.856 x 254.880
+     - part_closure2.rst
+   * - second closure d
+     - ``ibw_part``
+     - GDS, sign-off slack
+     - -5.2
+     - -29.8
+     - -3.2
+     - 0
+     - 0
+     - 128,508
+     - 305.856 x 254.880
+     - part_closure2.rst
+   * - second closure e
+     - ``ibw_part``
+     - GDS, sign-off slack
+     - -14.5
+     - -81.5
+     - -2.2
+     - 0
+     - 0
+     - 129,994
+     - 305.856 x 254.880
+     - part_closure2.rst
    * - retimed writer, RTL freeze (39ac9cf)
      - ``ibw_top``
      - GDS

@@ -20,6 +20,9 @@ test. Both levels run from synthesis to GDS through the committed scripts with n
 bench run passes at both levels. The partition has had a whole sign-off run on this layout, SIGNOFF FAIL with 24 checks passing: setup is met at
 every corner, and hold (by 4 ps in func mode, 21 ps in shift mode), the scan enable tree's slew and static drop
 fail. The pending list of that run still named the old setup miss and no electrical miss; it now names both.
+The second partition closure ([runs/part_closure2.rst](runs/part_closure2.rst)) then rebuilt the partition's tree,
+hold repair, scan enable tree and grid on the same placement, and its figures below come from partial sign-off runs
+on that layout, on which the top has not been rebuilt.
 The top has had no whole sign-off run on this layout: each attempt on this machine (47 GB) was stopped for memory
 when checks ran side by side, so its checks come from partial runs ([Sign-off of the top on the RTL freeze
 layout](runs/top_signoff.rst)). Lock, size, structure, design, equivalence, rtl, bench, goals, coverage, mutants,
@@ -42,14 +45,18 @@ run records in [runs/](runs/runs.rst) and the review table ([doc/design_review.r
   fast one, because the band's clock delay is buffers and the partitions' is trunk wire. That sets the skew bands
   at 132, 163 and 216 ps against 120 ps, and costs hold from the south ports and `egr` inputs into `u_part2` and
   `u_part3` (-159 ps at the top in sign-off, -73 ps across the hierarchy). Every register sits at 715 to 847 ps against the
-  590 to 710 ps window; the partition's own tree is 303 ps against the 250 ps the trunk leaves. The same balance
+  590 to 710 ps window; the partition's own tree was 303 ps against the 250 ps the trunk leaves (286 ps after the
+  second partition closure, in the routed flow). The same balance
   puts the top's 192 port registers of clk up to 57.5 ps (typical) and 83.9 ps (fast) from their mean arrival,
   against 32 ps, in sign-off's clocks check.
-- In the partition, hold misses by 4.3 ps at eight `mac_data` inputs (func, fast corner) and by 21.1 ps at one
-  `scan_in` path (shift, slow corner), and 135 scan enable pins exceed the 320 ps slew limit by up to 43 ps.
+- In the partition, setup misses by 14.5 ps (13 endpoints, slow corner) and hold by 2.2 ps (7 endpoints, fast corner)
+  on the register bus inputs into `u_regs`, and two `lnk_rsp` ports have no buffer. On 39ac9cf hold missed by 4.3 ps
+  at eight `mac_data` inputs and by 21.1 ps at one `scan_in` path, and 135 scan enable pins exceeded the slew limit;
+  those pass now.
 - At the top, 16 pins on the partitions' `scan_out[0]` nets exceed the 320 ps slew limit (worst 396 ps), `scan_in[3]`
   has no port buffer, and shift hold misses by 81 ps at the slow corner on that input.
-- Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
+- Static drop in the partition is 0.85% VDD and 0.68% VSS on the second closure's layout against its 0.8% share (2.01% and 1.93% on 39ac9cf, at a clock leaf buffer
+  in a bank channel). On the
   routed top of the first pass it was 3.29% VDD and 3.56% VSS against 1.6%, in the band over the scheduler and
   free-list cluster. On this layout sign-off's ir check gives 3.59% VDD and 3.58% VSS.
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1), and the
@@ -71,10 +78,10 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock `clk`, slow corner, 5% OCV, setup | 640 ps | +1.9 ps partition (sign-off); -86.0 ps top (sign-off, TNS -64,280 ps; flow -116.3 ps); -92.2 ps between levels | rtl_freeze, top_signoff |
-| setup, fast corner | 0 | +75.8 ps partition (sign-off); top registers met, outputs -8.5 ps (sign-off) | rtl_freeze, top_signoff |
-| hold, fast corner | 0 | -4.3 ps partition func, 8 endpoints (sign-off); -158.8 ps top func, 3,041 endpoints (sign-off; flow -125.4 ps); -73.0 ps between levels | rtl_freeze, top_signoff |
-| hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -81.1 ps top, slow corner, `scan_in[3]` (sign-off); -27.2 ps between levels, fast corner | rtl_freeze, top_signoff |
+| clock `clk`, slow corner, 5% OCV, setup | 640 ps | -14.5 ps partition, 13 endpoints (sign-off, second closure; +1.9 ps on 39ac9cf); -86.0 ps top (sign-off, TNS -64,280 ps; flow -116.3 ps); -92.2 ps between levels | part_closure2, rtl_freeze, top_signoff |
+| setup, fast corner | 0 | +68.3 ps partition (sign-off, second closure; +75.8 ps on 39ac9cf); top registers met, outputs -8.5 ps (sign-off) | part_closure2, rtl_freeze, top_signoff |
+| hold, fast corner | 0 | -2.2 ps partition func, 7 endpoints (sign-off, second closure; -4.3 ps on 39ac9cf); -158.8 ps top func, 3,041 endpoints (sign-off; flow -125.4 ps); -73.0 ps between levels | part_closure2, rtl_freeze, top_signoff |
+| hold, shift mode | 0 | partition scan inputs met, -2.2 ps on the register bus path at the fast corner (sign-off, second closure; -21.1 ps on 39ac9cf); -81.1 ps top, slow corner, `scan_in[3]` (sign-off); -27.2 ps between levels, fast corner | part_closure2, rtl_freeze, top_signoff |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
 | read latency | 5 cycles | 5 in every run | bench, `scripts/check_latency.py` |
@@ -89,9 +96,9 @@ routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
 | partition die | from 62% | 305.856 x 254.880 um, 77,956 um2 (core 301.536 x 250.560 um) | part_closure |
 | top die | from the partitions and band | 1,271.808 x 401.760 um, 510,962 um2 (core 1,267.488 x 397.440 um) | top_route |
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
-| clock insertion, slow corner | 650 ps (590 to 710) | 714.6 to 846.9 ps, median 806.0 ps (partition tree 303 ps) | `make check-clock` |
+| clock insertion, slow corner | 650 ps (590 to 710) | 714.6 to 846.9 ps, median 806.0 ps (partition tree 303 ps; 286 ps after the second closure, flow) | `make check-clock`, part_closure2 |
 | clock skew | 120 ps | 132.3 ps slow, 162.9 ps typical, 215.8 ps fast | `make check-clock` |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off); top 3.59% VDD, 3.58% VSS (sign-off) | rtl_freeze, top_signoff |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 0.85% VDD, 0.68% VSS partition (sign-off, second closure; 2.01% and 1.93% on 39ac9cf); top 3.59% VDD, 3.58% VSS (sign-off) | part_closure2, rtl_freeze, top_signoff |
 | routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top routing check passes, top DRC passes on 1,050 sampled windows, top LVS passes (partitions as hardened blocks) | rtl_freeze, top_signoff |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
