@@ -32,6 +32,11 @@ set status_region_depth 21.6     ;# register block under the register and BIST p
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
+set channel_max_rows 16.0        ;# widest row span between two macros that gets straps at both ends
+# The channel straps are drawn once the cells stand. In the floorplan they
+# changed the placement, and the tree on that placement came out 16 ps
+# slower at the tree stage.
+set grid_after_placement 1
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set register_file_m5_strap_pitch 1.08   ;# a gather register file draws about 12 mW on 234 um2
@@ -53,5 +58,18 @@ set clock_max_layer M6
 set clock_sink_slew 60           ;# ps at register clock pins, slow corner
 
 # REPAIR
-set hold_modes {func shift}
+# Hold margins of some inputs (mode, ports, ps), repaired on placement
+# estimates. Sign-off read 7 ps less wire delay than the flow on the MAC
+# words' 80 um from their pins. The repair stops where their setup binds.
+# The scan inputs are timed in shift mode only, and their first registers
+# read up to 30 ps apart between placement estimates and extraction.
+set input_hold_margins {
+  func mac_* 25
+  shift scan_in* 40
+}
+# The repair on extracted wires keeps 12 ps of hold in hand. Sign-off's
+# extraction read the late registers' clocks about 8 ps later against the
+# mean arrival than the flow's, and flat timing reads hold inside a block
+# 4 to 6 ps worse than the block alone.
+set routed_hold_margin 12
 set held_port_buffers {lnk_rsp_* egr_req_* mac_*}   ;# ports whose buffers the repairs removed

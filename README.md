@@ -22,8 +22,10 @@ the plan (*Design review*, section Clock plan review). On the routed top of comm
 RTL freeze, the skew band is met at every corner (84.6, 73.6 and 70.8 ps against 120), the band follows the
 partitions within 16 ps at every corner, and sign-off's hold miss fell from -158.8 ps on 3,041 endpoints to
 -36.7 ps on 945 ([runs/top_clock.rst](runs/top_clock.rst)). Insertion is still 681.7 to 766.3 ps against the 590 to
-710 ps window. Main has since changed the partition's own tree (mean register 292 to 270 ps), which one flow run of
-both levels has taken to GDS with no router violation, and which no sign-off has judged yet.
+710 ps window. The partition has since been closed further on its own (tree, hold repair, scan enable tree and
+grid, [runs/part_closure2.rst](runs/part_closure2.rst)). Its first tree change (mean register 292 to 270 ps) went
+through one flow run of both levels to GDS with no router violation; the top has not been rebuilt or signed off on the
+partition's final views.
 
 Both levels run from synthesis to GDS through the committed scripts with no router violation, and every bench run
 passes at both levels. The partition of the RTL freeze has had a second whole sign-off run, SIGNOFF OPEN with 25 checks
@@ -41,13 +43,17 @@ Open items stand in [signoff/pending](signoff/pending), the run records in [runs
   by 80 ps at `scan_in[3]`. The `mac` inputs into `u_part0` and `u_part1` are 68 ps short in flat timing.
 - Insertion at the slow corner is over the 710 ps ceiling by 56 ps with the partition tree of the RTL freeze. The
   trunk from the west port takes about 440 to 480 ps, so the partition tree must come near 250 ps (C-1).
-- In the partition, hold misses by 4.3 ps at eight `mac_data` inputs (func, fast corner) and by 21.1 ps at one
-  `scan_in` path (shift, slow corner), and 135 scan enable pins exceed the 320 ps slew limit by up to 43 ps.
+- In the partition, after the second partition closure ([runs/part_closure2.rst](runs/part_closure2.rst), partial
+  sign-off runs on its run e), setup misses by 14.5 ps (13 endpoints, slow corner) and hold by 2.2 ps (7 endpoints,
+  fast corner) on the register bus inputs into `u_regs`, and two `lnk_rsp` ports have no buffer. On 39ac9cf hold
+  missed by 4.3 ps at eight `mac_data` inputs and by 21.1 ps at one `scan_in` path, and 135 scan enable pins exceeded
+  the slew limit; those pass now.
 - At the top, 16 pins on the partitions' `scan_out[0]` nets exceed the 320 ps slew limit (worst 396 ps), and
   `scan_in[3]` lost its port buffer to a repair (the flow now holds it).
-- Static drop in the partition is 2.01% VDD and 1.93% VSS against its 0.8% share, at one clock leaf buffer. On the
+- Static drop in the partition is 0.85% VDD and 0.68% VSS on the second closure's run e against its 0.8% share
+  (2.01% and 1.93% on 39ac9cf), with strap pairs at the ends of the macro channels. On the
   top's RTL freeze layout sign-off's ir check gives 3.59% VDD and 3.58% VSS against 1.6%, in the band by its north
-  edge. No grid work has been done yet.
+  edge. No grid work has been done at the top yet.
 - The register files' early clock at the top is 38 to 82 ps ahead of the registers over the corners (C-5 stays
   open for the fast corner's margin).
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1).
@@ -56,7 +62,8 @@ Open items stand in [signoff/pending](signoff/pending), the run records in [runs
 
 The top's layout figures come from `make finish-top THREADS=4` at commit 72ca1aa with the partition of commit
 39ac9cf, and its sign-off figures from `signoff run signoff/ibw_top.toml --only slack,electrical` on that build. The
-partition's sign-off figures come from `signoff run signoff/ibw_part.toml --record` on the partition of 39ac9cf. The
+partition's sign-off figures come from `signoff run signoff/ibw_part.toml --record` on the partition of 39ac9cf and
+from the second closure's `--only slack,electrical` and `--only ir` runs on its run e. The
 clock and flat-timing figures come from `make check-clock flat-timing` on the routed levels of that build, the SLVT,
 floorplan and gate-level figures from the RTL freeze build (records named in the table). Gate-level MBIST passes on
 the final netlists of both levels, and each planted stuck bit is reported as its macro
@@ -66,10 +73,10 @@ committed as generated, with the routed partition beside it in [doc/images](doc/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock `clk`, slow corner, 5% OCV, setup | 640 ps | +1.9 ps partition (sign-off, 39ac9cf); -101.9 ps top (sign-off, 72ca1aa, TNS -100.5 ns; flow -95.2 ps); -95.4 ps between levels | rtl_freeze, top_clock |
-| setup, fast corner | 0 | +75.8 ps partition (sign-off); top met, outputs met (sign-off, 72ca1aa) | rtl_freeze, top_clock |
-| hold, fast corner | 0 | -4.3 ps partition func, 8 endpoints (sign-off); -36.7 ps top func, 945 endpoints (sign-off, 72ca1aa; flow -24.9 ps); -17.7 ps between levels | rtl_freeze, top_clock |
-| hold, shift mode | 0 | -21.1 ps partition, slow corner, one `scan_in` path (sign-off); -79.8 ps top, slow corner, `scan_in[3]` (sign-off, 72ca1aa); -17.7 ps between levels, fast corner | rtl_freeze, top_clock |
+| clock `clk`, slow corner, 5% OCV, setup | 640 ps | -14.5 ps partition, 13 endpoints (sign-off, second closure run e; +1.9 ps on 39ac9cf); -101.9 ps top (sign-off, 72ca1aa, TNS -100.5 ns; flow -95.2 ps); -95.4 ps between levels | rtl_freeze, top_clock, part_closure2 |
+| setup, fast corner | 0 | +68.3 ps partition (sign-off, run e); top met, outputs met (sign-off, 72ca1aa) | rtl_freeze, top_clock, part_closure2 |
+| hold, fast corner | 0 | -2.2 ps partition func, 7 endpoints (sign-off, run e; -4.3 ps on 39ac9cf); -36.7 ps top func, 945 endpoints (sign-off, 72ca1aa; flow -24.9 ps); -17.7 ps between levels | rtl_freeze, top_clock, part_closure2 |
+| hold, shift mode | 0 | partition scan inputs met, -2.2 ps on a register bus input (sign-off, run e; -21.1 ps on 39ac9cf); -79.8 ps top, slow corner, `scan_in[3]` (sign-off, 72ca1aa); -17.7 ps between levels, fast corner | rtl_freeze, top_clock, part_closure2 |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
 | cell writes per kcycle, three banks | at least 750 | 996 | `make rates`, bank_rates |
@@ -90,7 +97,7 @@ committed as generated, with the routed partition beside it in [doc/images](doc/
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | clock insertion, slow corner | 650 ps (590 to 710) | 681.7 to 766.3 ps, median 737.9 ps (partition tree 292 ps mean register) | `make check-clock`, top_clock |
 | clock skew | 120 ps | 84.6 ps slow, 73.6 ps typical, 70.8 ps fast | `make check-clock`, top_clock |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 2.01% VDD, 1.93% VSS partition (sign-off, 39ac9cf); top 3.59% VDD, 3.58% VSS (sign-off, 39ac9cf) | rtl_freeze, top_signoff |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 0.85% VDD, 0.68% VSS partition (sign-off, run e; 2.01% and 1.93% on 39ac9cf); top 3.59% VDD, 3.58% VSS (sign-off, 39ac9cf) | rtl_freeze, top_signoff, part_closure2 |
 | routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top routing check passes, top DRC passes on 1,050 sampled windows, top LVS passes (partitions as hardened blocks) | rtl_freeze, top_signoff |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
