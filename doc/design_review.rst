@@ -286,7 +286,8 @@ unless a run is named.
      - Chains run across the band's groups, whose clock paths share only the trunk, and the top repaired hold in
        ``func`` mode only. No lockup latch is placed, although the specification said so.
      - major
-     - The top repairs hold in ``shift`` mode too. A chain never mixes clocks, so no lockup latch is needed, and the
+     - The top repairs hold from the scan inputs in ``shift`` mode, with every case analysis of the ``func`` read
+       freed first, which the earlier repair in ``shift`` mode had kept. A chain never mixes clocks, so no lockup latch is needed, and the
        specification now says so.
      - sign-off ``slack`` (shift)
      - fixed in the flow

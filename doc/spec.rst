@@ -555,7 +555,7 @@ Test
 Every register is a mux-D scan flop except the first stage of each synchronizer. The partition has 8 chains and the
 top 4, so the block has 36. A chain never mixes clocks. The top's chains hold the band's ``clk`` registers and the
 slave's ``ctl_clk`` registers separately, so no lockup latch is needed. Within ``clk`` a chain passes between the
-band's clock groups, which share only the trunk, and the flow repairs hold in ``shift`` mode as well. Chains are
+band's clock groups, which share only the trunk, and the flow repairs hold from the scan inputs in ``shift`` mode. Chains are
 stitched by placement. The partition chains pass through the top unchanged, with top chain
 ``4 + 8p + k`` being chain k of partition p.
 

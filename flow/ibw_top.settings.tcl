@@ -108,9 +108,9 @@ set global_route_adjustment 0.0
 # 7,000 buffers.
 set global_route_repairs {design setup}
 
-# The top's chains pass between the band's trees, so hold is repaired in
-# shift mode as well.
-set hold_modes {func shift}
+# The scan inputs are held at 0 in func mode, so their hold is repaired in
+# a read of shift mode.
+set input_hold_margins {shift scan_in* 40}   ;# as the partition's, for the gap between estimates and extraction
 
 # The scan inputs are held by case analysis in func mode, the mode that
 # the flow repairs for setup, yet they run up to 1,100 um along the band to the
