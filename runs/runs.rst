@@ -353,6 +353,17 @@ views, and are estimates.
      - 117,247
      - 1,271.808 x 401.760
      - top_clock.rst
+   * - both levels as committed, clean clone (642c822)
+     - ``ibw_top``
+     - GDS, flow figures
+     - -87.6
+     - -111,237
+     - -31.6
+     - 1
+     - 0 (router)
+     - 120,607
+     - 1,271.808 x 401.760
+     - top_clock.rst
    * - MBIST on the final netlists (39ac9cf)
      - ``ibw_part``
      - GDS, gate-level MBIST

@@ -191,3 +191,13 @@ setup -11.8 ps (from -2.6), top flow setup -67.9 ps and hold -26.0 ps, 0 router 
 gave registers at 662.1 to 762.1 ps at the slow corner with skew bands of 100.0, 77.6 and 65.2 ps. The band's east
 port registers then sit 50 to 60 ps after the rest of the band at the slow corner, since their tree from the east
 node cannot be shortened to the quicker partitions. No sign-off ran on that layout.
+
+Both levels as committed
+------------------------
+
+A clean clone of commit 642c822 (the second partition closure's final partition, the top's shift-mode repair of the
+scan inputs, the held scan input buffers) ran through ``.ci/run``. Its flow gave: partition setup -16.2 ps, hold
++0.9 ps, 129,994 cells; top setup -87.6 ps (TNS -111,237 ps), hold -31.6 ps (TNS -1,572 ps), 4,551 hold buffers (28
+at macro inputs), 120,607 cells, 0 router violations at both levels. ``make check-clock`` on that build: registers at
+666.7 to 771.9 ps at the slow corner, skew bands 105.2, 92.2 and 86.0 ps, band median 721.8 ps, register-file lead
+45.1 to 72.9 ps over the corners. No sign-off ran on this build.

@@ -24,8 +24,9 @@ partitions within 16 ps at every corner, and sign-off's hold miss fell from -158
 -36.7 ps on 945 ([runs/top_clock.rst](runs/top_clock.rst)). Insertion is still 681.7 to 766.3 ps against the 590 to
 710 ps window. The partition has since been closed further on its own (tree, hold repair, scan enable tree and
 grid, [runs/part_closure2.rst](runs/part_closure2.rst)). Its first tree change (mean register 292 to 270 ps) went
-through one flow run of both levels to GDS with no router violation; the top has not been rebuilt or signed off on the
-partition's final views.
+through one flow run of both levels to GDS with no router violation; a clean clone of commit 642c822, with the partition's final scripts,
+routed both levels with no router violation, top flow setup -87.6 ps and hold -31.6 ps, and skew bands of 105.2,
+92.2 and 86.0 ps ([runs/top_clock.rst](runs/top_clock.rst)). No sign-off has run on that build.
 
 Both levels run from synthesis to GDS through the committed scripts with no router violation, and every bench run
 passes at both levels. The partition of the RTL freeze has had a second whole sign-off run, SIGNOFF OPEN with 25 checks
