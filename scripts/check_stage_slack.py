@@ -38,10 +38,10 @@ def read_pending(path):
 
 
 def listed(level, item, keys):
-    # A key without an item path lists every item of its class.
+    # A key without an item path does not list the item, so that each miss
+    # needs a row of its own.
     name = f"{level}:{item}"
-    whole_class = f"{level}:{item.split(':')[0]}"
-    return any(fnmatch.fnmatchcase(name, key) or key == whole_class for key in keys)
+    return any(fnmatch.fnmatchcase(name, key) for key in keys)
 
 
 def check(level, figures_path, pending_path):
@@ -74,7 +74,8 @@ def self_test():
             ("unlisted setup miss", "", False),
             ("setup miss listed by item", "ibw_part:slack:setup/func/SS  figure\n", True),
             ("setup miss listed by pattern", "ibw_part:slack:setup/*  figure\n", True),
-            ("setup miss listed by class", "ibw_part:slack  figure\n", True),
+            ("setup miss under a row of the whole class", "ibw_part:slack  figure\n", False),
+            ("setup miss under a row of every item", "ibw_part:*  figure\n", True),
             ("other level listed", "ibw_top:slack  figure\n", False),
             ("hold listed only", "ibw_part:slack:hold/*  figure\n", False),
         ]
