@@ -38,7 +38,8 @@ module part_read
 
   // RESERVATIONS
   // A reservation on the pins in cycle t-2 sits in reserved in cycle t, next
-  // to the request on the pins.
+  // to the request on the pins. Both are judged by the enable of their own
+  // cycle, the one that MAC words and returns on the pins then see.
   logic             reserve_valid;
   logic [1:0]       reserve_bank;
   logic [BANKS-1:0] reserved;
@@ -48,9 +49,9 @@ module part_read
       reserve_valid <= 1'b0;
       reserved      <= '0;
     end else begin
-      reserve_valid <= egr_rsv_valid;
+      reserve_valid <= egr_rsv_valid && enable;
       for (int bank = 0; bank < BANKS; bank++)
-        reserved[bank] <= reserve_valid && (reserve_bank == 2'(bank)) && enable;
+        reserved[bank] <= reserve_valid && (reserve_bank == 2'(bank));
     end
   end
 
@@ -77,9 +78,9 @@ module part_read
       request_valid  <= egr_req_valid;
       lnk_req_valid  <= egr_req_valid;
       for (int bank = 0; bank < BANKS; bank++) begin
-        bank_read[bank]      <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
-        bank_hold[bank]      <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
-        bank_gate_hold[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank];
+        bank_read[bank]      <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank] && enable;
+        bank_hold[bank]      <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank] && enable;
+        bank_gate_hold[bank] <= egr_req_valid && (egr_req_cell[7:6] == 2'(bank)) && reserved[bank] && enable;
       end
     end
   end
