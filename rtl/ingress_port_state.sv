@@ -145,7 +145,7 @@ module ingress_port_state
   assign a_ends   = open & (tail_only | tail_head);
   assign a_forced = open & (head_only | whole);
   assign a_closes = a_ends | a_forced;
-  assign stray    = !open & (middle | tail_only);
+  assign stray    = !open & (middle | tail_only | tail_head);
   assign b_starts = in_valid & in_sop;
 
   // ROW POOL
