@@ -62,23 +62,25 @@ set_output_delay {*}$outside -min 0 $egr_out
 
 # North edge. Each port has a flop on both sides of the level boundary. Of
 # the 640 ps cycle, 20 go to uncertainty, 150 to the two scan flops' clock to
-# output and setup and 130 to derate and the unshared clock, which leaves
-# 340 ps of logic and wire across both levels. The top takes 270 of them for
-# up to 570 um of band wire to the crossbar registers and the partition keeps
-# 70 between its flop and the pin. Outside the pin are then the top's 270, half
-# of the register overhead (75) and half of the derate and clock (65), 410 ps.
+# output and setup, 22 to data derate, 55 to the derate of the unshared clock,
+# 60 to skew and 25 to the timing view, which leaves 308 ps of logic and wire
+# across both levels. The top takes 238 of them for up to 570 um of band wire
+# to the crossbar registers and the partition keeps 70 between its flop and
+# the pin. Outside the pin are then the top's 238 and half of the register
+# overhead, derates, skew and view (156), 394 ps.
+set north_budget 394
 set north_in [get_ports -filter "direction == input" {xbi_* sch_* lnk_* reg_* bist_* enable rst_n}]
 set north_out [get_ports -filter "direction == output" {xbo_* sch_* lnk_* reg_* bist_*}]
-set_input_delay {*}$outside -max 410 $north_in
+set_input_delay {*}$outside -max $north_budget $north_in
 set_input_delay {*}$outside -min 0 $north_in
-set_output_delay {*}$outside -max 410 $north_out
+set_output_delay {*}$outside -max $north_budget $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
 # SCAN
 # The chains run on through the top to its west edge, so in shift mode each
 # side of the pin gets 40% of the period. In func mode they keep the budget
 # of the other north-edge ports.
-set scan_budget [expr {$::MODE eq "shift" ? 2000 : 410}]
+set scan_budget [expr {$::MODE eq "shift" ? 2000 : $north_budget}]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

@@ -80,7 +80,7 @@ are runs of the flow at the level named, and the README gives which of them pass
        separately padded clock paths of two levels.
      - serious
      - One shared padded trunk, cross-level registers within 30 ps of the mean, budgets of about 400 ps within a
-       level and 340 ps between levels.
+       level and about 310 ps between levels.
      - flat timing across the levels (layout check)
      - not run yet
    * - DR-9

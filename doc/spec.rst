@@ -608,6 +608,11 @@ All figures are at the slow corner with 5% OCV.
      - about 400
      - about 310
 
+Between levels the items leave 308 ps. Of these the top takes 238 ps for up to 570 um of band wire to the crossbar
+registers, and the partition keeps 70 ps between its flop and the pin. The partition's north-edge ports are then
+constrained with 394 ps outside the pin (the top's 238 ps and half of the register overhead, derates, skew and view),
+and the top's paths to and from the partitions are timed through the partition's timing views.
+
 At 20 to 35 ps per gate this is about 10 levels of logic per stage. Every output of ``ibw_part`` is driven by a flop
 and every input enters a flop behind at most two levels of gating, and the same holds for the band registers that
 face the partitions, so a path between levels is a wire with its buffers.
