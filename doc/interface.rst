@@ -736,8 +736,10 @@ named.
      - 3, exact
    * - Completing word on ``mac_`` to its record on ``sch_rec``
      - 6
-   * - Record push to the credit's return, against 8 credits
-     - 7
+   * - Record push on ``sch_push`` to its credit on ``sch_credit``
+     - 3 at the earliest
+   * - Credit on ``sch_credit`` to the first push that uses it
+     - 4
    * - Pick in the top (P) to ``sch_grant`` at the partition
      - 1 (P+1, flop-driven)
    * - ``sch_grant`` in the partition's input register (D) to word 0 on ``xbo_`` (G)
@@ -943,8 +945,9 @@ Handshakes
 ----------
 
 * Credits: the top keeps a FIFO of eight records per source. After reset the partition holds eight credits. Each
-  pushed record costs one, and each ``sch_credit`` pulse returns one. The loop from a push to its credit's return is
-  seven cycles, so one record per cycle is sustained.
+  pushed record costs one, and each ``sch_credit`` pulse returns one. A credit is on ``sch_credit`` three cycles
+  after its push at the earliest and serves a push four cycles later, so the loop is seven cycles against eight
+  credits and one record per cycle is sustained.
 * Records: a cell's record is on ``sch_rec`` six cycles after the MAC word that completes the cell, and a closing
   record carries 0 in ``bytes`` and ``words``.
 * Grants: the top raises ``sch_grant`` in P+1 for a pick in P, and only for records with ``cell`` = 1. The partition

@@ -109,7 +109,8 @@ word of a cell returns the rest of its own rows.
 A word can complete two cells (the tail of a packet and a full cell of the next), so the ready queue takes two cells
 per cycle and pushes two records to the top. A cell enters it with its port, flags and byte count. The record passes
 a staging register and a pin register and is on ``sch_rec`` six cycles after the completing word. The top's FIFO of
-eight records per source is kept full by credits, which return seven cycles after the push.
+eight records per source is kept full by credits. A credit returns three cycles after its push at the earliest, and
+the loop to the push that it serves is seven cycles.
 
 The ready queue holds 32 records. To keep it from overflowing, a packet is admitted at its start only while fewer
 than 16 packets of the partition wait for their end-of-packet record. A mid-packet cell in the queue holds four rows
