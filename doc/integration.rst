@@ -184,8 +184,9 @@ Resets
 ======
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside in its domain. Both clocks
-must run while a reset is held. A shorter pulse still resets its domain for at least one cycle, but the lengths below
-are the ones that the testbench uses and that the chip must give.
+must run while a reset is held. The lengths below are the ones that the testbench uses and that the chip must give. A
+shorter pulse on ``ctl_rst_n`` is not allowed, because an AXI4-Lite access can then end with the response of an
+earlier one.
 
 .. list-table::
    :header-rows: 1

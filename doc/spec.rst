@@ -522,9 +522,10 @@ Minimum length
 
 Because the synchronizer's first stage clears asynchronously, even a pulse on ``rst_n`` shorter than a cycle resets
 the core for at least one cycle. The register block holds its ready signal low one cycle longer than the reset, so
-at least one ``ctl_clk`` edge sees a core reset and the slave ends an access in flight with SLVERR. A control reset
-of any length clears the slave in one ``ctl_clk`` edge, and the old response that the core may still deliver is
-dropped, because no new access can reach the core before it.
+at least one ``ctl_clk`` edge sees a core reset and the slave ends an access in flight with SLVERR. After a control
+reset of at least its minimum length, the old response that the core may still deliver is dropped, because no new
+access can reach the core before it. A shorter control reset is not allowed. It can clear the slave on one edge
+only, and a waiting access is then issued before the old response arrives and ends with that response.
 
 The lengths below are the ones that the testbench uses and that integration must meet. They cover the synchronizer,
 the reset pipeline and a full ``ctl_clk`` cycle with margin.

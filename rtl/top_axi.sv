@@ -43,8 +43,10 @@ module top_axi (
   // core answers in the clk cycle that ends on the fifth ctl_clk edge after
   // the request, and holds core_ready low for at least two clk cycles in a
   // core reset, so one ctl_clk edge always sees the reset. After a reset of
-  // this domain the earliest new request leaves on that fifth edge, so an
-  // old response is offered while nothing waits for it and is dropped.
+  // this domain of at least its minimum length, no new request leaves
+  // before that fifth edge, so an old response is offered while nothing
+  // waits for it and is dropped. A shorter pulse is not allowed, because a
+  // waiting access can then issue first and end with the old response.
 
   // CHANNEL BUFFERS
   logic        aw_take;
