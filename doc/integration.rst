@@ -336,8 +336,9 @@ Software sequence
 3. Optionally run MBIST (``CTRL.mbist_start``), read the results, and make a core reset.
 4. Write ``CTRL.enable`` = 1.
 
-``CTRL.enable`` is cleared only while the MAC is idle. A packet whose words stop while the block is disabled and resume
-after it is enabled again is stored with a gap and not flagged.
+``CTRL.enable`` is cleared only while the MAC is idle. A packet that is open when the block is disabled is truncated,
+and the port's words up to its next ``sop`` after the enable are discarded (*Mundesley-IBW interface*, section Where
+requests meet).
 
 Test
 ====

@@ -451,7 +451,8 @@ Where requests meet
    * - Return in the same cycle as the cell's last request
      - the request is performed with the cell allocated; a request no later than its cell's return is never flagged
    * - Request after the cell's return
-     - a reader error; it is flagged if the cell has not been picked again, and reads the new owner's data if it has
+     - a reader error; a request one or two cycles after the return still finds the cell allocated, and a later one
+       is flagged if the cell has not been picked again, and reads the new owner's data if it has
    * - Two returns of one cell
      - the first takes effect, the second is stray
    * - MAC word, request or return during a core reset
@@ -461,8 +462,11 @@ Where requests meet
    * - Words of a packet that started before ``CTRL.enable`` was set
      - discarded up to the port's next ``sop``, each counted in ``DROP_WORDS``
    * - ``CTRL.enable`` cleared within one packet of a port
-     - the open packet is closed as truncated and sends no further header beat; once ``CTRL.enable`` is set again,
-       the port's words up to its next ``sop`` are discarded and counted in ``DROP_WORDS``
+     - the open packet sends no further header beat and stays open, with its cells, until its own end or the port's
+       next start after ``CTRL.enable`` is set again. It is closed there as truncated, with ``flags[0]`` when its
+       end carries ``mac_error``, and its descriptor follows. A port that stays silent keeps it open. Once
+       ``CTRL.enable`` is set again, the port's words up to its next ``sop`` are discarded and counted in
+       ``DROP_WORDS``
    * - Packet start while 16 packets of the partition wait for their end
      - refused whole, counted in ``DROP_WORDS`` and ``DROP_PACKETS``
    * - Packet start on a port whose packet never ended
@@ -478,7 +482,7 @@ Where requests meet
    * - Two AXI writes to one register
      - performed in the order of their responses; the later value stays
    * - A read and a write both pending on the AXI bus
-     - served one at a time; the order is free
+     - served one at a time, the write first
    * - Read of a counter in the cycle it increments
      - returns the value before the increment
    * - Write to a partition counter in the cycle it counts
