@@ -530,6 +530,9 @@ Enable
 taken, and up to it they are discarded. Clearing it stops them on one edge in the same way. A request whose
 reservation was discarded is refused.
 
+Every port follows a write of ``CTRL.enable`` from the seventh ``clk`` cycle after the ``ctl_clk`` edge that took
+the write, which is before the write's response.
+
 Registers
 =========
 
@@ -539,14 +542,15 @@ bits at byte addresses, top registers at 0x0000 to 0x007F and partition p's at 0
 
 Every access takes exactly nine ``clk`` cycles inside the core. With the slave idle, ``axi_bvalid`` or
 ``axi_rvalid`` rises on the sixth ``ctl_clk`` edge after the edge that took the address (and, for a write, the
-data). ``axi_awready`` and ``axi_wready`` fall on the edge that takes the address or data and rise on the edge that
-takes the response, and ``axi_arready`` does the same for reads.
+data). An access that meets a core reset gets SLVERR on that edge or an earlier one. ``axi_awready`` and
+``axi_wready`` fall on the edge that takes the address or data and rise on the edge that takes the response, and
+``axi_arready`` does the same for reads.
 
 An access ends with SLVERR, with read data 0 and no write made, when:
 
 * the address is outside both windows, or is 0x020 to 0x03F,
 * the address is in a partition's window at a word address above 0x09,
-* the core is in reset,
+* the core is in reset (until the edge on which the ports accept transfers again, see `Resets at the ports`_),
 * a write to a partition register has ``axi_wstrb`` other than 0xF, or
 * a write to ``CTRL`` is refused (see ``CTRL``).
 
