@@ -325,8 +325,7 @@ Obligations of the MAC
 * Stay within the line-rate envelope for packet lengths whose remainder modulo 64 is 1 to 43, or expect drops. The
   drops are counted and the descriptors mark the packets truncated.
 * Expect a packet to be refused whole, and counted as dropped, when it starts while 16 packets of its group wait for
-  their end. Words can also drop within the envelope when all eight ports of a group complete lane-shifted cells
-  together (see *Design review*, row E-2).
+  their end.
 
 Software sequence
 =================
