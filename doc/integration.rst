@@ -184,8 +184,9 @@ Resets
 ======
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous and active low, and each is synchronized inside in its domain. Both clocks
-must run while a reset is held. A shorter pulse still resets its domain for at least one cycle, but the lengths below
-are the ones that the testbench uses and that the chip must give.
+must run while a reset is held. The lengths below are the ones that the testbench uses and that the chip must give. A
+shorter pulse on ``ctl_rst_n`` is not allowed, because an AXI4-Lite access can then end with the response of an
+earlier one.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +325,7 @@ Obligations of the MAC
 * Stay within the line-rate envelope for packet lengths whose remainder modulo 64 is 1 to 43, or expect drops. The
   drops are counted and the descriptors mark the packets truncated.
 * Expect a packet to be refused whole, and counted as dropped, when it starts while 16 packets of its group wait for
-  their end. Words can also drop within the envelope when all eight ports of a group complete lane-shifted cells
-  together (see *Design review*, row E-2).
+  their end.
 
 Software sequence
 =================
@@ -335,8 +335,9 @@ Software sequence
 3. Optionally run MBIST (``CTRL.mbist_start``), read the results, and make a core reset.
 4. Write ``CTRL.enable`` = 1.
 
-``CTRL.enable`` is cleared only while the MAC is idle. A packet whose words stop while the block is disabled and resume
-after it is enabled again is stored with a gap and not flagged.
+``CTRL.enable`` is cleared only while the MAC is idle. A packet that is open when the block is disabled is truncated,
+and the port's words up to its next ``sop`` after the enable are discarded (*Mundesley-IBW interface*, section Where
+requests meet).
 
 Test
 ====

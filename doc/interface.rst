@@ -451,7 +451,8 @@ Where requests meet
    * - Return in the same cycle as the cell's last request
      - the request is performed with the cell allocated; a request no later than its cell's return is never flagged
    * - Request after the cell's return
-     - a reader error; it is flagged if the cell has not been picked again, and reads the new owner's data if it has
+     - a reader error; a request one or two cycles after the return still finds the cell allocated, and a later one
+       is flagged if the cell has not been picked again, and reads the new owner's data if it has
    * - Two returns of one cell
      - the first takes effect, the second is stray
    * - MAC word, request or return during a core reset
@@ -461,8 +462,11 @@ Where requests meet
    * - Words of a packet that started before ``CTRL.enable`` was set
      - discarded up to the port's next ``sop``, each counted in ``DROP_WORDS``
    * - ``CTRL.enable`` cleared within one packet of a port
-     - the open packet is closed as truncated and sends no further header beat; once ``CTRL.enable`` is set again,
-       the port's words up to its next ``sop`` are discarded and counted in ``DROP_WORDS``
+     - the open packet sends no further header beat and stays open, with its cells, until its own end or the port's
+       next start after ``CTRL.enable`` is set again. It is closed there as truncated, with ``flags[0]`` when its
+       end carries ``mac_error``, and its descriptor follows. A port that stays silent keeps it open. Once
+       ``CTRL.enable`` is set again, the port's words up to its next ``sop`` are discarded and counted in
+       ``DROP_WORDS``
    * - Packet start while 16 packets of the partition wait for their end
      - refused whole, counted in ``DROP_WORDS`` and ``DROP_PACKETS``
    * - Packet start on a port whose packet never ended
@@ -478,7 +482,7 @@ Where requests meet
    * - Two AXI writes to one register
      - performed in the order of their responses; the later value stays
    * - A read and a write both pending on the AXI bus
-     - served one at a time; the order is free
+     - served one at a time, the write first
    * - Read of a counter in the cycle it increments
      - returns the value before the increment
    * - Write to a partition counter in the cycle it counts
@@ -526,6 +530,9 @@ Enable
 taken, and up to it they are discarded. Clearing it stops them on one edge in the same way. A request whose
 reservation was discarded is refused.
 
+Every port follows a write of ``CTRL.enable`` from the seventh ``clk`` cycle after the ``ctl_clk`` edge that took
+the write, which is before the write's response.
+
 Registers
 =========
 
@@ -535,14 +542,15 @@ bits at byte addresses, top registers at 0x0000 to 0x007F and partition p's at 0
 
 Every access takes exactly nine ``clk`` cycles inside the core. With the slave idle, ``axi_bvalid`` or
 ``axi_rvalid`` rises on the sixth ``ctl_clk`` edge after the edge that took the address (and, for a write, the
-data). ``axi_awready`` and ``axi_wready`` fall on the edge that takes the address or data and rise on the edge that
-takes the response, and ``axi_arready`` does the same for reads.
+data). An access that meets a core reset gets SLVERR on that edge or an earlier one. ``axi_awready`` and
+``axi_wready`` fall on the edge that takes the address or data and rise on the edge that takes the response, and
+``axi_arready`` does the same for reads.
 
 An access ends with SLVERR, with read data 0 and no write made, when:
 
 * the address is outside both windows, or is 0x020 to 0x03F,
 * the address is in a partition's window at a word address above 0x09,
-* the core is in reset,
+* the core is in reset (until the edge on which the ports accept transfers again, see `Resets at the ports`_),
 * a write to a partition register has ``axi_wstrb`` other than 0xF, or
 * a write to ``CTRL`` is refused (see ``CTRL``).
 
@@ -736,8 +744,10 @@ named.
      - 3, exact
    * - Completing word on ``mac_`` to its record on ``sch_rec``
      - 6
-   * - Record push to the credit's return, against 8 credits
-     - 7
+   * - Record push on ``sch_push`` to its credit on ``sch_credit``
+     - 3 at the earliest
+   * - Credit on ``sch_credit`` to the first push that uses it
+     - 4
    * - Pick in the top (P) to ``sch_grant`` at the partition
      - 1 (P+1, flop-driven)
    * - ``sch_grant`` in the partition's input register (D) to word 0 on ``xbo_`` (G)
@@ -943,8 +953,9 @@ Handshakes
 ----------
 
 * Credits: the top keeps a FIFO of eight records per source. After reset the partition holds eight credits. Each
-  pushed record costs one, and each ``sch_credit`` pulse returns one. The loop from a push to its credit's return is
-  seven cycles, so one record per cycle is sustained.
+  pushed record costs one, and each ``sch_credit`` pulse returns one. A credit is on ``sch_credit`` three cycles
+  after its push at the earliest and serves a push four cycles later, so the loop is seven cycles against eight
+  credits and one record per cycle is sustained.
 * Records: a cell's record is on ``sch_rec`` six cycles after the MAC word that completes the cell, and a closing
   record carries 0 in ``bytes`` and ``words``.
 * Grants: the top raises ``sch_grant`` in P+1 for a pick in P, and only for records with ``cell`` = 1. The partition

@@ -109,7 +109,8 @@ word of a cell returns the rest of its own rows.
 A word can complete two cells (the tail of a packet and a full cell of the next), so the ready queue takes two cells
 per cycle and pushes two records to the top. A cell enters it with its port, flags and byte count. The record passes
 a staging register and a pin register and is on ``sch_rec`` six cycles after the completing word. The top's FIFO of
-eight records per source is kept full by credits, which return seven cycles after the push.
+eight records per source is kept full by credits. A credit returns three cycles after its push at the earliest, and
+the loop to the push that it serves is seven cycles.
 
 The ready queue holds 32 records. To keep it from overflowing, a packet is admitted at its start only while fewer
 than 16 packets of the partition wait for their end-of-packet record. A mid-packet cell in the queue holds four rows
@@ -521,9 +522,10 @@ Minimum length
 
 Because the synchronizer's first stage clears asynchronously, even a pulse on ``rst_n`` shorter than a cycle resets
 the core for at least one cycle. The register block holds its ready signal low one cycle longer than the reset, so
-at least one ``ctl_clk`` edge sees a core reset and the slave ends an access in flight with SLVERR. A control reset
-of any length clears the slave in one ``ctl_clk`` edge, and the old response that the core may still deliver is
-dropped, because no new access can reach the core before it.
+at least one ``ctl_clk`` edge sees a core reset and the slave ends an access in flight with SLVERR. After a control
+reset of at least its minimum length, the old response that the core may still deliver is dropped, because no new
+access can reach the core before it. A shorter control reset is not allowed. It can clear the slave on one edge
+only, and a waiting access is then issued before the old response arrives and ends with that response.
 
 The lengths below are the ones that the testbench uses and that integration must meet. They cover the synchronizer,
 the reset pipeline and a full ``ctl_clk`` cycle with margin.
