@@ -38,17 +38,21 @@ module writer_link
   localparam int MACROS = 8;
   localparam int PORTS  = GROUPS * GROUP_PORTS;
 
-  // Queue entry: {write, last, port, macro, address, next, end, bytes minus one}
-  localparam int ENTRY_BITS = 1 + 1 + 3 + 3 + 7 + 19;
-
+  // Queue entry: every link write of one pick event, so a source queues at
+  // most one entry per cycle. An entry writes at most one row that ends (a
+  // closing record's previous row or an eop cell's own), so it carries one
+  // byte count. A row that links to a successor always holds a full cell.
   typedef struct packed {
-    logic       write;
-    logic       last;
-    logic [2:0] port;
-    logic [2:0] macro;
-    logic [6:0] address;
-    logic [18:0] link;
+    logic                 last;            // the packet's last link entry
+    logic [2:0]           port;
+    logic                 chain;           // writes the previous cell's row
+    logic                 ends;            // writes the cell's own end row
+    logic [CELL_BITS-1:0] previous;
+    logic [CELL_BITS-1:0] current;
+    logic [7:0]           bytes;           // of the row that ends, minus one
   } entry_t;
+
+  localparam int ENTRY_BITS = $bits(entry_t);
 
   // OPEN PACKETS
   logic [PORTS-1:0][CELL_BITS-1:0] previous_cell;
@@ -64,56 +68,33 @@ module writer_link
   end
 
   // QUEUE ENTRIES
-  // A cell after the first writes its predecessor's entry, an eop cell also its
-  // own, and a closing record ends the last stored cell. An empty packet pushes
-  // a marker without a write, so that every packet finishes in queue order.
-  logic [GROUPS-1:0] push_first;
-  logic [GROUPS-1:0] push_second;
-  entry_t [GROUPS-1:0] entry_first;
-  entry_t [GROUPS-1:0] entry_second;
+  // A cell after the first links its predecessor's row to itself, an eop cell
+  // ends its own row, and a closing record ends the last stored cell. An empty
+  // packet pushes a marker without a write, so that every packet finishes in
+  // queue order.
+  logic [GROUPS-1:0] push;
+  entry_t [GROUPS-1:0] entry;
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
-      logic [2:0]           port;
-      logic [CELL_BITS-1:0] previous;
-      logic                 sop;
-      logic                 eop;
-      entry_t               predecessor;
-      entry_t               own;
-      entry_t               marker;
-      port     = event_record[s][REC_PORT_LSB +: PORT_BITS];
-      previous = previous_cell[{2'(s), port}];
-      sop      = event_record[s][REC_SOP];
-      eop      = event_record[s][REC_EOP];
+      logic [2:0] port;
+      logic       sop;
+      logic       eop;
+      port = event_record[s][REC_PORT_LSB +: PORT_BITS];
+      sop  = event_record[s][REC_SOP];
+      eop  = event_record[s][REC_EOP];
 
-      predecessor.write   = 1'b1;
-      predecessor.last    = !event_cell[s];
-      predecessor.port    = port;
-      predecessor.macro   = previous[9:7];
-      predecessor.address = previous[6:0];
-      predecessor.link    = {event_cell[s] ? event_cell_id[s] : 10'd0, !event_cell[s],
-                             previous_bytes[{2'(s), port}]};
-
-      own.write   = 1'b1;
-      own.last    = 1'b1;
-      own.port    = port;
-      own.macro   = event_cell_id[s][9:7];
-      own.address = event_cell_id[s][6:0];
-      own.link    = {10'd0, 1'b1, event_record[s][REC_BYTES_LSB +: 8]};
-
-      marker         = '0;
-      marker.last    = 1'b1;
-      marker.port    = port;
-
-      push_first[s]   = event_valid[s] && (!sop || eop);
-      push_second[s]  = event_valid[s] && event_cell[s] && !sop && eop;
-      entry_second[s] = own;
-      if (!sop)
-        entry_first[s] = predecessor;
-      else if (event_cell[s])
-        entry_first[s] = own;
+      push[s]                 = event_valid[s] && (!sop || eop);
+      entry[s].last           = !event_cell[s] || eop;
+      entry[s].port           = port;
+      entry[s].chain          = !sop;
+      entry[s].ends           = event_cell[s] && eop;
+      entry[s].previous       = previous_cell[{2'(s), port}];
+      entry[s].current        = event_cell_id[s];
+      if (event_cell[s])
+        entry[s].bytes = event_record[s][REC_BYTES_LSB +: 8];
       else
-        entry_first[s] = marker;
+        entry[s].bytes = previous_bytes[{2'(s), port}];
     end
   end
 
@@ -130,10 +111,10 @@ module writer_link
     ) u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
-      .push_first  (push_first[s]),
-      .push_second (push_second[s]),
-      .data_first  (entry_first[s]),
-      .data_second (entry_second[s]),
+      .push_first  (push[s]),
+      .push_second (1'b0),
+      .data_first  (entry[s]),
+      .data_second ('0),
       .pop         (leaving[s]),
       .head        (head[s]),
       .head_valid  (head_valid[s]),
@@ -145,33 +126,51 @@ module writer_link
   end
 
   // MACRO WRITE ARBITRATION
-  // Each macro takes one write per cycle. The queue that goes first rotates
-  // every cycle, so no queue waits more than three cycles for its macro. A
-  // queue wins unless a queue ahead of it writes the same macro, which keeps
-  // the pop to a pairwise compare of the heads.
-  logic [1:0]                       turn;
-  logic [GROUPS-1:0]                writing;
-  logic [GROUPS-1:0][GROUPS-1:0]    ahead;          // [r][s] queue r goes before queue s
-  logic [GROUPS-1:0]                won;
-  logic [MACROS-1:0]                write_next;
-  logic [MACROS-1:0][6:0]           address_next;
-  logic [MACROS-1:0][18:0]          link_next;
+  // Each macro takes one write per cycle, and a head entry makes up to two.
+  // The queue that goes first rotates every cycle, so no queue waits more than
+  // three cycles for its macros. A write wins unless a queue ahead of it wants
+  // the same macro, or its own entry's chain write does, which keeps the pop
+  // to pairwise compares of the heads. A write that wins is marked done, and
+  // the entry leaves once nothing of it is left.
+  logic [1:0]                    turn;
+  logic [GROUPS-1:0][GROUPS-1:0] ahead;           // [r][s] queue r goes before queue s
+  logic [GROUPS-1:0]             chain_done;
+  logic [GROUPS-1:0]             ends_done;
+  logic [GROUPS-1:0]             chain_want;
+  logic [GROUPS-1:0]             ends_want;
+  logic [GROUPS-1:0][2:0]        chain_macro;
+  logic [GROUPS-1:0][2:0]        ends_macro;
+  logic [GROUPS-1:0]             chain_won;
+  logic [GROUPS-1:0]             ends_won;
+  logic [MACROS-1:0]             write_next;
+  logic [MACROS-1:0][6:0]        address_next;
+  logic [MACROS-1:0][18:0]       link_next;
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
-      writing[s] = head_valid[s] && head[s].write;
+      chain_want[s]  = head_valid[s] && head[s].chain && !chain_done[s];
+      ends_want[s]   = head_valid[s] && head[s].ends && !ends_done[s];
+      chain_macro[s] = head[s].previous[9:7];
+      ends_macro[s]  = head[s].current[9:7];
       for (int r = 0; r < GROUPS; r++)
         ahead[r][s] = 2'(r - int'(turn)) < 2'(s - int'(turn));
     end
     for (int s = 0; s < GROUPS; s++) begin
-      logic blocked;
-      blocked = 1'b0;
+      logic chain_blocked;
+      logic ends_blocked;
+      chain_blocked = 1'b0;
+      ends_blocked  = chain_want[s] && chain_macro[s] == ends_macro[s];
       for (int r = 0; r < GROUPS; r++) begin
-        if (r != s)
-          blocked |= writing[r] && ahead[r][s] && head[r].macro == head[s].macro;
+        if (r != s) begin
+          chain_blocked |= ahead[r][s] && chain_want[r] && chain_macro[r] == chain_macro[s];
+          chain_blocked |= ahead[r][s] && ends_want[r] && ends_macro[r] == chain_macro[s];
+          ends_blocked  |= ahead[r][s] && chain_want[r] && chain_macro[r] == ends_macro[s];
+          ends_blocked  |= ahead[r][s] && ends_want[r] && ends_macro[r] == ends_macro[s];
+        end
       end
-      won[s]     = writing[s] && !blocked;
-      leaving[s] = head_valid[s] && (!head[s].write || won[s]);
+      chain_won[s] = chain_want[s] && !chain_blocked;
+      ends_won[s]  = ends_want[s] && !ends_blocked;
+      leaving[s]   = head_valid[s] && (chain_won[s] || !chain_want[s]) && (ends_won[s] || !ends_want[s]);
     end
   end
 
@@ -181,10 +180,18 @@ module writer_link
     link_next    = '0;
     for (int m = 0; m < MACROS; m++) begin
       for (int s = 0; s < GROUPS; s++) begin
-        if (won[s] && head[s].macro == 3'(m)) begin
+        if (chain_won[s] && chain_macro[s] == 3'(m)) begin
           write_next[m]   = 1'b1;
-          address_next[m] = head[s].address;
-          link_next[m]    = head[s].link;
+          address_next[m] = head[s].previous[6:0];
+          if (head[s].last && !head[s].ends)
+            link_next[m] = {10'd0, 1'b1, head[s].bytes};
+          else
+            link_next[m] = {head[s].current, 1'b0, 8'd255};
+        end
+        if (ends_won[s] && ends_macro[s] == 3'(m)) begin
+          write_next[m]   = 1'b1;
+          address_next[m] = head[s].current[6:0];
+          link_next[m]    = {10'd0, 1'b1, head[s].bytes};
         end
       end
     end
@@ -200,11 +207,15 @@ module writer_link
       write_enable <= '0;
       dequeue      <= '0;
       links_valid  <= '0;
+      chain_done   <= '0;
+      ends_done    <= '0;
     end else begin
       turn         <= turn + 2'd1;
       write_enable <= write_next;
       dequeue      <= leaving;
       links_valid  <= leaving & {head[3].last, head[2].last, head[1].last, head[0].last};
+      chain_done   <= ~leaving & (chain_done | chain_won);
+      ends_done    <= ~leaving & (ends_done | ends_won);
     end
   end
 
@@ -265,6 +276,31 @@ module writer_link
       lnk_rsp_end[p]   <= link[8];
       lnk_rsp_bytes[p] <= 9'(link[7:0]) + 9'd1;
       lnk_rsp_free[p]  <= lookup_free[p];
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        assert (!(event_valid[s] && event_cell[s] && !event_record[s][REC_SOP]
+                  && previous_bytes[{2'(s), event_record[s][REC_PORT_LSB +: PORT_BITS]}] != 8'd255))
+          else $error("writer_link: source %0d links a cell to a predecessor that is not full", s);
+        assert (!chain_done[s] || (head_valid[s] && head[s].chain))
+          else $error("writer_link: queue %0d marks a chain write done that its head does not hold", s);
+        assert (!ends_done[s] || (head_valid[s] && head[s].ends))
+          else $error("writer_link: queue %0d marks an end write done that its head does not hold", s);
+        assert (!(head_valid[s] && !head[s].chain && !head[s].ends && !head[s].last))
+          else $error("writer_link: queue %0d holds an entry with no write that does not end its packet", s);
+        for (int r = 0; r < GROUPS; r++) begin
+          assert (!(chain_won[s] && ends_won[r] && chain_macro[s] == ends_macro[r]))
+            else $error("writer_link: queues %0d and %0d write link macro %0d in one cycle", s, r, chain_macro[s]);
+          assert (!(r != s && chain_won[s] && chain_won[r] && chain_macro[s] == chain_macro[r]))
+            else $error("writer_link: queues %0d and %0d write link macro %0d in one cycle", s, r, chain_macro[s]);
+          assert (!(r != s && ends_won[s] && ends_won[r] && ends_macro[s] == ends_macro[r]))
+            else $error("writer_link: queues %0d and %0d write link macro %0d in one cycle", s, r, ends_macro[s]);
+        end
+      end
     end
   end
 

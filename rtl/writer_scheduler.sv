@@ -259,7 +259,7 @@ module writer_scheduler
   logic [2:0][GROUPS-1:0][3:0] outcome_size;
   logic [2:0][GROUPS-1:0]      outcome_link_wait;
   logic [2:0][GROUPS-1:0]      outcome_pending_wait;
-  logic [GROUPS-1:0][2:0]      link_add;
+  logic [GROUPS-1:0]           link_add;         // the head's pick queues a link entry
   logic [GROUPS-1:0][7:0]      room_after_pop;   // [s][port] a packet can open after the head pops
 
   // The room after a pop is found for every port from registers, so that the
@@ -277,7 +277,7 @@ module writer_scheduler
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
-      link_add[s] = 3'(!head_sop[s]) + 3'(head_eop[s]);
+      link_add[s] = !head_sop[s] || head_eop[s];
       for (int v = 0; v < 3; v++) begin
         logic [REC_BITS-1:0] next_record;
         logic                next_valid;
@@ -292,7 +292,7 @@ module writer_scheduler
           next_record = pop_head[s];
           next_valid  = pop_valid[s];
           allocating  = head_sop[s];
-          adding      = link_add[s];
+          adding      = 3'(link_add[s]);
           free        = head_size[s][0];
         end else if (v == 1) begin
           next_record = pop_head[s];
@@ -313,7 +313,7 @@ module writer_scheduler
         else
           pending_ok = pending_room[{2'(s), next_port}];
         pending_ok = pending_ok || !next_record[REC_SOP];
-        link_ok    = (5'(link_used[s]) + 5'(adding)) <= 5'(LINK_DEPTH - 2);
+        link_ok    = (5'(link_used[s]) + 5'(adding)) <= 5'(LINK_DEPTH - 1);
         cell_ready = next_valid && next_record[REC_CELL] && free;
         outcome_ok[v][s]           = cell_ready && pending_ok && link_ok;
         outcome_link_wait[v][s]    = cell_ready && pending_ok && !link_ok;
