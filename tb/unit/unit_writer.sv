@@ -52,7 +52,7 @@ module unit_writer;
   localparam int FLIGHT = 14;     // pick to commit, plus the words
   int cycle;
   int errors;
-  int mode;                       // 0 full cells, 1 one-word packets, 2 mixed
+  int mode;                       // 0 full cells, 1 one-word packets, 2 mixed, 3 cells of 4 and 1 words
   int generate_on;
   int hold_bank_extra [4][4];     // extra commit delay per destination bank
   int hold_return [4][4];         // 1: returns of that bank wait
@@ -205,6 +205,20 @@ module unit_writer;
       r.rec = make_record(q % 8, 0, 1, empty, 1, 1, stored, pk.flags & 3, pk.tag);
       to_push[s].push_back(r);
     end
+  endtask
+
+  // Every port of source s starts a 300-byte packet at once, so the first
+  // cells of all eight are ready before any of their one-word last cells.
+  task automatic new_round(int s);
+    record_t firsts [$];
+    record_t lasts [$];
+    for (int k = 0; k < 8; k++) begin
+      new_packet(s, 8 * s + k, 300);
+      lasts.push_front(to_push[s].pop_back());
+      firsts.push_front(to_push[s].pop_back());
+    end
+    foreach (firsts[i]) to_push[s].push_back(firsts[i]);
+    foreach (lasts[i]) to_push[s].push_back(lasts[i]);
   endtask
 
   task automatic clear_model();
@@ -435,7 +449,9 @@ module unit_writer;
       for (int s = 0; s < 4; s++) begin
         int n;
         n = 0;
-        if (generate_on) begin
+        if (generate_on && mode == 3) begin
+          if (to_push[s].size() < 4) new_round(s);
+        end else if (generate_on) begin
           while (to_push[s].size() < 4) begin
             int q;
             q = s * 8 + ((mode == 1) ? next_port[s] : $urandom_range(0, 7));
@@ -765,6 +781,20 @@ module unit_writer;
     mode = 1;
     generate_on = 1;
     measure("short", 500, 2000, 3900, 0);
+    drain(4000);
+
+    // runs of one-word last cells, which the link queues must take in every
+    // cycle. Four sources that end runs together can still meet on one link
+    // macro now and then, so a few link stalls are allowed. The rest of the
+    // loss is four-word heads that the free destination cannot take at once.
+    reset_block();
+    mode = 3;
+    generate_on = 1;
+    measure("short_last", 500, 2000, 1560, 0);
+    if (link_stalls > 20) begin
+      $error("short_last: %0d link stalls in 2000 cycles", link_stalls);
+      errors++;
+    end
     drain(4000);
 
     // only bank 0 keeps free slots: returns of banks 1 to 3 wait
