@@ -173,8 +173,17 @@ takes effect.
 The link table is eight two-port 128x64 macros, with macro ``cell[9:7]`` and address ``cell[6:0]``. Partition p's
 lookups touch only macros 2p and 2p+1, so lookups never collide. An entry (next cell, end flag, byte count) is
 written once, when the cell's successor is picked, when the packet's last cell is picked, or when the packet's
-closing record without a cell is popped. Up to four picks per cycle can target one macro, so every macro has a
-write queue, and a pick whose link write would find its queue full is not made.
+closing record without a cell is popped. Every cell but a packet's last stored one is full, so an entry that links
+to a successor holds 256 bytes.
+
+Each source partition has a link write queue that takes one entry per pick or closing record, except for the first
+cell of a packet with more cells, which writes nothing. The entry carries all writes of that event, at most two: the
+previous cell's entry and, for a packet's last cell, the cell's own. A one-word last cell therefore takes one queue
+entry like any other pick, and a source can pick one in every cycle. Each macro takes one write per cycle. The queue
+that goes first rotates every cycle, and a write waits while a queue ahead of it wants the same macro. The two
+writes of one entry go separately, in two cycles if they fall on one macro, and the entry leaves when both are
+written. A source's next record is offered to the destinations only while its queue keeps room for one more entry
+after the current pick, so a pick never finds its queue full.
 
 A descriptor leaves on ``desc{p}_`` when every cell of its packet has committed and its last link write has reached
 the macro, and every earlier packet of the same port has left. Queued link writes are never bypassed. Descriptors are tracked per source port with a count of
@@ -190,7 +199,7 @@ sized as follows:
    * - Ready-cell records, per source partition
      - 8
      - the partition holds its records (credits)
-   * - Link writes, per source partition
+   * - Link write entries, per source partition
      - 8
      - the pick waits (``LINK_STALLS``)
    * - Commit owners, per destination bank
