@@ -61,6 +61,8 @@ module ibw_part
   input  logic          sch_credit,
   input  logic          sch_grant,
   input  logic [9:0]    sch_grant_cell,
+  input  logic          sch_grant_drop,
+  input  logic          sch_drop_count,
   output logic [3:0]    sch_commit,
 
   output logic          lnk_req_valid,
@@ -168,6 +170,8 @@ module ibw_part
     .sch_credit        (sch_credit),
     .sch_grant         (sch_grant),
     .sch_grant_cell    (sch_grant_cell),
+    .sch_grant_drop    (sch_grant_drop),
+    .sch_drop_count    (sch_drop_count),
     .drop_word         (drop_word),
     .drop_packet       (drop_packet),
     .gather_bist_en    (bist_en),

@@ -215,6 +215,8 @@ module ibw_top #(
   logic [3:0]    part_sch_credit;
   logic [3:0]    part_sch_grant;
   logic [39:0]   part_sch_grant_cell;
+  logic [3:0]    part_sch_grant_drop;
+  logic [3:0]    part_sch_drop_count;
   logic [15:0]   part_sch_commit;
   logic [3:0]    part_lnk_req_valid;
   logic [31:0]   part_lnk_req_cell;
@@ -284,6 +286,8 @@ module ibw_top #(
     .sch_credit     (part_sch_credit[0]),
     .sch_grant      (part_sch_grant[0]),
     .sch_grant_cell (part_sch_grant_cell[9:0]),
+    .sch_grant_drop (part_sch_grant_drop[0]),
+    .sch_drop_count (part_sch_drop_count[0]),
     .sch_commit     (part_sch_commit[3:0]),
     .lnk_req_valid  (part_lnk_req_valid[0]),
     .lnk_req_cell   (part_lnk_req_cell[7:0]),
@@ -351,6 +355,8 @@ module ibw_top #(
     .sch_credit     (part_sch_credit[1]),
     .sch_grant      (part_sch_grant[1]),
     .sch_grant_cell (part_sch_grant_cell[19:10]),
+    .sch_grant_drop (part_sch_grant_drop[1]),
+    .sch_drop_count (part_sch_drop_count[1]),
     .sch_commit     (part_sch_commit[7:4]),
     .lnk_req_valid  (part_lnk_req_valid[1]),
     .lnk_req_cell   (part_lnk_req_cell[15:8]),
@@ -418,6 +424,8 @@ module ibw_top #(
     .sch_credit     (part_sch_credit[2]),
     .sch_grant      (part_sch_grant[2]),
     .sch_grant_cell (part_sch_grant_cell[29:20]),
+    .sch_grant_drop (part_sch_grant_drop[2]),
+    .sch_drop_count (part_sch_drop_count[2]),
     .sch_commit     (part_sch_commit[11:8]),
     .lnk_req_valid  (part_lnk_req_valid[2]),
     .lnk_req_cell   (part_lnk_req_cell[23:16]),
@@ -485,6 +493,8 @@ module ibw_top #(
     .sch_credit     (part_sch_credit[3]),
     .sch_grant      (part_sch_grant[3]),
     .sch_grant_cell (part_sch_grant_cell[39:30]),
+    .sch_grant_drop (part_sch_grant_drop[3]),
+    .sch_drop_count (part_sch_drop_count[3]),
     .sch_commit     (part_sch_commit[15:12]),
     .lnk_req_valid  (part_lnk_req_valid[3]),
     .lnk_req_cell   (part_lnk_req_cell[31:24]),
@@ -565,6 +575,8 @@ module ibw_top #(
     .sch_credit     (part_sch_credit),
     .sch_grant      (part_sch_grant),
     .sch_grant_cell (part_sch_grant_cell),
+    .sch_grant_drop (part_sch_grant_drop),
+    .sch_drop_count (part_sch_drop_count),
     .lnk_rsp_next   (part_lnk_rsp_next),
     .lnk_rsp_end    (part_lnk_rsp_end),
     .lnk_rsp_bytes  (part_lnk_rsp_bytes),

@@ -15,6 +15,8 @@ module ingress_drain
 
   input  logic                  sch_grant,
   input  logic [CELL_BITS-1:0]  sch_grant_cell,
+  input  logic                  sch_grant_drop,
+  input  logic                  sch_drop_count,
 
   output logic [LANES-1:0]      read_enable,
   output logic [6*LANES-1:0]    read_addr,
@@ -23,6 +25,8 @@ module ingress_drain
   output logic [1:0]            return_valid,
   output logic [5:0]            return_row0,
   output logic [5:0]            return_row1,
+  output logic [1:0]            discard_rows,     // rows of a discarded cell returned
+  output logic                  discard_packet,   // a discarded cell ends a packet to be counted
 
   output logic                  xbo_valid,
   output logic                  xbo_first,
@@ -104,12 +108,19 @@ module ingress_drain
   // GRANT REGISTER
   logic                 grant_q;
   logic [CELL_BITS-1:0] grant_cell_q;
+  logic                 grant_drop_q;
+  logic                 drop_count_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      grant_q <= 1'b0;
-    else
-      grant_q <= sch_grant;
+    if (!rst_n) begin
+      grant_q      <= 1'b0;
+      grant_drop_q <= 1'b0;
+      drop_count_q <= 1'b0;
+    end else begin
+      grant_q      <= sch_grant;
+      grant_drop_q <= sch_grant & sch_grant_drop;
+      drop_count_q <= sch_grant & sch_grant_drop & sch_drop_count;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -126,6 +137,7 @@ module ingress_drain
   logic [5:0]           end_q;
   logic [2:0]           free_q;
   logic [CELL_BITS-1:0] cell_q;
+  logic                 drop_q;
 
   logic                 issue;
   logic [5:0]           row;
@@ -136,6 +148,7 @@ module ingress_drain
   logic [5:0]           last_byte;
   logic [2:0]           free;
   logic [CELL_BITS-1:0] destination;
+  logic                 dropping;
   logic                 last;
 
   assign issue       = grant_q | active_q;
@@ -147,6 +160,7 @@ module ingress_drain
   assign free        = grant_q ? head[2:0]   : free_q;
   assign word        = grant_q ? 2'd0 : word_q;
   assign destination = grant_q ? grant_cell_q : cell_q;
+  assign dropping    = grant_q ? grant_drop_q : drop_q;
   assign last        = (word == words);
   assign pop         = issue & last;
 
@@ -167,6 +181,7 @@ module ingress_drain
       end_q      <= last_byte;
       free_q     <= free;
       cell_q     <= destination;
+      drop_q     <= dropping;
     end
   end
 
@@ -189,10 +204,15 @@ module ingress_drain
   assign spill = last & (free == {1'b0, word} + 3'd2);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      return_valid <= 2'b00;
-    else
-      return_valid <= {issue & spill, issue};
+    if (!rst_n) begin
+      return_valid   <= 2'b00;
+      discard_rows   <= 2'b00;
+      discard_packet <= 1'b0;
+    end else begin
+      return_valid   <= {issue & spill, issue};
+      discard_rows   <= {issue & spill & dropping, issue & dropping};
+      discard_packet <= drop_count_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -201,6 +221,8 @@ module ingress_drain
   end
 
   // REALIGN STAGE
+  // A discarded cell is read and its rows returned like any other, but none
+  // of its words is sent.
   logic                 send_q;
   logic                 send_first_q;
   logic                 send_last_q;
@@ -213,7 +235,7 @@ module ingress_drain
     if (!rst_n)
       send_q <= 1'b0;
     else
-      send_q <= issue;
+      send_q <= issue & !dropping;
   end
 
   always_ff @(posedge clk) begin

@@ -37,6 +37,8 @@ module part_ingress
   input  logic                  sch_credit,
   input  logic                  sch_grant,
   input  logic [CELL_BITS-1:0]  sch_grant_cell,
+  input  logic                  sch_grant_drop,
+  input  logic                  sch_drop_count,
 
   output logic                  drop_word,
   output logic                  drop_packet,
@@ -130,6 +132,10 @@ module part_ingress
   logic [5:0]             link_row;
   logic [5:0]             link_next;
   logic [1:0]             eop_pushed;
+  logic                   mac_drop_word;
+  logic                   mac_drop_packet;
+  logic [1:0]             discard_rows;
+  logic                   discard_packet;
 
   always_ff @(posedge clk) begin
     word_data <= in_data;
@@ -190,8 +196,8 @@ module part_ingress
     .record_b_end        (record_b_end),
     .record_b_error      (record_b_error),
     .record_b_tag        (record_b_tag),
-    .drop_word           (drop_word),
-    .drop_packet         (drop_packet)
+    .drop_word           (mac_drop_word),
+    .drop_packet         (mac_drop_packet)
   );
 
   // I2 HEADER COPY
@@ -296,12 +302,16 @@ module part_ingress
     .link_next      (link_next),
     .sch_grant      (sch_grant),
     .sch_grant_cell (sch_grant_cell),
+    .sch_grant_drop (sch_grant_drop),
+    .sch_drop_count (sch_drop_count),
     .read_enable    (read_enable),
     .read_addr      (read_addr),
     .read_data      (read_data),
     .return_valid   (return_valid),
     .return_row0    (return_row0),
     .return_row1    (return_row1),
+    .discard_rows   (discard_rows),
+    .discard_packet (discard_packet),
     .xbo_valid      (xbo_valid),
     .xbo_first      (xbo_first),
     .xbo_last       (xbo_last),
@@ -309,5 +319,42 @@ module part_ingress
     .xbo_word       (xbo_word),
     .xbo_data       (xbo_data)
   );
+
+  // DROP COUNTS
+  // The counters take one event a cycle, but a discarded cell can return two
+  // rows in the cycle in which the port state drops a word. Events beyond the
+  // first are owed and sent in later cycles. Every discarded row was stored
+  // once, so the owed words stay below the 64 rows of the pool plus the
+  // words of a few cycles.
+  logic [7:0] words_owed;
+  logic [2:0] packets_owed;
+  logic [8:0] word_events;
+  logic [3:0] packet_events;
+
+  assign word_events   = 9'(words_owed) + 9'(mac_drop_word) + 9'(discard_rows[0]) + 9'(discard_rows[1]);
+  assign packet_events = 4'(packets_owed) + 4'(mac_drop_packet) + 4'(discard_packet);
+  assign drop_word     = mac_drop_word | discard_rows[0] | (words_owed != '0);
+  assign drop_packet   = mac_drop_packet | discard_packet | (packets_owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_owed   <= '0;
+      packets_owed <= '0;
+    end else begin
+      words_owed   <= 8'(word_events - 9'(drop_word));
+      packets_owed <= 3'(packet_events - 4'(drop_packet));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (word_events - 9'(drop_word) < 9'd255)
+        else $error("part_ingress: %0d dropped words owed to the counter", word_events);
+      assert (packet_events - 4'(drop_packet) < 4'd7)
+        else $error("part_ingress: %0d dropped packets owed to the counter", packet_events);
+      assert (!(discard_rows[1] && !discard_rows[0]))
+        else $error("part_ingress: second discarded row without the first");
+    end
+  end
 
 endmodule

@@ -34,6 +34,8 @@ module writer_scheduler
   // GRANTS
   output logic [GROUPS-1:0]                grant,
   output logic [GROUPS-1:0][CELL_BITS-1:0] grant_cell,
+  output logic [GROUPS-1:0]                grant_drop,    // the cell is drained and discarded
+  output logic [GROUPS-1:0]                drop_count,    // the discarded cell ends a packet still to be counted
 
   // PICK EVENTS, ONE CYCLE AFTER THE PICK
   output logic [GROUPS-1:0]                event_valid,
@@ -100,15 +102,30 @@ module writer_scheduler
   logic [PORTS-1:0]              pending_spare;   // two packets can open
   logic [PORTS-1:0][1:0]         tail_slot;
   logic [GROUPS-1:0]             head_room;       // pending_room of the head's port
+  logic [PORTS-1:0]              cutting;         // the port's open packet was cut
+  logic [GROUPS-1:0]             head_cutting;    // cutting of the head's port
+  logic                          exhausted;       // open packets hold every cell
 
   // CLOSING RECORDS
+  // When open packets hold every cell, no slot can come back, so a head cell
+  // that waits for one closes its packet instead. The cut takes the closing
+  // record's place in the link queue and the pending table, and the cell and
+  // every later record of the packet are dropped.
   logic [GROUPS-1:0] close;
+  logic [GROUPS-1:0] cut;
+  logic [GROUPS-1:0] skip;              // head of a cut packet
+  logic [GROUPS-1:0] discard;           // head cell granted to be discarded
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
-      close[s] = head_live[s] && !head_cell[s]
+      logic cut_ready;
+      cut_ready = exhausted && source_busy[s] == 2'd0 && request[s] == '0;
+      close[s] = head_live[s] && !head_cutting[s] && (!head_cell[s] || cut_ready)
                  && (link_used[s] < 4'(LINK_DEPTH))
                  && (!head_sop[s] || head_room[s]);
+      cut[s]     = close[s] && head_cell[s];
+      skip[s]    = head_live[s] && head_cutting[s] && (!head_cell[s] || source_busy[s] == 2'd0);
+      discard[s] = cut[s] || (skip[s] && head_cell[s]);
     end
   end
 
@@ -171,7 +188,7 @@ module writer_scheduler
     end
   end
 
-  assign pop = source_picked | close;
+  assign pop = source_picked | close | skip;
 
   // BANK CHOICE
   // Each destination's choice and the cell index it gives are made for all
@@ -299,7 +316,7 @@ module writer_scheduler
           next_valid  = pop_valid[s];
           allocating  = head_sop[s];
           adding      = 3'd1;
-          free        = (source_busy[s] <= 2'd1);
+          free        = !head_cell[s] && (source_busy[s] <= 2'd1);
         end else begin
           next_record = hold_head[s];
           next_valid  = hold_valid[s];
@@ -314,7 +331,7 @@ module writer_scheduler
           pending_ok = pending_room[{2'(s), next_port}];
         pending_ok = pending_ok || !next_record[REC_SOP];
         link_ok    = (5'(link_used[s]) + 5'(adding)) <= 5'(LINK_DEPTH - 2);
-        cell_ready = next_valid && next_record[REC_CELL] && free;
+        cell_ready = next_valid && next_record[REC_CELL] && free && !cutting[{2'(s), next_port}];
         outcome_ok[v][s]           = cell_ready && pending_ok && link_ok;
         outcome_link_wait[v][s]    = cell_ready && pending_ok && !link_ok;
         outcome_pending_wait[v][s] = cell_ready && !pending_ok;
@@ -378,7 +395,7 @@ module writer_scheduler
       if (|dest_picked)
         rotate <= {rotate[2:0], rotate[3]};
       for (int s = 0; s < GROUPS; s++) begin
-        if (source_picked[s])
+        if (source_picked[s] || discard[s])
           source_busy[s] <= head_words[s];
         else if (source_busy[s] != 2'd0)
           source_busy[s] <= source_busy[s] - 2'd1;
@@ -475,19 +492,118 @@ module writer_scheduler
     end
   end
 
+  // CUT PACKETS
+  // A port cuts at most one packet at a time. Its flag is set by a cut that
+  // is not the packet's last record and cleared when the last record is
+  // dropped. The head's copy is looked up after this cycle's change, like the
+  // head room.
+  logic [PORTS-1:0] cutting_next;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      logic here;
+      here = head_port[q / GROUP_PORTS] == 3'(q % GROUP_PORTS);
+      cutting_next[q] = cutting[q];
+      if (here && cut[q / GROUP_PORTS] && !head_eop[q / GROUP_PORTS])
+        cutting_next[q] = 1'b1;
+      if (here && skip[q / GROUP_PORTS] && head_eop[q / GROUP_PORTS])
+        cutting_next[q] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cutting      <= '0;
+      head_cutting <= '0;
+    end else begin
+      cutting <= cutting_next;
+      for (int s = 0; s < GROUPS; s++) begin
+        logic cutting_if_popped;
+        logic cutting_if_held;
+        cutting_if_popped = cutting_next[{2'(s), pop_head[s][REC_PORT_LSB +: PORT_BITS]}];
+        cutting_if_held   = cutting_next[{2'(s), hold_head[s][REC_PORT_LSB +: PORT_BITS]}];
+        head_cutting[s] <= pop[s] ? cutting_if_popped : cutting_if_held;
+      end
+    end
+  end
+
+  // CELLS OF OPEN PACKETS
+  // Counted from the pick events. A packet's cells leave the count when its
+  // last record is popped or it is cut, and every cell is held by open
+  // packets when the count reaches the store's size.
+  localparam int STORE_CELLS = GROUPS * BANKS * SLOTS;
+
+  logic [PORTS-1:0][5:0]           open_cells;         // cells picked for the port's open packet
+  logic [10:0]                     held_open;
+  logic [10:0]                     held_open_next;
+  logic [GROUPS-1:0][REC_BITS-1:0] event_head;
+  logic [GROUPS-1:0]               event_cut;
+  logic [GROUPS-1:0]               event_closes;
+  logic [GROUPS-1:0][5:0]          event_open_cells;   // open_cells of the event's port
+
+  always_comb begin
+    held_open_next = held_open;
+    for (int s = 0; s < GROUPS; s++) begin
+      event_closes[s]     = event_valid[s] && (event_head[s][REC_EOP] || event_cut[s]);
+      event_open_cells[s] = open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}];
+      if (event_closes[s])
+        held_open_next = held_open_next - 11'(event_open_cells[s]);
+      else if (event_valid[s] && event_cell[s])
+        held_open_next = held_open_next + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_cells <= '0;
+      held_open  <= '0;
+      exhausted  <= 1'b0;
+    end else begin
+      for (int s = 0; s < GROUPS; s++) begin
+        if (event_closes[s])
+          open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}] <= '0;
+        else if (event_valid[s] && event_cell[s])
+          open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}] <= event_open_cells[s] + 6'd1;
+      end
+      held_open <= held_open_next;
+      exhausted <= held_open_next == 11'(STORE_CELLS);
+    end
+  end
+
+  // A cut becomes a closing record that stores the packet's full cells, with
+  // the truncated flag and without the error flag, which only its end carries.
+  always_comb begin
+    for (int s = 0; s < GROUPS; s++) begin
+      event_record[s] = event_head[s];
+      if (event_cut[s]) begin
+        event_record[s][REC_CELL]                      = 1'b0;
+        event_record[s][REC_EOP]                       = 1'b1;
+        event_record[s][REC_LENGTH_LSB +: LENGTH_BITS] = LENGTH_BITS'({event_open_cells[s], 8'd0});
+        event_record[s][REC_FLAGS_LSB +: 2]            = 2'b10;
+      end
+    end
+  end
+
   // GRANTS AND CREDITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant         <= '0;
+      grant_drop    <= '0;
+      drop_count    <= '0;
       event_cell    <= '0;
       event_valid   <= '0;
+      event_cut     <= '0;
       commit_push   <= '0;
       link_stall    <= 1'b0;
       pending_stall <= 1'b0;
     end else begin
-      grant         <= source_picked;
+      grant         <= source_picked | discard;
+      grant_drop    <= discard;
+      for (int s = 0; s < GROUPS; s++)
+        drop_count[s] <= discard[s] && head_eop[s] && !head[s][REC_FLAGS_LSB + 1];
       event_cell    <= source_picked;
-      event_valid   <= pop;
+      event_valid   <= source_picked | close;
+      event_cut     <= cut;
       commit_push   <= dest_picked;
       link_stall    <= |(source_picked & source_link_wait[1]) | |(~source_picked & source_link_wait[0]);
       pending_stall <= |(source_picked & source_pending_wait[1]) | |(~source_picked & source_pending_wait[0]);
@@ -497,7 +613,7 @@ module writer_scheduler
   always_ff @(posedge clk) begin
     grant_cell    <= picked_cell;
     event_cell_id <= picked_cell;
-    event_record  <= head;
+    event_head    <= head;
     event_slot    <= record_slot;
     for (int d = 0; d < GROUPS; d++) begin
       commit_bank[d]  <= {pick_bank[d][2] | pick_bank[d][3], pick_bank[d][1] | pick_bank[d][3]};
@@ -512,9 +628,33 @@ module writer_scheduler
   assign picks = commit_push;
 
   // CHECKS
+  logic [10:0] open_sum;
+
+  always_comb begin
+    open_sum = '0;
+    for (int q = 0; q < PORTS; q++)
+      open_sum = open_sum + 11'(open_cells[q]);
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (held_open == open_sum && held_open <= 11'(STORE_CELLS))
+        else $error("writer_scheduler: %0d cells counted in open packets, the ports hold %0d", held_open, open_sum);
+      assert (exhausted == (held_open == 11'(STORE_CELLS)))
+        else $error("writer_scheduler: exhausted flag disagrees with the open cell count %0d", held_open);
+      for (int q = 0; q < PORTS; q++) begin
+        assert (open_cells[q] < 6'd40)
+          else $error("writer_scheduler: open packet of port %0d holds %0d cells", q, open_cells[q]);
+      end
       for (int s = 0; s < GROUPS; s++) begin
+        assert (!head_live[s] || head_cutting[s] == cutting[{2'(s), head_port[s]}])
+          else $error("writer_scheduler: cut flag of the head of source %0d differs from its port's", s);
+        assert (!(source_picked[s] && (cut[s] || skip[s])))
+          else $error("writer_scheduler: source %0d matched while its head is dropped", s);
+        assert (!(discard[s] && !(head_valid[s] && head_cell[s])))
+          else $error("writer_scheduler: source %0d discards without a cell", s);
+        assert (!(skip[s] && head_sop[s]))
+          else $error("writer_scheduler: source %0d drops the start of a packet after a cut", s);
         for (int d = 0; d < GROUPS; d++) begin
           assert (!matched[s][d] || $onehot(candidate[s][d]))
             else $error("writer_scheduler: destination %0d matched without an eligible bank", d);

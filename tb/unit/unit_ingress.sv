@@ -49,7 +49,7 @@ module unit_ingress;
     .xbo_valid (xbo_valid), .xbo_first (xbo_first), .xbo_last (xbo_last), .xbo_cell (xbo_cell),
     .xbo_word (xbo_word), .xbo_data (xbo_data),
     .sch_push (sch_push), .sch_rec0 (sch_rec0), .sch_rec1 (sch_rec1), .sch_credit (sch_credit),
-    .sch_grant (sch_grant), .sch_grant_cell (sch_grant_cell),
+    .sch_grant (sch_grant), .sch_grant_cell (sch_grant_cell), .sch_grant_drop (1'b0), .sch_drop_count (1'b0),
     .drop_word (drop_word), .drop_packet (drop_packet),
     .gather_bist_en (1'b0), .gather_bist_write (1'b0), .gather_bist_read (1'b0),
     .gather_bist_addr (8'd0), .gather_bist_data (1'b0), .gather_bist_match (bist_match)

@@ -16,6 +16,7 @@ module unit_part;
   logic xbo_valid, xbo_first, xbo_last; logic [9:0] xbo_cell; logic [1:0] xbo_word; logic [511:0] xbo_data;
   logic xbi_valid, xbi_last; logic [7:0] xbi_cell; logic [1:0] xbi_word; logic [511:0] xbi_data;
   logic [1:0] sch_push; logic [39:0] sch_rec0, sch_rec1; logic sch_credit = 0, sch_grant = 0; logic [9:0] sch_grant_cell = 0;
+  logic sch_grant_drop = 0, sch_drop_count = 0;
   logic [3:0] sch_commit;
   logic lnk_req_valid; logic [7:0] lnk_req_cell; logic [9:0] lnk_rsp_next; logic lnk_rsp_end; logic [8:0] lnk_rsp_bytes;
   logic lnk_rsp_free;

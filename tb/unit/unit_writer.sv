@@ -17,6 +17,7 @@ module unit_writer;
   logic [11:0]  bist_match;
   logic [3:0]   sch_credit, sch_grant;
   logic [39:0]  sch_grant_cell;
+  logic [3:0]   sch_grant_drop, sch_drop_count;
   logic [39:0]  lnk_rsp_next;
   logic [3:0]   lnk_rsp_end;
   logic [35:0]  lnk_rsp_bytes;
@@ -40,6 +41,7 @@ module unit_writer;
     .bist_en(1'b0), .bist_write(1'b0), .bist_read(1'b0), .bist_addr(8'd0), .bist_data(1'b0),
     .bist_match(bist_match),
     .sch_credit(sch_credit), .sch_grant(sch_grant), .sch_grant_cell(sch_grant_cell),
+    .sch_grant_drop(sch_grant_drop), .sch_drop_count(sch_drop_count),
     .lnk_rsp_next(lnk_rsp_next), .lnk_rsp_end(lnk_rsp_end), .lnk_rsp_bytes(lnk_rsp_bytes),
     .lnk_rsp_free(lnk_rsp_free),
     .desc_valid(desc_valid), .desc_port(desc_port), .desc_head(desc_head), .desc_length(desc_length),
@@ -70,6 +72,10 @@ module unit_writer;
   int cell_id [20000][40];
   int cell_bytes [20000][40];
   int granted [20000];
+  int cut_at [20000];             // first dropped record, -1 while none
+  int cut_packets;
+  int dropped_cells;
+  int counted_drops;
 
   packet_t packets [$];           // every packet, index = id
   int expect_queue [32][$];       // packet ids in order per port
@@ -185,6 +191,7 @@ module unit_writer;
     pk.cells = ceil_div(stored, 256);
     id = packets.size();
     granted[id] = 0;
+    cut_at[id] = -1;
     packets.push_back(pk);
     expect_queue[q].push_back(id);
     for (int i = 0; i < pk.cells; i++) begin
@@ -247,6 +254,7 @@ module unit_writer;
     errors = 0; cycle = 0; generate_on = 0; mode = 0; return_gap = 0;
     window_start = 0; window_end = 0; stray_count = 0; stray_last = 0; stray_widest = 0; descriptors = 0; gap_violations = 0;
     cover_direct_then_pop = 0; cover_return_with_last_pop = 0; cover_exclusion_reuse = 0; cover_cross_bank = 0;
+    cut_packets = 0; dropped_cells = 0; counted_drops = 0;
     clear_model();
   end
 
@@ -266,6 +274,33 @@ module unit_writer;
           pick_time = cycle - 1;
           if (ungranted[s].size() == 0) begin
             $error("grant to source %0d without a cid", s); errors++;
+          end else if (sch_grant_drop[s]) begin
+            // a cut packet keeps its full cells and loses the rest
+            r = ungranted[s].pop_front();
+            words = r.rec[5:4] + 1;
+            if (pick_time < source_free_at[s]) begin
+              $error("source %0d dropped a cell at %0d while busy until %0d", s, pick_time, source_free_at[s]); errors++;
+            end
+            source_free_at[s] = pick_time + words;
+            dropped_cells++;
+            if (cut_at[r.packet] < 0) begin
+              int free_total;
+              free_total = 0;
+              for (int i = 0; i < 16; i++) free_total += free_count[7*i +: 7];
+              if (free_total != 0) begin
+                $error("packet of port %0d cut with %0d free slots", packets[r.packet].port, free_total); errors++;
+              end
+              cut_at[r.packet] = r.index;
+              cut_packets++;
+              packets[r.packet].cells = r.index;
+              packets[r.packet].length = 256 * r.index;
+              packets[r.packet].flags = (r.index == 0) ? 6 : 2;
+            end
+            if (sch_drop_count[s] != (r.rec[7] && !r.rec[31])) begin
+              $error("dropped cell %0d of port %0d: count %0b with eop %0b and truncated flag %0b", r.index,
+                     packets[r.packet].port, sch_drop_count[s], r.rec[7], r.rec[31]); errors++;
+            end
+            counted_drops += sch_drop_count[s];
           end else begin
             r = ungranted[s].pop_front();
             words = r.rec[5:4] + 1;
@@ -312,6 +347,9 @@ module unit_writer;
           end
         end
         if (sch_credit[s]) credits[s]++;
+        if (sch_grant_drop[s] && !sch_grant[s]) begin
+          $error("drop flag of source %0d without a grant", s); errors++;
+        end
       end
       // descriptors
       for (int p = 0; p < 4; p++) begin
@@ -718,6 +756,38 @@ module unit_writer;
     drain(6000);
   endtask
 
+  // STORE HELD BY OPEN PACKETS
+  // Every port starts a 9,216-byte packet at once and each source interleaves
+  // the cells of its eight ports, as the partitions push them. The 1,152
+  // cells don't fit, and no descriptor can leave before some packet is cut.
+  task automatic open_packets_fill_store();
+    int cuts_before;
+    reset_block();
+    cuts_before = cut_packets;
+    for (int s = 0; s < 4; s++) begin
+      record_t records [8][$];
+      record_t interleaved [$];
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 8; k++) begin
+          new_packet(s, 8 * s + k, round == 0 ? 9216 : 1500);
+          while (to_push[s].size() > 0)
+            records[k].push_back(to_push[s].pop_front());
+        end
+        for (int i = 0; i < 36; i++)
+          for (int k = 0; k < 8; k++)
+            if (records[k].size() > 0)
+              interleaved.push_back(records[k].pop_front());
+      end
+      to_push[s] = interleaved;
+    end
+    drain(20000);
+    $display("store held by open packets: %0d packets cut, %0d cells dropped, %0d counted as packet ends",
+             cut_packets - cuts_before, dropped_cells, counted_drops);
+    if (cut_packets == cuts_before) begin
+      $error("no packet was cut although open packets asked for 1,152 cells"); errors++;
+    end
+  endtask
+
   task automatic measure(string name, int start_after, int length, int expected_per_kcycle, int exact);
     int total;
     repeat (start_after) @(posedge clk);
@@ -828,6 +898,8 @@ module unit_writer;
     generate_on = 1;
     repeat (3000) @(posedge clk);
     drain(8000);
+
+    open_packets_fill_store();
 
     free_list_hazards();
 
