@@ -369,6 +369,11 @@ group per cycle, and its latency is not fixed.
 * ``desc_length`` counts the bytes stored, which is less than the packet length when the packet was truncated.
 * ``flags[1]`` is set when any word of the packet was dropped. A packet is then cut at its first drop, and later
   words of it are dropped too.
+* When every cell of the store belongs to a packet that has not ended, a packet whose next cell finds no free slot
+  is cut before that cell. Its length is then 256 bytes times its stored cells, which need not end on a bus word,
+  and ``flags[0]`` is clear. Its descriptor can leave before the packet's last word is on the MAC bus. The words
+  that carry its later bytes count in ``DROP_WORDS`` and the packet counts once in ``DROP_PACKETS``. A bus word that
+  carries the tail of one such packet and the head of another counts twice.
 * ``flags[2]`` is set when no byte was stored. The length is then 0 and ``desc_head`` carries no cell.
 
 Reads
@@ -467,6 +472,8 @@ Where requests meet
      - refused whole, counted in ``DROP_WORDS`` and ``DROP_PACKETS``
    * - Packet start on a port whose packet never ended
      - the old packet is closed as truncated
+   * - Cell that finds no free slot while every cell belongs to a packet that has not ended
+     - its packet is cut before that cell, and the rest of the packet is dropped (see Descriptors)
    * - Request for a bank at or above ``BANKS``
      - refused (status bit 2), counted
    * - AXI access to a core register during a core reset
@@ -630,7 +637,9 @@ Partition registers
 
 Offsets from 0x1000 + 0x400 * p. The partition counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a
 core reset and by any write. A write clears its counter one cycle after it reaches the partition. A counter shows
-an event at most five cycles after the MAC word or the response that caused it was on the pins.
+an event at most five cycles after the MAC word or the response that caused it was on the pins. Drops of a packet
+cut by the writer are counted when its cells are drained, after their grants, and can wait a few cycles more when
+they meet other drops.
 
 .. list-table::
    :header-rows: 1
@@ -849,6 +858,14 @@ flop, and every input enters a flop behind at most two levels of gating. The par
      - in
      - 10
      - destination cell of the grant
+   * - ``sch_grant_drop``
+     - in
+     - 1
+     - with ``sch_grant``, the cell is drained without being sent and its rows count in ``DROP_WORDS``
+   * - ``sch_drop_count``
+     - in
+     - 1
+     - with ``sch_grant_drop``, the packet counts in ``DROP_PACKETS``
    * - ``sch_commit``
      - out
      - 4
@@ -951,7 +968,8 @@ Handshakes
   registers it in P+2 and sends the cell's words on ``xbo_`` from P+4, one per cycle, with ``xbo_cell`` from the
   grant and ``xbo_word`` counting from 0. The top grants the next cell of a source exactly when the previous
   burst's last word will have left, so bursts of one source are back to back. The gather entries of a cell are
-  freed as each word is read.
+  freed as each word is read. A grant with ``sch_grant_drop`` holds the source for as many cycles, but its words
+  stay off ``xbo_``.
 * Crossbar: the slice of destination d takes the source whose band-registered word has ``xbo_cell[9:8]`` = d. The
   scheduler lets at most one source target a destination in a cycle. A word on ``xbo_`` in cycle x is on ``xbi_`` of
   the destination in x+2.

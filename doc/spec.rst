@@ -139,6 +139,10 @@ earliest, and words for a bank at or above ``BANKS`` are dropped. A buffer write
 is not read, including a reserved cycle in which no request came. When a cell's last word is written, the partition
 raises that bank's commit bit, so up to four commits can leave a partition in one cycle.
 
+A grant with ``sch_grant_drop`` set drains its cell in the same way but sends none of its words. The rows that the
+cell returns are counted in ``DROP_WORDS``, and ``sch_drop_count`` adds the packet to ``DROP_PACKETS``. The counters
+take one event per cycle, so events beyond that are held in a small owed count and sent in later cycles.
+
 Read
 ----
 
@@ -202,6 +206,30 @@ sized as follows:
 
 A return is held R = 4 cycles before it clears the map and enters the free list. A stray return is dropped and
 reported per partition, and ``STRAY_RETURNS`` adds them up.
+
+Store held by open packets
+--------------------------
+
+A descriptor leaves only after its packet's last record is popped, and a slot comes back only after a descriptor
+has been read. If every cell of the store belongs to a packet whose last record is still waiting, nothing can move
+again. Jumbo frames started together on all 32 ports reach this state, because 32 packets of 9,216 bytes need
+1,152 cells. The last record also sits behind cell records of other ports in the same source queue.
+
+We break this state by cutting packets. The scheduler counts the cells picked for each port's open packet and
+their sum over all ports. When the sum equals the store's size (1,024 cells at four banks), a source whose head
+record carries a cell and waits for a slot cuts that packet:
+
+* The record is taken as the packet's closing record. The descriptor carries the cells already stored, 256 bytes
+  each, with ``flags[1]`` set and ``flags[0]`` clear, because the error flag comes only with the packet's last word.
+  It can leave before that word arrives. A packet cut at its first cell is empty.
+* The cell is granted with ``sch_grant_drop``, and every later record of the packet up to its end is dropped the
+  same way, whether or not slots have come back by then. Closing records of the packet are popped without effect.
+* The last record of the packet carries ``sch_drop_count`` unless its truncated flag is set, in which case the
+  partition has counted the packet already.
+
+The sum reaches the store's size only when no slot is free, and no packet is cut while free slots remain. Cells
+that wait to be read belong to described packets and do not count, which keeps a slow or stopped reader from
+causing a cut. Each cut closes a packet whose cells are then read and returned, and the other packets go on.
 
 Throughput
 ==========
