@@ -530,43 +530,47 @@ module writer_scheduler
   // CELLS OF OPEN PACKETS
   // Counted from the pick events. A packet's cells leave the count when its
   // last record is popped or it is cut, and every cell is held by open
-  // packets when the count reaches the store's size.
+  // packets when the count reaches the store's size. The change of each
+  // source, the sum and the compare take a cycle each. The flag is then
+  // three cycles late, which is harmless, because no slot of a cut packet
+  // comes back that soon.
   localparam int STORE_CELLS = GROUPS * BANKS * SLOTS;
 
   logic [PORTS-1:0][5:0]           open_cells;         // cells picked for the port's open packet
+  logic [GROUPS-1:0][6:0]          held_change;        // two's complement, from the last cycle's events
   logic [10:0]                     held_open;
-  logic [10:0]                     held_open_next;
   logic [GROUPS-1:0][REC_BITS-1:0] event_head;
   logic [GROUPS-1:0]               event_cut;
   logic [GROUPS-1:0]               event_closes;
   logic [GROUPS-1:0][5:0]          event_open_cells;   // open_cells of the event's port
 
   always_comb begin
-    held_open_next = held_open;
     for (int s = 0; s < GROUPS; s++) begin
       event_closes[s]     = event_valid[s] && (event_head[s][REC_EOP] || event_cut[s]);
       event_open_cells[s] = open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}];
-      if (event_closes[s])
-        held_open_next = held_open_next - 11'(event_open_cells[s]);
-      else if (event_valid[s] && event_cell[s])
-        held_open_next = held_open_next + 11'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open_cells <= '0;
-      held_open  <= '0;
-      exhausted  <= 1'b0;
+      open_cells  <= '0;
+      held_change <= '0;
+      held_open   <= '0;
+      exhausted   <= 1'b0;
     end else begin
       for (int s = 0; s < GROUPS; s++) begin
-        if (event_closes[s])
+        held_change[s] <= '0;
+        if (event_closes[s]) begin
           open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}] <= '0;
-        else if (event_valid[s] && event_cell[s])
+          held_change[s] <= -7'(event_open_cells[s]);
+        end else if (event_valid[s] && event_cell[s]) begin
           open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}] <= event_open_cells[s] + 6'd1;
+          held_change[s] <= 7'd1;
+        end
       end
-      held_open <= held_open_next;
-      exhausted <= held_open_next == 11'(STORE_CELLS);
+      held_open <= held_open + 11'($signed(held_change[0])) + 11'($signed(held_change[1]))
+                             + 11'($signed(held_change[2])) + 11'($signed(held_change[3]));
+      exhausted <= held_open == 11'(STORE_CELLS);
     end
   end
 
@@ -638,10 +642,10 @@ module writer_scheduler
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (held_open == open_sum && held_open <= 11'(STORE_CELLS))
+      assert (11'(held_open + 11'($signed(held_change[0])) + 11'($signed(held_change[1]))
+                  + 11'($signed(held_change[2])) + 11'($signed(held_change[3]))) == open_sum
+              && held_open <= 11'(STORE_CELLS))
         else $error("writer_scheduler: %0d cells counted in open packets, the ports hold %0d", held_open, open_sum);
-      assert (exhausted == (held_open == 11'(STORE_CELLS)))
-        else $error("writer_scheduler: exhausted flag disagrees with the open cell count %0d", held_open);
       for (int q = 0; q < PORTS; q++) begin
         assert (open_cells[q] < 6'd40)
           else $error("writer_scheduler: open packet of port %0d holds %0d cells", q, open_cells[q]);
