@@ -316,7 +316,7 @@ module writer_scheduler
           next_valid  = pop_valid[s];
           allocating  = head_sop[s];
           adding      = 3'd1;
-          free        = !head_cell[s] && (source_busy[s] <= 2'd1);
+          free        = (source_busy[s] <= 2'd1);
         end else begin
           next_record = hold_head[s];
           next_valid  = hold_valid[s];
@@ -325,13 +325,14 @@ module writer_scheduler
           free        = (source_busy[s] <= 2'd1);
         end
         next_port  = next_record[REC_PORT_LSB +: PORT_BITS];
+        next_valid = next_valid && !cutting[{2'(s), next_port}];
         if (allocating)
           pending_ok = room_after_pop[s][next_port];
         else
           pending_ok = pending_room[{2'(s), next_port}];
         pending_ok = pending_ok || !next_record[REC_SOP];
         link_ok    = (5'(link_used[s]) + 5'(adding)) <= 5'(LINK_DEPTH - 2);
-        cell_ready = next_valid && next_record[REC_CELL] && free && !cutting[{2'(s), next_port}];
+        cell_ready = next_valid && next_record[REC_CELL] && free;
         outcome_ok[v][s]           = cell_ready && pending_ok && link_ok;
         outcome_link_wait[v][s]    = cell_ready && pending_ok && !link_ok;
         outcome_pending_wait[v][s] = cell_ready && !pending_ok;
@@ -359,7 +360,7 @@ module writer_scheduler
       if (source_picked[s])
         size_next = source_size[1][s] & {4{source_ok[1][s]}};
       else
-        size_next = source_size[0][s] & {4{source_ok[0][s]}};
+        size_next = source_size[0][s] & {4{source_ok[0][s] && !cut[s]}};
       for (int d = 0; d < GROUPS; d++) begin
         logic [3:0] needs_two;          // destination picked now loses a bank
         logic [3:0] needs_one;
