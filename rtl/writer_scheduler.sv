@@ -541,14 +541,16 @@ module writer_scheduler
   logic [GROUPS-1:0][6:0]          held_change;        // two's complement, from the last cycle's events
   logic [10:0]                     held_open;
   logic [GROUPS-1:0][REC_BITS-1:0] event_head;
+  logic [GROUPS-1:0][2:0]          event_port;         // copies of the event's port and eop for the count
+  logic [GROUPS-1:0]               event_eop;
   logic [GROUPS-1:0]               event_cut;
   logic [GROUPS-1:0]               event_closes;
   logic [GROUPS-1:0][5:0]          event_open_cells;   // open_cells of the event's port
 
   always_comb begin
     for (int s = 0; s < GROUPS; s++) begin
-      event_closes[s]     = event_valid[s] && (event_head[s][REC_EOP] || event_cut[s]);
-      event_open_cells[s] = open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}];
+      event_closes[s]     = event_valid[s] && (event_eop[s] || event_cut[s]);
+      event_open_cells[s] = open_cells[{2'(s), event_port[s]}];
     end
   end
 
@@ -562,10 +564,10 @@ module writer_scheduler
       for (int s = 0; s < GROUPS; s++) begin
         held_change[s] <= '0;
         if (event_closes[s]) begin
-          open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}] <= '0;
+          open_cells[{2'(s), event_port[s]}] <= '0;
           held_change[s] <= -7'(event_open_cells[s]);
         end else if (event_valid[s] && event_cell[s]) begin
-          open_cells[{2'(s), event_head[s][REC_PORT_LSB +: PORT_BITS]}] <= event_open_cells[s] + 6'd1;
+          open_cells[{2'(s), event_port[s]}] <= event_open_cells[s] + 6'd1;
           held_change[s] <= 7'd1;
         end
       end
@@ -619,6 +621,10 @@ module writer_scheduler
     grant_cell    <= picked_cell;
     event_cell_id <= picked_cell;
     event_head    <= head;
+    for (int s = 0; s < GROUPS; s++) begin
+      event_port[s] <= head_port[s];
+      event_eop[s]  <= head_eop[s];
+    end
     event_slot    <= record_slot;
     for (int d = 0; d < GROUPS; d++) begin
       commit_bank[d]  <= {pick_bank[d][2] | pick_bank[d][3], pick_bank[d][1] | pick_bank[d][3]};
@@ -658,6 +664,9 @@ module writer_scheduler
           else $error("writer_scheduler: source %0d matched while its head is dropped", s);
         assert (!(discard[s] && !(head_valid[s] && head_cell[s])))
           else $error("writer_scheduler: source %0d discards without a cell", s);
+        assert (!event_valid[s] || {event_port[s], event_eop[s]}
+                                   == {event_head[s][REC_PORT_LSB +: PORT_BITS], event_head[s][REC_EOP]})
+          else $error("writer_scheduler: port copy of the event of source %0d differs from its record", s);
         assert (!(skip[s] && head_sop[s]))
           else $error("writer_scheduler: source %0d drops the start of a packet after a cut", s);
         for (int d = 0; d < GROUPS; d++) begin
