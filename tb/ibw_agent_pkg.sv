@@ -152,6 +152,11 @@ package ibw_agent_pkg;
     int           reserve_only_bank = 0;
     int           reserve_only_cycles = 0;
     bit           out_of_service = 0;  // core in reset or disabled
+    bit           keep_returns = 0;    // read cells wait in model.returns
+    bit           at_edge = 0;         // CTRL.enable changes within these cycles
+    ibw_request   edge_requests[$];
+    longint       edge_return_cycles[$];
+    int           edge_return_cells[$];
     int           budget = 0;       // cells that may be read while not active
     ibw_request   unanswered[$];    // requests in issue order, for the latency figure
     int           latency_worst = -1;
@@ -205,6 +210,11 @@ package ibw_agent_pkg;
       return 1;
     endfunction
 
+    function void end_hold();
+      hold_cycles = 0;
+      hold_job = null;
+    endfunction
+
     function void reserve_only(int bank, int cycles);
       reserve_only_bank = bank;
       reserve_only_cycles = cycles;
@@ -236,7 +246,10 @@ package ibw_agent_pkg;
       // request reserved two cycles ago
       if (planned.size() != 0 && planned[0].cycle == c) begin
         request = planned.pop_front();
-        if (out_of_service) begin
+        if (at_edge) begin
+          request.kind = REQUEST_AT_EDGE;
+          edge_requests.push_back(request);
+        end else if (out_of_service) begin
           request.kind = c < model.accept_from ? REQUEST_IN_RESET : REQUEST_DISABLED;
           request.job = null;
         end
@@ -304,12 +317,16 @@ package ibw_agent_pkg;
         if (stray.size() != 0) begin
           fptr_valid = 1;
           fptr_cell = stray.pop_front();
-        end else if (model.returns[partition].size() != 0) begin
+        end else if (model.returns[partition].size() != 0 && (!keep_returns || at_edge)) begin
           int cell_number;
           cell_number = model.returns[partition].pop_front();
           fptr_valid = 1;
           fptr_cell = cell_number & 8'hff;
           model.release_cell(cell_number);
+          if (at_edge) begin
+            edge_return_cycles.push_back(c);
+            edge_return_cells.push_back(cell_number);
+          end
         end
       end
     endfunction

@@ -77,7 +77,7 @@ package ibw_ref_pkg;
   localparam int FLAG_EMPTY     = 2;
 
   typedef enum int {REQUEST_NORMAL, REQUEST_UNRESERVED, REQUEST_UNALLOCATED,
-                    REQUEST_DISABLED, REQUEST_IN_RESET} request_kind_e;
+                    REQUEST_DISABLED, REQUEST_IN_RESET, REQUEST_AT_EDGE} request_kind_e;
 
   typedef enum int {DATA_RANDOM, DATA_VIRUS} data_mode_e;
 
@@ -117,6 +117,7 @@ package ibw_ref_pkg;
     int      cut_at = -1;           // bytes seen when CTRL.enable was cleared inside it
     bit      expected = 0;          // sent while the block took traffic
     bit      refused = 0;           // no header at its start, so refused whole
+    bit      at_edge = 0;           // started near an enable edge, taken or not as its header shows
     int      tag = -1;              // taken with its first header beat
     int      waiting = 0;           // admitted packets of the partition without a descriptor at its start
     string   load = "";
@@ -171,6 +172,7 @@ package ibw_ref_pkg;
     int            word = 0;
     request_kind_e kind;
     ibw_job        job;
+    bit            performed = 0;          // answered without status bit 2
   endclass
 
   // REFERENCE MODEL AND SCOREBOARD
@@ -188,6 +190,8 @@ package ibw_ref_pkg;
     longint    hold_from = 0;       // first cycle of a core reset with outputs held at zero
     longint    quiet_until = 0;     // last such cycle
     longint    accept_from = 0;     // first cycle in which the core ports take transfers
+    bit        edge_window = 0;     // CTRL.enable changes on an edge that the MAC words will show
+    ibw_packet edge_packets[$];     // packets started inside that window
     bit        dropped_words[longint];
 
     // per port
@@ -319,6 +323,11 @@ package ibw_ref_pkg;
       if (abandoned[g][q].size() != 0)
         packet.abandoned = abandoned[g][q].pop_front();
       packet.expected = accepting && !in_reset;
+      if (edge_window) begin
+        packet.at_edge = 1;
+        packet.expected = !in_reset;
+        edge_packets.push_back(packet);
+      end
       packet.load = load_note;
       packet.waiting = undescribed[g];
       if (packet.expected)
@@ -338,7 +347,7 @@ package ibw_ref_pkg;
       packet.last_cycle = c;
       if (packet.refused)
         dropped_words[longint'(packet.group) * 64'h1_0000_0000 + c] = 1;
-      if (!(accepting && !in_reset))
+      if (!(accepting && !in_reset) && !packet.at_edge)
         packet.expected = 0;
     endfunction
 
@@ -370,6 +379,25 @@ package ibw_ref_pkg;
       if (!allow_drops)
         fail($sformatf("hdr%0d: %s refused in a run without overload%s", g, packet.name(),
                        packet.load == "" ? "" : {", ", packet.load}));
+    endfunction
+
+    // A packet that started near the enable edge and got no header was
+    // discarded by the edge. Whether that fits the edge is judged by the run.
+    function void pass_over(ibw_packet packet);
+      int g;
+      int q;
+      g = packet.group;
+      q = packet.port;
+      packet.expected = 0;
+      undescribed[g]--;
+      for (int i = beats[g][q].size() - 1; i >= 0; i--)
+        if (beats[g][q][i].packet == packet)
+          beats[g][q].delete(i);
+      for (int i = 0; i < pending[g][q].size(); i++)
+        if (pending[g][q][i] == packet) begin
+          pending[g][q].delete(i);
+          break;
+        end
     endfunction
 
     function void close(ibw_packet packet, longint c, bit error);
@@ -475,6 +503,10 @@ package ibw_ref_pkg;
             continue;
           if (c < beats[g][q][0].done_cycle + HEADER_LATENCY)
             continue;
+          if (beats[g][q][0].index == 0 && beats[g][q][0].packet.tag < 0 && beats[g][q][0].packet.at_edge) begin
+            pass_over(beats[g][q][0].packet);
+            continue;
+          end
           if (beats[g][q][0].index == 0 && beats[g][q][0].packet.tag < 0) begin
             refuse(beats[g][q][0].packet);
             continue;
@@ -659,6 +691,21 @@ package ibw_ref_pkg;
       if (status[STATUS_UNALLOCATED]) unallocated_seen[p]++;
       if (status[STATUS_CORRECTED]) corrected_seen[p]++;
       if (status[STATUS_UNCORRECTED]) uncorrected_seen[p]++;
+
+      // Near an enable edge a request may be refused or performed, and the
+      // run judges which from the edge that the MAC words show.
+      if (request.kind == REQUEST_AT_EDGE) begin
+        request.performed = !status[STATUS_REFUSED];
+        if (!request.performed) begin
+          if (status != 4'b0100)
+            fail($sformatf("egr%0d: request of cycle %0d refused with status %b", p, request.cycle, status));
+          if (data !== '0 || next != 0 || end_flag != 0 || bytes != 0)
+            fail($sformatf("egr%0d: refused response carries data or link fields", p));
+          if (request.job != null)
+            request.job.extra--;
+          return;
+        end
+      end
 
       case (request.kind)
         REQUEST_UNRESERVED, REQUEST_DISABLED: begin

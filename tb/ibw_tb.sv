@@ -868,7 +868,7 @@ module ibw_tb #(
 
   // DR-2: 72 and 100-byte packets on lanes 7 and 3, eight ports one after another
   task automatic run_headers();
-    watchdog_cycles = 4000;
+    watchdog_cycles = 9000;
     for (int round = 0; round < 6; round++)
       for (int g = 0; g < GROUPS; g++)
         for (int q = 0; q < GROUP_PORTS; q++)
@@ -916,6 +916,295 @@ module ibw_tb #(
              model.cut_packets, model.dropped_words_slack);
     if (model.cut_packets != GROUPS * GROUP_PORTS)
       model.fail($sformatf("%0d of %0d packets cut by CTRL.enable", model.cut_packets, GROUPS * GROUP_PORTS));
+
+    edge_phase(1);
+    edge_phase(0);
+    unopened_packet();
+  endtask
+
+  // EDGES OF CTRL.ENABLE
+  // Every port sends one-word packets, so each group has a word in every
+  // cycle, and a packet was taken when its header beat comes. The edge that
+  // the MAC words show is the one against which requests and returns are
+  // judged. Returns that the edge discarded are made again once the block
+  // is idle, so one that was taken after all counts as stray.
+  int discarded_returns[GROUPS][$];
+
+  task automatic edge_phase(bit enable);
+    longint edge_cycle;
+
+    // cells read ahead, whose returns wait for the edge
+    set_readers(1);
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].keep_returns = 1;
+    send_all(256, 10, 0, 0);
+    wait_read(2000);
+    set_readers(0);
+    send_all(256, 1, 0, 0);
+    wait_sent();
+    wait_described(200);
+    if (enable) begin
+      reg_write(REG_CTRL, 0);
+      model.accepting = 0;
+      wait_cycles(16);
+    end
+
+    enable_edge(enable, edge_cycle);
+    if (!enable) begin
+      for (int p = 0; p < GROUPS; p++)
+        readers[p].out_of_service = 1;
+      return;
+    end
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].keep_returns = 0;
+    set_readers(1);
+    wait_drained(2000);
+    return_discarded();
+    check_free_counts(SLOTS);
+    reg_expect(REG_STRAY, model.stray_expected, "stray returns after the enable edge");
+  endtask
+
+  // Every partition reads a held cell with a reservation in every cycle and
+  // returns a cell in every cycle while CTRL.enable is written.
+  task automatic enable_edge(bit enable, output longint edge_cycle);
+    string change;
+    longint write_cycle;
+    change = enable ? "set" : "cleared";
+    model.edge_packets.delete();
+    model.edge_window = 1;
+    for (int p = 0; p < GROUPS; p++) begin
+      readers[p].edge_requests.delete();
+      readers[p].edge_return_cycles.delete();
+      readers[p].edge_return_cells.delete();
+      readers[p].out_of_service = 0;
+      readers[p].at_edge = 1;
+      if (!readers[p].hold(1000))
+        model.fail($sformatf("bench: partition %0d has no cell to read at the enable edge", p));
+    end
+    send_all(64, 8, 0, 0);
+    wait_cycles(8);
+    write_cycle = cycle;
+    reg_write(REG_CTRL, enable ? CTRL_ENABLE : 0);
+    wait_cycles(24);
+    stop_drivers();
+    wait_sent();
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].end_hold();
+    wait_cycles(RESERVE_LEAD + 1);
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].at_edge = 0;
+    model.edge_window = 0;
+    model.accepting = enable;
+    wait_cycles(HEADER_LIMIT + 2);
+
+    edge_cycle = mac_edge(enable);
+    $display("[%0d] CTRL.enable %s on the MAC words from cycle %0d, %0d cycles after its write began",
+             cycle, change, edge_cycle, edge_cycle - write_cycle);
+    if (edge_cycle >= 0)
+      judge_edge(enable, edge_cycle);
+  endtask
+
+  // Packets before the edge have one fate and packets from it the other,
+  // on the same edge in every group.
+  function automatic longint mac_edge(bit enable);
+    longint low;
+    longint high;
+    longint group_low[GROUPS];
+    longint group_high[GROUPS];
+    ibw_packet packet;
+    longint start;
+    low = -1;
+    high = NEVER;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_low[g] = -1;
+      group_high[g] = NEVER;
+      foreach (model.edge_packets[i]) begin
+        packet = model.edge_packets[i];
+        start = packet.word_cycles[0];
+        if (packet.group != g)
+          continue;
+        if ((packet.tag >= 0) == enable) begin
+          if (start < group_high[g])
+            group_high[g] = start;
+        end else if (start > group_low[g]) begin
+          group_low[g] = start;
+        end
+      end
+      if (group_low[g] >= group_high[g])
+        model.fail($sformatf("hdr%0d: the packet of cycle %0d was %s and the later one of cycle %0d was not",
+                             g, group_high[g], enable ? "taken" : "discarded", group_low[g]));
+      if (group_low[g] > low)
+        low = group_low[g];
+      if (group_high[g] < high)
+        high = group_high[g];
+    end
+    if (low < 0 || high == NEVER) begin
+      model.fail($sformatf("bench: no MAC word on one side of the %s edge", enable ? "enable" : "disable"));
+      return -1;
+    end
+    if (low + 1 != high) begin
+      model.fail($sformatf("MAC words of the groups do not follow CTRL.enable on one edge (last old fate in cycle %0d, first new one in %0d)",
+                           low, high));
+      return -1;
+    end
+    return high;
+  endfunction
+
+  // A request is performed when its reservation two cycles earlier was
+  // taken and the block is enabled in its own cycle.
+  function automatic void judge_edge(bit enable, longint edge_cycle);
+    ibw_request request;
+    bit want;
+    int wrong;
+    int taken;
+    longint return_cycle;
+    for (int p = 0; p < GROUPS; p++) begin
+      wrong = 0;
+      if (readers[p].edge_requests.size() == 0 || readers[p].edge_requests[0].cycle > edge_cycle - 1 ||
+          readers[p].edge_requests[readers[p].edge_requests.size() - 1].cycle < edge_cycle + RESERVE_LEAD)
+        model.fail($sformatf("bench: requests of partition %0d do not span the edge of cycle %0d", p, edge_cycle));
+      foreach (readers[p].edge_requests[i]) begin
+        request = readers[p].edge_requests[i];
+        want = enable ? request.cycle >= edge_cycle + RESERVE_LEAD : request.cycle < edge_cycle;
+        if (request.performed == want)
+          continue;
+        wrong++;
+        if (wrong > 1)
+          continue;
+        if (enable && request.performed)
+          model.fail($sformatf("egr%0d: request of cycle %0d performed, but its reservation in cycle %0d came before CTRL.enable reached the MAC words in cycle %0d",
+                               p, request.cycle, request.cycle - RESERVE_LEAD, edge_cycle));
+        else if (enable)
+          model.fail($sformatf("egr%0d: request of cycle %0d refused, although its reservation in cycle %0d came after the enable edge of cycle %0d",
+                               p, request.cycle, request.cycle - RESERVE_LEAD, edge_cycle));
+        else if (request.performed)
+          model.fail($sformatf("egr%0d: request of cycle %0d performed, but CTRL.enable was cleared on the MAC words from cycle %0d",
+                               p, request.cycle, edge_cycle));
+        else
+          model.fail($sformatf("egr%0d: request of cycle %0d refused before CTRL.enable was cleared in cycle %0d",
+                               p, request.cycle, edge_cycle));
+      end
+      if (wrong > 1)
+        model.fail($sformatf("egr%0d: %0d requests around the edge of cycle %0d against the enable", p, wrong, edge_cycle));
+
+      taken = 0;
+      foreach (readers[p].edge_return_cycles[i]) begin
+        return_cycle = readers[p].edge_return_cycles[i];
+        if ((return_cycle >= edge_cycle) == enable)
+          taken++;
+        else
+          discarded_returns[p].push_back(readers[p].edge_return_cells[i]);
+      end
+      if (readers[p].edge_return_cycles.size() == 0 || readers[p].edge_return_cycles[0] > edge_cycle - 1 ||
+          readers[p].edge_return_cycles[readers[p].edge_return_cycles.size() - 1] < edge_cycle)
+        model.fail($sformatf("bench: returns of partition %0d do not span the edge of cycle %0d", p, edge_cycle));
+      $display("[%0d] partition %0d: %0d requests around the edge, %0d returns taken and %0d discarded",
+               cycle, p, readers[p].edge_requests.size(), taken, discarded_returns[p].size());
+    end
+  endfunction
+
+  // Cells whose returns the edge discarded are still allocated and are
+  // returned again with the block idle.
+  task automatic return_discarded();
+    for (int p = 0; p < GROUPS; p++) begin
+      while (discarded_returns[p].size() != 0)
+        model.returns[p].push_back(discarded_returns[p].pop_front());
+    end
+    wait_drained(1000);
+  endtask
+
+  // every described cell read, with the returns kept back
+  task automatic wait_read(int limit);
+    int waited;
+    int jobs;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      jobs = 0;
+      for (int p = 0; p < GROUPS; p++)
+        jobs += model.jobs[p].size();
+      if (waited > limit) begin
+        model.fail($sformatf("%0d cells still unread after %0d cycles", jobs, limit));
+        return;
+      end
+    end while (!(drivers_idle() && model.open_packets() == 0 && model.pending_descriptors() == 0 && jobs == 0 &&
+                 readers_idle()));
+  endtask
+
+  // A packet starts on port 0 of groups 0 and 1 while the block is disabled,
+  // and its last word also starts the next packet (lane 6 after 24 bytes).
+  // Each of its words from the enable edge on counts in DROP_WORDS, the
+  // shared one too, and the next packet is stored whole.
+  task automatic unopened_packet();
+    logic [31:0] words_before[GROUPS];
+    logic [31:0] packets_before[GROUPS];
+    logic [31:0] words_after[GROUPS];
+    logic [31:0] packets_after[GROUPS];
+    ibw_packet unopened[2];
+    longint edge_cycle;
+    int due;
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_DROP_WORDS), words_before[p]);
+      reg_read(part_reg(p, PART_DROP_PACKETS), packets_before[p]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      drivers[g].add(0, 984, 0, 20);
+      drivers[g].add(0, 200, -1, 20);
+    end
+    while (model.open_packet[0][0] == null || model.open_packet[1][0] == null)
+      @(posedge clk);
+    for (int g = 0; g < 2; g++)
+      unopened[g] = model.open_packet[g][0];
+
+    // the other ports show the edge
+    model.edge_packets.delete();
+    model.edge_window = 1;
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = g < 2 ? 1 : 0; q < GROUP_PORTS; q++)
+        for (int k = 0; k < 8; k++)
+          drivers[g].add(q, 64, 0, 0);
+    wait_cycles(8);
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    while (!(drivers[2].idle() && drivers[3].idle()))
+      @(posedge clk);
+    wait_cycles(GROUP_PORTS);
+    if (model.open_packet[0][0] != unopened[0] || model.open_packet[1][0] != unopened[1])
+      model.fail("bench: the packet after the unopened one began inside the edge window");
+    model.edge_window = 0;
+    model.accepting = 1;
+    wait_cycles(HEADER_LIMIT + 2);
+    edge_cycle = mac_edge(1);
+    $display("[%0d] CTRL.enable set on the MAC words from cycle %0d", cycle, edge_cycle);
+
+    for (int p = 0; p < GROUPS; p++) begin
+      readers[p].out_of_service = 0;
+      readers[p].keep_returns = 0;
+    end
+    set_readers(1);
+    wait_drained(2000);
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_DROP_WORDS), words_after[p]);
+      reg_read(part_reg(p, PART_DROP_PACKETS), packets_after[p]);
+      due = 0;
+      if (p < 2 && edge_cycle >= 0)
+        foreach (unopened[p].word_cycles[i])
+          if (unopened[p].word_cycles[i] >= edge_cycle) begin
+            due++;
+            model.dropped_words[longint'(p) * 64'h1_0000_0000 + unopened[p].word_cycles[i]] = 1;
+          end
+      $display("[%0d] partition %0d: DROP_WORDS rose by %0d, %0d words of the unopened packet came from the enable edge",
+               cycle, p, words_after[p] - words_before[p], due);
+      if (words_after[p] - words_before[p] != due)
+        model.fail($sformatf("partition %0d DROP_WORDS rose by %0d, but %0d words of the packet started before the enable came after it, the last also starting the next packet",
+                             p, words_after[p] - words_before[p], due));
+      if (packets_after[p] != packets_before[p])
+        model.fail($sformatf("partition %0d DROP_PACKETS rose by %0d for a packet started while disabled",
+                             p, packets_after[p] - packets_before[p]));
+    end
+
+    return_discarded();
+    check_idle_block();
   endtask
 
   // DR-3, DR-4: each partition holds one bank by reading it for 20 cycles at
