@@ -828,6 +828,67 @@ module ibw_tb #(
       report_cut();
   endtask
 
+  // Line rate where L mod 64 is 0 or at least 44. Each packet below is a
+  // full cell and a one-word cell, or two or three full cells and a one-word
+  // cell, and each phase loads the crossbar with one word per cycle. The
+  // 320-byte packets come without gap, at the full bus rate, and the 257-byte
+  // ones at 86.6% of line rate, the envelope for that length. The reader
+  // returns every cell in the cycle of its last request. No packet may be
+  // refused or cut.
+  task automatic run_line_rate();
+    watchdog_cycles = 12000;
+    for (int p = 0; p < GROUPS; p++)
+      readers[p].return_at_last_request = 1;
+    line_phase(300, 20, 30);
+    line_phase(320, 0, 30);
+    line_phase(556, 20, 17);
+    line_phase(812, 20, 13);
+    line_phase(257, 63, 30);
+    check_idle_block();
+  endtask
+
+  task automatic line_phase(int length, int gap, int count);
+    logic [31:0] value;
+    longint words;
+    longint packets;
+    longint stalls;
+    int cut;
+    words = 0;
+    packets = 0;
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_DROP_WORDS), value);
+      words -= value;
+      reg_read(part_reg(p, PART_DROP_PACKETS), value);
+      packets -= value;
+    end
+    reg_read(REG_LINK_STALLS, value);
+    stalls = -longint'(value);
+    cut = model.truncated_packets + model.empty_packets + model.refused_packets;
+
+    mark_streams();
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++)
+        for (int k = 0; k < count; k++)
+          drivers[g].add(q, length, 0, gap);
+    note_load(length, count);
+    wait_drained(3000);
+
+    for (int p = 0; p < GROUPS; p++) begin
+      reg_read(part_reg(p, PART_DROP_WORDS), value);
+      words += value;
+      reg_read(part_reg(p, PART_DROP_PACKETS), value);
+      packets += value;
+    end
+    reg_read(REG_LINK_STALLS, value);
+    stalls += value;
+    cut = model.truncated_packets + model.empty_packets + model.refused_packets - cut;
+    $display("[%0d] %0d-byte packets: %0d cut or refused, DROP_WORDS +%0d, DROP_PACKETS +%0d, LINK_STALLS +%0d",
+             cycle, length, cut, words, packets, stalls);
+    if (words != 0 || packets != 0)
+      model.fail($sformatf("%s: DROP_WORDS rose by %0d and DROP_PACKETS by %0d inside the line-rate envelope",
+                           model.load_note, words, packets), 1);
+  endtask
+
   // OFFERED LOAD
   longint stream_mark[GROUPS][GROUP_PORTS];
 
@@ -1877,6 +1938,7 @@ module ibw_tb #(
     case (test)
       "workload":    run_workload();
       "sizes":       run_sizes();
+      "line_rate":   run_line_rate();
       "headers":     run_headers();
       "held_bank":   run_held_bank();
       "requests":    run_requests();

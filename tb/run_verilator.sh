@@ -21,6 +21,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=ctl_reset"
     "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5"
     "+test=mbist"
+    "+test=line_rate"
   )
 fi
 
