@@ -1554,7 +1554,7 @@ module ibw_tb #(
   // a packet longer than the free space, then overload at full line rate
   task automatic run_overflow();
     int dropped;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 16000;
     model.allow_drops = 1;
     // Fill all but eight cells, then three jumbo packets per group. Each is
     // longer than the free cells and the partition's gather space together.
@@ -1592,8 +1592,58 @@ module ibw_tb #(
     set_readers(1);
     wait_drained(4000);
     check_idle_block();
+    store_full();
     report_drops();
     clear_counters(PART_DROP_WORDS, PART_DROP_PACKETS);
+  endtask
+
+  // 9,216-byte packets start together on all 32 ports, two back to back at
+  // line rate, while the reader reads every described packet. The first 32
+  // need 1,152 cells of the 1,024, so packets are cut, but descriptors must
+  // keep coming and every cell must come back.
+  localparam int STALL_CYCLES = 1000;
+
+  task automatic store_full();
+    logic [31:0] picked;
+    int cut;
+    int described;
+    int quiet;
+    reg_read(REG_CELLS_PICKED, picked);
+    cut = model.truncated_packets + model.empty_packets + model.refused_packets;
+    described = model.described_packets;
+    quiet = 0;
+    set_readers(1);
+    send_all(9216, 2, 0, 20);
+    while (!(drivers_idle() && model.open_packets() == 0 && model.pending_descriptors() == 0 &&
+             model.open_jobs() == 0 && readers_idle())) begin
+      @(posedge clk);
+      if (model.described_packets != described || model.pending_descriptors() == 0) begin
+        described = model.described_packets;
+        quiet = 0;
+      end else if (++quiet == STALL_CYCLES) begin
+        report_stall(picked);
+        finish_run();
+      end
+    end
+    wait_cycles(16);
+    cut = model.truncated_packets + model.empty_packets + model.refused_packets - cut;
+    $display("[%0d] store full: %0d packets cut or refused, %0d described in all", cycle, cut, model.described_packets);
+    if (cut == 0)
+      model.fail("bench: the jumbo packets on every port never ran the store out of cells");
+    check_idle_block();
+  endtask
+
+  task automatic report_stall(logic [31:0] picked_before);
+    logic [31:0] value;
+    longint free;
+    free = 0;
+    for (int i = 0; i < GROUPS * 4; i++) begin
+      reg_read(REG_FREE_COUNT + 4 * i, value);
+      free += value;
+    end
+    reg_read(REG_CELLS_PICKED, value);
+    model.fail($sformatf("store stalled: no descriptor for %0d cycles while %0d packets wait for theirs, %0d free slots of %0d, %0d cells picked since the jumbo packets began",
+                         STALL_CYCLES, model.pending_descriptors(), free, CELLS, value - picked_before), 1);
   endtask
 
   // Each partition's drop counters must pass 255 so that the carry out of
