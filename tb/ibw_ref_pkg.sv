@@ -118,6 +118,7 @@ package ibw_ref_pkg;
     bit      expected = 0;          // sent while the block took traffic
     bit      refused = 0;           // no header at its start, so refused whole
     bit      at_edge = 0;           // started near an enable edge, taken or not as its header shows
+    bit      described_open = 0;    // truncated and described before its last word
     int      tag = -1;              // taken with its first header beat
     int      waiting = 0;           // admitted packets of the partition without a descriptor at its start
     string   load = "";
@@ -345,7 +346,7 @@ package ibw_ref_pkg;
       packet.word_ends.push_back(packet.bytes.size());
       packet.word_cycles.push_back(c);
       packet.last_cycle = c;
-      if (packet.refused)
+      if (packet.refused || packet.described_open)
         dropped_words[longint'(packet.group) * 64'h1_0000_0000 + c] = 1;
       if (!(accepting && !in_reset) && !packet.at_edge)
         packet.expected = 0;
@@ -406,7 +407,7 @@ package ibw_ref_pkg;
         fail($sformatf("bench: %s does not match what the MAC driver sent", packet.name()));
       packet.error = error;
       open_packet[packet.group][packet.port] = null;
-      if (packet.expected)
+      if (packet.expected && !packet.described_open)
         pending[packet.group][packet.port].push_back(packet);
     endfunction
 
@@ -537,11 +538,20 @@ package ibw_ref_pkg;
         fail($sformatf("desc%0d: unknown fields", g));
         return;
       end
+      // Once a packet is cut, every cell it will have is stored, so it can be
+      // described while its words still arrive.
       if (pending[g][q].size() == 0) begin
-        fail($sformatf("desc%0d: descriptor for port %0d tag %0d with no packet due", g, q, tag));
-        return;
+        packet = open_packet[g][q];
+        if (packet == null || !packet.expected || packet.described_open) begin
+          fail($sformatf("desc%0d: descriptor for port %0d tag %0d with no packet due", g, q, tag));
+          return;
+        end
+        packet.described_open = 1;
+        if (!flags[FLAG_TRUNCATED])
+          fail($sformatf("desc%0d: %s described before its end without the truncated flag", g, packet.name()));
+      end else begin
+        packet = pending[g][q].pop_front();
       end
-      packet = pending[g][q].pop_front();
       size = packet.bytes.size();
       if (first_descriptor_tag[g][q] < 0)
         first_descriptor_tag[g][q] = tag;
@@ -606,11 +616,11 @@ package ibw_ref_pkg;
         claim(head, packet, 0);
         return;
       end
-      if (flags[FLAG_TRUNCATED] != (length < size || packet.abandoned))
+      if (flags[FLAG_TRUNCATED] != (length < size || packet.abandoned || packet.described_open))
         fail($sformatf("desc%0d: %s length %0d with truncated flag %0b", g, packet.name(), length, flags[FLAG_TRUNCATED]));
       if (packet.abandoned && length == size)
         abandoned_packets++;
-      if (length < size) begin
+      if (length < size || packet.described_open) begin
         truncated_packets++;
         if (first_cut == null)
           first_cut = packet;
