@@ -16,6 +16,7 @@ package ibw_ref_pkg;
   localparam int RESERVE_LEAD   = 2;
   localparam int HEADER_LATENCY = 3;      // exact, inside the bound of six
   localparam int HEADER_LIMIT   = 6;
+  localparam int ENABLE_DELAY   = 7;      // CTRL.enable at every port, clk cycles after the ctl_clk edge that took the write
 
   // RESETS AND TRANSFERS
   localparam int CORE_RESET_CYCLES  = 8;      // minimum rst_n, clk cycles

@@ -144,6 +144,8 @@ module ibw_tb #(
   ibw_reader     readers[GROUPS];
 
   bit            edge_response[GROUPS];   // response valid in the last cycle before a core reset holds
+  longint        address_taken = -1;      // cycles ended by the ctl_clk edges that took the last AXI address
+  longint        data_taken = -1;         // and write data
 
   // window counters of the workload
   bit            counting = 0;
@@ -159,6 +161,15 @@ module ibw_tb #(
       model.tick(cycle);
       if (checking)
         check_outputs();
+
+      // ctl_clk has already risen when this runs on a shared edge, and the
+      // handshakes still show the values that the edge samples
+      if (ctl_clk) begin
+        if (axi_awvalid && axi_awready === 1'b1)
+          address_taken = cycle;
+        if (axi_wvalid && axi_wready === 1'b1)
+          data_taken = cycle;
+      end
 
       cycle = cycle + 1;
       model.cycle = cycle;
@@ -984,11 +995,11 @@ module ibw_tb #(
   endtask
 
   // EDGES OF CTRL.ENABLE
-  // Every port sends one-word packets, so each group has a word in every
-  // cycle, and a packet was taken when its header beat comes. The edge that
-  // the MAC words show is the one against which requests and returns are
-  // judged. Returns that the edge discarded are made again once the block
-  // is idle, so one that was taken after all counts as stray.
+  // Every port follows a write of CTRL.enable from cycle w + 7, where the
+  // ctl_clk edge that took the write ends cycle w. One-word packets on every
+  // port give each group a word in every cycle, and a packet was taken when
+  // its header beat comes. Returns that the edge discarded are made again
+  // once the block is idle, so one that was taken after all counts as stray.
   int discarded_returns[GROUPS][$];
 
   task automatic edge_phase(bit enable);
@@ -1028,9 +1039,7 @@ module ibw_tb #(
   // Every partition reads a held cell with a reservation in every cycle and
   // returns a cell in every cycle while CTRL.enable is written.
   task automatic enable_edge(bit enable, output longint edge_cycle);
-    string change;
     longint write_cycle;
-    change = enable ? "set" : "cleared";
     model.edge_packets.delete();
     model.edge_window = 1;
     for (int p = 0; p < GROUPS; p++) begin
@@ -1044,8 +1053,8 @@ module ibw_tb #(
     end
     send_all(64, 8, 0, 0);
     wait_cycles(8);
-    write_cycle = cycle;
     reg_write(REG_CTRL, enable ? CTRL_ENABLE : 0);
+    write_cycle = address_taken > data_taken ? address_taken : data_taken;
     wait_cycles(24);
     stop_drivers();
     wait_sent();
@@ -1058,12 +1067,23 @@ module ibw_tb #(
     model.accepting = enable;
     wait_cycles(HEADER_LIMIT + 2);
 
-    edge_cycle = mac_edge(enable);
-    $display("[%0d] CTRL.enable %s on the MAC words from cycle %0d, %0d cycles after its write began",
-             cycle, change, edge_cycle, edge_cycle - write_cycle);
-    if (edge_cycle >= 0)
-      judge_edge(enable, edge_cycle);
+    edge_cycle = write_cycle + ENABLE_DELAY;
+    check_mac_edge(enable, write_cycle);
+    judge_edge(enable, edge_cycle);
   endtask
+
+  // The MAC words must follow the write in the cycle that the interface gives.
+  function automatic void check_mac_edge(bit enable, longint write_cycle);
+    string change;
+    longint seen;
+    change = enable ? "set" : "cleared";
+    seen = mac_edge(enable);
+    $display("[%0d] CTRL.enable %s by the write taken at the end of cycle %0d, on the MAC words from cycle %0d",
+             cycle, change, write_cycle, seen);
+    if (seen >= 0 && seen != write_cycle + ENABLE_DELAY)
+      model.fail($sformatf("MAC words follow CTRL.enable from cycle %0d, but the write was taken at the end of cycle %0d, so from cycle %0d",
+                           seen, write_cycle, write_cycle + ENABLE_DELAY));
+  endfunction
 
   // Packets before the edge have one fate and packets from it the other,
   // on the same edge in every group.
@@ -1133,13 +1153,13 @@ module ibw_tb #(
         if (wrong > 1)
           continue;
         if (enable && request.performed)
-          model.fail($sformatf("egr%0d: request of cycle %0d performed, but its reservation in cycle %0d came before CTRL.enable reached the MAC words in cycle %0d",
+          model.fail($sformatf("egr%0d: request of cycle %0d performed, but its reservation in cycle %0d came before the enable edge of cycle %0d",
                                p, request.cycle, request.cycle - RESERVE_LEAD, edge_cycle));
         else if (enable)
           model.fail($sformatf("egr%0d: request of cycle %0d refused, although its reservation in cycle %0d came after the enable edge of cycle %0d",
                                p, request.cycle, request.cycle - RESERVE_LEAD, edge_cycle));
         else if (request.performed)
-          model.fail($sformatf("egr%0d: request of cycle %0d performed, but CTRL.enable was cleared on the MAC words from cycle %0d",
+          model.fail($sformatf("egr%0d: request of cycle %0d performed, but CTRL.enable was cleared from cycle %0d",
                                p, request.cycle, edge_cycle));
         else
           model.fail($sformatf("egr%0d: request of cycle %0d refused before CTRL.enable was cleared in cycle %0d",
@@ -1203,6 +1223,7 @@ module ibw_tb #(
     logic [31:0] words_after[GROUPS];
     logic [31:0] packets_after[GROUPS];
     ibw_packet unopened[2];
+    longint write_cycle;
     longint edge_cycle;
     int due;
     for (int p = 0; p < GROUPS; p++) begin
@@ -1227,6 +1248,8 @@ module ibw_tb #(
           drivers[g].add(q, 64, 0, 0);
     wait_cycles(8);
     reg_write(REG_CTRL, CTRL_ENABLE);
+    write_cycle = address_taken > data_taken ? address_taken : data_taken;
+    edge_cycle = write_cycle + ENABLE_DELAY;
     while (!(drivers[2].idle() && drivers[3].idle()))
       @(posedge clk);
     wait_cycles(GROUP_PORTS);
@@ -1235,8 +1258,7 @@ module ibw_tb #(
     model.edge_window = 0;
     model.accepting = 1;
     wait_cycles(HEADER_LIMIT + 2);
-    edge_cycle = mac_edge(1);
-    $display("[%0d] CTRL.enable set on the MAC words from cycle %0d", cycle, edge_cycle);
+    check_mac_edge(1, write_cycle);
 
     for (int p = 0; p < GROUPS; p++) begin
       readers[p].out_of_service = 0;
@@ -1248,7 +1270,7 @@ module ibw_tb #(
       reg_read(part_reg(p, PART_DROP_WORDS), words_after[p]);
       reg_read(part_reg(p, PART_DROP_PACKETS), packets_after[p]);
       due = 0;
-      if (p < 2 && edge_cycle >= 0)
+      if (p < 2)
         foreach (unopened[p].word_cycles[i])
           if (unopened[p].word_cycles[i] >= edge_cycle) begin
             due++;
