@@ -16,6 +16,7 @@ package ibw_ref_pkg;
   localparam int RESERVE_LEAD   = 2;
   localparam int HEADER_LATENCY = 3;      // exact, inside the bound of six
   localparam int HEADER_LIMIT   = 6;
+  localparam int ENABLE_DELAY   = 7;      // CTRL.enable at every port, clk cycles after the ctl_clk edge that took the write
 
   // RESETS AND TRANSFERS
   localparam int CORE_RESET_CYCLES  = 8;      // minimum rst_n, clk cycles
@@ -77,7 +78,7 @@ package ibw_ref_pkg;
   localparam int FLAG_EMPTY     = 2;
 
   typedef enum int {REQUEST_NORMAL, REQUEST_UNRESERVED, REQUEST_UNALLOCATED,
-                    REQUEST_DISABLED, REQUEST_IN_RESET} request_kind_e;
+                    REQUEST_DISABLED, REQUEST_IN_RESET, REQUEST_AT_EDGE} request_kind_e;
 
   typedef enum int {DATA_RANDOM, DATA_VIRUS} data_mode_e;
 
@@ -117,6 +118,8 @@ package ibw_ref_pkg;
     int      cut_at = -1;           // bytes seen when CTRL.enable was cleared inside it
     bit      expected = 0;          // sent while the block took traffic
     bit      refused = 0;           // no header at its start, so refused whole
+    bit      at_edge = 0;           // started near an enable edge, taken or not as its header shows
+    bit      described_open = 0;    // truncated and described before its last word
     int      tag = -1;              // taken with its first header beat
     int      waiting = 0;           // admitted packets of the partition without a descriptor at its start
     string   load = "";
@@ -171,6 +174,7 @@ package ibw_ref_pkg;
     int            word = 0;
     request_kind_e kind;
     ibw_job        job;
+    bit            performed = 0;          // answered without status bit 2
   endclass
 
   // REFERENCE MODEL AND SCOREBOARD
@@ -188,6 +192,8 @@ package ibw_ref_pkg;
     longint    hold_from = 0;       // first cycle of a core reset with outputs held at zero
     longint    quiet_until = 0;     // last such cycle
     longint    accept_from = 0;     // first cycle in which the core ports take transfers
+    bit        edge_window = 0;     // CTRL.enable changes on an edge that the MAC words will show
+    ibw_packet edge_packets[$];     // packets started inside that window
     bit        dropped_words[longint];
 
     // per port
@@ -319,6 +325,11 @@ package ibw_ref_pkg;
       if (abandoned[g][q].size() != 0)
         packet.abandoned = abandoned[g][q].pop_front();
       packet.expected = accepting && !in_reset;
+      if (edge_window) begin
+        packet.at_edge = 1;
+        packet.expected = !in_reset;
+        edge_packets.push_back(packet);
+      end
       packet.load = load_note;
       packet.waiting = undescribed[g];
       if (packet.expected)
@@ -336,9 +347,9 @@ package ibw_ref_pkg;
       packet.word_ends.push_back(packet.bytes.size());
       packet.word_cycles.push_back(c);
       packet.last_cycle = c;
-      if (packet.refused)
+      if (packet.refused || packet.described_open)
         dropped_words[longint'(packet.group) * 64'h1_0000_0000 + c] = 1;
-      if (!(accepting && !in_reset))
+      if (!(accepting && !in_reset) && !packet.at_edge)
         packet.expected = 0;
     endfunction
 
@@ -372,13 +383,32 @@ package ibw_ref_pkg;
                        packet.load == "" ? "" : {", ", packet.load}));
     endfunction
 
+    // A packet that started near the enable edge and got no header was
+    // discarded by the edge. Whether that fits the edge is judged by the run.
+    function void pass_over(ibw_packet packet);
+      int g;
+      int q;
+      g = packet.group;
+      q = packet.port;
+      packet.expected = 0;
+      undescribed[g]--;
+      for (int i = beats[g][q].size() - 1; i >= 0; i--)
+        if (beats[g][q][i].packet == packet)
+          beats[g][q].delete(i);
+      for (int i = 0; i < pending[g][q].size(); i++)
+        if (pending[g][q][i] == packet) begin
+          pending[g][q].delete(i);
+          break;
+        end
+    endfunction
+
     function void close(ibw_packet packet, longint c, bit error);
       if (intended[packet.group][packet.port].size() == 0 ||
           intended[packet.group][packet.port].pop_front() != packet.bytes.size())
         fail($sformatf("bench: %s does not match what the MAC driver sent", packet.name()));
       packet.error = error;
       open_packet[packet.group][packet.port] = null;
-      if (packet.expected)
+      if (packet.expected && !packet.described_open)
         pending[packet.group][packet.port].push_back(packet);
     endfunction
 
@@ -475,6 +505,10 @@ package ibw_ref_pkg;
             continue;
           if (c < beats[g][q][0].done_cycle + HEADER_LATENCY)
             continue;
+          if (beats[g][q][0].index == 0 && beats[g][q][0].packet.tag < 0 && beats[g][q][0].packet.at_edge) begin
+            pass_over(beats[g][q][0].packet);
+            continue;
+          end
           if (beats[g][q][0].index == 0 && beats[g][q][0].packet.tag < 0) begin
             refuse(beats[g][q][0].packet);
             continue;
@@ -505,11 +539,20 @@ package ibw_ref_pkg;
         fail($sformatf("desc%0d: unknown fields", g));
         return;
       end
+      // Once a packet is cut, every cell it will have is stored, so it can be
+      // described while its words still arrive.
       if (pending[g][q].size() == 0) begin
-        fail($sformatf("desc%0d: descriptor for port %0d tag %0d with no packet due", g, q, tag));
-        return;
+        packet = open_packet[g][q];
+        if (packet == null || !packet.expected || packet.described_open) begin
+          fail($sformatf("desc%0d: descriptor for port %0d tag %0d with no packet due", g, q, tag));
+          return;
+        end
+        packet.described_open = 1;
+        if (!flags[FLAG_TRUNCATED])
+          fail($sformatf("desc%0d: %s described before its end without the truncated flag", g, packet.name()));
+      end else begin
+        packet = pending[g][q].pop_front();
       end
-      packet = pending[g][q].pop_front();
       size = packet.bytes.size();
       if (first_descriptor_tag[g][q] < 0)
         first_descriptor_tag[g][q] = tag;
@@ -574,11 +617,11 @@ package ibw_ref_pkg;
         claim(head, packet, 0);
         return;
       end
-      if (flags[FLAG_TRUNCATED] != (length < size || packet.abandoned))
+      if (flags[FLAG_TRUNCATED] != (length < size || packet.abandoned || packet.described_open))
         fail($sformatf("desc%0d: %s length %0d with truncated flag %0b", g, packet.name(), length, flags[FLAG_TRUNCATED]));
       if (packet.abandoned && length == size)
         abandoned_packets++;
-      if (length < size) begin
+      if (length < size || packet.described_open) begin
         truncated_packets++;
         if (first_cut == null)
           first_cut = packet;
@@ -659,6 +702,21 @@ package ibw_ref_pkg;
       if (status[STATUS_UNALLOCATED]) unallocated_seen[p]++;
       if (status[STATUS_CORRECTED]) corrected_seen[p]++;
       if (status[STATUS_UNCORRECTED]) uncorrected_seen[p]++;
+
+      // Near an enable edge a request may be refused or performed, and the
+      // run judges which from the edge that the MAC words show.
+      if (request.kind == REQUEST_AT_EDGE) begin
+        request.performed = !status[STATUS_REFUSED];
+        if (!request.performed) begin
+          if (status != 4'b0100)
+            fail($sformatf("egr%0d: request of cycle %0d refused with status %b", p, request.cycle, status));
+          if (data !== '0 || next != 0 || end_flag != 0 || bytes != 0)
+            fail($sformatf("egr%0d: refused response carries data or link fields", p));
+          if (request.job != null)
+            request.job.extra--;
+          return;
+        end
+      end
 
       case (request.kind)
         REQUEST_UNRESERVED, REQUEST_DISABLED: begin
