@@ -52,7 +52,8 @@
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/spec.rst",
