@@ -374,6 +374,20 @@ proc add_wire_pads {name stage} {
   $input connect [add_buffer ${name}_wire_$stage $::clock_trunk_cell $net $stage_x [expr {$::trunk_y + $::clock_pad_row}]]
 }
 
+# A line that comes out longer than the group's whole padding is taken
+# out again, and buffer pads make up the rest.
+proc remove_wire_pad {name stage} {
+  set line [$::block findInst ${name}_wire_$stage]
+  set input_net [[$line findITerm A] getNet]
+  set output_net [[$line findITerm Y] getNet]
+  set input [[$::block findInst $name] findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $line
+  odb::dbNet_destroy $output_net
+  $input connect $input_net
+  set ::clock_buffers [lsearch -all -inline -not -exact $::clock_buffers ${name}_wire_$stage]
+}
+
 # Lines go in one at a time, each measured, while the wire's share of the
 # padding still has room for a whole line.
 set partition_ratio [expr {$partition_latency_fast / $partition_latency}]
@@ -388,6 +402,7 @@ dict for {name tap} $taps {
   set wire [expr {min(max(($fast - $clock_tree_ratio * $tree - $clock_pad_ratio * $pad) / ($clock_wire_ratio - $clock_pad_ratio), 0.0), $pad)}]
   set line_delay $clock_wire_pad_estimate
   set lines 0
+  set left $pad
   while {$wire >= $line_delay} {
     set before [expected $name $pins]
     incr lines
@@ -397,7 +412,16 @@ dict for {name tap} $taps {
     detailed_placement
     estimate_parasitics -placement
     set line_delay [expr {[expected $name $pins] - $before}]
+    if {$line_delay > $left} {
+      puts [format "clock: %s line %d of %.1f ps passes the padding left, %.1f ps, and is taken out" $name $lines $line_delay $left]
+      remove_wire_pad $name $lines
+      dict set trunk_lengths $name [expr {[dict get $trunk_lengths $name] - $clock_pad_length}]
+      incr lines -1
+      estimate_parasitics -placement
+      break
+    }
     set wire [expr {$wire - $line_delay}]
+    set left [expr {$left - $line_delay}]
   }
   puts [format "clock: %-18s tree %6.1f pad %6.1f, %d wire lines of %.1f ps" $name $tree $pad $lines $line_delay]
 }
