@@ -10,6 +10,7 @@ package ibw_ref_pkg;
   localparam int WORD_BYTES  = 64;
   localparam int PORT_SPACING = 8;      // cycles between two words of one port
   localparam int ADMIT_LIMIT  = 16;     // waiting packets of a partition at which a start is refused
+  localparam int LINK_DEPTH   = 8;      // link write entries per source partition
 
   // LATENCIES
   localparam int READ_LATENCY   = 5;

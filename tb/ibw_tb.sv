@@ -1326,7 +1326,7 @@ module ibw_tb #(
     check_idle_block();
 
     reservation_latency();
-    link_queues_full();
+    last_cell_burst();
     pending_full();
   endtask
 
@@ -1424,10 +1424,12 @@ module ibw_tb #(
     check_idle_block();
   endtask
 
-  // Every port ends a two-cell packet within eight cycles of the others. The
-  // one-word last cells make two link writes each, so the link write queues
-  // fill and the picks wait.
-  task automatic link_queues_full();
+  // Every port ends a two-cell packet within eight cycles of the others, so
+  // each source picks a run of eight one-word last cells. Each takes one link
+  // queue entry, and a record is held back only when the queue would be full
+  // after the current pick. From an empty queue that needs a ninth entry, so
+  // LINK_STALLS must not move.
+  task automatic last_cell_burst();
     logic [31:0] stalls_before;
     logic [31:0] stalls_after;
     reg_read(REG_LINK_STALLS, stalls_before);
@@ -1437,8 +1439,9 @@ module ibw_tb #(
     wait_drained(2000);
     reg_read(REG_LINK_STALLS, stalls_after);
     $display("[%0d] LINK_STALLS %0d before the two-cell packets, %0d after", cycle, stalls_before, stalls_after);
-    if (stalls_after == stalls_before)
-      model.fail("LINK_STALLS did not count while 32 two-cell packets ended together");
+    if (stalls_after != stalls_before)
+      model.fail($sformatf("LINK_STALLS rose by %0d while each source picked %0d one-word last cells into an empty link queue of %0d entries",
+                           stalls_after - stalls_before, GROUP_PORTS, LINK_DEPTH));
     check_idle_block();
   endtask
 
