@@ -845,12 +845,14 @@ module ibw_tb #(
   // 320-byte packets come without gap, at the full bus rate, and the 257-byte
   // ones at 86.6% of line rate, the envelope for that length. The reader
   // returns every cell in the cycle of its last request. No packet may be
-  // refused or cut.
+  // refused or cut. The 300-byte phase runs 250 packets a port, about 10,000
+  // cycles, because picks lost now and then take thousands of cycles to fill
+  // the gather pools.
   task automatic run_line_rate();
-    watchdog_cycles = 12000;
+    watchdog_cycles = 21000;
     for (int p = 0; p < GROUPS; p++)
       readers[p].return_at_last_request = 1;
-    line_phase(300, 20, 30);
+    line_phase(300, 20, 250);
     line_phase(320, 0, 30);
     line_phase(556, 20, 17);
     line_phase(812, 20, 13);
@@ -882,6 +884,7 @@ module ibw_tb #(
         for (int k = 0; k < count; k++)
           drivers[g].add(q, length, 0, gap);
     note_load(length, count);
+    wait_sent();
     wait_drained(3000);
 
     for (int p = 0; p < GROUPS; p++) begin
