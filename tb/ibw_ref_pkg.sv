@@ -121,6 +121,8 @@ package ibw_ref_pkg;
     bit      refused = 0;           // no header at its start, so refused whole
     bit      at_edge = 0;           // started near an enable edge, taken or not as its header shows
     bit      described_open = 0;    // truncated and described before its last word
+    bit      writer_cut = 0;        // cut at a cell boundary off its bus words, so cut by the writer
+    bit      maybe_writer_cut = 0;  // cut at a cell boundary that is also a bus word end
     int      tag = -1;              // taken with its first header beat
     int      waiting = 0;           // admitted packets of the partition without a descriptor at its start
     string   load = "";
@@ -196,6 +198,9 @@ package ibw_ref_pkg;
     bit        edge_window = 0;     // CTRL.enable changes on an edge that the MAC words will show
     ibw_packet edge_packets[$];     // packets started inside that window
     bit        dropped_words[longint];
+    bit        writer_tails[longint];   // last words of packets cut by the writer
+    bit        maybe_writer_tails[longint];
+    bit        dropped_heads[longint];  // first words, shared with an earlier packet, of packets dropped at their start
 
     // per port
     ibw_packet open_packet[GROUPS][GROUP_PORTS];
@@ -221,6 +226,7 @@ package ibw_ref_pkg;
     int        refused_packets = 0;
     int        abandoned_packets = 0;   // closed by a later start with every byte stored
     int        cut_packets = 0;         // open while CTRL.enable was cleared
+    int        writer_cut_packets = 0;  // cut by the writer inside a bus word
     longint    enable_write = 0;        // cycle in which the write setting CTRL.enable again began
     longint    enable_surely = 0;       // cycle from which every port surely takes words again
     int        dropped_words_slack = 0; // words of cut packets that may or may not count
@@ -379,6 +385,7 @@ package ibw_ref_pkg;
         end
       foreach (packet.word_cycles[i])
         dropped_words[longint'(g) * 64'h1_0000_0000 + packet.word_cycles[i]] = 1;
+      note_dropped_head(packet);
       if (!allow_drops)
         fail($sformatf("hdr%0d: %s refused in a run without overload%s", g, packet.name(),
                        packet.load == "" ? "" : {", ", packet.load}));
@@ -409,6 +416,7 @@ package ibw_ref_pkg;
         fail($sformatf("bench: %s does not match what the MAC driver sent", packet.name()));
       packet.error = error;
       open_packet[packet.group][packet.port] = null;
+      note_writer_tail(packet);
       if (packet.expected && !packet.described_open)
         pending[packet.group][packet.port].push_back(packet);
     endfunction
@@ -564,7 +572,9 @@ package ibw_ref_pkg;
         fail($sformatf("desc%0d: %s came with tag %0d (order or tag wrong)", g, packet.name(), tag));
         return;
       end
-      if (flags[FLAG_ERROR] != packet.error)
+      // A packet cut by the writer leaves before its end, so its error flag is clear.
+      if (flags[FLAG_ERROR] != packet.error &&
+          !(packet.error && flags[FLAG_TRUNCATED] && length < size && length % CELL_BYTES == 0))
         fail($sformatf("desc%0d: %s error flag %0b, expected %0b", g, packet.name(), flags[FLAG_ERROR], packet.error));
       packet.stored = length;
       undescribed[g]--;
@@ -584,6 +594,7 @@ package ibw_ref_pkg;
                          packet.load == "" ? "" : {", ", packet.load}));
         foreach (packet.word_cycles[i])
           dropped_words[longint'(g) * 64'h1_0000_0000 + packet.word_cycles[i]] = 1;
+        note_dropped_head(packet);
         packet.cells = 0;
         return;
       end
@@ -636,14 +647,59 @@ package ibw_ref_pkg;
           if (packet.word_ends[i] > length)
             dropped_words[longint'(g) * 64'h1_0000_0000 + packet.word_cycles[i]] = 1;
         end
-        if (!boundary)
-          fail($sformatf("desc%0d: %s stored %0d bytes, not a whole number of its bus words", g, packet.name(), length));
+        if (length % CELL_BYTES == 0 && !flags[FLAG_ERROR]) begin
+          packet.writer_cut = !boundary;
+          packet.maybe_writer_cut = boundary;
+          writer_cut_packets += !boundary;
+        end else if (!boundary) begin
+          fail($sformatf("desc%0d: %s stored %0d bytes, neither whole bus words nor whole cells", g, packet.name(), length));
+        end
+        if (open_packet[g][q] != packet)
+          note_writer_tail(packet);
       end
       packet.cells = (length + CELL_BYTES - 1) / CELL_BYTES;
       described_cells += packet.cells;
       described_cells_since_reset += packet.cells;
       packet.head = head;
       claim(head, packet, 0);
+    endfunction
+
+    // A bus word that carries the dropped tail of a packet cut by the writer
+    // and the dropped head of the next packet counts twice in DROP_WORDS.
+    // Where the cut falls on a bus word end it may have been the gather's, so
+    // the second count is only allowed.
+    function void note_writer_tail(ibw_packet packet);
+      longint key;
+      if (packet.word_cycles.size() == 0)
+        return;
+      key = longint'(packet.group) * 64'h1_0000_0000 + packet.word_cycles[packet.word_cycles.size() - 1];
+      if (packet.writer_cut)
+        writer_tails[key] = 1;
+      else if (packet.maybe_writer_cut)
+        maybe_writer_tails[key] = 1;
+    endfunction
+
+    function void note_dropped_head(ibw_packet packet);
+      if (packet.start_lane != 0 && packet.word_cycles.size() != 0)
+        dropped_heads[longint'(packet.group) * 64'h1_0000_0000 + packet.word_cycles[0]] = 1;
+    endfunction
+
+    function int twice_counted_words();
+      int total;
+      total = 0;
+      foreach (writer_tails[key])
+        if (dropped_heads.exists(key))
+          total++;
+      return total;
+    endfunction
+
+    function int maybe_twice_counted_words();
+      int total;
+      total = 0;
+      foreach (maybe_writer_tails[key])
+        if (dropped_heads.exists(key))
+          total++;
+      return total;
     endfunction
 
     // CELL OWNERSHIP AND READ JOBS
@@ -830,6 +886,9 @@ package ibw_ref_pkg;
       end
       owner.delete();
       dropped_words.delete();
+      writer_tails.delete();
+      maybe_writer_tails.delete();
+      dropped_heads.delete();
       truncated_packets = 0;
       empty_packets = 0;
       refused_packets = 0;

@@ -667,6 +667,8 @@ module ibw_tb #(
     logic [31:0] value;
     longint packets;
     longint words;
+    longint least;
+    longint most;
     packets = 0;
     words = 0;
     for (int p = 0; p < GROUPS; p++) begin
@@ -680,9 +682,11 @@ module ibw_tb #(
       model.fail($sformatf("drop counters add up to %0d packets, the ports showed %0d truncated, %0d empty, %0d refused, %0d closed by a start and %0d cut by CTRL.enable",
                            packets, model.truncated_packets, model.empty_packets, model.refused_packets,
                            model.abandoned_packets, model.cut_packets));
-    if (words < model.dropped_words.size() || words > model.dropped_words.size() + model.dropped_words_slack)
-      model.fail($sformatf("drop counters add up to %0d words, descriptors show %0d and %0d more that may count",
-                           words, model.dropped_words.size(), model.dropped_words_slack));
+    least = model.dropped_words.size() + model.twice_counted_words();
+    most = least + model.dropped_words_slack + model.maybe_twice_counted_words();
+    if (words < least || words > most)
+      model.fail($sformatf("drop counters add up to %0d words, descriptors show %0d (%0d of them shared by two dropped packets) and %0d more that may count",
+                           words, least, model.twice_counted_words(), most - least));
     reg_expect(REG_CELLS_PICKED, model.described_cells_since_reset, "cells picked");
     reg_expect(REG_STRAY, model.stray_expected, "stray returns");
   endtask
@@ -1628,7 +1632,10 @@ module ibw_tb #(
   // 9,216-byte packets start together on all 32 ports, two back to back at
   // line rate, while the reader reads every described packet. The first 32
   // need 1,152 cells of the 1,024, so packets are cut, but descriptors must
-  // keep coming and every cell must come back.
+  // keep coming and every cell must come back. Port q starts its first packet
+  // on lane 1 + q mod 5, so that a cut at a cell boundary falls inside a bus
+  // word, and on lanes 1 to 4 the second packet starts in the word that ends
+  // the first.
   localparam int STALL_CYCLES = 1000;
 
   task automatic store_full();
@@ -1641,7 +1648,11 @@ module ibw_tb #(
     described = model.described_packets;
     quiet = 0;
     set_readers(1);
-    send_all(9216, 2, 0, 20);
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < GROUP_PORTS; q++) begin
+        drivers[g].add(q, 9216, q % 5 + 1, 20);
+        drivers[g].add(q, 9216, -1, 20);
+      end
     while (!(drivers_idle() && model.open_packets() == 0 && model.pending_descriptors() == 0 &&
              model.open_jobs() == 0 && readers_idle())) begin
       @(posedge clk);
@@ -1655,7 +1666,8 @@ module ibw_tb #(
     end
     wait_cycles(16);
     cut = model.truncated_packets + model.empty_packets + model.refused_packets - cut;
-    $display("[%0d] store full: %0d packets cut or refused, %0d described in all", cycle, cut, model.described_packets);
+    $display("[%0d] store full: %0d packets cut or refused, %0d described in all, %0d cut inside a bus word, %0d words counted twice",
+             cycle, cut, model.described_packets, model.writer_cut_packets, model.twice_counted_words());
     if (cut == 0)
       model.fail("bench: the jumbo packets on every port never ran the store out of cells");
     check_idle_block();
