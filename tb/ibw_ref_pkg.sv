@@ -572,7 +572,8 @@ package ibw_ref_pkg;
         fail($sformatf("desc%0d: %s came with tag %0d (order or tag wrong)", g, packet.name(), tag));
         return;
       end
-      // A packet cut by the writer leaves before its end, so its error flag is clear.
+      // The writer describes a packet that it cuts without the error flag,
+      // which comes only with the packet's last word.
       if (flags[FLAG_ERROR] != packet.error &&
           !(packet.error && flags[FLAG_TRUNCATED] && length < size && length % CELL_BYTES == 0))
         fail($sformatf("desc%0d: %s error flag %0b, expected %0b", g, packet.name(), flags[FLAG_ERROR], packet.error));
