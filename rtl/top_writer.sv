@@ -79,7 +79,7 @@ module top_writer
   logic [GROUPS-1:0][15:0]          better;
   logic [GROUPS-1:0][3:0][5:0]      head_slot;
   logic [GROUPS-1:0][3:0]           next_one;
-  logic [GROUPS-1:0][3:0]           next_two;
+  logic [GROUPS-1:0][3:0][3:0]      next_other;
   logic [GROUPS-1:0]                pick;
   logic [GROUPS-1:0][3:0]           pick_bank;
   logic [GROUPS-1:0][1:0]           pick_words;
@@ -112,7 +112,7 @@ module top_writer
     .better        (better),
     .head_slot     (head_slot),
     .next_one      (next_one),
-    .next_two      (next_two),
+    .next_other    (next_other),
     .pick          (pick),
     .pick_bank     (pick_bank),
     .pick_words    (pick_words),
@@ -181,7 +181,7 @@ module top_writer
       .better       (better[p]),
       .head_slot    (head_slot[p]),
       .next_one     (next_one[p]),
-      .next_two     (next_two[p]),
+      .next_other   (next_other[p]),
       .commit_valid (release_valid[p]),
       .commit_bank  (release_bank[p]),
       .commit_words (release_words[p]),

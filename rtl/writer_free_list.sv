@@ -16,7 +16,7 @@ module writer_free_list
   output logic [15:0]     better,           // [4b+c] bank b preferred to bank c
   output logic [3:0][5:0] head_slot,
   output logic [3:0]      next_one,         // [w] one bank takes w+1 words next cycle
-  output logic [3:0]      next_two,         // [w] two banks do
+  output logic [3:0][3:0] next_other,       // [b][w] a bank other than b does
 
   // COMMIT PROCESSED NEXT CYCLE
   input  logic            commit_valid,
@@ -277,19 +277,21 @@ module writer_free_list
   end
 
   // The return's map bit comes last, so the bank counts are formed for both
-  // of its values and it only selects.
-  logic [1:0][3:0] one_case;
-  logic [1:0][3:0] two_case;
+  // of its values and it only selects. The bank popped now is excluded next
+  // cycle, and the pick selects its own term from next_other.
+  logic [1:0][3:0]      one_case;
+  logic [1:0][3:0][3:0] other_case;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int w = 0; w < 4; w++) begin
         one_case[a][w] = 1'b0;
-        two_case[a][w] = 1'b0;
         for (int b = 0; b < LISTS; b++) begin
           one_case[a][w] = one_case[a][w] || eligible_case[a][4*b + w];
-          for (int c = b + 1; c < LISTS; c++)
-            two_case[a][w] = two_case[a][w] || (eligible_case[a][4*b + w] && eligible_case[a][4*c + w]);
+          other_case[a][b][w] = 1'b0;
+          for (int c = 0; c < LISTS; c++)
+            if (c != b)
+              other_case[a][b][w] = other_case[a][b][w] || eligible_case[a][4*c + w];
         end
       end
     end
@@ -297,7 +299,7 @@ module writer_free_list
 
   assign eligible_next = return3_allocated ? eligible_case[1] : eligible_case[0];
   assign next_one      = return3_allocated ? one_case[1] : one_case[0];
-  assign next_two      = return3_allocated ? two_case[1] : two_case[0];
+  assign next_other    = return3_allocated ? other_case[1] : other_case[0];
 
   always_comb begin
     for (int b = 0; b < LISTS; b++)

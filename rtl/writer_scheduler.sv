@@ -21,7 +21,7 @@ module writer_scheduler
   input  logic [GROUPS-1:0][15:0]          better,        // [4b+c] bank b preferred to bank c
   input  logic [GROUPS-1:0][3:0][5:0]      head_slot,
   input  logic [GROUPS-1:0][3:0]           next_one,      // [w] one bank takes w+1 words next cycle
-  input  logic [GROUPS-1:0][3:0]           next_two,      // [w] two banks do
+  input  logic [GROUPS-1:0][3:0][3:0]      next_other,    // [b][w] a bank other than b does
   output logic [GROUPS-1:0]                pick,
   output logic [GROUPS-1:0][3:0]           pick_bank,     // one-hot
   output logic [GROUPS-1:0][1:0]           pick_words,
@@ -264,8 +264,9 @@ module writer_scheduler
 
   // NEXT REQUESTS
   // Requests for the next cycle are built for both outcomes of this cycle's
-  // match and selected by it. A destination picked now loses one bank to the
-  // exclusion, so it is offered only where two banks fit the cell. A source
+  // match and selected by it. A destination picked now for a one-word cell
+  // loses that cell's bank to the exclusion, so it is offered only where
+  // another bank fits the next cell. A source
   // that is not picked is also built both with and without a closing record
   // popped, so that close selects a finished result.
   logic [1:0][GROUPS-1:0]      source_ok;        // [picked][s]
@@ -349,9 +350,23 @@ module writer_scheduler
     end
   end
 
+  // A one-word pick takes the bank of choice[d][0] whichever source wins, so
+  // the bank that the exclusion removes is known beside the match.
+  logic [GROUPS-1:0][3:0] next_beside;      // [d][w] a bank other than the one-word choice takes w+1 words
+
+  always_comb begin
+    for (int d = 0; d < GROUPS; d++) begin
+      for (int w = 0; w < 4; w++) begin
+        next_beside[d][w] = 1'b0;
+        for (int b = 0; b < BANKS; b++)
+          next_beside[d][w] |= choice[d][0][b] && next_other[d][b][w];
+      end
+    end
+  end
+
   // Each request is finished for both outcomes of the match as a one-hot
   // cell size, and the match selects one. The free lists' next_one and
-  // next_two come late, so they meet the size only in the last and-or.
+  // next_other come late, so they meet the size only in the last and-or.
   logic [GROUPS-1:0][GROUPS-1:0] next_request;
 
   always_comb begin
@@ -362,11 +377,11 @@ module writer_scheduler
       else
         size_next = source_size[0][s] & {4{source_ok[0][s] && !cut[s]}};
       for (int d = 0; d < GROUPS; d++) begin
-        logic [3:0] needs_two;          // destination picked now loses a bank
+        logic [3:0] needs_other;        // destination picked now loses a bank
         logic [3:0] needs_one;
-        needs_two = size_next & {4{dest_picked[d] && dest_single[d]}};
-        needs_one = size_next & {4{!dest_picked[d] && dest_busy[d] <= 2'd1}};
-        next_request[s][d] = |(needs_two & next_two[d]) || |(needs_one & next_one[d]);
+        needs_other = size_next & {4{dest_picked[d] && dest_single[d]}};
+        needs_one   = size_next & {4{!dest_picked[d] && dest_busy[d] <= 2'd1}};
+        next_request[s][d] = |(needs_other & next_beside[d]) || |(needs_one & next_one[d]);
       end
     end
   end
