@@ -77,6 +77,7 @@ module top_writer
   // SCHEDULER
   logic [GROUPS-1:0][15:0]          eligible;
   logic [GROUPS-1:0][15:0]          better;
+  logic [GROUPS-1:0][15:0]          better_single;
   logic [GROUPS-1:0][3:0][5:0]      head_slot;
   logic [GROUPS-1:0][3:0]           next_one;
   logic [GROUPS-1:0][3:0][3:0]      next_other;
@@ -110,6 +111,7 @@ module top_writer
     .pop           (pop),
     .eligible      (eligible),
     .better        (better),
+    .better_single (better_single),
     .head_slot     (head_slot),
     .next_one      (next_one),
     .next_other    (next_other),
@@ -179,6 +181,7 @@ module top_writer
       .pick_words   (pick_words[p]),
       .eligible     (eligible[p]),
       .better       (better[p]),
+      .better_single (better_single[p]),
       .head_slot    (head_slot[p]),
       .next_one     (next_one[p]),
       .next_other   (next_other[p]),

@@ -14,6 +14,7 @@ module writer_free_list
   input  logic [1:0]      pick_words,
   output logic [15:0]     eligible,         // [4b+w] bank b takes w+1 words now
   output logic [15:0]     better,           // [4b+c] bank b preferred to bank c
+  output logic [15:0]     better_single,    // [4b+c] the same for a one-word cell
   output logic [3:0][5:0] head_slot,
   output logic [3:0]      next_one,         // [w] one bank takes w+1 words next cycle
   output logic [3:0][3:0] next_other,       // [b][w] a bank other than b does
@@ -378,16 +379,38 @@ module writer_free_list
 
   // PREFERENCE
   // Built from this cycle's counts for the next cycle. The bank popped now is
-  // excluded next cycle, so the stale count never decides.
-  always_ff @(posedge clk) begin
+  // excluded next cycle, so the stale count never decides. A one-word cell
+  // goes first to a bank without room for a full cell, so that a run of
+  // them leaves the other banks free for the next full cell.
+  logic [15:0]      slot_better;
+  logic [LISTS-1:0] crowded;             // no room for a full cell
+
+  always_comb begin
+    for (int b = 0; b < LISTS; b++)
+      crowded[b] = !room[b][3];
+  end
+
+  always_comb begin
     for (int b = 0; b < LISTS; b++) begin
       for (int c = 0; c < LISTS; c++) begin
         if (b == c)
-          better[4*b + c] <= 1'b0;
+          slot_better[4*b + c] = 1'b0;
         else if (free_count[b] != free_count[c])
-          better[4*b + c] <= free_count[b] > free_count[c];
+          slot_better[4*b + c] = free_count[b] > free_count[c];
         else
-          better[4*b + c] <= 2'(b - int'(tie_turn)) < 2'(c - int'(tie_turn));
+          slot_better[4*b + c] = 2'(b - int'(tie_turn)) < 2'(c - int'(tie_turn));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < LISTS; b++) begin
+      for (int c = 0; c < LISTS; c++) begin
+        better[4*b + c] <= slot_better[4*b + c];
+        if (b != c && crowded[b] != crowded[c])
+          better_single[4*b + c] <= crowded[b];
+        else
+          better_single[4*b + c] <= slot_better[4*b + c];
       end
     end
   end
@@ -469,6 +492,10 @@ module writer_free_list
           else $error("writer_free_list: empty flag of bank %0d disagrees with the stored count", b);
         assert (prefetched[b] <= 2'd2)
           else $error("writer_free_list: prefetch of bank %0d overfilled", b);
+        for (int c = 0; c < LISTS; c++) begin
+          assert (b == c ? !better_single[4*b + c] : better_single[4*b + c] != better_single[4*c + b])
+            else $error("writer_free_list: one-word preference of banks %0d and %0d is not an order", b, c);
+        end
       end
     end
   end

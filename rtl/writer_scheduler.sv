@@ -19,6 +19,7 @@ module writer_scheduler
   // FREE LISTS
   input  logic [GROUPS-1:0][15:0]          eligible,      // [4b+w] bank b takes w+1 words now
   input  logic [GROUPS-1:0][15:0]          better,        // [4b+c] bank b preferred to bank c
+  input  logic [GROUPS-1:0][15:0]          better_single, // [4b+c] the same for a one-word cell
   input  logic [GROUPS-1:0][3:0][5:0]      head_slot,
   input  logic [GROUPS-1:0][3:0]           next_one,      // [w] one bank takes w+1 words next cycle
   input  logic [GROUPS-1:0][3:0][3:0]      next_other,    // [b][w] a bank other than b does
@@ -207,7 +208,8 @@ module writer_scheduler
           choice[d][w][b] = eligible[d][4*b + w];
           for (int c = 0; c < BANKS; c++) begin
             if (c != b)
-              choice[d][w][b] &= !eligible[d][4*c + w] || better[d][4*b + c];
+              choice[d][w][b] &= !eligible[d][4*c + w]
+                                 || (w == 0 ? better_single[d][4*b + c] : better[d][4*b + c]);
           end
         end
         choice_cell[d][w] = '0;
