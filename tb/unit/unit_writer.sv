@@ -855,12 +855,13 @@ module unit_writer;
 
     // runs of one-word last cells, which the link queues must take in every
     // cycle. Four sources that end runs together can still meet on one link
-    // macro now and then, so a few link stalls are allowed. The rest of the
-    // loss is four-word heads that the free destination cannot take at once.
+    // macro now and then, so a few link stalls are allowed. The sources are
+    // full at two cells per five cycles, and every destination must take a
+    // four-word head in the cycle after a one-word cell.
     reset_block();
     mode = 3;
     generate_on = 1;
-    measure("short_last", 500, 2000, 1560, 0);
+    measure("short_last", 500, 2000, 1600, 0);
     if (link_stalls > 20) begin
       $error("short_last: %0d link stalls in 2000 cycles", link_stalls);
       errors++;
