@@ -165,8 +165,9 @@ routes itself: the slice of destination d takes the source whose band-registered
 The scheduler makes up to one pick per destination per cycle. A rotating-priority arbiter matches sources that have
 a ready cell record and a free ``xbo_`` to destinations whose ``xbi_`` is free, and for each matched destination it
 picks a bank and pops that bank's free list in the same cycle. The pick takes the eligible bank with the most free
-slots, with a rotating tie break. A burst holds its source and its destination for as many cycles as the cell has
-words. Reservations play no part in the pick, because the write buffers absorb the reads.
+slots, with a rotating tie break. A one-word cell first takes a bank that has no room left for a full cell, if one
+is eligible (see `Every pick finds a bank`_). A burst holds its source and its destination for as many cycles as
+the cell has words. Reservations play no part in the pick, because the write buffers absorb the reads.
 
 Each destination has one two-port 64x64 free-list macro, lane b of each word holding bank b's circular list. Head,
 tail and count per bank are flops, and the head entry is prefetched into a register, so a pop needs no macro read.
@@ -379,24 +380,34 @@ The exclusion lasts exactly one cycle and never strands free slots. A word is co
 cell commits, and it sits in the buffer only between those two points, so the buffer holds at most the count and
 can never overflow.
 
+A source's request for the next cycle is made only where the destination will have an eligible bank for its cell.
+A destination that is picked now for a one-word cell loses that cell's bank to the exclusion. Its request is
+therefore made where a bank other than that one will be eligible. The bank of a one-word pick is the same whichever
+source wins, so this test is formed for each bank beside the match, and the match only selects it.
+
 Every pick finds a bank
 -----------------------
 
-We show for four banks that a pick always finds an eligible bank while free slots remain. The argument uses three
-facts:
+For four banks we bound the words that a pick finds counted, and show when a pick can find no eligible bank while
+free slots remain. The argument uses three facts:
 
 * A destination takes at most one word per cycle, and a pick of W words holds it for W cycles.
 * At most one bank of a partition is read in a cycle, so every other bank with a word in its buffer writes it.
 * A bank that is not read writes a word per cycle, at least as fast as words can arrive.
 
 Without reads, a cell picked at P' is counted until P' + 12 + W'. At a pick in cycle P the counted cells occupied
-the destination in distinct cycles no earlier than P - 16, so at most 16 words are counted. One-word picks need at
-least 8 words in each of the three banks that were not popped in P-1, 24 in all, so they always find a bank. A
-full-cell pick finds none only when three banks hold 5 words each and the fourth was popped in P-1, which takes all
-16 words (for example a full cell and a one-word cell in each of three banks, then a one-word cell into the
-fourth). That pick waits one cycle, after which the fourth bank is eligible. We have not shown that this corner
-cannot recur often enough to lower the rate for a mix of full and one-word cells, and no run measures such a mix at
-three or two banks (design review E-3).
+the destination in distinct cycles no earlier than P - 16, so at most 16 words are counted when every commit is
+processed on time. Reads, and commits that wait behind other commits of the destination, keep words counted for
+longer. A one-word pick finds no bank only when each of the three banks that can be picked holds 8 words, 24 in
+all. A full-cell pick finds none when each of them holds 5 words or more.
+
+Packets that end in a one-word cell make this corner common if those cells are spread over the banks. The ports of
+a group end their packets within a few cycles of each other, so their one-word cells reach a destination in runs,
+and a run spread over every bank after a full cell or two leaves no bank with room for the next full cell. A
+one-word cell therefore goes first to a bank that counts more than 4 words. A run then stacks up in banks that
+could not take a full cell anyway, and the other banks keep their room. We have not shown that a full-cell pick
+always finds a bank under this rule. In the line-rate run, lengthened to 10,000 cycles per phase, no full-cell pick
+waited for a bank.
 
 Reads can only hold back the bank being read. That bank keeps its own cells counted longer, and its second buffer
 cell takes the cell that arrives while it waits. It becomes ineligible once it holds two cells, and the pick goes to
@@ -406,8 +417,8 @@ a span of 16 cycles a destination would sustain B cells per span: one cell per
 four cycles at four banks, which is line rate, 3/4 of line rate at three banks and 1/2 at two. With the span of 17
 cycles that the RTL has, B cells per span falls short of these rates by 1 in 17. The workload run, which has full
 cells only, measures 1000, 996 and 785 cell writes per kcycle at four, three and two banks, with 4000, 4000 and 3051
-read words, so each count holds its rate (run record *Rates at three and two banks*). No run measures the rate for a
-mix of full and one-word cells.
+read words, so each count holds its rate (run record *Rates at three and two banks*). The mix of full and one-word
+cells is measured at four banks only (design review E-3).
 
 The pick-pipeline model checks this claim cycle by cycle, with every read pattern and every bank choice, at a reduced
 size (see `Protocol models`_).
