@@ -77,9 +77,10 @@ module top_writer
   // SCHEDULER
   logic [GROUPS-1:0][15:0]          eligible;
   logic [GROUPS-1:0][15:0]          better;
+  logic [GROUPS-1:0][15:0]          better_single;
   logic [GROUPS-1:0][3:0][5:0]      head_slot;
   logic [GROUPS-1:0][3:0]           next_one;
-  logic [GROUPS-1:0][3:0]           next_two;
+  logic [GROUPS-1:0][3:0][3:0]      next_other;
   logic [GROUPS-1:0]                pick;
   logic [GROUPS-1:0][3:0]           pick_bank;
   logic [GROUPS-1:0][1:0]           pick_words;
@@ -110,9 +111,10 @@ module top_writer
     .pop           (pop),
     .eligible      (eligible),
     .better        (better),
+    .better_single (better_single),
     .head_slot     (head_slot),
     .next_one      (next_one),
-    .next_two      (next_two),
+    .next_other    (next_other),
     .pick          (pick),
     .pick_bank     (pick_bank),
     .pick_words    (pick_words),
@@ -179,9 +181,10 @@ module top_writer
       .pick_words   (pick_words[p]),
       .eligible     (eligible[p]),
       .better       (better[p]),
+      .better_single (better_single[p]),
       .head_slot    (head_slot[p]),
       .next_one     (next_one[p]),
-      .next_two     (next_two[p]),
+      .next_other   (next_other[p]),
       .commit_valid (release_valid[p]),
       .commit_bank  (release_bank[p]),
       .commit_words (release_words[p]),

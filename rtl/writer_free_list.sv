@@ -14,9 +14,10 @@ module writer_free_list
   input  logic [1:0]      pick_words,
   output logic [15:0]     eligible,         // [4b+w] bank b takes w+1 words now
   output logic [15:0]     better,           // [4b+c] bank b preferred to bank c
+  output logic [15:0]     better_single,    // [4b+c] the same for a one-word cell
   output logic [3:0][5:0] head_slot,
   output logic [3:0]      next_one,         // [w] one bank takes w+1 words next cycle
-  output logic [3:0]      next_two,         // [w] two banks do
+  output logic [3:0][3:0] next_other,       // [b][w] a bank other than b does
 
   // COMMIT PROCESSED NEXT CYCLE
   input  logic            commit_valid,
@@ -277,19 +278,21 @@ module writer_free_list
   end
 
   // The return's map bit comes last, so the bank counts are formed for both
-  // of its values and it only selects.
-  logic [1:0][3:0] one_case;
-  logic [1:0][3:0] two_case;
+  // of its values and it only selects. The bank popped now is excluded next
+  // cycle, and the pick selects its own term from next_other.
+  logic [1:0][3:0]      one_case;
+  logic [1:0][3:0][3:0] other_case;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int w = 0; w < 4; w++) begin
         one_case[a][w] = 1'b0;
-        two_case[a][w] = 1'b0;
         for (int b = 0; b < LISTS; b++) begin
           one_case[a][w] = one_case[a][w] || eligible_case[a][4*b + w];
-          for (int c = b + 1; c < LISTS; c++)
-            two_case[a][w] = two_case[a][w] || (eligible_case[a][4*b + w] && eligible_case[a][4*c + w]);
+          other_case[a][b][w] = 1'b0;
+          for (int c = 0; c < LISTS; c++)
+            if (c != b)
+              other_case[a][b][w] = other_case[a][b][w] || eligible_case[a][4*c + w];
         end
       end
     end
@@ -297,7 +300,7 @@ module writer_free_list
 
   assign eligible_next = return3_allocated ? eligible_case[1] : eligible_case[0];
   assign next_one      = return3_allocated ? one_case[1] : one_case[0];
-  assign next_two      = return3_allocated ? two_case[1] : two_case[0];
+  assign next_other    = return3_allocated ? other_case[1] : other_case[0];
 
   always_comb begin
     for (int b = 0; b < LISTS; b++)
@@ -376,16 +379,38 @@ module writer_free_list
 
   // PREFERENCE
   // Built from this cycle's counts for the next cycle. The bank popped now is
-  // excluded next cycle, so the stale count never decides.
-  always_ff @(posedge clk) begin
+  // excluded next cycle, so the stale count never decides. A one-word cell
+  // goes first to a bank without room for a full cell, so that a run of
+  // them leaves the other banks free for the next full cell.
+  logic [15:0]      slot_better;
+  logic [LISTS-1:0] crowded;             // no room for a full cell
+
+  always_comb begin
+    for (int b = 0; b < LISTS; b++)
+      crowded[b] = !room[b][3];
+  end
+
+  always_comb begin
     for (int b = 0; b < LISTS; b++) begin
       for (int c = 0; c < LISTS; c++) begin
         if (b == c)
-          better[4*b + c] <= 1'b0;
+          slot_better[4*b + c] = 1'b0;
         else if (free_count[b] != free_count[c])
-          better[4*b + c] <= free_count[b] > free_count[c];
+          slot_better[4*b + c] = free_count[b] > free_count[c];
         else
-          better[4*b + c] <= 2'(b - int'(tie_turn)) < 2'(c - int'(tie_turn));
+          slot_better[4*b + c] = 2'(b - int'(tie_turn)) < 2'(c - int'(tie_turn));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < LISTS; b++) begin
+      for (int c = 0; c < LISTS; c++) begin
+        better[4*b + c] <= slot_better[4*b + c];
+        if (b != c && crowded[b] != crowded[c])
+          better_single[4*b + c] <= crowded[b];
+        else
+          better_single[4*b + c] <= slot_better[4*b + c];
       end
     end
   end
@@ -467,6 +492,10 @@ module writer_free_list
           else $error("writer_free_list: empty flag of bank %0d disagrees with the stored count", b);
         assert (prefetched[b] <= 2'd2)
           else $error("writer_free_list: prefetch of bank %0d overfilled", b);
+        for (int c = 0; c < LISTS; c++) begin
+          assert (b == c ? !better_single[4*b + c] : better_single[4*b + c] != better_single[4*c + b])
+            else $error("writer_free_list: one-word preference of banks %0d and %0d is not an order", b, c);
+        end
       end
     end
   end
