@@ -18,6 +18,24 @@ foreach {name value} {
 
 read_db $::env(ROUTED_DB)
 
+# NET NAMES
+# A net that keeps a port's name but no longer reaches the port, as behind
+# a restored output buffer, is renamed. A netlist writer would otherwise take
+# it for the port and tie the buffer's input to its own output.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  set name net_[regsub -all {[][]} [$bterm getName] _]
+  while {[$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  $net rename $name
+  incr renamed
+}
+puts "net names: $renamed nets that carried a port's name renamed"
+
 # The fast corner's XOR cells lack a timing group, which the timer tells
 # once, as it first builds its graph. That is done here, so that the
 # constraints read clean.
