@@ -37,11 +37,12 @@ def read_pending(path):
     return keys
 
 
-def listed(level, item, keys):
+def listed(level, figure, item, keys):
     # A key without an item path does not list the item, so that each miss
-    # needs a row of its own.
+    # needs a row of its own. A miss of the flow's own timing that sign-off
+    # does not share stands under a project key, flow-slack/LEVEL/FIGURE.
     name = f"{level}:{item}"
-    return any(fnmatch.fnmatchcase(name, key) for key in keys)
+    return f"flow-slack/{level}/{figure}" in keys or any(fnmatch.fnmatchcase(name, key) for key in keys)
 
 
 def check(level, figures_path, pending_path):
@@ -56,7 +57,7 @@ def check(level, figures_path, pending_path):
         value = float(figures[figure])
         if value >= 0:
             print(f"PASS {level}: {figure} {value:.1f} ps")
-        elif listed(level, item, keys):
+        elif listed(level, figure, item, keys):
             print(f"LISTED {level}: {figure} {value:.1f} ps ({item} in pending)")
         else:
             print(f"FAIL {level}: {figure} {value:.1f} ps, {level}:{item} not in pending")
@@ -78,6 +79,9 @@ def self_test():
             ("setup miss under a row of every item", "ibw_part:*  figure\n", True),
             ("other level listed", "ibw_top:slack  figure\n", False),
             ("hold listed only", "ibw_part:slack:hold/*  figure\n", False),
+            ("setup miss under its flow key", "flow-slack/ibw_part/setup_wns  figure\n", True),
+            ("setup miss under the hold's flow key", "flow-slack/ibw_part/hold_wns  figure\n", False),
+            ("setup miss under another level's flow key", "flow-slack/ibw_top/setup_wns  figure\n", False),
         ]
         ok = True
         for name, text, expected in cases:
