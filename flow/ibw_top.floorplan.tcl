@@ -300,6 +300,53 @@ set escape [odb::dbBlockage_create $block [$core_box xMin] [ord::microns_to_dbu 
   [ord::microns_to_dbu [expr {$band_bottom + $pin_escape_height}]]]
 $escape setSoft
 
+# Above each partition's crossbar pins the strip is closed to cells, row by
+# row between the taps, which a blockage must not cover. Left soft there, the
+# repairs on global routes filled it with buffers for the long crossbar legs
+# (7,000 cells in the strip against 3,300 in a run that routed), and the
+# router lost the pins' access.
+set strip_low [ord::microns_to_dbu $band_bottom]
+set strip_high [ord::microns_to_dbu [expr {$band_bottom + $pin_escape_height}]]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $strip_low || [$box yMin] >= $strip_high} continue
+  dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set closed 0
+foreach inst $partitions {
+  set low 1e9
+  set high -1e9
+  foreach iterm [$inst getITerms] {
+    if {![string match {xb[io]_*} [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  set low [expr {$low - [ord::microns_to_dbu $pin_escape_margin]}]
+  set high [expr {$high + [ord::microns_to_dbu $pin_escape_margin]}]
+  foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y < $strip_low || $y >= $strip_high} continue
+    set top [expr {$y + [[$row getSite] getHeight]}]
+    set start $low
+    set taps [lsort -integer -index 0 [expr {[dict exists $taps_by_row $y] ? [dict get $taps_by_row $y] : {}}]]
+    foreach tap [concat $taps [list [list $high $high]]] {
+      lassign $tap tap_low tap_high
+      if {$tap_high <= $start} continue
+      set end [expr {min($tap_low, $high)}]
+      if {$end > $start} {
+        odb::dbBlockage_create $block $start $y $end $top
+        incr closed
+      }
+      set start $tap_high
+      if {$start >= $high} break
+    }
+  }
+}
+puts "pin escape: $closed blockages above the crossbar pins"
+
 # GRID
 source $flow_dir/ibw_top.grid.tcl
 

@@ -16,6 +16,7 @@ set south_strip_height 4.32      ;# rows for the south port buffers, under the p
 set macro_halo 2.0
 set band_macro_gap 12.96         ;# between the top edge of the band and its macros
 set pin_escape_height 12.96      ;# lowest rows of the band, kept free of cells
+set pin_escape_margin 2.0        ;# closed strip beyond the crossbar pins on each side
 set band_macro_channel 10.8      ;# between facing link or free-list macros
 set macro_track_offset 0.006     ;# east of an M5 track
 
