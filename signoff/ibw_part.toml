@@ -24,8 +24,8 @@ output_ns = [0.0, 0.28]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.41]
+input_ns = [0.0, 0.394]
+output_ns = [0.0, 0.394]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
