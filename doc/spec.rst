@@ -1015,8 +1015,8 @@ The top has no clock gates. The four pending-packet units, with their per-port d
 flops and 30% of its cells.
 
 The specification's limit for the top is 66,000 cells, set at twice the estimate made before synthesis. The
-synthesized top has 80,488 cells, 14,488 above that limit, and the limit stands as it is. The partition's limit is
-152,000 cells, which its 91,109 meet. Sign-off's size check allows 1.5 times each limit, and passed at the top on
+synthesized top has 83,505 cells at commit 82248c7 (80,488 at the RTL freeze), 17,505 above that limit, and the limit
+stands as it is. The partition's limit is 152,000 cells, which its 91,527 meet (91,109 at the RTL freeze). Sign-off's size check allows 1.5 times each limit, and passed at the top on
 the layout of commit 39ac9cf (see the run record *Sign-off of the top on the RTL freeze layout*).
 
 Between synthesis and the final netlist the flow swaps in the scan flops, rewrites some logic during placement, and

@@ -9,7 +9,20 @@ read_db $::env(DB)
 source $platform/setRC.tcl
 
 # NETLIST
-# The flat session reads this netlist, so its names match the parasitics.
+# The flat session reads this netlist, so its names match the parasitics. A
+# net that keeps a port's name but no longer reaches the port (behind a
+# restored output buffer, before the finish stage renames it) is renamed
+# first, since the netlist would call it otherwise and the parasitics not.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  set name net_[regsub -all {[][]} [$bterm getName] _]
+  while {[$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  $net rename $name
+}
 write_verilog $out/$design.v
 
 # PARASITICS

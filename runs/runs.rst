@@ -419,3 +419,36 @@ views, and are estimates.
      - -
      - -
      - bank_rates.rst
+   * - defect mends, partition (82248c7)
+     - ``ibw_part``
+     - GDS; sign-off setup -31.0 ps on port paths, hold met
+     - -26.3
+     - -104.5
+     - -3.4
+     - 0
+     - 0
+     - 130,730
+     - 305.856 x 254.880
+     - defect_mends.rst
+   * - defect mends, top 3 (82248c7)
+     - ``ibw_top``
+     - detailed route stopped with 20,002 violations
+     - -260.1 (global route, repaired)
+     - -339,128
+     - -30.0
+     - 0
+     - 20,002
+     - 122,190
+     - 1,271.808 x 401.760
+     - defect_mends.rst
+   * - defect mends, top 5 (03e3b10)
+     - ``ibw_top``
+     - GDS
+     - -111.8
+     - -174,870
+     - -23.6
+     - 0
+     - 0
+     - 121,270
+     - 1,271.808 x 401.760
+     - defect_mends.rst
