@@ -13,94 +13,112 @@ registers in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 The design is **not signed off**. RTL is frozen at commit 39ac9cf ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-Later RTL changes need a reason from a report, a review or a failing test. One has had it since: the failing rates
-at three and two banks (E-3) gave `ibw_top` a `BANKS` parameter for its writer, and at four banks the synthesized
-top is still the netlist of 39ac9cf byte for byte ([runs/bank_rates.rst](runs/bank_rates.rst)).
+Later RTL changes need a reason from a report, a review or a failing test. Since then the failing rates at three
+and two banks (E-3) gave `ibw_top` a `BANKS` parameter for its writer ([runs/bank_rates.rst](runs/bank_rates.rst)),
+and four defects were mended at commit 82248c7, each with a bench check that failed on the RTL before
+([runs/defect_mends.rst](runs/defect_mends.rst)):
 
-The top's clock distribution was rebuilt so that every group of sinks passes the same structure, after a review of
-the plan (*Design review*, section Clock plan review). On the routed top of commit 72ca1aa, with the partition of the
-RTL freeze, the skew band is met at every corner (84.6, 73.6 and 70.8 ps against 120), the band follows the
-partitions within 16 ps at every corner, and sign-off's hold miss fell from -158.8 ps on 3,041 endpoints to
--36.7 ps on 945 ([runs/top_clock.rst](runs/top_clock.rst)). Insertion is still 681.7 to 766.3 ps against the 590 to
-710 ps window. The partition has since been closed further on its own (tree, hold repair, scan enable tree and
-grid, [runs/part_closure2.rst](runs/part_closure2.rst)). Its first tree change (mean register 292 to 270 ps) went
-through one flow run of both levels to GDS with no router violation; a clean clone of commit 642c822, with the partition's final scripts,
-routed both levels with no router violation, top flow setup -87.6 ps and hold -31.6 ps, and skew bands of 105.2,
-92.2 and 86.0 ps ([runs/top_clock.rst](runs/top_clock.rst)). No sign-off has run on that build.
+- Line rate was lost when packets end in a one-word cell. The link write queue now takes one entry for a last cell,
+  and the pick offers a destination the next cell wherever another bank than its last one fits it and sends
+  one-word cells first to banks without room for a full cell. `line_rate` (300, 320, 556, 812 and 257-byte
+  packets, 250 packets a port in its 300-byte phase) drops nothing.
+- The block stopped for good when open packets held every cell. The writer now cuts a packet whose head cell finds
+  the store held by open packets, with two new partition inputs (`sch_grant_drop`, `sch_drop_count`) that drain and
+  count the cut cells. `overflow` ends with jumbo packets started together on every port.
+- Egress requests followed `CTRL.enable` one cycle after MAC words and returns, and `DROP_WORDS` left out the word
+  that ends an unopened packet and starts the next. Both are checked in `headers`.
 
-Both levels run from synthesis to GDS through the committed scripts with no router violation, and every bench run
-passes at both levels. The partition of the RTL freeze has had a second whole sign-off run, SIGNOFF OPEN with 25 checks
-passing and ir, slack and electrical open on their pending rows. The top has had no whole sign-off run, since its
-checks do not fit this machine's 47 GB side by side, and its checks come from partial runs: on the RTL freeze layout
-([runs/top_signoff.rst](runs/top_signoff.rst)) lock, size, structure, design, equivalence, rtl, bench, goals,
-coverage, mutants, gate-level simulation, placement, grid, crossings, parasitics, power, corners, drc (on 1,050
-sampled windows), routing, macros, sdc, constrained, exceptions and lvs passed, and drop and clocks failed; on the
-layout of 72ca1aa slack and electrical fail on their pending rows, and the other checks have not run again.
+The partition's north-edge delays now follow the specification's stage budget between levels (394 ps outside the
+pin, from 308 ps of logic and wire split 238 ps to the top and 70 ps to the partition).
+
+Both levels were laid out again from synthesis at commit 03e3b10 (partition of 82248c7) with no router violation.
+The top routed only once the strip of rows above each partition's crossbar pins was closed to cells, after the
+repairs had filled it with buffers for the crossbar legs. The clock's band group no longer takes a wire-pad line
+longer than its padding, which had put the band's registers about 60 ps after the partitions'.
+
+The partition's whole sign-off run on that layout (`signoff run signoff/ibw_part.toml --record -j 4`) gives
+SIGNOFF FAIL with 25 checks passing, slack and ir open on their pending rows, and sdc failing: the run read the
+north-edge port budget of 0.41 ns that the configuration gave before it followed the SDC to 0.394 ns. The early
+sign-off of the same placement with the configuration as committed passes sdc. Bench, coverage (99.8% lines, 99.4%
+branches), mutants (27 of 30, 16 of 20), equivalence, rtl, gate-level simulation, routing, DRC (162 of 806 sampled
+windows), LVS, grid, power, clocks and the rest pass.
+
+The top's checks come from partial runs, since they do not fit this machine's 47 GB side by side. On the layout of
+03e3b10 the lock, design, bench, coverage and mutant checks pass (`--only lock,design,bench,coverage,mutants`), and
+`--only slack,electrical -j 1` gives setup -125.0 ps at the slow corner on the crossbar legs into `u_part3` (2,902
+endpoints, TNS -163.3 ns) and -110.3 ps on the `mac` inputs into `u_part0`, output setup -13.0 ps on `hdr1_port[0]`,
+hold -33.8 ps at the fast corner (1,181 endpoints) and -15.7 ps at the typical one on `egr1` request inputs in both
+modes, 72 scan enable pins of the crossbar's registers over the slew limit (381.3 ps) and `axi_wvalid` without a
+port buffer. Shift hold at the slow corner, the `scan_in[3]` path of earlier layouts, passes. The other checks
+have not run on this layout. On the RTL freeze layout ([runs/top_signoff.rst](runs/top_signoff.rst)) size, structure, equivalence, rtl, gate-level
+simulation, placement, grid, crossings, parasitics, power, corners, drc (on 1,050 sampled windows), routing, macros,
+sdc, constrained, exceptions and lvs passed. `make check-clock` on the routed levels gives registers at 685.7 to
+779.8 ps at the slow corner (median 743.7 ps) and skew bands of 94.1, 79.4 and 73.4 ps, with the band's registers
+within 8 ps of the partitions' medians. `make flat-timing` gives setup -101.4 ps and hold -8.3 ps between the levels,
+and `make rates` passes at four, three and two banks.
+
 Open items stand in [signoff/pending](signoff/pending), the run records in [runs/](runs/runs.rst) and the review table
 ([doc/design_review.rst](doc/design_review.rst)):
 
-- At the top (72ca1aa), sign-off misses setup by 102 ps at the slow corner on the crossbar legs from the band into
-  `u_part3` (2,424 endpoints), hold by 37 ps at the fast corner on `egr3` request inputs into `u_part3`, and shift hold
-  by 80 ps at `scan_in[3]`. The `mac` inputs into `u_part0` and `u_part1` are 68 ps short in flat timing.
-- Insertion at the slow corner is over the 710 ps ceiling by 56 ps with the partition tree of the RTL freeze. The
-  trunk from the west port takes about 440 to 480 ps, so the partition tree must come near 250 ps (C-1).
-- In the partition, after the second partition closure ([runs/part_closure2.rst](runs/part_closure2.rst), partial
-  sign-off runs on its run e), setup misses by 14.5 ps (13 endpoints, slow corner) and hold by 2.2 ps (7 endpoints,
-  fast corner) on the register bus inputs into `u_regs`, and two `lnk_rsp` ports have no buffer. On 39ac9cf hold
-  missed by 4.3 ps at eight `mac_data` inputs and by 21.1 ps at one `scan_in` path, and 135 scan enable pins exceeded
-  the slew limit; those pass now.
-- At the top, 16 pins on the partitions' `scan_out[0]` nets exceed the 320 ps slew limit (worst 396 ps), and
-  `scan_in[3]` lost its port buffer to a repair (the flow now holds it).
-- Static drop in the partition is 0.85% VDD and 0.68% VSS on the second closure's run e against its 0.8% share
-  (2.01% and 1.93% on 39ac9cf), with strap pairs at the ends of the macro channels. On the
-  top's RTL freeze layout sign-off's ir check gives 3.59% VDD and 3.58% VSS against 1.6%, in the band by its north
-  edge. No grid work has been done at the top yet.
-- The register files' early clock at the top is 38 to 82 ps ahead of the registers over the corners (C-5 stays
+- At the top, sign-off misses setup on the crossbar legs from the band into `u_part3` and on the `mac` inputs into
+  `u_part0`, and hold on the `egr` request inputs of `u_part1` and `u_part3` at the typical and fast corners
+  (-125.0 ps setup, -33.8 ps hold), and output setup by 13.0 ps on `hdr1_port[0]`.
+- At the top, 72 scan enable pins of the crossbar's registers exceed the 320 ps slew limit (worst 381.3 ps), and
+  `axi_wvalid` has no port buffer.
+- In the partition, setup misses by 31.0 ps on port paths (170 endpoints): `reg_addr` into `u_regs`, `mac_data`
+  into the I0 registers and `xbi_data` into the encoders, where the input buffer and the hold buffers for the ports'
+  hold margins take more than the partition's share. The flow reads hold -3.4 ps on `xbi_data` inputs, which
+  sign-off meets.
+- Insertion at the slow corner is over the 710 ps ceiling by 70 ps. The trunk from the west port takes about 440 to
+  480 ps, so the partition tree must come near 250 ps (C-1); its routed median is 313 ps.
+- Static drop in the partition is 0.847% VDD and 0.849% VSS against its 0.8% share, at a strong buffer of the
+  tree's fourth level. On the top's RTL freeze layout sign-off's ir check gave 3.59% VDD and 3.58% VSS against 1.6%,
+  in the band by its north edge; it has not run on the new layout, and no grid work has been done at the top.
+- The top's levels check needs a whole partition run that says PASS or OPEN on the same GDS and RTL; the last one
+  says FAIL on the old port budget (above).
+- The pick's rule that sends one-word cells first to crowded banks is not proven to leave a bank for every full
+  cell; the bench and the unit bench observe no lost cycle.
+- The register files' early clock at the top is 45 to 70 ps ahead of the registers at the slow corner (C-5 stays
   open for the fast corner's margin).
 - Line rate at 65, 257 and 1,500 bytes exceeds the one-word-per-cycle crossbar by 51%, 15% and 1% (E-1).
-- The top's 80,488 synthesized cells are above the specification's limit of 66,000, which stands. The
-  specification now plans both levels by unit on their synthesized cells, 91,109 in the partition.
+- The top's 83,505 synthesized cells are above the specification's limit of 66,000, which stands.
 
-The top's layout figures come from `make finish-top THREADS=4` at commit 72ca1aa with the partition of commit
-39ac9cf, and its sign-off figures from `signoff run signoff/ibw_top.toml --only slack,electrical` on that build. The
-partition's sign-off figures come from `signoff run signoff/ibw_part.toml --record` on the partition of 39ac9cf and
-from the second closure's `--only slack,electrical` and `--only ir` runs on its run e. The
-clock and flat-timing figures come from `make check-clock flat-timing` on the routed levels of that build, the SLVT,
-floorplan and gate-level figures from the RTL freeze build (records named in the table). Gate-level MBIST passes on
-the final netlists of both levels, and each planted stuck bit is reported as its macro
-([runs/mbist_gate.rst](runs/mbist_gate.rst)). The picture above is drawn by `make pictures` (`flow/picture.py`) from
-the final top DEF of the 72ca1aa build (cells coloured by unit, partitions and macros grey, wires not drawn) and is
-committed as generated, with the routed partition beside it in [doc/images](doc/images/ibw_part_routed.png).
+The layout figures come from `make finish-top THREADS=4` at commit 03e3b10, the partition's from `make abstract-part`
+on the same tree (its RTL and scripts are those of 82248c7 with the finish stage's net names of d4082d5, whose views
+are byte for byte those of 82248c7). The picture above is drawn by `make pictures` (`flow/picture.py`) from the
+final top DEF of that build (cells coloured by unit, partitions and macros grey, wires not drawn) and is committed
+as generated, with the routed partition beside it in [doc/images](doc/images/ibw_part_routed.png). Gate-level
+scan shift, four-state reset, MBIST and equivalence pass on the final netlists of that build (`make gate`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock `clk`, slow corner, 5% OCV, setup | 640 ps | -14.5 ps partition, 13 endpoints (sign-off, second closure run e; +1.9 ps on 39ac9cf); -101.9 ps top (sign-off, 72ca1aa, TNS -100.5 ns; flow -95.2 ps); -95.4 ps between levels | rtl_freeze, top_clock, part_closure2 |
-| setup, fast corner | 0 | +68.3 ps partition (sign-off, run e); top met, outputs met (sign-off, 72ca1aa) | rtl_freeze, top_clock, part_closure2 |
-| hold, fast corner | 0 | -2.2 ps partition func, 7 endpoints (sign-off, run e; -4.3 ps on 39ac9cf); -36.7 ps top func, 945 endpoints (sign-off, 72ca1aa; flow -24.9 ps); -17.7 ps between levels | rtl_freeze, top_clock, part_closure2 |
-| hold, shift mode | 0 | partition scan inputs met, -2.2 ps on a register bus input (sign-off, run e; -21.1 ps on 39ac9cf); -79.8 ps top, slow corner, `scan_in[3]` (sign-off, 72ca1aa); -17.7 ps between levels, fast corner | rtl_freeze, top_clock, part_closure2 |
+| clock `clk`, slow corner, 5% OCV, setup | 640 ps | -31.0 ps partition, 170 endpoints on port paths (sign-off, 82248c7); -125.0 ps top (sign-off, 03e3b10, TNS -163.3 ns; flow -111.8 ps); -101.4 ps between levels (flat timing) | defect_mends |
+| setup, fast corner | 0 | +82.3 ps partition; top met, output setup -13.0 ps at the slow corner on `hdr1_port[0]` (sign-off) | defect_mends |
+| hold, fast corner | 0 | +4.1 ps partition (sign-off; flow -3.4 ps); -33.8 ps top func, 1,181 endpoints (sign-off; flow -23.6 ps); -8.3 ps between levels (flat timing) | defect_mends |
+| hold, shift mode | 0 | +4.1 ps partition; top met at the slow corner, -33.8 ps fast and -15.7 ps typical on the `egr1` request inputs (sign-off) | defect_mends |
 | cell writes per kcycle | at least 1000 | 1000 | bench `workload` |
 | read words per kcycle | at least 4000 | 4000 | bench `workload` |
-| cell writes per kcycle, three banks | at least 750 | 996 | `make rates`, bank_rates |
-| read words per kcycle, three banks | at least 3000 | 4000 | `make rates`, bank_rates |
-| cell writes per kcycle, two banks | at least 500 | 785, with the line-rate excess dropped | `make rates`, bank_rates |
-| read words per kcycle, two banks | at least 2000 | 3051 | `make rates`, bank_rates |
+| cell writes per kcycle, three banks | at least 750 | 996 | `make rates` (82248c7), bank_rates |
+| read words per kcycle, three banks | at least 3000 | 4000 | `make rates` (82248c7), bank_rates |
+| cell writes per kcycle, two banks | at least 500 | 828, with the line-rate excess dropped | `make rates` (82248c7), bank_rates |
+| read words per kcycle, two banks | at least 2000 | 3160 | `make rates` (82248c7), bank_rates |
 | read latency | 5 cycles | 5 in every run | bench, `scripts/check_latency.py` |
 | header latency | at most 6 cycles | 3 | bench, `scripts/check_latency.py` |
-| zero drops at the crossbar's envelope | 0 drops | 0 (`sizes`) | bench |
+| zero drops at the crossbar's envelope | 0 drops | 0 (`sizes`; `line_rate` at 300, 320, 556, 812 and 257 bytes) | bench |
 | coverage, lines and branches | 90% | 99.9% / 99.7% top, 99.8% / 99.4% partition | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 control | 27/30, 18/20 top; 27/30, 16/20 partition | sign-off mutants |
-| partition cells | at most 152,000 | 91,109 synthesized, 124,666 routed | rtl_freeze, `make cells` |
-| top cells | at most 66,000 | 80,488 synthesized (over the limit), 117,275 routed (72ca1aa) | top_clock, `make cells` |
-| SLVT share | at most 35% | 15.1% partition, 24.6% top (routed) | `scripts/check_slvt.py` |
+| partition cells | at most 152,000 | 91,527 synthesized, 130,730 routed | defect_mends, `make cells` |
+| top cells | at most 66,000 | 83,505 synthesized (over the limit), 121,270 routed | defect_mends, `make cells` |
+| SLVT share | at most 35% | 13.7% partition, 27.0% top (routed) | `scripts/check_slvt.py` |
 | starting utilization | 62% | 61.0% partition; band 9.2% (its height comes from routing) | `scripts/check_floorplan.py` |
 | partition die | from 62% | 305.856 x 254.880 um, 77,956 um2 (core 301.536 x 250.560 um) | part_closure |
 | top die | from the partitions and band | 1,271.808 x 401.760 um, 510,962 um2 (core 1,267.488 x 397.440 um) | top_route |
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
-| clock insertion, slow corner | 650 ps (590 to 710) | 681.7 to 766.3 ps, median 737.9 ps (partition tree 292 ps mean register) | `make check-clock`, top_clock |
-| clock skew | 120 ps | 84.6 ps slow, 73.6 ps typical, 70.8 ps fast | `make check-clock`, top_clock |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 0.85% VDD, 0.68% VSS partition (sign-off, run e; 2.01% and 1.93% on 39ac9cf); top 3.59% VDD, 3.58% VSS (sign-off, 39ac9cf) | rtl_freeze, top_signoff, part_closure2 |
-| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC and LVS pass; top routing check passes, top DRC passes on 1,050 sampled windows, top LVS passes (partitions as hardened blocks) | rtl_freeze, top_signoff |
-| equivalence of the routed netlists | proved | RTL = placed = final at both levels | `make eqcheck-part eqcheck-top` |
+| clock insertion, slow corner | 650 ps (590 to 710) | 685.7 to 779.8 ps, median 743.7 ps (partition tree median 313 ps) | `make check-clock`, defect_mends |
+| clock skew | 120 ps | 94.1 ps slow, 79.4 ps typical, 73.4 ps fast | `make check-clock`, defect_mends |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 0.847% VDD, 0.849% VSS partition (sign-off, 82248c7); top 3.59% VDD, 3.58% VSS (sign-off, 39ac9cf, not rerun) | defect_mends, top_signoff |
+| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC (162 sampled windows) and LVS pass (82248c7); top routing, DRC and LVS passed on the RTL freeze layout and have not run on 03e3b10 | defect_mends, top_signoff |
+| equivalence of the routed netlists | proved | RTL = placed = final at both levels (03e3b10) | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
 
 Figures marked as estimates rest on the SRAM macros' typical-only timing view.
@@ -114,7 +132,8 @@ The test command, which CI runs through `.ci/run`, is
 It renders the documents, runs the unit benches and the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels with the latency check and the self-tests of the latency and rate checks, takes both
 levels at full size through clock tree, routing and GDS (the partition with its timing views), fails on flow slack
-that the pending list does not name, runs the early sign-off on each placed layout, holds the placed layouts to the
+that the pending list does not name (by sign-off's item, or by a `flow-slack/LEVEL/FIGURE` row where only the
+flow's own timing misses), runs the early sign-off on each placed layout, holds the placed layouts to the
 floorplan and scan targets with the target checks' self-tests and the cell count's, and runs the scan shift, four-state
 reset, MBIST and equivalence checks on the routed netlists with their fault self-tests. Its last line counts the checks that passed and failed. Other targets:
 
