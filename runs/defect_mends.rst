@@ -205,7 +205,8 @@ A first run on the same layout had failed structure on seven loops through resto
 kept the ports' names (the finish stage now renames them, and the timing views came out byte for byte the same).
 The sdc failure is the configuration's north-edge budget, which still read 0.41 ns when the run started. It now
 gives 0.394 ns, and the early sign-off of the same placement with it passes sdc (``build/signoff/ibw_part.early``).
-No whole run has been made with the committed configuration.
+No whole run has been made with the committed configuration, and the top's levels check (``--only levels``) stays open
+on that run.
 
 Top, ``signoff run signoff/ibw_top.toml --only slack,electrical -j 1`` on top 5 (``build/signoff/top_slack``, 75
 minutes)::
