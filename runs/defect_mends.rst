@@ -188,28 +188,72 @@ and 828 and 3160 at two (785 and 3051 before the mends), against line rate, 3/4 
 Sign-off
 --------
 
-Partition, ``signoff run signoff/ibw_part.toml --record -j 4`` on partition 2 (``build/signoff/ibw_part``, 108
-minutes beside the top's flow and sign-off)::
+Partition, ``signoff run signoff/ibw_part.toml --record -j 6`` on partition 2 with the configuration as committed
+(``build/signoff/ibw_part``, 78 minutes beside the top's DRC)::
 
     OPEN  slack        35 of 36 items passed
       fail setup/func/SS: -0.031017 ns (at least 0), reg_addr[4] to u_regs.read_page[3]$_DFF_P_/D;
            170 of 79407 endpoints miss, by 0.9196 ns in all
     OPEN  ir           0 of 2 items passed
       fail drop/VDD: 0.847 % (at most 0.8), 5.93 mV at clkbuf_4_11__f_clk (156.114, 131.49)
-    FAIL  sdc          16 of 20 items passed
-      fail input_delay/func: bist_start, enable, lnk_rsp_bytes[0] and 571 more: [0, 0.394] ns against the mean
-           clock arrival at SS (min at most 0, max at least 0.41)
-    SIGNOFF FAIL ibw_part (not signed off): 25 passed; failed: sdc; open: ir, slack
+      fail drop/VSS: 0.84871 % (at most 0.8), 5.94 mV at clkbuf_4_11__f_clk (156.114, 131.76)
+    PASS  sdc          20 of 20 items passed
+    SIGNOFF OPEN ibw_part (not signed off): 26 passed; open: ir, slack; not applicable: frozen, antenna,
+           rebuilt, levels, faults, record
 
-A first run on the same layout had failed structure on seven loops through restored output buffers, whose nets had
-kept the ports' names (the finish stage now renames them, and the timing views came out byte for byte the same).
-The sdc failure is the configuration's north-edge budget, which still read 0.41 ns when the run started. It now
-gives 0.394 ns, and the early sign-off of the same placement with it passes sdc (``build/signoff/ibw_part.early``).
-No whole run has been made with the committed configuration, and the top's levels check (``--only levels``) stays open
-on that run.
+Every other check passes: lock, size, structure, design, bench, coverage, crossings, equiv, lvs, placement, rtl,
+grid, electrical, parasitics, gatesim, corners, power, macros, drc (162 of 806 sampled windows), mutants,
+exceptions, clocks, constrained, routing and goals. Its ``--record`` wrote the same 20 figures to ``runs/signoff.csv``
+as the first run on the same layout, which had failed sdc, since the configuration's north-edge budget still read
+0.41 ns when it started; before it, a run had failed structure on seven loops through restored output buffers whose
+nets had kept the ports' names (the finish stage now renames them, and the timing views came out byte for byte the
+same).
 
-Top, ``signoff run signoff/ibw_top.toml --only slack,electrical -j 1`` on top 5 (``build/signoff/top_slack``, 75
-minutes)::
+Top, partial runs on top 5 (03e3b10), one or two at a time beside each other or the partition's run, under a memory
+guard that stops a run when the machine has under 1 to 5 GB left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Verdict
+   * - ``--only lock,design,bench,coverage,mutants`` (``build/signoff/ibw_top.bench``)
+     - 15 minutes
+     - all five pass: bench 16 of 16, coverage 99.9% lines and 99.7% branches, mutants 27 of 30 and 18 of 20
+   * - ``--only slack,electrical -j 1`` (``build/signoff/top_slack``)
+     - 75 minutes
+     - slack and electrical open (below)
+   * - ``--only drc -j 8`` beside the partition's whole run (``build/signoff/top_drc``)
+     - 131 minutes
+     - drc passes (3 of 3) on 1,050 of the die's 5,248 sampled windows
+   * - ``--only routing -j 1`` (``build/signoff/top_routing``)
+     - 111 minutes; a first start beside the partition's run and the DRC windows was stopped by the guard after 7
+     - routing passes (6 of 6)
+   * - ``--only size,structure,equiv,rtl,crossings,gatesim -j 2`` (``build/signoff/top_logic``)
+     - 9 minutes
+     - all six pass: gate-level simulation 24 of 24, crossings 5 of 5
+   * - ``--only levels -j 1`` after the partition's whole run (``build/signoff/top_levels``)
+     - 2 minutes
+     - levels open: the partition's run says OPEN
+   * - ``--only lvs -j 1`` alone (``build/signoff/top_lvs``)
+     - 43 minutes
+     - lvs passes (7 of 7): the GDS's metal and vias traced to the pins of the cells, the partitions and the
+       register files
+   * - ``--only bench,size,goals -j 2`` (``build/signoff/top_goals``)
+     - 4 minutes
+     - bench and size pass; goals 2 of 3: the bench's cell writes and read words pass, and die area is not measured
+       by these checks (error "this run measured no figure die_area_um2"), so goals has no verdict
+   * - ``--only placement,bench,goals -j 1`` (``build/signoff/top_place``); a start as ``--only
+       placement,macros,corners,parasitics`` beside the ir run was stopped by the guard in its fourth timing session
+     - 8 minutes
+     - placement (4 of 4), bench and goals (3 of 3, die area 510,962 um2 against 511,000) pass
+   * - ``--only ir -j 1`` (``build/signoff/top_ir``); two earlier starts beside the routing check were stopped by the
+       guard
+     - 84 minutes
+     - ir open: VDD 5.58% and VSS 6.12% against 1.6% (below)
+
+Excerpt of the slack and electrical run's report::
 
     OPEN  electrical   10 of 13 items passed
       fail slew/func/SS: 72 pins over; worst u_crossbar.band_data[1791]$_DFF_P_/SE 0.3813 ns (at most 0.32)
@@ -222,12 +266,24 @@ minutes)::
       fail hold/func/FF: -0.033752 ns (at least 0), egr1_req_cell[7] to u_part1/egr_req_cell[7]; 1181 of 48767
            endpoints miss, by 9.213 ns in all
 
-The run failed on the output setup miss, which no pending row named; the row is now there with the others. The top's
-lock, design, bench, coverage and mutant checks pass on 82248c7 (``--only lock,design,bench,coverage,mutants``). Not
-run on this layout: the top's drc, lvs, routing, macros, ir, clocks, sdc, constrained, exceptions and levels, and no
-whole top run (it does not fit 47 GB with its checks side by side). ``make gate`` (scan shift, four-state reset,
-MBIST and equivalence with their self-tests), ``make check-clock`` (registers at 685.7 to 779.8 ps at the slow corner,
-skew bands 94.1, 79.4 and 73.4 ps) and ``make check-slvt`` (13.7% and 27.0%) ran on the routed levels.
-``make flat-timing`` on the routed levels gives setup -101.4 ps at the slow corner from the top's registers into
-``u_part3`` (456 endpoints), -90.9 ps from the ``mac`` ports into ``u_part0`` and -84.6 ps from the partitions to the
-top's ports, and hold -8.3 ps at the fast corner from the ports into ``u_part1`` in both modes.
+Excerpt of the ir run's report::
+
+    OPEN  ir           0 of 2 items passed, 5014 s
+      fail drop/VDD: 5.58 % (at most 1.6), 39.1 mV at u_part1 (478.224, 133.737)
+      fail drop/VSS: 6.1173 % (at most 1.6), 42.8 mV at u_part2 (792.72, 133.353)
+      note: static, with ideal supplies: VDD at the 832 points of power.sources; VSS at the 832 points of power.sources
+
+This is the first ir run at the top with the partitions named as hardened blocks by their GDS; the 3.59% and 3.58%
+of the RTL freeze layout came before that. The cause of the rise has not been analysed.
+
+The slack run failed on the output setup miss, which no pending row named; the row is now there with the others.
+Not run on this layout: the top's macros, grid, power, parasitics and corners checks (the grid check holds about
+39 GB in the command's own process; parasitics, power and corners passed on the RTL freeze layout), and clocks,
+sdc, constrained and exceptions, which read an audit of the path exceptions that took 3 hours 40 minutes on the RTL
+freeze layout (sdc, constrained and exceptions passed there; clocks failed on port skew, still on its pending row
+from that layout). No whole top run was made (it does not fit 47 GB with its checks side by side). ``make gate``
+(scan shift, four-state reset, MBIST and equivalence with their self-tests), ``make check-clock`` (registers at
+685.7 to 779.8 ps at the slow corner, skew bands 94.1, 79.4 and 73.4 ps) and ``make check-slvt`` (13.7% and 27.0%)
+ran on the routed levels. ``make flat-timing`` on the routed levels gives setup -101.4 ps at the slow corner from the
+top's registers into ``u_part3`` (456 endpoints), -90.9 ps from the ``mac`` ports into ``u_part0`` and -84.6 ps from
+the partitions to the top's ports, and hold -8.3 ps at the fast corner from the ports into ``u_part1`` in both modes.

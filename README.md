@@ -36,26 +36,29 @@ The top routed only once the strip of rows above each partition's crossbar pins 
 repairs had filled it with buffers for the crossbar legs. The clock's band group no longer takes a wire-pad line
 longer than its padding, which had put the band's registers about 60 ps after the partitions'.
 
-The partition's whole sign-off run on that layout (`signoff run signoff/ibw_part.toml --record -j 4`) gives
-SIGNOFF FAIL with 25 checks passing, slack and ir open on their pending rows, and sdc failing: the run read the
-north-edge port budget of 0.41 ns that the configuration gave before it followed the SDC to 0.394 ns. The early
-sign-off of the same placement with the configuration as committed passes sdc. Bench, coverage (99.8% lines, 99.4%
-branches), mutants (27 of 30, 16 of 20), equivalence, rtl, gate-level simulation, routing, DRC (162 of 806 sampled
-windows), LVS, grid, power, clocks and the rest pass.
+The partition's whole sign-off run on that layout with the configuration as committed (`signoff run
+signoff/ibw_part.toml --record -j 6`) gives SIGNOFF OPEN with 26 checks passing and slack and ir open on their
+pending rows. Bench, coverage (99.8% lines, 99.4% branches), mutants (27 of 30, 16 of 20), equivalence, rtl,
+gate-level simulation, routing, DRC (162 of 806 sampled windows), LVS, grid, power, electrical, clocks, sdc,
+constrained, exceptions and the rest pass.
 
-The top's checks come from partial runs, since they do not fit this machine's 47 GB side by side. On the layout of
-03e3b10 the lock, design, bench, coverage and mutant checks pass (`--only lock,design,bench,coverage,mutants`), and
-`--only slack,electrical -j 1` gives setup -125.0 ps at the slow corner on the crossbar legs into `u_part3` (2,902
+The top's checks come from partial runs, one or two at a time, since they do not fit this machine's 47 GB side by
+side ([runs/defect_mends.rst](runs/defect_mends.rst), Sign-off). On the layout of 03e3b10 lock, design, bench,
+coverage, mutants, size, structure, equivalence, rtl, crossings, gate-level simulation, placement, routing, DRC
+(1,050 of 5,248 sampled windows), LVS and goals pass, and levels is open on the partition's OPEN run. `--only
+slack,electrical -j 1` gives setup -125.0 ps at the slow corner on the crossbar legs into `u_part3` (2,902
 endpoints, TNS -163.3 ns) and -110.3 ps on the `mac` inputs into `u_part0`, output setup -13.0 ps on `hdr1_port[0]`,
 hold -33.8 ps at the fast corner (1,181 endpoints) and -15.7 ps at the typical one on `egr1` request inputs in both
 modes, 72 scan enable pins of the crossbar's registers over the slew limit (381.3 ps) and `axi_wvalid` without a
-port buffer. Shift hold at the slow corner, the `scan_in[3]` path of earlier layouts, passes. The other checks
-have not run on this layout. On the RTL freeze layout ([runs/top_signoff.rst](runs/top_signoff.rst)) size, structure, equivalence, rtl, gate-level
-simulation, placement, grid, crossings, parasitics, power, corners, drc (on 1,050 sampled windows), routing, macros,
-sdc, constrained, exceptions and lvs passed. `make check-clock` on the routed levels gives registers at 685.7 to
-779.8 ps at the slow corner (median 743.7 ps) and skew bands of 94.1, 79.4 and 73.4 ps, with the band's registers
-within 8 ps of the partitions' medians. `make flat-timing` gives setup -101.4 ps and hold -8.3 ps between the levels,
-and `make rates` passes at four, three and two banks.
+port buffer. Shift hold at the slow corner, the `scan_in[3]` path of earlier layouts, passes. Static drop is 5.58%
+VDD and 6.12% VSS against 1.6%, in `u_part1` and `u_part2`, in the first ir run that takes the partitions as
+hardened blocks; its cause is not yet analysed. Macros, grid, power, parasitics and corners have not run on this
+layout. Clocks, sdc, constrained and exceptions have not run on this layout: they read an audit of the path
+exceptions that took 3 hours 40 minutes on the RTL freeze layout, where sdc, constrained and exceptions passed and
+clocks failed on port skew ([runs/top_signoff.rst](runs/top_signoff.rst)). `make check-clock` on the routed levels
+gives registers at 685.7 to 779.8 ps at the slow corner (median 743.7 ps) and skew bands of 94.1, 79.4 and 73.4 ps,
+with the band's registers within 8 ps of the partitions' medians. `make flat-timing` gives setup -101.4 ps and hold
+-8.3 ps between the levels, and `make rates` passes at four, three and two banks.
 
 Open items stand in [signoff/pending](signoff/pending), the run records in [runs/](runs/runs.rst) and the review table
 ([doc/design_review.rst](doc/design_review.rst)):
@@ -72,10 +75,12 @@ Open items stand in [signoff/pending](signoff/pending), the run records in [runs
 - Insertion at the slow corner is over the 710 ps ceiling by 70 ps. The trunk from the west port takes about 440 to
   480 ps, so the partition tree must come near 250 ps (C-1); its routed median is 313 ps.
 - Static drop in the partition is 0.847% VDD and 0.849% VSS against its 0.8% share, at a strong buffer of the
-  tree's fourth level. On the top's RTL freeze layout sign-off's ir check gave 3.59% VDD and 3.58% VSS against 1.6%,
-  in the band by its north edge; it has not run on the new layout, and no grid work has been done at the top.
-- The top's levels check needs a whole partition run that says PASS or OPEN on the same GDS and RTL; the last one
-  says FAIL on the old port budget (above).
+  tree's fourth level. At the top sign-off's ir check gives 5.58% VDD and 6.12% VSS against 1.6% in `u_part1` and
+  `u_part2` (3.59% and 3.58% in the band on the RTL freeze layout, before the partitions were hardened blocks to
+  sign-off); the cause is not yet analysed, and no grid work has been done at the top.
+- The top's levels check is open while the partition's whole run on the same GDS says OPEN (slack and ir).
+- The top's macros, grid, power, parasitics, corners, clocks, sdc, constrained and exceptions checks have not run
+  on this layout, and no whole top run has been made; clocks failed on port skew on the RTL freeze layout.
 - The pick's rule that sends one-word cells first to crowded banks is not proven to leave a bank for every full
   cell; the bench and the unit bench observe no lost cycle.
 - The register files' early clock at the top is 45 to 70 ps ahead of the registers at the slow corner (C-5 stays
@@ -116,8 +121,8 @@ scan shift, four-state reset, MBIST and equivalence pass on the final netlists o
 | channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | clock insertion, slow corner | 650 ps (590 to 710) | 685.7 to 779.8 ps, median 743.7 ps (partition tree median 313 ps) | `make check-clock`, defect_mends |
 | clock skew | 120 ps | 94.1 ps slow, 79.4 ps typical, 73.4 ps fast | `make check-clock`, defect_mends |
-| static IR drop at virus power | 0.8% partition, 1.6% top | 0.847% VDD, 0.849% VSS partition (sign-off, 82248c7); top 3.59% VDD, 3.58% VSS (sign-off, 39ac9cf, not rerun) | defect_mends, top_signoff |
-| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; partition routing, DRC (162 sampled windows) and LVS pass (82248c7); top routing, DRC and LVS passed on the RTL freeze layout and have not run on 03e3b10 | defect_mends, top_signoff |
+| static IR drop at virus power | 0.8% partition, 1.6% top | 0.847% VDD, 0.849% VSS partition (sign-off, 82248c7); top 5.58% VDD, 6.12% VSS (sign-off, 03e3b10) | defect_mends |
+| routing | no violation, M6 and M7 top layers | 0 router violations at both levels; routing, DRC (162 and 1,050 sampled windows) and LVS pass at both levels (82248c7, 03e3b10) | defect_mends |
 | equivalence of the routed netlists | proved | RTL = placed = final at both levels (03e3b10) | `make eqcheck-part eqcheck-top` |
 | scan shift, routed netlists | every chain | 36 chains pass | `make scan-shift-top` |
 
