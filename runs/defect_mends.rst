@@ -274,7 +274,12 @@ Excerpt of the ir run's report::
       note: static, with ideal supplies: VDD at the 832 points of power.sources; VSS at the 832 points of power.sources
 
 This is the first ir run at the top with the partitions named as hardened blocks by their GDS; the 3.59% and 3.58%
-of the RTL freeze layout came before that. The cause of the rise has not been analysed.
+of the RTL freeze layout came before that. In its voltage and current tables (``ir/VDD.voltage.csv``,
+``ir/VDD.current.csv``) each partition is one node at the middle of its outline, and its whole current enters the M6
+strap there (11.3 mA in the strap beside the node of ``u_part1``), so the worst points are the four partitions'
+nodes (VDD 39.1, 38.6, 29.8 and 24.9 mV at ``u_part1``, ``u_part2``, ``u_part0`` and ``u_part3``). The top's own cells
+reach 23.5 mV (3.35%) VDD at 475.7, 2.4 um and 25.3 mV (3.61%) VSS at 1,148.9, 385.0 um, where the RTL freeze
+layout had its worst VSS point; both are over the 1.6% share as before, and no grid work has been done at the top.
 
 The slack run failed on the output setup miss, which no pending row named; the row is now there with the others.
 Not run on this layout: the top's macros, grid, power, parasitics and corners checks (the grid check holds about

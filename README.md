@@ -51,9 +51,10 @@ endpoints, TNS -163.3 ns) and -110.3 ps on the `mac` inputs into `u_part0`, outp
 hold -33.8 ps at the fast corner (1,181 endpoints) and -15.7 ps at the typical one on `egr1` request inputs in both
 modes, 72 scan enable pins of the crossbar's registers over the slew limit (381.3 ps) and `axi_wvalid` without a
 port buffer. Shift hold at the slow corner, the `scan_in[3]` path of earlier layouts, passes. Static drop is 5.58%
-VDD and 6.12% VSS against 1.6%, in `u_part1` and `u_part2`, in the first ir run that takes the partitions as
-hardened blocks; its cause is not yet analysed. Macros, grid, power, parasitics and corners have not run on this
-layout. Clocks, sdc, constrained and exceptions have not run on this layout: they read an audit of the path
+VDD and 6.12% VSS against 1.6%, at the one grid node where the check joins `u_part1` and `u_part2` (each partition's
+whole current enters there), in the first ir run that takes the partitions as hardened blocks; the top's own cells
+reach 3.35% VDD and 3.61% VSS, as on the RTL freeze layout. Macros, grid, power, parasitics and corners have not run
+on this layout. Clocks, sdc, constrained and exceptions have not run on this layout: they read an audit of the path
 exceptions that took 3 hours 40 minutes on the RTL freeze layout, where sdc, constrained and exceptions passed and
 clocks failed on port skew ([runs/top_signoff.rst](runs/top_signoff.rst)). `make check-clock` on the routed levels
 gives registers at 685.7 to 779.8 ps at the slow corner (median 743.7 ps) and skew bands of 94.1, 79.4 and 73.4 ps,
@@ -75,9 +76,9 @@ Open items stand in [signoff/pending](signoff/pending), the run records in [runs
 - Insertion at the slow corner is over the 710 ps ceiling by 70 ps. The trunk from the west port takes about 440 to
   480 ps, so the partition tree must come near 250 ps (C-1); its routed median is 313 ps.
 - Static drop in the partition is 0.847% VDD and 0.849% VSS against its 0.8% share, at a strong buffer of the
-  tree's fourth level. At the top sign-off's ir check gives 5.58% VDD and 6.12% VSS against 1.6% in `u_part1` and
-  `u_part2` (3.59% and 3.58% in the band on the RTL freeze layout, before the partitions were hardened blocks to
-  sign-off); the cause is not yet analysed, and no grid work has been done at the top.
+  tree's fourth level. At the top sign-off's ir check gives 5.58% VDD and 6.12% VSS against 1.6% at the nodes that
+  join `u_part1` and `u_part2` to the grid, and 3.35% VDD and 3.61% VSS at the top's own cells (3.59% and 3.58%
+  on the RTL freeze layout); no grid work has been done at the top.
 - The top's levels check is open while the partition's whole run on the same GDS says OPEN (slack and ir).
 - The top's macros, grid, power, parasitics, corners, clocks, sdc, constrained and exceptions checks have not run
   on this layout, and no whole top run has been made; clocks failed on port skew on the RTL freeze layout.
