@@ -248,6 +248,12 @@ guard that stops a run when the machine has under 1 to 5 GB left:
        placement,macros,corners,parasitics`` beside the ir run was stopped by the guard in its fourth timing session
      - 8 minutes
      - placement (4 of 4), bench and goals (3 of 3, die area 510,962 um2 against 511,000) pass
+   * - ``--only macros -j 2`` (``build/signoff/top_macros``)
+     - 26 minutes
+     - macros passes (15 of 15)
+   * - ``--only power -j 2`` beside the macros run (``build/signoff/top_power``)
+     - 22 minutes
+     - power passes (4 of 4); each partition counts with the 415.4 mW of its own run
    * - ``--only ir -j 1`` (``build/signoff/top_ir``); two earlier starts beside the routing check were stopped by the
        guard
      - 84 minutes
@@ -282,8 +288,8 @@ reach 23.5 mV (3.35%) VDD at 475.7, 2.4 um and 25.3 mV (3.61%) VSS at 1,148.9, 3
 layout had its worst VSS point; both are over the 1.6% share as before, and no grid work has been done at the top.
 
 The slack run failed on the output setup miss, which no pending row named; the row is now there with the others.
-Not run on this layout: the top's macros, grid, power, parasitics and corners checks (the grid check holds about
-39 GB in the command's own process; parasitics, power and corners passed on the RTL freeze layout), and clocks,
+Not run on this layout: the top's grid, parasitics and corners checks (the grid check holds about 39 GB in the
+command's own process; all three passed on the RTL freeze layout), and clocks,
 sdc, constrained and exceptions, which read an audit of the path exceptions that took 3 hours 40 minutes on the RTL
 freeze layout (sdc, constrained and exceptions passed there; clocks failed on port skew, still on its pending row
 from that layout). No whole top run was made (it does not fit 47 GB with its checks side by side). ``make gate``
