@@ -41,8 +41,12 @@ def listed(level, figure, item, keys):
     # A key without an item path does not list the item, so that each miss
     # needs a row of its own. A miss of the flow's own timing that sign-off
     # does not share stands under a project key, flow-slack/LEVEL/FIGURE.
+    # Returns the key that lists the miss, or None.
     name = f"{level}:{item}"
-    return f"flow-slack/{level}/{figure}" in keys or any(fnmatch.fnmatchcase(name, key) for key in keys)
+    flow_key = f"flow-slack/{level}/{figure}"
+    if flow_key in keys:
+        return flow_key
+    return next((key for key in keys if fnmatch.fnmatchcase(name, key)), None)
 
 
 def check(level, figures_path, pending_path):
@@ -57,8 +61,8 @@ def check(level, figures_path, pending_path):
         value = float(figures[figure])
         if value >= 0:
             print(f"PASS {level}: {figure} {value:.1f} ps")
-        elif listed(level, figure, item, keys):
-            print(f"LISTED {level}: {figure} {value:.1f} ps ({item} in pending)")
+        elif (key := listed(level, figure, item, keys)) is not None:
+            print(f"LISTED {level}: {figure} {value:.1f} ps (pending row {key})")
         else:
             print(f"FAIL {level}: {figure} {value:.1f} ps, {level}:{item} not in pending")
             failed = True
@@ -91,6 +95,10 @@ def self_test():
             if result != expected:
                 print(f"self-test FAIL: {name} gave {result}")
                 ok = False
+        keys = ["ibw_part:slack:hold/*", "ibw_part:slack:setup/*"]
+        if listed("ibw_part", "setup_wns", ITEMS["setup_wns"], keys) != "ibw_part:slack:setup/*":
+            print("self-test FAIL: the listing row is not the one named")
+            ok = False
         with open(figures, "w") as handle:
             handle.write("setup_wns 1.0\n")
         if check("ibw_part", figures, pending):
