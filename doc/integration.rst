@@ -394,8 +394,8 @@ Known misses
 ============
 
 The block is not signed off, and the README keeps the current list of misses with the run behind each. The misses below
-matter to integration. The clock figures come from the routed layout of commit 72ca1aa, and the sign-off figures
-from the routed layout of commit 39ac9cf, whose clock tree has since been rebuilt. Timing figures that cross the
+matter to integration. The figures come from the routed top of commit 03e3b10 and the routed partition of commit
+82248c7 that it holds. Timing figures that cross the
 partition boundary rest on the partition's timing view, which carries the SRAMs' typical-only timing, and the drop
 figures rest on the SRAMs' estimated power, so both are estimates.
 
@@ -407,43 +407,44 @@ figures rest on the SRAMs' estimated power, so both are estimates.
      - Target
      - Source
    * - Clock insertion, slow corner
-     - registers at 681.7 to 766.3 ps, median 737.9 ps
+     - registers at 685.7 to 779.8 ps, median 743.7 ps
      - 650 ps, within 590 to 710 ps
-     - ``make check-clock``, layout of commit 72ca1aa
+     - ``make check-clock``, layout of commit 03e3b10
    * - Setup of the top, ``func``, slow corner
-     - -86.0 ps, 1,823 endpoints, ``mac0`` and ``mac1`` inputs at -83.8 ps, ``egr2`` outputs at -21.7 ps
-       (estimate)
+     - -125.0 ps, 2,902 endpoints, crossbar legs into ``u_part3``, ``mac0`` inputs into ``u_part0`` at -110.3 ps,
+       ``hdr1_port[0]`` output at -13.0 ps (estimate)
      - 0
-     - sign-off, commit 39ac9cf
-   * - Hold of the top, ``func``, fast corner
-     - -158.8 ps, 3,041 endpoints, at the ``egr`` and ``mac`` inputs of groups 2 and 3 (estimate)
+     - sign-off, commit 03e3b10
+   * - Hold of the top, fast and typical corners, both modes
+     - -33.8 ps fast (1,181 endpoints) and -15.7 ps typical (12 endpoints), at the ``egr1`` request inputs of
+       ``u_part1`` (estimate)
      - 0
-     - sign-off, commit 39ac9cf
-   * - Skew of the top's 192 port registers of ``clk``
-     - 57.5 ps typical, 83.9 ps fast
-     - 32 ps
-     - sign-off, commit 39ac9cf
-   * - Hold of the partition
-     - -4.3 ps at eight ``mac_data`` inputs (``func``, fast corner), -21.1 ps at one ``scan_in`` path (``shift``,
-       slow corner)
+     - sign-off, commit 03e3b10
+   * - Setup of the partition, ``func``, slow corner
+     - -31.0 ps, 170 endpoints on port paths: ``reg_addr``, ``mac_data`` and ``xbi_data`` inputs
      - 0
-     - sign-off, commit 39ac9cf
+     - sign-off, commit 82248c7
    * - Slew
-     - 135 scan enable pins in the partition (worst 362.7 ps), 16 pins on the partitions' ``scan_out[0]`` nets in
-       the top (worst 396.4 ps)
+     - 72 scan enable pins of the crossbar's registers in the top (worst 381.3 ps)
      - 320 ps
-     - sign-off, commit 39ac9cf
+     - sign-off, commit 03e3b10
+   * - Port buffer
+     - ``axi_wvalid`` meets logic with no buffer
+     - a buffer on every port
+     - sign-off, commit 03e3b10
    * - Static drop at virus power
-     - partition 2.01% ``VDD``, 1.93% ``VSS``, top 3.59% ``VDD``, 3.58% ``VSS`` (estimates)
+     - partition 0.847% ``VDD``, 0.849% ``VSS``; top 5.58% ``VDD``, 6.12% ``VSS`` at the nodes that join the
+       partitions to its grid, 3.35% and 3.61% at its own cells (estimates)
      - 0.8% partition, 1.6% top
-     - sign-off, commit 39ac9cf
+     - sign-off, commits 82248c7 and 03e3b10
    * - Line rate of 65, 257 and 1,500-byte packets
      - needs 51%, 15% and 1% more crossbar words than the one a cycle that the crossbar carries
      - line rate
      - *Design review*, row E-1
 
-Most of the top's timing misses lie at the south ports, whose budgets are not met on that layout. On this release
-candidate the flow's final report of the top reads -95.2 ps for setup and -24.9 ps for hold (estimates).
+Most of the top's setup misses lie on the crossbar legs into ``u_part3`` and at the ``mac`` inputs of ``u_part0``,
+and its hold misses at the ``egr1`` request inputs. On the layout of commit 03e3b10 the flow's final report of the
+top reads -111.8 ps for setup and -23.6 ps for hold (estimates).
 
 Hand-off views
 ==============

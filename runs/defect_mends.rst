@@ -258,6 +258,19 @@ guard that stops a run when the machine has under 1 to 5 GB left:
        guard
      - 84 minutes
      - ir open: VDD 5.58% and VSS 6.12% against 1.6% (below)
+   * - ``--only clocks,sdc,constrained,exceptions,parasitics,corners -j 2`` alone at first
+       (``build/signoff/top_timing``)
+     - 5 hours 25 minutes (19,518 s): extraction and the six timing sessions 67 minutes, then the path-exception audit of the func
+       session 136 minutes (beside the grid run for 28 of them) and that of the shift session 122 minutes
+     - parasitics (3 of 3) and corners (11 of 11) pass (one set of RC rules serves the slow and the fast corner);
+       sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) pass; clocks 16 of 17: every tree, slew and
+       port skew item passes (port skew of clk 8.0, 7.7 and 6.4 ps at the slow, typical and fast corners in func
+       mode against 32 ps), and the one failing item says that nothing fails under the pending row of port skew,
+       which has been removed since (SIGNOFF FAIL, no sign-off: a run with ``--only``)
+   * - ``--only grid -j 1`` beside the func session's path-exception audit (``build/signoff/top_grid``)
+     - 28 minutes (1,685 s); the command's own process held 4.7 GB and its connectivity runs of VDD and VSS up to
+       12 GB, about 17 GB in all
+     - grid passes (7 of 7)
 
 Excerpt of the slack and electrical run's report::
 
@@ -271,6 +284,17 @@ Excerpt of the slack and electrical run's report::
       fail hold/func/TT: -0.015659 ns (at least 0), egr1_req_cell[6] to u_part1/egr_req_cell[6]; 12 of 48767 endpoints miss
       fail hold/func/FF: -0.033752 ns (at least 0), egr1_req_cell[7] to u_part1/egr_req_cell[7]; 1181 of 48767
            endpoints miss, by 9.213 ns in all
+
+Excerpt of the timing group's report::
+
+    PASS  parasitics   3 of 3 items passed, 4038 s
+    PASS  corners      11 of 11 items passed, 4038 s
+    PASS  exceptions   3 of 3 items passed, 19509 s
+    FAIL  clocks       16 of 17 items passed, 19510 s
+      fail pending/port_skew/func/*: nothing fails under the pending row ibw_top:clocks:port_skew/func/*: remove the row
+    PASS  constrained  19 of 19 items passed, 19511 s
+      note: timed by set_max_delay alone, with no port budget: ctl_rst_n, rst_n
+    PASS  sdc          21 of 21 items passed, 19518 s
 
 Excerpt of the ir run's report::
 
@@ -288,11 +312,8 @@ reach 23.5 mV (3.35%) VDD at 475.7, 2.4 um and 25.3 mV (3.61%) VSS at 1,148.9, 3
 layout had its worst VSS point; both are over the 1.6% share as before, and no grid work has been done at the top.
 
 The slack run failed on the output setup miss, which no pending row named; the row is now there with the others.
-Not run on this layout: the top's grid, parasitics and corners checks (the grid check holds about 39 GB in the
-command's own process; all three passed on the RTL freeze layout), and clocks,
-sdc, constrained and exceptions, which read an audit of the path exceptions that took 3 hours 40 minutes on the RTL
-freeze layout (sdc, constrained and exceptions passed there; clocks failed on port skew, still on its pending row
-from that layout). No whole top run was made (it does not fit 47 GB with its checks side by side). ``make gate``
+The grid check held about 17 GB in all on this layout, so it ran beside the path-exception audit. The clocks check
+has not been run again with the port skew row removed. No whole top run was made (it does not fit 47 GB with its checks side by side). ``make gate``
 (scan shift, four-state reset, MBIST and equivalence with their self-tests), ``make check-clock`` (registers at
 685.7 to 779.8 ps at the slow corner, skew bands 94.1, 79.4 and 73.4 ps) and ``make check-slvt`` (13.7% and 27.0%)
 ran on the routed levels. ``make flat-timing`` on the routed levels gives setup -101.4 ps at the slow corner from the
